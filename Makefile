@@ -46,6 +46,8 @@ $(SLICE_STAMPS)/clock.sum: STAMP_FILES = $(SLICE_COMMON) flow/pfb_slice/clock.tc
 $(SLICE_STAMPS)/clock.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Clock tree)
 $(SLICE_STAMPS)/groute.sum: STAMP_FILES = $(SLICE_COMMON) flow/common/fastroute.tcl
 $(SLICE_STAMPS)/groute.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Global route)
+$(SLICE_STAMPS)/route.sum: STAMP_FILES = $(SLICE_COMMON) flow/common/fill.tcl
+$(SLICE_STAMPS)/route.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Detailed route)
 
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth.sum
 	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -66,6 +68,15 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/clock.s
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/groute.sum
 	$(SLICE_ORFS) do-5_1_grt
+
+# Detailed route on its own thread count, then the flow's final report and
+# the GDS
+SLICE_ROUTE_CORES = $(shell sed -n 's/^export ROUTE_CORES *= *//p' $(SLICE_CONFIG))
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route.sum
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_ORFS) do-finish do-gds
 
 # Placed database for the early sign-off run and the floorplan check
 $(SLICE_WORK)/placed.odb: $(SLICE_RESULTS)/3_place.odb
@@ -94,7 +105,7 @@ $(SLICE_WORK)/report/5_1_grt/congestion.csv: $(SLICE_RESULTS)/5_1_grt.odb flow/c
 $(SLICE_WORK)/report/5_1_grt/summary.txt: $(SLICE_WORK)/report/5_1_grt/congestion.csv
 $(SLICE_WORK)/report/5_1_grt/summary.txt: PFB_MAP = $(SLICE_WORK)/report/5_1_grt/congestion.csv
 
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-groute slice-report \
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-groute slice-route slice-final slice-report \
         slice-check slice-early slice-clean check-floorplan-selftest
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
@@ -102,6 +113,8 @@ slice-gp: $(SLICE_RESULTS)/3_3_place_gp.odb
 slice-place: $(SLICE_WORK)/placed.odb
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 slice-groute: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_RESULTS)/6_final.gds
 slice-report: $(SLICE_WORK)/report/3_place/summary.txt $(SLICE_WORK)/report/5_1_grt/summary.txt
 
 # Floorplan check and early sign-off run, by default on the legalised
@@ -158,3 +171,19 @@ ci-flow:
 
 include tests/tests.mk
 include tests/checks.mk
+
+# Sign-off inputs
+# signoff reads each level's synthesis netlist, final database and GDS from
+# build/LEVEL/signoff, copied from the flow's results.
+define signoff_inputs
+	@mkdir -p $(@D)
+	cp $(<D)/1_2_yosys.v $(@D)/synth.v
+	cp $(<D)/6_final.odb $(@D)/final.odb
+	cp $< $@
+endef
+
+$(SLICE_WORK)/signoff/final.gds: $(SLICE_RESULTS)/6_final.gds
+	$(signoff_inputs)
+
+$(TOP_WORK)/signoff/final.gds: $(TOP_RESULTS)/6_final.gds
+	$(signoff_inputs)

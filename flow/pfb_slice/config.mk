@@ -72,3 +72,11 @@ export HOLD_SLACK_MARGIN = 0.05
 # period, because it is slow on negative slack, and this stage is judged on
 # overflow and congestion.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed route
+# Plain fillers fill the rows ahead of routing (fill.tcl); the flow's filler
+# step after routing then finds the rows full. The router runs on its own
+# thread count, fixed like the other stages'.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(PFB_FLOW)/common/fill.tcl
+export ROUTE_CORES = 8

@@ -45,6 +45,12 @@ $(SLICE_VIEWS)/pfb_slice_%.lib: $(SLICE_VIEWS)/pfb_slice_slow.lib
 	  || { tail -20 $(SLICE_VIEWS)/logs/$*.log; exit 1; }
 	@grep FLW-0041 $(SLICE_VIEWS)/logs/$*.log
 
+# The slice's GDS, for the top's stream-out and sign-off, comes only from a
+# routed slice
+$(SLICE_VIEWS)/pfb_slice.gds: $(TOP_STAMPS)/slice_views.sum
+	@test -f $(SLICE_RESULTS)/6_final.gds || { echo "no routed slice GDS in $(SLICE_RESULTS)"; exit 1; }
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
 # Every stamp holds the whole config.mk, since its sections share variables
 $(TOP_STAMPS)/synth.sum: STAMP_FILES = $(TOP_CONFIG) $(TOP_RTL) constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
 $(TOP_STAMPS)/synth.sum: $(TOP_SLICE_VIEWS)
@@ -55,6 +61,7 @@ $(TOP_STAMPS)/place.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/resize.tcl flo
 $(TOP_STAMPS)/clock.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/clock.tcl flow/pfb_top/setup.tcl \
                                        flow/common/util.tcl
 $(TOP_STAMPS)/groute.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl
+$(TOP_STAMPS)/route.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/common/fill.tcl
 $(TOP_STAMPS)/%.sum: STAMP_CONFIG = true
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sum
@@ -72,6 +79,16 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/clock.sum
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/groute.sum
 	$(TOP_ORFS) do-5_1_grt
 
+# Detailed route, the flow's final report and the GDS, with the settings of
+# route.mk; the GDS takes in the slice's GDS from the views folder
+TOP_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CURDIR)/flow/pfb_top/route.mk WORK_HOME=$(TOP_WORK)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
+	$(TOP_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(SLICE_VIEWS)/pfb_slice.gds
+	$(TOP_ROUTE) do-finish do-gds
+
 # Figures and pictures of a stage
 $(TOP_WORK)/report/%/summary.txt: $(TOP_RESULTS)/%.odb flow/pfb_top/report.tcl flow/common/picture.py
 	PFB_REPORT=$(@D) PFB_STAGE=$* $(TOP_ORFS) run CORNERS=fast \
@@ -84,13 +101,15 @@ $(TOP_WORK)/report/%/summary.txt: $(TOP_RESULTS)/%.odb flow/pfb_top/report.tcl f
 $(TOP_WORK)/report/5_1_grt/routes.png: $(TOP_WORK)/report/5_1_grt/summary.txt flow/pfb_top/routes.py
 	klayout -zz -r flow/pfb_top/routes.py -rd boxes=$(<D)/routes.boxes -rd image=$@
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-groute top-report top-clean
-top-views: $(TOP_SLICE_VIEWS)
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-groute top-route top-final top-report top-clean
+top-views: $(TOP_SLICE_VIEWS) $(SLICE_VIEWS)/pfb_slice.gds
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-groute: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 top-report: $(TOP_WORK)/report/3_place/summary.txt $(TOP_WORK)/report/4_cts/summary.txt \
             $(TOP_WORK)/report/5_1_grt/routes.png
 

@@ -1,0 +1,12 @@
+# pfb_top: ORFS settings of detailed routing and the final stages
+
+# The route and final stages read this file, which adds their settings to
+# config.mk. The earlier stages' stamps hold the whole of config.mk, so
+# settings kept here rerun only the stages that read them.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Plain fillers fill the rows ahead of routing (fill.tcl); decap cells break
+# M1.b beside routed wires. The router runs on its own thread count.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_HOME)/flow/common/fill.tcl
+export NUM_CORES = 6
