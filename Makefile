@@ -46,7 +46,7 @@ $(SLICE_STAMPS)/clock.sum: STAMP_FILES = $(SLICE_COMMON) flow/pfb_slice/clock.tc
 $(SLICE_STAMPS)/clock.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Clock tree)
 $(SLICE_STAMPS)/groute.sum: STAMP_FILES = $(SLICE_COMMON) flow/common/fastroute.tcl
 $(SLICE_STAMPS)/groute.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Global route)
-$(SLICE_STAMPS)/route.sum: STAMP_FILES = $(SLICE_COMMON) flow/common/fill.tcl
+$(SLICE_STAMPS)/route.sum: STAMP_FILES = $(SLICE_COMMON)
 $(SLICE_STAMPS)/route.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Detailed route)
 
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth.sum

@@ -74,9 +74,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed route
-# Plain fillers fill the rows ahead of routing (fill.tcl); the flow's filler
-# step after routing then finds the rows full. The router runs on its own
-# thread count, fixed like the other stages'.
+# Fillers go in after routing, since the router's antenna repair needs free
+# sites for its diodes. FILL_CELLS holds plain fillers only: the kit's decap
+# cells break M1.b. The router runs on its own thread count, fixed like the
+# other stages'.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_DETAIL_ROUTE_TCL = $(PFB_FLOW)/common/fill.tcl
 export ROUTE_CORES = 8

@@ -5,8 +5,8 @@
 # settings kept here rerun only the stages that read them.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# Plain fillers fill the rows ahead of routing (fill.tcl); decap cells break
-# M1.b beside routed wires. The router runs on its own thread count.
+# Fillers go in after routing, since the router's antenna repair needs free
+# sites for its diodes. They are plain fillers: decap cells break M1.b. The
+# router runs on its own thread count.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_HOME)/flow/common/fill.tcl
 export NUM_CORES = 6
