@@ -40,3 +40,9 @@ scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "reset pins from the chip's reset controller, asynchronous to clk"
+
+# A chain that starts on axi_clk flops passes to core_clk through a latch
+[[allow]]
+what = "latch"
+names = ["u_domain_*/scan_lockup"]
+reason = "scan lockup latches where a chain passes from axi_clk to core_clk"

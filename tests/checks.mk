@@ -26,7 +26,8 @@ EM_TOP_ARGS   = --lef $(CHECKS_TECH_LEF) --power-mw $(TOP_POWER_MW) --macro-mw p
 
 .PHONY: check-domains check-domains-slice check-domains-top check-domains-selftest \
         check-utilisation check-utilisation-selftest \
-        check-em check-em-slice check-em-top check-em-selftest checks-selftest
+        check-em check-em-slice check-em-top check-em-selftest checks-selftest \
+        check-trunk check-trunk-selftest
 
 check-domains: check-domains-slice check-domains-top
 
@@ -69,7 +70,7 @@ define check_must_fail
 	fi
 endef
 
-checks-selftest: check-domains-selftest check-utilisation-selftest check-em-selftest
+checks-selftest: check-domains-selftest check-utilisation-selftest check-em-selftest check-trunk-selftest
 
 check-domains-selftest: $(SLICE_RESULTS)/2_floorplan.odb
 	@mkdir -p $(CHECKS_SELFTEST)
@@ -109,3 +110,26 @@ check-em-selftest: $(SLICE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.o
 	$(call check_must_pass,em_top_good,$(CHECKS_PYTHON) scripts/check_em.py --db $(TOP_RESULTS)/2_floorplan.odb $(EM_TOP_ARGS))
 	$(call check_must_fail,em_narrow,FAIL: VDD TopMetal2 strap 2.00 um,$(CHECKS_PYTHON) scripts/check_em.py --db $(CHECKS_SELFTEST)/em_narrow.odb $(EM_TOP_ARGS))
 	$(call check_must_fail,em_no_limits,FAIL: the technology LEF gives no dc,$(CHECKS_PYTHON) scripts/check_em.py --db $(SLICE_RESULTS)/2_floorplan.odb --lef $(CHECKS_SELFTEST)/no_limits.lef --power-mw $(SLICE_POWER_MW))
+
+# Clock trunk rule of the top
+# The self-test routes only the trunk nets of the top after the clock tree,
+# with the rule, with double spacing at the default width, and bare.
+TRUNK_CTS_DB ?= $(TOP_RESULTS)/4_cts.odb
+
+check-trunk:
+	PFB_DB=$(CHECK_TOP_DB) $(CHECKS_OPENROAD) scripts/check_trunk.tcl
+
+# Each case routes only the trunk nets of the top after the clock tree
+check-trunk-selftest:
+	@test -f $(TRUNK_CTS_DB) || { echo "no top database after the clock tree at $(TRUNK_CTS_DB)"; exit 1; }
+	@mkdir -p $(CHECKS_SELFTEST)
+	@for case in double narrow bare; do \
+	  PFB_DB=$(TRUNK_CTS_DB) PFB_CASE=$$case PFB_OUT=$(CHECKS_SELFTEST)/trunk_$$case.odb \
+	    openroad -no_init -no_splash -exit -threads 4 tests/cases/trunk/trunk_route.tcl \
+	    > $(CHECKS_SELFTEST)/trunk_$$case.route.log 2>&1 \
+	    || { echo "trunk_$$case: no routed database"; tail -5 $(CHECKS_SELFTEST)/trunk_$$case.route.log; exit 1; }; \
+	done
+	$(call check_must_pass,trunk_double,PFB_DB=$(CHECKS_SELFTEST)/trunk_double.odb $(CHECKS_OPENROAD) scripts/check_trunk.tcl)
+	$(call check_must_fail,trunk_narrow,times the default width away from its pins,PFB_DB=$(CHECKS_SELFTEST)/trunk_narrow.odb $(CHECKS_OPENROAD) scripts/check_trunk.tcl)
+	$(call check_must_fail,trunk_bare,has no non-default rule,PFB_DB=$(CHECKS_SELFTEST)/trunk_bare.odb $(CHECKS_OPENROAD) scripts/check_trunk.tcl)
+	$(call check_must_fail,trunk_unrouted,is not routed,PFB_DB=$(TRUNK_CTS_DB) $(CHECKS_OPENROAD) scripts/check_trunk.tcl)

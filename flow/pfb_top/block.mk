@@ -56,10 +56,10 @@ $(TOP_STAMPS)/synth.sum: STAMP_FILES = $(TOP_CONFIG) $(TOP_RTL) constraints/pfb_
 $(TOP_STAMPS)/synth.sum: $(TOP_SLICE_VIEWS)
 $(TOP_STAMPS)/floorplan.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl flow/common/util.tcl \
                                            flow/pfb_top/floorplan.tcl flow/pfb_top/pdn.tcl
-$(TOP_STAMPS)/place.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/resize.tcl flow/pfb_top/place.tcl \
-                                       flow/common/util.tcl
-$(TOP_STAMPS)/clock.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/clock.tcl flow/pfb_top/setup.tcl \
-                                       flow/common/util.tcl
+$(TOP_STAMPS)/place.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/scan.tcl flow/pfb_top/resize.tcl \
+                                       flow/pfb_top/place.tcl flow/common/util.tcl
+$(TOP_STAMPS)/clock.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/clock.tcl flow/pfb_top/trunk.tcl \
+                                       flow/pfb_top/setup.tcl flow/common/util.tcl
 $(TOP_STAMPS)/groute.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl
 $(TOP_STAMPS)/route.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk
 $(TOP_STAMPS)/%.sum: STAMP_CONFIG = true

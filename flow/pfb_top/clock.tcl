@@ -32,10 +32,6 @@ proc add_buffer {name master_name x y input_net} {
 }
 
 if {![info exists ::top_clock_trunk]} {
-  # Trunk rule
-  # Double width and double spacing from the root to each slice clock pin
-  create_ndr -name clock_trunk -width {Metal2:TopMetal1 *2} -spacing {Metal2:TopMetal1 *2}
-
   # Root and sinks
   set root_pin [$block findITerm u_clock_mux/u_cell/X]
   if {$root_pin eq "NULL"} {
@@ -185,14 +181,8 @@ while {abs($registers - $slices - $slice_latency) > 0.06 && $added < 20} {
 utl::info FLW 26 "$added balance buffers: registers [format %.3f $registers] ns, slice pins\
  [format %.3f $slices] ns"
 
-# Trunk rule on the trunk nets
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {$net eq [lindex $::top_clock_trunk 0] || [string match clock_trunk_* $name] ||
-      [string match clock_branch_* $name]} {
-    assign_ndr -ndr clock_trunk -net $name
-  }
-}
+# Trunk rule
+source [file join [file dirname [info script]] trunk.tcl]
 
 # Timing repair after the tree
 # The port budgets count from the mean clock arrival, so the constraints are

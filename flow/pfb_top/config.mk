@@ -91,6 +91,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 10
+# Scan chains, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 # Repair drops repeaters of unfenced nets over the slices, up to 400 um from
