@@ -5,7 +5,8 @@
 FRONT_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci front-top front-slice bench-top bench-slice upset ports xstate \
-        check-tmr check-tmr-slice check-tmr-top check-tmr-selftest early-top
+        check-tmr check-tmr-slice check-tmr-top check-tmr-selftest early-top \
+        check-tmr-final-slice check-tmr-final-top
 
 ci:
 	bash scripts/ci.sh
@@ -41,15 +42,48 @@ check-tmr-slice: $(SLICE_RESULTS)/1_synth.odb
 check-tmr-top: $(TOP_RESULTS)/1_synth.odb
 	python3 scripts/check_tmr.py $(TOP_RESULTS)/1_2_yosys.v pfb_top
 
-# The check must pass the good case and fail each broken one
+# Three domains kept apart after place and route, on the flat netlists
+TMR_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+TMR_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TMR_SLICE_LIB ?= $(SLICE_VIEWS)/pfb_slice_slow.lib
+
+check-tmr-final-slice:
+	python3 scripts/check_tmr.py --flat $(TMR_SLICE_NETLIST) pfb_slice
+
+check-tmr-final-top:
+	python3 scripts/check_tmr.py --flat --liberty $(TMR_SLICE_LIB) $(TMR_TOP_NETLIST) pfb_top
+
+# The check must pass the good cases and fail each broken one, the flat ones
+# with the message named in the case
+CHECK_TMR_LOGS ?= build/check_tmr
+TMR_FLAT_CASES := shared_buffer merged_voter copy_lost single_register undriven unvoted \
+                  voter_lost mirror outside_logic foreign_cell unknown_cell unreadable
+
 check-tmr-selftest:
-	@mkdir -p build
+	@mkdir -p $(CHECK_TMR_LOGS)/cases
 	python3 scripts/check_tmr.py tests/cases/tmr/good.v top
 	@for name in miswired voter_lost; do \
-	  if python3 scripts/check_tmr.py tests/cases/tmr/$$name.v top > build/check_tmr_$$name.log 2>&1; then \
+	  if python3 scripts/check_tmr.py tests/cases/tmr/$$name.v top > $(CHECK_TMR_LOGS)/$$name.log 2>&1; then \
 	    echo "check_tmr passed the bad case $$name"; exit 1; \
 	  else \
 	    echo "check_tmr fails the bad case $$name, as it must"; \
+	  fi; \
+	done
+	python3 tests/cases/tmr/make_flat.py $(CHECK_TMR_LOGS)/cases
+	diff -r -x '*.py' -x good.v -x miswired.v -x voter_lost.v tests/cases/tmr $(CHECK_TMR_LOGS)/cases
+	python3 scripts/check_tmr.py --flat tests/cases/tmr/flat_good.v top
+	@for name in $(TMR_FLAT_CASES); do \
+	  case=tests/cases/tmr/flat_$$name.v; \
+	  log=$(CHECK_TMR_LOGS)/flat_$$name.log; \
+	  expected="$$(sed -n 's|^// expect: ||p' $$case)"; \
+	  if [ -z "$$expected" ]; then \
+	    echo "$$case names no expected message"; exit 1; \
+	  elif python3 scripts/check_tmr.py --flat $$case top > $$log 2>&1; then \
+	    echo "check_tmr passed the bad case flat_$$name"; exit 1; \
+	  elif ! grep -qF -- "$$expected" $$log; then \
+	    echo "check_tmr failed flat_$$name without '$$expected', see $$log"; exit 1; \
+	  else \
+	    echo "check_tmr fails the bad case flat_$$name: $$expected"; \
 	  fi; \
 	done
 
