@@ -54,15 +54,24 @@ module pfb_tb_axi_check (
   logic [1:0] b_held;
   logic [33:0] r_held;
 
+  // The bench starts in reset, and the port is judged only once the reset
+  // has acted: until then the flops hold their power-up values.
   initial begin
     errors = 0;
     core_low = 0;
     core_high = 0;
     core_last_low = 0;
-    axi_low = 0;
+    axi_low = 2;
     axi_high = 0;
     axi_last_low = 0;
     axi_up = 0;
+    aw_count = 0;
+    w_count = 0;
+    b_count = 0;
+    ar_count = 0;
+    r_count = 0;
+    b_pending = 0;
+    r_pending = 0;
   end
 
   function automatic void fail(input string message);
