@@ -181,7 +181,7 @@ proc pfb_top::buffer_tree {net prefix} {
       set x [expr {[tcl::mathop::+ {*}[lmap point $centres {lindex $point 0}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap point $centres {lindex $point 1}]] / [llength $group]}]
       set buffer [pfb_top::add_cell sg13g2_buf_4 $name $x $y NULL]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_out]
       foreach iterm $group {
         $iterm disconnect
         $iterm connect $branch
