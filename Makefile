@@ -48,7 +48,7 @@ $(SLICE_STAMPS)/groute.sum: STAMP_FILES = $(SLICE_COMMON) flow/common/fastroute.
 $(SLICE_STAMPS)/groute.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Global route)
 $(SLICE_STAMPS)/route.sum: STAMP_FILES = $(SLICE_COMMON)
 $(SLICE_STAMPS)/route.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Detailed route)
-$(SLICE_STAMPS)/eco.sum: STAMP_FILES = $(SLICE_COMMON) flow/pfb_slice/eco.tcl
+$(SLICE_STAMPS)/eco.sum: STAMP_FILES = $(SLICE_COMMON) flow/common/eco.tcl
 $(SLICE_STAMPS)/eco.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Timing ECO)
 
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth.sum

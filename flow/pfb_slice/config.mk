@@ -84,4 +84,4 @@ export ROUTE_CORES = 8
 # Timing ECO
 # Repair on the extracted routed database runs in the filler step, ahead of
 # the fillers, and routes the nets that it touched again.
-export PRE_FILLCELL_TCL = $(PFB_FLOW)/pfb_slice/eco.tcl
+export PRE_FILLCELL_TCL = $(PFB_FLOW)/common/eco.tcl

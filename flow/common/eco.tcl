@@ -1,11 +1,11 @@
-# pfb_slice timing ECO on the routed database, ahead of the fillers
+# Timing ECO on the routed database, ahead of the fillers
 
-source $::env(PFB_SETUP)
+source [file join [file dirname [info script]] util.tcl]
 
 # Net names
-# The scan-enable tree gives each branch net its buffer's name, which a flat
-# netlist can't hold and which breaks the parasitics' name map. Such a net
-# takes the name with _out added.
+# The slice's scan-enable tree gives each branch net its buffer's name, which
+# a flat netlist can't hold and which breaks the parasitics' name map. Such a
+# net takes the name with _out added.
 set renamed 0
 foreach net [[pfb::block] getNets] {
   if {[[pfb::block] findInst [$net getName]] ne "NULL"} {
@@ -16,9 +16,9 @@ foreach net [[pfb::block] getNets] {
 utl::info FLW 71 "$renamed nets renamed apart from their cells"
 
 # Extracted parasitics
-# Placement parasitics hid the long voter nets that cross the columns: on
-# the routed slice an input port buffer (buf_1) drove 0.38 pF with a 2.4 ns
-# slew. Repair here sees the extracted nets.
+# Placement parasitics hid the long voter nets: on the routed slice an input
+# port buffer (buf_1) drove 0.38 pF with a 2.4 ns slew. Repair here sees the
+# extracted nets.
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
@@ -29,7 +29,7 @@ report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
 # Pins of every net before the repair, to find the nets that it touches
-proc pfb_slice::net_pins {net} {
+proc pfb::net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -42,7 +42,7 @@ proc pfb_slice::net_pins {net} {
 set before [dict create]
 foreach net [[pfb::block] getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
-    dict set before [$net getName] [pfb_slice::net_pins $net]
+    dict set before [$net getName] [pfb::net_pins $net]
   }
 }
 
@@ -59,12 +59,20 @@ check_placement
 # net that took over a removed buffer's loads keeps its name, and its old
 # wires would join the new ones at an angle (DRT-1010).
 set touched {}
+# The router also stops (DRT-1010) on the short angled jogs that it left at
+# port and SRAM pins, so nets on those pins are routed again too.
 foreach net [[pfb::block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [pfb_slice::net_pins $net]} {
+  set on_macro [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set on_macro 1
+    }
+  }
+  if {$on_macro || ![dict exists $before $name] || [dict get $before $name] ne [pfb::net_pins $net]} {
     lappend touched $net
   }
 }
