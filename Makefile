@@ -48,8 +48,8 @@ $(SLICE_STAMPS)/groute.sum: STAMP_FILES = $(SLICE_COMMON) flow/common/fastroute.
 $(SLICE_STAMPS)/groute.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Global route)
 $(SLICE_STAMPS)/route.sum: STAMP_FILES = $(SLICE_COMMON)
 $(SLICE_STAMPS)/route.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Detailed route)
-$(SLICE_STAMPS)/eco.sum: STAMP_FILES = $(SLICE_COMMON) flow/common/eco.tcl
-$(SLICE_STAMPS)/eco.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Timing ECO)
+$(SLICE_STAMPS)/names.sum: STAMP_FILES = flow/pfb_slice/names.tcl
+$(SLICE_STAMPS)/names.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Net names)
 
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth.sum
 	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -71,13 +71,13 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/clock.s
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/groute.sum
 	$(SLICE_ORFS) do-5_1_grt
 
-# Detailed route and the timing ECO on their own thread count, then the
+# Detailed route and the filler step on their own thread count, then the
 # flow's final report and the GDS
 SLICE_ROUTE_CORES = $(shell sed -n 's/^export ROUTE_CORES *= *//p' $(SLICE_CONFIG))
 $(SLICE_RESULTS)/5_2_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route.sum
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) do-5_2_route
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_2_route.odb $(SLICE_STAMPS)/eco.sum
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_2_route.odb $(SLICE_STAMPS)/names.sum
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb

@@ -81,7 +81,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ROUTE_CORES = 8
 
-# Timing ECO
-# Repair on the extracted routed database runs in the filler step, ahead of
-# the fillers, and routes the nets that it touched again.
-export PRE_FILLCELL_TCL = $(PFB_FLOW)/common/eco.tcl
+# Net names
+# The filler step first renames the nets that share a cell's name.
+export PRE_FILLCELL_TCL = $(PFB_FLOW)/pfb_slice/names.tcl

@@ -61,7 +61,7 @@ $(TOP_STAMPS)/place.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/scan.tcl flow/
 $(TOP_STAMPS)/clock.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/clock.tcl flow/pfb_top/trunk.tcl \
                                        flow/pfb_top/setup.tcl flow/common/util.tcl
 $(TOP_STAMPS)/groute.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl
-$(TOP_STAMPS)/route.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/common/eco.tcl flow/common/util.tcl
+$(TOP_STAMPS)/route.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk
 $(TOP_STAMPS)/%.sum: STAMP_CONFIG = true
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sum

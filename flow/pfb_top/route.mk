@@ -11,7 +11,3 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export NUM_CORES = 6
 
-# Timing ECO on the extracted routed database, in the filler step ahead of
-# the fillers: the global-route repair is skipped, and the routed top read
-# slews of 5.4 ns behind the register map's voters.
-export PRE_FILLCELL_TCL = $(PROJECT_HOME)/flow/common/eco.tcl
