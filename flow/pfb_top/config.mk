@@ -111,5 +111,12 @@ export SETUP_SLACK_MARGIN = 0.0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/setup.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on the global routes: the slices' output buffers (buf_1, sized for
+# the slice's 20 fF port load) drove up to 0.48 pF into the merge voters, and
+# the routed top read slews of up to 5.4 ns.
+export SKIP_INCREMENTAL_REPAIR = 0
+# With the scan chains, 35 overflows stayed after 30 extra passes, all at the
+# strip between store SRAM a and the north-west slice's port edge. The
+# router continues and the detailed router clears them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_REPORT_METRICS = 1

@@ -83,7 +83,8 @@ dict for {position inst} $slices {
 }
 
 # Rows stop at the slices
-# Rows run on under the store SRAMs and in the channels between the slices.
+# Rows run on in the channels between the slices, and under the store SRAMs
+# until the power grid cuts them there.
 # The global placer counts a placement blockage, or an empty fence, against
 # every fence. The channels so hold no logic, only the port buffers and
 # repeaters of the unfenced nets that run down them.

@@ -74,6 +74,13 @@ set spine_strap 6.0
 set top_strap 10.0
 
 if {!$grid_built} {
+  # Rows under the store
+  # The rows ran on under the SRAMs, and with them the Metal1 rails and
+  # their via stacks to TopMetal1, which met the SRAMs' own Metal1 (27,037
+  # faults at sign-off on a routed top). The rows are cut there now, ahead of
+  # the grid, with the macro grid's halo.
+  cut_rows -halo_width_x 4 -halo_width_y 4
+
   # Supply connections
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VDD -pin_pattern {^VDD!$}
