@@ -176,6 +176,8 @@ ci-flow:
 
 include tests/tests.mk
 include tests/checks.mk
+include tests/netlist.mk
+include tests/flat.mk
 
 # Sign-off inputs
 # signoff reads each level's synthesis netlist, final database and GDS from

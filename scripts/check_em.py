@@ -2,9 +2,13 @@
 #
 #   openroad -python -exit scripts/check_em.py --db build/.../2_floorplan.odb \
 #     --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --power-mw 35 --estimate
+#   openroad -python -exit scripts/check_em.py --db build/.../6_final.odb --lef ... \
+#     --power-report build/signoff/pfb_top/report.json --macro-report pfb_slice=build/signoff/pfb_slice/report.json
 
 import argparse
 import bisect
+import json
+import math
 import re
 import sys
 import time
@@ -21,15 +25,19 @@ def parse_args():
     parser = argparse.ArgumentParser(prog="check_em.py")
     parser.add_argument("--db", required=True, help="database with the power grid")
     parser.add_argument("--lef", required=True, help="technology LEF with RESISTANCE and DCCURRENTDENSITY")
-    parser.add_argument("--power-mw", type=float, required=True,
-                        help="the block's power at the workload, macros included")
+    power = parser.add_mutually_exclusive_group(required=True)
+    power.add_argument("--power-mw", type=float, help="the block's power at the workload, macros included")
+    power.add_argument("--power-report", metavar="REPORT_JSON",
+                       help="signoff's report.json of the block, whose figure power_mw is the measured power")
     parser.add_argument("--macro-mw", action="append", default=[], metavar="MASTER=MW",
-                        help="power of each instance of a macro, taken out of --power-mw")
+                        help="power of each instance of a macro, taken out of the block's power")
+    parser.add_argument("--macro-report", action="append", default=[], metavar="MASTER=REPORT_JSON",
+                        help="as --macro-mw, with the power_mw of the macro's own signoff report")
     parser.add_argument("--volts", type=float, default=1.2)
     parser.add_argument("--factor", type=float, default=1.25, help="current multiple judged")
     parser.add_argument("--derating", type=float, default=0.5, help="share of the LEF limit allowed")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
-    parser.add_argument("--estimate", action="store_true", help="the power figure is an estimate")
+    parser.add_argument("--estimate", action="store_true", help="the --power-mw figure is an estimate")
     parser.add_argument("--spread", choices=["auto", "rails", "cells"], default="auto",
                         help="cell current along the rails, or at each placed cell (auto: cells when all are placed)")
     return parser.parse_args()
@@ -72,6 +80,30 @@ def layer_data(lef_layers, name, what):
     if name not in lef_layers or lef_layers[name][what] is None:
         raise CheckError(f"the technology LEF gives no {what} for {name}")
     return lef_layers[name][what]
+
+
+# Measured power
+# signoff's power check writes power_mw only when the workload's activity and
+# period were accepted, so a report without it has no measured power.
+def report_power(path):
+    try:
+        with open(path) as file:
+            report = json.load(file)
+    except json.JSONDecodeError as error:
+        raise CheckError(f"{path} is not a report that can be read: {error}")
+    figures = report.get("figures") if isinstance(report, dict) else None
+    power_mw = figures.get("power_mw") if isinstance(figures, dict) else None
+    if isinstance(power_mw, bool) or not isinstance(power_mw, (int, float)) \
+            or not math.isfinite(power_mw) or power_mw <= 0:
+        raise CheckError(f"{path} has no power_mw figure")
+    checks = report.get("checks")
+    check = checks.get("power") if isinstance(checks, dict) else None
+    check = check if isinstance(check, dict) else {}
+    print(f"power: {power_mw:.4g} mW from {path} ({report.get('name', 'no name')}, "
+          f"verdict {report.get('verdict', 'none')}, power check {check.get('status', 'not listed')})")
+    for text in check.get("notes") or []:
+        print(f"  power note: {text}")
+    return float(power_mw)
 
 
 class Grid:
@@ -422,7 +454,7 @@ def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw):
             open_area -= area
     rest = total - sum(listed.values())
     if rest < 0.0:
-        raise CheckError("the listed macros draw more than --power-mw")
+        raise CheckError("the listed macros draw more than the block's power")
     per_um2 = rest / open_area
     macro_current = dict(listed)
     for name, inst in macros.items():
@@ -530,7 +562,7 @@ def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw):
         if at_ends[edge] >= worst[item] and item not in where:
             where[item] = edge
 
-    source = "estimate" if args.estimate else "power figure"
+    source = args.power_source
     print(f"{net_name}: {total * 1e3:.2f} mA = {args.factor} x {power_mw} mW ({source}) / {args.volts} V; "
           f"cells {cell_current * 1e3:.2f} mA spread over {'their rails' if mode == 'rails' else 'each placed cell'}, "
           f"macros {sum(macro_current.values()) * 1e3:.2f} mA at their pins")
@@ -609,10 +641,24 @@ def main():
     args = parse_args()
     try:
         lef_layers = parse_lef(args.lef)
+        if args.power_report is not None:
+            if args.estimate:
+                raise CheckError("--estimate goes with --power-mw; a report's power_mw is measured")
+            args.power_mw = report_power(args.power_report)
+            args.power_source = f"power_mw of {args.power_report}"
+        else:
+            args.power_source = "estimate" if args.estimate else "power figure"
         macro_mw = {}
-        for entry in args.macro_mw:
-            master, _, value = entry.partition("=")
-            macro_mw[master] = float(value)
+        for entries, read in ((args.macro_mw, float), (args.macro_report, report_power)):
+            for entry in entries:
+                master, _, value = entry.partition("=")
+                if not master or not value:
+                    raise CheckError(f"{entry} is not MASTER=VALUE")
+                if master in macro_mw:
+                    raise CheckError(f"the power of {master} is given twice")
+                macro_mw[master] = read(value)
+        if args.power_report is not None and args.macro_mw:
+            print("note: the --macro-mw figures are given by hand, not measured")
         db = odb.dbDatabase.create()
         odb.read_db(db, args.db)
         if db.getChip() is None:

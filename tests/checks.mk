@@ -16,8 +16,8 @@ CHECK_TOP_DB ?= $(lastword $(wildcard $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESUL
 CHECK_FINAL ?= $(if $(filter %/6_final.odb,$(CHECK_SLICE_DB)),1,0)
 
 # Power at the peak workload
-# These are the first estimates of the specification, until the power run on
-# the routed database gives power_mw; drop EM_ESTIMATE then.
+# These are the first estimates of the specification, for check-em-estimate
+# and the self-test.
 SLICE_POWER_MW ?= 35
 TOP_POWER_MW   ?= 152
 EM_ESTIMATE    ?= --estimate
@@ -26,7 +26,7 @@ EM_TOP_ARGS   = --lef $(CHECKS_TECH_LEF) --power-mw $(TOP_POWER_MW) --macro-mw p
 
 .PHONY: check-domains check-domains-slice check-domains-top check-domains-selftest \
         check-utilisation check-utilisation-selftest \
-        check-em check-em-slice check-em-top check-em-selftest checks-selftest \
+        check-em check-em-slice check-em-top check-em-estimate check-em-selftest checks-selftest \
         check-trunk check-trunk-selftest
 
 check-domains: check-domains-slice check-domains-top
@@ -42,10 +42,21 @@ check-utilisation:
 
 check-em: check-em-slice check-em-top
 
+# Power at the peak workload, as sign-off measured it on the final databases
+SLICE_POWER_REPORT ?= build/signoff/pfb_slice/report.json
+TOP_POWER_REPORT   ?= build/signoff/pfb_top/report.json
+
 check-em-slice:
-	$(CHECKS_PYTHON) scripts/check_em.py --db $(CHECK_SLICE_DB) $(EM_SLICE_ARGS)
+	$(CHECKS_PYTHON) scripts/check_em.py --db $(CHECK_SLICE_DB) --lef $(CHECKS_TECH_LEF) \
+	  --power-report $(SLICE_POWER_REPORT)
 
 check-em-top:
+	$(CHECKS_PYTHON) scripts/check_em.py --db $(CHECK_TOP_DB) --lef $(CHECKS_TECH_LEF) \
+	  --power-report $(TOP_POWER_REPORT) --macro-report pfb_slice=$(SLICE_POWER_REPORT)
+
+# The estimates of the specification, while no sign-off power run exists
+check-em-estimate:
+	$(CHECKS_PYTHON) scripts/check_em.py --db $(CHECK_SLICE_DB) $(EM_SLICE_ARGS)
 	$(CHECKS_PYTHON) scripts/check_em.py --db $(CHECK_TOP_DB) $(EM_TOP_ARGS)
 
 # Self-tests
@@ -110,6 +121,10 @@ check-em-selftest: $(SLICE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.o
 	$(call check_must_pass,em_top_good,$(CHECKS_PYTHON) scripts/check_em.py --db $(TOP_RESULTS)/2_floorplan.odb $(EM_TOP_ARGS))
 	$(call check_must_fail,em_narrow,FAIL: VDD TopMetal2 strap 2.00 um,$(CHECKS_PYTHON) scripts/check_em.py --db $(CHECKS_SELFTEST)/em_narrow.odb $(EM_TOP_ARGS))
 	$(call check_must_fail,em_no_limits,FAIL: the technology LEF gives no dc,$(CHECKS_PYTHON) scripts/check_em.py --db $(SLICE_RESULTS)/2_floorplan.odb --lef $(CHECKS_SELFTEST)/no_limits.lef --power-mw $(SLICE_POWER_MW))
+	printf '{"figures": {"power_mw": $(SLICE_POWER_MW)}}\n' > $(CHECKS_SELFTEST)/power.json
+	printf '{"figures": {}}\n' > $(CHECKS_SELFTEST)/no_power.json
+	$(call check_must_pass,em_slice_report,$(CHECKS_PYTHON) scripts/check_em.py --db $(SLICE_RESULTS)/2_floorplan.odb --lef $(CHECKS_TECH_LEF) --power-report $(CHECKS_SELFTEST)/power.json)
+	$(call check_must_fail,em_no_power,FAIL: .*no power_mw figure,$(CHECKS_PYTHON) scripts/check_em.py --db $(SLICE_RESULTS)/2_floorplan.odb --lef $(CHECKS_TECH_LEF) --power-report $(CHECKS_SELFTEST)/no_power.json)
 
 # Clock trunk rule of the top
 # The self-test routes only the trunk nets of the top after the clock tree,
