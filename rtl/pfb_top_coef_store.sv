@@ -49,6 +49,7 @@ module pfb_top_coef_store (
   logic [7:0]  scrub_address_q;
   logic        scrub_pending_q;
   logic        axi_read_q;
+  logic [1:0]  read_age_q;
 
   // Voted copies
   logic [15:0] capture;
@@ -56,6 +57,9 @@ module pfb_top_coef_store (
   logic [7:0]  scrub_address;
   logic        scrub_pending;
   logic        axi_read;
+  logic [1:0]  read_age;
+  logic        capture_upset;
+  logic        control_upset;
 
   logic [15:0] peer_1_capture;
   logic [15:0] peer_2_capture;
@@ -80,17 +84,32 @@ module pfb_top_coef_store (
 
   // The capture register leads the state vector, so its peer copies can be
   // picked out for the scrub compare.
-  assign state = {capture_q, broadcast_q, scrub_address_q, scrub_pending_q, axi_read_q};
+  assign state = {capture_q, broadcast_q, scrub_address_q, scrub_pending_q, axi_read_q, read_age_q};
+
+  // The capture register holds read data two cycles after a read and
+  // whatever the SRAM outputs otherwise, so its compare counts as an upset
+  // only then (read_age[1]).
+  pfb_vote #(
+    .WIDTH(16)
+  ) u_vote_capture (
+    .own   (state[pfb_top_pkg::STORE_STATE_BITS-1 -: 16]),
+    .peer_1(peer_1_state[pfb_top_pkg::STORE_STATE_BITS-1 -: 16]),
+    .peer_2(peer_2_state[pfb_top_pkg::STORE_STATE_BITS-1 -: 16]),
+    .voted (capture),
+    .upset (capture_upset)
+  );
 
   pfb_vote #(
-    .WIDTH(pfb_top_pkg::STORE_STATE_BITS)
+    .WIDTH(pfb_top_pkg::STORE_STATE_BITS - 16)
   ) u_vote (
-    .own   (state),
-    .peer_1(peer_1_state),
-    .peer_2(peer_2_state),
-    .voted ({capture, broadcast, scrub_address, scrub_pending, axi_read}),
-    .upset (upset)
+    .own   (state[pfb_top_pkg::STORE_STATE_BITS-17:0]),
+    .peer_1(peer_1_state[pfb_top_pkg::STORE_STATE_BITS-17:0]),
+    .peer_2(peer_2_state[pfb_top_pkg::STORE_STATE_BITS-17:0]),
+    .voted ({broadcast, scrub_address, scrub_pending, axi_read, read_age}),
+    .upset (control_upset)
   );
+
+  assign upset = control_upset | (capture_upset & read_age[1]);
 
   assign peer_1_capture = peer_1_state[pfb_top_pkg::STORE_STATE_BITS-1 -: 16];
   assign peer_2_capture = peer_2_state[pfb_top_pkg::STORE_STATE_BITS-1 -: 16];
@@ -131,6 +150,7 @@ module pfb_top_coef_store (
       scrub_address_q <= '0;
       scrub_pending_q <= 1'b0;
       axi_read_q <= 1'b0;
+      read_age_q <= '0;
     end else begin
       store_read_q <= broadcast_read | (axi_access & ~command_write) | scrub_read;
       store_write_q <= (axi_access & command_write) | scrub_write;
@@ -161,6 +181,7 @@ module pfb_top_coef_store (
       scrub_address_q <= scrub_check ? scrub_address + 8'd1 : scrub_address;
       scrub_pending_q <= scrub_read | (scrub_pending & ~scrub_check);
       axi_read_q <= (axi_access & ~command_write) | (axi_read & (phase != 4'd10));
+      read_age_q <= {read_age[0], store_read_q};
     end
   end
 
