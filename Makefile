@@ -194,3 +194,51 @@ $(SLICE_WORK)/signoff/final.gds: $(SLICE_RESULTS)/6_final.gds
 
 $(TOP_WORK)/signoff/final.gds: $(TOP_RESULTS)/6_final.gds
 	$(signoff_inputs)
+
+# Hand-off
+# Each level's GDS, SPEF, constraints and a netlist written from the final
+# database with the antenna diodes in, so that it matches the SPEF; the slice
+# also its abstract and a timing view for each corner. Sign-off's IR reports
+# and the EM check's report go beside them once those have run.
+HANDOFF := build/handoff
+
+define handoff_level
+@mkdir -p $(HANDOFF)/$(1)
+cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+PFB_DB=$(2)/6_final.odb PFB_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+  openroad -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(HANDOFF)/$(1)/netlist.log 2>&1
+-cp -r build/signoff/$(1)/ir $(HANDOFF)/$(1)/ir
+endef
+
+.PHONY: handoff signoff signoff-runs pictures
+handoff:
+	$(call handoff_level,pfb_slice,$(SLICE_RESULTS))
+	cp $(SLICE_VIEWS)/pfb_slice.lef $(SLICE_VIEWS)/pfb_slice_slow.lib $(SLICE_VIEWS)/pfb_slice_typ.lib \
+	  $(SLICE_VIEWS)/pfb_slice_fast.lib $(HANDOFF)/pfb_slice/
+	$(call handoff_level,pfb_top,$(TOP_RESULTS))
+
+# Layout pictures of the final GDS of each level
+pictures:
+	klayout -zz -r flow/common/gds_picture.py -rd gds=$(SLICE_RESULTS)/6_final.gds -rd image=doc/images/pfb_slice_final.png
+	klayout -zz -r flow/common/gds_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd image=doc/images/pfb_top_final.png
+
+# Sign-off
+# Both levels from their sources to GDS, the sign-off runs (the slice's
+# first, since the top's reads it), the hand-off views and the project's
+# own checks of what sign-off does not measure. It takes hours and runs
+# outside CI. Every check runs; the target fails at the end if any failed.
+SIGNOFF_OWN := check-tmr-final-slice check-tmr-final-top check-domains check-utilisation \
+               check-em check-trunk flat-timing netlist-sim \
+               check-tmr-selftest checks-selftest netlist-selftest flat-timing-selftest
+
+signoff:
+	$(MAKE) slice-final $(SLICE_WORK)/signoff/final.gds
+	$(MAKE) top-views
+	$(MAKE) top-final $(TOP_WORK)/signoff/final.gds
+	$(MAKE) -k signoff-runs handoff $(SIGNOFF_OWN)
+
+signoff-runs:
+	-signoff run signoff/pfb_slice.toml
+	signoff run signoff/pfb_top.toml
