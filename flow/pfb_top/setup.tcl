@@ -144,3 +144,18 @@ proc pfb_top_port_buffers_home {} {
 
 pfb_top_port_buffers_home
 pfb_top_group_buffers
+
+# Legalisation after global-route repair
+# The flow legalises repair's buffers with the default reach of 100 rows,
+# and repeaters of long nets over the slices can lie over 450 um from the
+# nearest row of the spine or the channel (DPL-0036 on twelve of them at
+# 100 rows and again at 450 um). Legalisation may take them to any row.
+if {[info commands pfb_top_stock_detailed_placement] eq ""} {
+  rename detailed_placement pfb_top_stock_detailed_placement
+  proc detailed_placement {args} {
+    if {[lsearch -exact $args -max_displacement] < 0} {
+      lappend args -max_displacement {3100 2700}
+    }
+    pfb_top_stock_detailed_placement {*}$args
+  }
+}
