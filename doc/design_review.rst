@@ -28,7 +28,7 @@ part of it has run, and ``open`` where it has not run yet.
        registers, voters and SRAM.
      - Netlist check of three registers and three voters per voted bit, each
        in its own domain; upset injection on RTL and on the final netlist.
-     - partly: the netlist check passes on both synthesized levels and upset injection on RTL passes; the final netlists are not built yet
+     - partly: the netlist check passes on both synthesized levels and upset injection on RTL passes. On the final slice netlist (slice-final-5) the flat check finds no cell that combines copies, and fails on 430 repair and port buffers that carry one copy into two or three domains' voters; upset injection on the final netlist has not run
 
    * - R2
      - With the readout in the same half as the next frame's branch writes,
@@ -120,7 +120,8 @@ part of it has run, and ``open`` where it has not run yet.
        slice-groute-5). Metal3 and Metal5 use 64 to 70% of their tracks at
        the column boundaries, but the route guides fill 102% of Metal3 across
        the middle of column ``b``, where the peer copies of ``a`` and ``c``
-       meet; detailed routing has not shown whether that closes
+       meet. Detailed routing ended with no violation (slice-route-5), but
+       the long voter nets across the columns miss timing
    * - R10
      - A TopVia2 tap of seven cuts carrying 31 mA drops 0.8% of the supply,
        almost the top's whole share.
@@ -147,7 +148,7 @@ part of it has run, and ``open`` where it has not run yet.
        macro outlines, measured by the project's own script beside
        sign-off's.
      - Utilisation check on the placed and final slice.
-     - open: no final slice yet
+     - partly: the final slice reads 55.4% by the specification's definition and 63.3% as sign-off counts it (slice-final-5)
 
    * - S1
      - Three different store copies are voted by the scrubber; an AXI load of

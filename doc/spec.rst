@@ -13,6 +13,9 @@ The ports, registers and the outcome of every collision are in the interface
 document. The review findings and the tests that cover them
 are in the design review table.
 
+The RTL is frozen at commit 60361c2. A later change needs a reason from a
+report, a review or a failing test.
+
 Levels and names
 ----------------
 

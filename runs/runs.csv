@@ -14,3 +14,6 @@ top-groute-1,pfb_top,db7478a,groute,-0.576,-2.718,0.016,0,,34230,450151,26.0,no 
 slice-place-5,pfb_slice,248f871,place,-0.278,-5.336,,,,59063,698297,52.2,legal database with scan chains and a buffer tree per domain's scan enable; measured in a separate session; clock port driven by buf_8 in run 5; area is standard cells only
 slice-groute-5,pfb_slice,248f871,groute,-0.493,-11.099,,0,,60562,740342,55.4,placement parasitics in a separate session; the flow's own report with global-route parasitics reads -1.245 (FLW-0009); 0 overflow; Metal2 67% and Metal3 68% used; area is standard cells only
 slice-cts-5,pfb_slice,248f871,cts,-0.493,-11.042,0.052,,,,,,propagated clock after the tree's repair; measured in a separate session; clock port driven by buf_8 in run 5
+slice-route-5,pfb_slice,bee2b67,route,-1.20,-105.3,,,0,60624,740680,55.4,detailed route of slice-groute-5 (37 min on 8 threads): 0 router violations and 0 antenna violations after one repair; WNS and TNS from the flow's final report on extracted parasitics; a first attempt with fillers placed before routing stopped with DPL-0036
+slice-final-5,pfb_slice,1ef2590,final,-1.683,-256.1,0.066,,0,60624,740680,55.4,signoff run (whole): 27 checks pass, slack and electrical fail, record not written; setup at slow with max RC, hold at fast; DRC and LVS clean; power 51.7 mW; IR 0.09%; utilisation by the specification's definition (check_utilisation); sign-off's utilisation_pct 63.3
+top-route-1,pfb_top,db7478a,final,,,,0,0,,,,rehearsal: top-groute-1 detail-routed (59 min on 6 threads, 0 violations) and streamed; no top scan chains, no repair after the tree; signoff run found Metal1 rails under the store SRAMs, -2.70 ns setup and 5.4 ns slews; see top-route-1.rst
