@@ -10,7 +10,7 @@ export DESIGN_NICKNAME = pfb_slice
 export PLATFORM        = ihp-sg13g2
 
 # Runs repeat exactly only with a fixed thread count and seed
-export NUM_CORES = 6
+export NUM_CORES = 2
 export OR_SEED   = 1
 
 # Sources and constraints
@@ -49,12 +49,16 @@ export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
 
 # Placement
-# Timing-driven global placement buffers nets as it goes, and those buffers
-# join no fence: they crowd the channels until the placer stops converging.
-# Buffers come from the resizing step instead, once the fences have placed
-# each domain in its column.
+# Global placement weights the nets of failing paths, so that the voters,
+# the MAC products and their registers gather along the paths that cross
+# the columns (slice-groute-8 lost 1.15 ns on one product's D net alone).
+# Its trial repairs are undone (keep at overflow 0), because kept buffers
+# join no fence and crowd the channels until the placer stops converging.
+# Buffers come from the resizing step, once the fences have placed each
+# domain in its column.
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PFB_FLOW)/pfb_slice/scan.tcl
 
