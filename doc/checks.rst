@@ -288,10 +288,10 @@ there, because whether it is harmless depends on where it stands.
 standard cell stands. Region ``a``, ``b`` or ``c`` is the bounding box of that
 domain's fences (``domain_a`` in the slice, ``domain_a_capture``, ``_store``
 and ``_merge`` at the top), so the SRAM keep-outs inside a column and the
-lanes between the sections of one band count as the domain's own. The slice
-releases its fences ahead of antenna repair, so the check reads them from the
-database when present and otherwise from the record that the floorplan keeps
-in it (block properties ``pfb_fence_NAME``). A channel is the gap between two
+lanes between the sections of one band count as the domain's own. The fences
+are removed before legalisation, so the check reads them from the database
+when present and otherwise from the record that the floorplan keeps in it
+(block properties ``pfb_fence_NAME``). A channel is the gap between two
 regions that face each other. The top's ``ports_east`` and ``ports_west``
 fences are its port strips.
 

@@ -159,7 +159,7 @@ foreach domain {a b c} {
 
 # Domain fences
 # The fence rectangles are recorded in the database when the floorplan makes
-# them. The slice releases its regions ahead of antenna repair, so where they
+# them. The regions themselves are removed before legalisation, so where they
 # still exist they must be exclusive and match the record.
 set fence_box [dict create]
 set fence_pieces [dict create]

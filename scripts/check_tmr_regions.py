@@ -54,9 +54,9 @@ def top_port_domain(name):
 
 
 # Regions
-# The slice releases its fences ahead of antenna repair, so its final
-# database holds only the floorplan's record of them (block properties
-# pfb_fence_NAME). The regions themselves are read when present.
+# The fences steer global placement and are removed before legalisation, so
+# a final database normally holds only the floorplan's record of them (block
+# properties pfb_fence_NAME). The regions themselves are read when present.
 # A domain's region is the bounding box of its fences: the SRAM keep-outs
 # inside a column, and the lanes between the sections of one band at the top,
 # count as the domain's own.

@@ -77,18 +77,18 @@ $(SLICE_VIEWS)/views.sha256: $(TOP_SLICE_VIEWS) $(SLICE_VIEWS)/pfb_slice.gds
 # Every stamp holds the whole config.mk, since its sections share variables
 $(TOP_STAMPS)/synth.sum: STAMP_FILES = $(TOP_CONFIG) $(TOP_RTL) constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
 $(TOP_STAMPS)/synth.sum: $(TOP_SLICE_VIEWS)
-$(TOP_STAMPS)/floorplan.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl flow/pfb_top/regions.tcl flow/common/regions.tcl flow/common/congestion_policy.tcl flow/common/util.tcl \
+$(TOP_STAMPS)/floorplan.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/util.tcl \
                                            flow/pfb_top/floorplan.tcl flow/pfb_top/pdn.tcl flow/common/parasitics.tcl
 $(TOP_STAMPS)/place.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/scan.tcl flow/pfb_top/resize.tcl \
-                                       flow/pfb_top/place.tcl flow/pfb_top/setup.tcl flow/pfb_top/regions.tcl flow/common/regions.tcl flow/common/congestion_policy.tcl flow/common/util.tcl \
+                                       flow/pfb_top/place.tcl flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/util.tcl \
                                        flow/common/parasitics.tcl
 $(TOP_STAMPS)/clock.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/clock.tcl flow/pfb_top/trunk.tcl \
-                                       flow/pfb_top/setup.tcl flow/pfb_top/regions.tcl flow/common/regions.tcl flow/common/congestion_policy.tcl flow/common/util.tcl flow/common/parasitics.tcl
-$(TOP_STAMPS)/groute.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl flow/pfb_top/regions.tcl flow/common/regions.tcl flow/common/congestion_policy.tcl flow/common/parasitics.tcl \
+                                       flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/util.tcl flow/common/parasitics.tcl
+$(TOP_STAMPS)/groute.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/parasitics.tcl \
                                         flow/pfb_top/groute.tcl flow/common/util.tcl
 $(TOP_STAMPS)/route.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/common/parasitics.tcl
 $(TOP_STAMPS)/hold.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/hold.tcl \
-                                      flow/pfb_top/setup.tcl flow/pfb_top/regions.tcl flow/common/regions.tcl constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
+                                      flow/pfb_top/setup.tcl constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
 $(TOP_STAMPS)/%.sum: STAMP_CONFIG = true
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sum

@@ -4,8 +4,6 @@
 # hand the domain trees to its own clock_tree_synthesis, and as POST_CTS_TCL
 # to mend and balance the trees, apply the trunk rule, repair timing and
 # report the leaves.
-source [file join [file dirname [info script]] regions.tcl]
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_buffer sg13g2_buf_8

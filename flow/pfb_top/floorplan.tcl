@@ -211,7 +211,8 @@ set fence(ports,east) [list [list [expr {$core_east - $port_width}] $fence_low $
 set fence(ports,west) [list [list $core_west $fence_low [expr {$core_west + $port_width}] $fence_high]]
 
 # Fence edges sit on the site and row grid. Each fence's rectangles are also
-# kept as a property of the block, which the checks read.
+# kept as a property of the block, because the fences are removed ahead of
+# legalisation.
 set row [lindex [$block getRows] 0]
 set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
 set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]

@@ -2,14 +2,6 @@
 
 source [file join [file dirname [info script]] .. common util.tcl]
 
-# Cells into their regions
-# The cells are legalised into their domains' regions ahead of the setup
-# repair, so that repair sees where they will stand. Repair otherwise leaves
-# buffers in the lanes between the bands, and the legaliser then takes those
-# beside store SRAM a round the SRAM, far off their nets.
-source [file join [file dirname [info script]] setup.tcl]
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-
 # Placed timing is judged after this repair, as in the slice, so that the
 # figure includes the sizing and buffering that the later stages would add
 # anyway.

@@ -29,8 +29,8 @@ set_global_routing_layer_adjustment TopMetal1 0.20
 # placement. One driven from a fenced cell joins that cell's group, and one
 # driven from an unfenced cell joins the group of its loads if they all
 # share one. Clock buffers and buffers that feed several domains keep no
-# group here. regions.tcl checks every group against the copy that the cell
-# carries at each legalisation.
+# group. The fences are emptied ahead of legalisation (place.tcl), so
+# buffers added later join none.
 proc pfb_top_buffer_group {inst} {
   set input [$inst findITerm A]
   set output [$inst findITerm X]
@@ -180,6 +180,3 @@ if {[info commands pfb_top_stock_repair_timing_helper] eq "" && [info commands r
     pfb_top_stock_repair_timing_helper {*}$args
   }
 }
-
-# Domain regions held through every legalisation
-source [file join [file dirname [info script]] regions.tcl]
