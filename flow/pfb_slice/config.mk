@@ -103,6 +103,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ROUTE_CORES = 8
 
+# The router ends after 30 passes. In run 8 it reached 2 violations at the
+# 21st (one Metal2 spacing between a signal net and a clock net) and held
+# them for 32 more. What it leaves is judged by sign-off's DRC.
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # Net names
 # The filler step first renames the nets that share a cell's name.
 export PRE_FILLCELL_TCL = $(PFB_FLOW)/pfb_slice/names.tcl

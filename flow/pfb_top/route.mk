@@ -11,3 +11,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export NUM_CORES = 6
 
+# The router ends after 30 passes, as in the slice. The router of top run 9
+# held about 150 violations from its 6th pass to its 15th.
+export DETAILED_ROUTE_END_ITERATION = 30
+
