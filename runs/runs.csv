@@ -15,15 +15,15 @@ slice-place-5,pfb_slice,248f871,place,-0.278,-5.336,,,,59063,698297,52.2,legal d
 slice-groute-5,pfb_slice,248f871,groute,-0.493,-11.099,,0,,60562,740342,55.4,placement parasitics in a separate session; the flow's own report with global-route parasitics reads -1.245 (FLW-0009); 0 overflow; Metal2 67% and Metal3 68% used; area is standard cells only
 slice-cts-5,pfb_slice,248f871,cts,-0.493,-11.042,0.052,,,,,,propagated clock after the tree's repair; measured in a separate session; clock port driven by buf_8 in run 5
 slice-route-5,pfb_slice,bee2b67,route,-1.20,-105.3,,,0,60624,740680,55.4,detailed route of slice-groute-5 (37 min on 8 threads): 0 router violations and 0 antenna violations after one repair; WNS and TNS from the flow's final report on extracted parasitics; a first attempt with fillers placed before routing stopped with DPL-0036
-slice-final-5,pfb_slice,1ef2590,final,-1.683,-256.1,0.066,,0,60624,740680,55.4,signoff run (whole): 27 checks pass, slack and electrical fail, record not written; setup at slow with max RC, hold at fast; DRC and LVS clean; power 51.7 mW; IR 0.09%; utilisation by the specification's definition (check_utilisation); sign-off's utilisation_pct 63.3
-top-route-1,pfb_top,db7478a,final,,,,0,0,,,,rehearsal: top-groute-1 detail-routed (59 min on 6 threads, 0 violations) and streamed; no top scan chains, no repair after the tree; signoff run found Metal1 rails under the store SRAMs, -2.70 ns setup and 5.4 ns slews; see top-route-1.rst
+slice-final-5,pfb_slice,1ef2590,final,-1.683,-256.1,0.066,,0,60624,740680,55.4,"signoff run (whole): 27 checks pass, slack and electrical fail, record not written; setup at slow with max RC, hold at fast; DRC and LVS clean; power 51.7 mW; IR 0.09%; utilisation by the specification's definition (check_utilisation); sign-off's utilisation_pct 63.3"
+top-route-1,pfb_top,db7478a,final,,,,0,0,,,,"rehearsal: top-groute-1 detail-routed (59 min on 6 threads, 0 violations) and streamed; no top scan chains, no repair after the tree; signoff run found Metal1 rails under the store SRAMs, -2.70 ns setup and 5.4 ns slews; see top-route-1.rst"
 slice-cts-6,pfb_slice,4350068,cts,-0.568,-18.212,0.061,,,,,,one clock root per domain (trunk.tcl); propagated clock after the tree's repair on placement parasitics; mean insertion 2.07 / 2.09 / 2.15 ns in domains a / b / c; check_domains passes
 slice-groute-6,pfb_slice,4350068,groute,-1.235,-188.1,0.075,0,,60943,745341,,repair on the global routes (44 buffers for 8 slew and 38 capacitance pins; setup repair -1.256 to -1.149 ns); flow's report on global-route parasitics; worst paths are the FFT twiddle products; area is standard cells only
 top-groute-6,pfb_top,0a7ed62,groute,,,,35,,,,,stopped: 35 cells over by one track around store SRAM a after 30 extra passes; the incremental route after repair_design failed with GRT-0232
 slice-route-6,pfb_slice,4350068,route,-0.810,-90.5,0.094,,0,60979,745537,,detailed route of slice-groute-6 (40 min on 8 threads): 0 router violations and 0 antenna violations; WNS and TNS from the flow's final report on extracted parasitics; see slice-route-6.rst
 slice-final-6,pfb_slice,4350068,final,-1.104,-264.5,0.083,,0,60979,745537,55.75,signoff run --record (whole): 27 checks pass; slack (783 of 5406 endpoints) and electrical (102 slew and 126 capacitance pins at slow) open; power 50.9 mW; utilisation by the specification's definition (check_utilisation); sign-off's utilisation_pct 63.61
 top-groute-7,pfb_top,fb1e63d,groute,-1.178,,,18,,,,,store SRAMs a and c at the inner edges of their bands; old slice views (slice-final-5); setup repair led by scan_out[10]; hold repair on two-corner latencies (394 endpoints) took most of 23 min; stopped before detailed route
-top-final-8,pfb_top,f873f94,final,-2.060,-274.6,-0.099,1,0,35350,464051,,slice views of slice-final-6; global route WNS -0.249 after setup repair; detailed route 30 min on 6 threads with 0 violations; signoff run --record (whole): 25 checks pass; slack, clocks, electrical and ir fail (pending), levels open; power 243.9 mW; IR VDD 1.27% VSS 0.51%; area is standard cells only; see top-route-8.rst
+top-final-8,pfb_top,f873f94,final,-2.060,-274.6,-0.099,1,0,35350,464051,,"slice views of slice-final-6; global route WNS -0.249 after setup repair; detailed route 30 min on 6 threads with 0 violations; signoff run --record (whole): 25 checks pass; slack, clocks, electrical and ir fail (pending), levels open; power 243.9 mW; IR VDD 1.27% VSS 0.51%; area is standard cells only; see top-route-8.rst"
 slice-synth-7,pfb_slice,5e498d2,synth,,,,,,45538,,,ORFS synthesis after the twiddle products by shifts and adds (PIPE_STAGES 12); 1615 buffers and 37 ties included; 2484 flops
 slice-place-7a,pfb_slice,fc06b3f,place,0.001,0.000,,,,,592600,44.3,legal placement on the frozen outline 1530.00 x 1077.30 um with the domain regions held; decided the new outline; area is standard cells only
 slice-place-7,pfb_slice,fc06b3f,place,-0.164,,,,,,,52.7,outline 1452.00 x 990.36 um; legal placement with the regions held
@@ -32,11 +32,21 @@ slice-groute-7a,pfb_slice,fc06b3f,groute,,,,1046,,,,,stopped: voter nets across 
 slice-groute-7b,pfb_slice,fc06b3f,groute,,,,414,,,,,Metal3 0.1 and Metal5 0.05: all but one overflow along the face of SRAM c (GRT-0116)
 slice-groute-7c,pfb_slice,f68dada,groute,-1.552,-118.8,,0,,,,,SRAM c 1.44 um off the east edge; repair on the global routes with fitted parasitics left the MAC product at -1.552 ns; stopped in antenna repair (DPL-0036); see slice-route-7.rst
 slice-synth-8,pfb_slice,e306e7a,synth,,,,,,47197,,,PIPE_STAGES 13; 1585 buffers and 37 ties included; 2748 flops
-slice-place-8,pfb_slice,e306e7a,place,0.004,0.000,,,,,623834,55.3,legal placement with the regions held, fitted parasitics
+slice-place-8,pfb_slice,e306e7a,place,0.004,0.000,,,,,623834,55.3,"legal placement with the regions held, fitted parasitics"
 slice-cts-8,pfb_slice,e306e7a,cts,-0.543,-1.249,0.056,,,,,,worst path the high MAC product half (6 x 16) on placement parasitics
 slice-groute-8a,pfb_slice,e306e7a,groute,,,,65,,,,,stopped: about 60 cells in the middle of column b one track over after 30 passes; the router then restarted its passes
 slice-groute-8,pfb_slice,c4a1ff2,groute,-2.585,-58.36,0.065,0,,54630,684938,60.7,Metal3 0.05 and Metal5 0.0; 706 setup buffers; worst the MAC product halves of domain c; 229 antenna diodes; fences released before antenna repair; area is standard cells only
-slice-route-8,pfb_slice,c4a1ff2,route,,,,,2,,,,detailed route in progress when recorded: 31250 violations after the first pass, 2 after 20 passes (8 threads)
-top-trial-9,pfb_top,f68dada,groute,-1.133,-16.2,0.050,,,,,,flow test on placed slice views of slice-place-7: floorplan (after the east-column fix), tree, global route and hold stage ran; hold -0.023 to +0.050 ns in the fast-only session
+slice-route-8,pfb_slice,c4a1ff2,route,,,,,2,,,,"detailed route in progress when recorded: 31250 violations after the first pass, 2 after 20 passes (8 threads)"
+top-trial-9,pfb_top,f68dada,groute,-1.133,-16.2,0.050,,,,,,"flow test on placed slice views of slice-place-7: floorplan (after the east-column fix), tree, global route and hold stage ran; hold -0.023 to +0.050 ns in the fast-only session"
 top-groute-9,pfb_top,c4a1ff2,groute,-1.195,-21.27,0.051,22,,,,,slice views from slice-groute-8; fitted parasitics and margins; five clock nets lost their non-default rule in the incremental routes; hold from the fast-corner session; see top-route-9.rst
 top-route-9,pfb_top,c4a1ff2,route,,,,,152,,,,detailed route in progress when recorded: 152 violations after 6 passes
+slice-synth-9a,pfb_slice,6bf6c36,synth,,,,,,46465,,,trial: yosys Booth mapping (SYNTH_OPERATIONS_ARGS -booth); MAC product half 5.22 ns in the netlist without wires at slow (5.22 in slice-synth-8); not used
+slice-synth-9b,pfb_slice,6bf6c36,synth,,,,,,45066,,,trial: the flow's speed ABC script (ABC_AREA 0); MAC product half 6.18 ns in the netlist without wires; not used
+slice-synth-9c,pfb_slice,6bf6c36,synth,,,,,,46685,,,trial: Booth mapping with the speed ABC script; 5.30 ns; not used
+slice-synth-9d,pfb_slice,6bf6c36,synth,,,,,,47197,,,trial: ABC delay target 3000 and 2000 ps for 7518; netlist identical to slice-synth-8; not used
+slice-place-9,pfb_slice,349864f,place,0.001,0.000,,,,,,,"timing-driven global placement with its trial repairs undone (GPL_TIMING_DRIVEN 1, GPL_KEEP_OVERFLOW 0) on the synthesis and floorplan of run 8; placement parasitics after the placement repair"
+slice-cts-9,pfb_slice,349864f,cts,-0.382,-0.449,0.065,,,,,,tree step on placement parasitics (slice-cts-8: -0.543 / -1.249)
+slice-groute-9,pfb_slice,349864f,groute,-1.671,-32.77,0.07,0,,,,,fitted parasitics after repair (slice-groute-8: -2.585 / -58.36); worst still the MAC product half of domain c; 955 setup buffers; 238 antenna diodes; 24 min on 2 threads
+top-route-9b,pfb_top,c4a1ff2,route,,,,,149,,,,"detailed route restarted from top-groute-9: 149 violations after 15 passes, stalled on shorts of voter nets (state_a/state_c into domain b's register map, x 1150 to 1350 um, y 1250 to 1350 um) on Metal4 and Metal5; stopped for run 10"
+top-place-10,pfb_top,9dbdcc0,place,-0.151,-0.767,,,,,,,domain regions held through legalisation; slice views from slice-groute-9; placement parasitics after repair
+top-groute-10,pfb_top,9dbdcc0,groute,,,,53,,,,,regions held; 53 overflow at the first global route (22 in run 9) on the voter nets crossing the spine's bands at x 650 and 1300 um; see top-route-10.rst
