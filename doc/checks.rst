@@ -208,6 +208,27 @@ VSS   0.081     0.508   0.590   0.737           63.1%
 The sum is within the specification's 2%, but the top's VDD drop is over its
 share of 1.0%, so the budget check fails.
 
+The routed top of run 9 (top-final-9r) has the new taps and TopMetal2 over
+the bars. With no routed slice of the same RTL, its power and IR come from
+an own run of sign-off's checks that counts each slice at slice-final-6's
+50.9 mW (``power.macro_mw``), with the top's own power over the peak window
+(45.1 mW, 248.7 mW in all), so these figures are estimates:
+
+==========  ====  ==============================  ==========  =========  =======  ==========================================
+Level       Rail  Worst item                      Current mA  Limit mA   Margin   Where
+==========  ====  ==============================  ==========  =========  =======  ==========================================
+top         VDD   Metal1 rail (own model)         0.186       0.220      15.3%    x 133 to 211 um, y 1,425.06 um
+top         VSS   slice TopMetal1 pin (sign-off)  28.1        30.0       6.5%     x 875 um over NW
+top         VSS   TopMetal2 strap (sign-off)      47.4        80.0       40.7%    x 872 um
+top         VDD   TopMetal2 tap (sign-off)        88.7        160        44.5%    north, x 282 um
+top         VSS   TopMetal2 tap (sign-off)        118.0       160        26.2%    north, x 867 um
+==========  ====  ==============================  ==========  =========  =======  ==========================================
+
+All 50,141 items pass. Every tap now holds a node of sign-off's solve, and
+the drop is 0.757% on VDD and 0.650% on VSS, within the top's 1.0%. The
+slices' TopMetal1 pins, which carry each slice's whole rail current up to the
+TopVia2 arrays, are now the closest to their limit.
+
 Self-tests
 ----------
 

@@ -32,9 +32,11 @@ part of it has run, and ``open`` where it has not run yet.
        injection on RTL passes. The region check of the placed database
        (each cell in the region of the copy it carries) failed 690 cells of
        slice-final-6 and 1,753 of top-final-8; the slice now holds its
-       regions through legalisation and 43 antenna diodes remain outside them
-       on the global routes of slice-groute-8. The top does not hold its
-       regions yet. Upset injection on the final netlists of
+       regions through legalisation and 41 antenna diodes remain outside them
+       on the global routes of slice-groute-9. The top does not hold its
+       regions: holding them on the present floorplan cost over 6 ns of
+       setup at global route (top runs 10) and was reverted, and the routed
+       top of run 9 fails 1,569 cells. Upset injection on the final netlists of
        slice-final-6 and top-final-8 passes (one upset in each domain of
        each level, counted once, output stream unchanged; a double upset
        fails it)
@@ -103,9 +105,8 @@ part of it has run, and ``open`` where it has not run yet.
      - partly: the testbench glitch run passes, and the bench checks that the
        three reset copies of each level change on the same edge. check_domains
        passes the clock, scan-enable and reset nets of the routed slice
-       (slice-final-6). The top now builds one root and tree per domain below
-       the trunk, and check_domains passes its tree step in a trial; it has
-       not run on a final top
+       (slice-final-6) and of the routed top of run 9 (top-final-9r), which
+       builds one root and tree per domain below the trunk
 
    * - R8
      - A stall that ends in the cycle where the next frame writes word 0 reads

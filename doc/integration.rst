@@ -36,45 +36,43 @@ Supply
 ------
 
 Five VDD and five VSS taps on TopMetal2 must each be joined to the chip's core
-ring over the full width of the tap. The taps are 10 um wide. The two south
-VDD taps and the two north VSS taps run 24.36 um into the block. The other
-six are 3 um pin stubs between the collector bar and the die edge.
+ring over the full width of the tap. The taps are 20 um wide and stand on
+TopMetal2 laid over their collector bars, with 90 TopVia2 cuts each. The
+south VDD and north VSS taps run 42.36 um into the block, the others 21 um.
 
-The table gives each tap's current. It is the figure that the peak workload
-run will replace, and until then it is the workload average of run
-top-final-8 (243.9 mW, each slice at the 50.9 mW of slice-final-6), at 1 times
-the power. Two figures are given, because sign-off's IR run and our own grid
-model share out the rail differently (see below). The electromigration limit
-of a tap is 80 mA at 1.25 times the peak current.
+The table gives each tap's current at 1.25 times the power of the routed top
+of run 9 over the peak window (248.7 mW), with each slice counted at the
+50.9 mW of slice-final-6, so the figures are estimates until a routed slice
+of the same RTL is signed off. Two figures are given, because sign-off's IR
+run and our own grid model share out the rail differently. The
+electromigration limit of a tap is 160 mA at 1.25 times the peak current.
 
-=====  ====  ============  ==================  ==================  ===========================
-Edge   Net   x (um)        Sign-off's IR (mA)  Own model (mA)      Run
-=====  ====  ============  ==================  ==================  ===========================
-north  VDD   287 to 297    0.0                 42.6                top-final-8, workload average
-north  VSS   950 to 960    51.6                46.0                top-final-8, workload average
-north  VDD   1613 to 1623  0.0                 41.0                top-final-8, workload average
-north  VSS   2198 to 2208  45.2                39.4                top-final-8, workload average
-north  VDD   2861 to 2871  0.0                 33.8                top-final-8, workload average
-south  VSS   326 to 336    41.7                43.8                top-final-8, workload average
-south  VDD   911 to 921    104.8               46.8                top-final-8, workload average
-south  VSS   1574 to 1584  28.9                38.8                top-final-8, workload average
-south  VDD   2237 to 2247  98.4                39.0                top-final-8, workload average
-south  VSS   2822 to 2832  35.9                35.2                top-final-8, workload average
-=====  ====  ============  ==================  ==================  ===========================
+=====  ====  ============  ==================  ==================
+Edge   Net   x (um)        Sign-off's IR (mA)  Own model (mA)
+=====  ====  ============  ==================  ==================
+north  VDD   282 to 302    88.7                58.4
+south  VDD   906 to 926    16.6                52.6
+north  VDD   1530 to 1550  76.0                58.0
+south  VDD   2076 to 2096  13.0                43.7
+north  VDD   2700 to 2720  64.7                46.5
+south  VSS   321 to 341    11.8                57.5
+north  VSS   867 to 887    118.0               52.8
+south  VSS   1491 to 1511  14.8                57.0
+north  VSS   2115 to 2135  104.1               44.7
+south  VSS   2661 to 2681  10.3                47.0
+=====  ====  ============  ==================  ==================
 
-In sign-off's IR run the three north VDD stubs hold no node of its solve and
-deliver nothing, so the two south VDD taps carry the whole rail, 131 and
-123 mA at 1.25 times, over the 80 mA limit. In the layout the stubs do touch
-their straps, and our own model, which holds every tap at the supply, gives
-at most 58.5 mA a tap at 1.25 times. The stubs are to be lengthened so that
-both models see every tap. Until then the EM check fails at the top.
+Every tap passes in both models (top-final-9r, check_em). In sign-off's
+solve the north taps carry most of each rail.
 
 Static IR drop is shared between the levels: 0.6% in each slice and 1.0% at
 the top at 1 times the power, which is 2.0% in all at 1.25 times. The budget
 assumes each tap is held at the nominal 1.2 V by the core ring. At the
 workload average, sign-off measured 0.083% (VDD) and 0.081% (VSS) in the slice
-and 1.269% (VDD) and 0.508% (VSS) at the top. Together that is 1.691% and
-0.737% at 1.25 times, within 2%, but the top's VDD drop is over its share.
+(slice-final-6). At the peak window the top drops 0.757% (VDD) and 0.650%
+(VSS) with the slices estimated as above (top-final-9r). Together that is
+1.05% and 0.91% at 1.25 times, within 2%, and the top is within its share;
+the slice's drop at the peak window has not been measured.
 
 Clock
 -----

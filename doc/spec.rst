@@ -390,9 +390,14 @@ then merge the rounding into the output register (10 and 9), so every value
 from 9 to 12 keeps that multiplier in one cycle. At 12 it missed the period
 at the slow corner by 1.552 ns after repair on the global routes, with
 parasitics fitted to sign-off's extraction (run ``slice-groute-7c``), and the
-repair could not shorten it. So 13 is the smallest value that closes
-timing. Values other than 12 and 13 are not built and stop elaboration. The
-slot schedule holds for both.
+repair could not shorten it. So 13 is the smallest value that can close
+timing. It has not closed yet: the product halves, each a voted operand
+from another column times the coefficient, read -2.585 ns at global route
+in run ``slice-groute-8`` and -1.671 ns in ``slice-groute-9`` with
+timing-driven placement, and no run at 13 has been signed off. If 13 cannot
+close, 14 is next, with the product spread over more stages. Values other
+than 12 and 13 are not built and stop elaboration. The slot schedule holds
+for both.
 
 The planned size is 55,000 cells a slice and 30,000 at the top, as
 synthesised with buffers and with the slices as macros at the top. The first

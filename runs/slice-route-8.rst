@@ -3,8 +3,8 @@ slice runs 8: PIPE_STAGES 13
 
 Run 8 is the RTL with the MAC product in two registered halves (the reason
 being the MAC product at -1.552 ns in slice-groute-7c), on the outline of run
-7, with the slice flow of commit c4a1ff2. It was in detailed routing when
-this record was written.
+7, with the slice flow of commit c4a1ff2. Its detailed routing was
+stopped, see below.
 
 =================  ==========  ==========  ==========  ==========  ================
 Step               WNS (ns)    TNS (ns)    Hold (ns)   Overflow    Utilisation
@@ -44,5 +44,19 @@ Repair on the global routes took TNS from -144 to -58 ns but not the worst
 endpoint. Utilisation at global route is 60.7%, over the 56 +/- 2 band,
 because the outline of run 7 was set at ``PIPE_STAGES`` 12.
 
-Not run: detailed routing to the end, sign-off, the own checks on a final
-database.
+Detailed route
+--------------
+
+Restarted from the global-route database (``slice-route-8b``), the router
+reached 2 violations at its 28th pass and held them to its 53rd, one Metal2
+spacing between a queue net of domain ``b`` and the root of one of its
+clock gates::
+
+    violation type: Metal Spacing
+      srcs: net:u_domain_b/u_queue/net4821 net:clknet_0_clock_gate_b_4
+
+It was stopped there, without a database, for run 9 (runs/slice-route-9.rst).
+The router now ends after 30 passes and writes what it has, and sign-off's
+DRC judges what is left (commit 88746f0).
+
+Not run: sign-off and the own checks on a final database of run 8.

@@ -83,6 +83,35 @@ legalisation gave some back. Cell area and wirelength are within 0.2% of
 run 8's. The setting is in the flow from commit 349864f, with the thread
 count of the trial (2) pinned in the configuration.
 
+Detailed route
+--------------
+
+The router on 8 threads found run 9 harder than run 8:
+
+=======  ==========  ==========
+Pass     run 8       run 9
+=======  ==========  ==========
+1        38,448      37,422
+4        2,366       2,663
+11       91          212
+14       56          104
+=======  ==========  ==========
+
+Run 9 took about 10 minutes a pass from the 11th on and was stopped after
+its 14th for the session's time, so it has no routed database and no
+sign-off figures. Its violations gathered on Metal2 around the clock pin in
+the middle of the port edge (x 700 to 900 um, y 0 to 400 um)::
+
+    violation type: Short
+      srcs: net:clk net:clknet_0_clock_gate_b_4 ...
+
+the slice's clock root, the roots of two of domain ``b``'s queue clock
+gates, the supply rails and the voter nets of copies ``a`` and ``b``.
+Timing-driven placement drew the output queues toward the port edge, and
+with them their clock gates, so the roots there crowd Metal2. Routing this
+run needs room at the clock pin first, for example a placement blockage
+around the pin or the queue gates held back from the edge.
+
 What is left
 ------------
 

@@ -108,3 +108,65 @@ room (``GRT-0273`` on ``clock_root_a_out``, ``clock_root_b_out``,
 trunk net ``clock_trunk_2_out``), so the trunk check is expected to fail on
 this run. The second ``repair_design`` after the last legalisation took the
 global-route slack from -0.829 to -1.195 ns.
+
+Detailed route and final database
+---------------------------------
+
+The first detailed route of run 9 was stopped at 152 violations after six
+passes. Restarted from the same global-route database, it held about 150
+violations from its 6th pass to its 15th (``top-route-9b``, stopped), and
+with the router ending after 30 passes (commit 88746f0) it ended at 27
+(``top-route-9r``): 18 shorts, 8 metal spacings and one cut spacing, all
+within 60 um of x 1,230, y 1,290 um on Metal4 and Metal5, where the voters
+of domain ``b``'s register map take copies of ``a`` and ``c`` beside a
+power strap::
+
+    violation type: Short
+      srcs: net:state_b\[324\] net:VDD
+      bbox = (1238.7750, 1282.1150) - (1238.9850, 1282.4050) on Layer Metal4
+
+The final database of this route holds run 9's top with the slice views of
+slice-groute-8; its GDS takes the slice of slice run 9, whose pins and
+outline are the same (compared pin by pin on both global-route databases).
+On it, check_domains and check_trunk pass (the trunk nets keep their rule:
+the global router's GRT-0273 drops it in its own routes only, and the
+database still holds it), the flat TMR netlist check passes, and the TMR
+region check fails 1,569 cells (590 in a channel, 962 outside their own
+region, 17 outside the region they serve), as the top releases its fences
+before legalisation (runs/top-route-10.rst).
+
+Sign-off of the routed top
+--------------------------
+
+No slice of the current RTL is routed, so the top of run 9 was judged by
+``signoff run --only`` with the slice's views estimated from the global
+route of slice run 8 (pins and outline as in every run on this floorplan),
+and power and IR in an own run of sign-off's checks that adds 50.9 mW a
+slice (slice-final-6's power) through ``power.macro_mw``. DRC and LVS were
+not run: the slice has no routed GDS, and the 27 router violations fail
+them anyway.
+
+==========================================  =================  ===================
+Item                                        top-final-8        top-final-9r
+==========================================  =================  ===================
+Setup WNS / TNS, func, slow (ns)            -2.060 / -274.6    -2.153 / -14.06
+Setup endpoints missing                     551 of 5,288       43 of 5,379
+Hold WNS, func and shift, fast (ns)         -0.099             +0.025
+axi_phase output setup (ns)                 max delay only     -0.193
+Slew / capacitance pins over, slow          663 / 146          113 / 15
+Clock slew at typ, worst pin                959 ps             199 ps
+Port skew, axi_clk_a                        0.554 ns           passes
+Power (mW)                                  243.9, average     248.7, peak window
+IR drop VDD / VSS                           1.27% / 0.51%      0.757% / 0.650%
+EM at 1.25 times, worst margin              fails (taps)       6.5% (slice VSS pin)
+==========================================  =================  ===================
+
+The power, IR and EM figures of top-final-9r are estimates, because the
+slices count at an older slice's average power. The worst setup path is now
+the upset flag of domain ``c``, the OR of every upset detector of the
+register map (``command_data_q[2]`` to ``upset_flag_q``), and the worst
+slew is an antenna diode on a reset net of domain ``a`` that the router's
+antenna repair added after the flow's last repair (4.35 ns against 2.51).
+The taps carry 88.7 mA (VDD, north) and 118.0 mA (VSS, north) at the most
+against 160, and every one of the 50,141 straps, rails, via arrays and
+feeds is within half its DC limit.

@@ -104,8 +104,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ROUTE_CORES = 8
 
 # The router ends after 30 passes. In run 8 it reached 2 violations at the
-# 21st (one Metal2 spacing between a signal net and a clock net) and held
-# them for 32 more. What it leaves is judged by sign-off's DRC.
+# 28th (one Metal2 spacing between a signal net and a clock net) and held
+# them to the 53rd. What it leaves is judged by sign-off's DRC.
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # Net names

@@ -17,10 +17,21 @@ and the integration notes for the chip team.
 
 **The block is not signed off.** The last whole sign-off runs (slice-final-6 and
 top-final-8, on the earlier RTL) are OPEN, every miss on the pending list
-(`signoff/pending`). The present RTL and flows address the causes found in
-those runs, but their own runs (slice run 8, top run 9) had not finished
-detailed routing when these figures were written, so their figures below
-are from global routing.
+(`signoff/pending`). No slice of the present RTL has finished detailed
+routing: the slice's figures below are from global routing. The top of the
+present RTL is routed (top-final-9r, 27 router violations left) and was
+judged by sign-off's timing, electrical and clock checks on slice views
+estimated from a global route, and by sign-off's power and IR checks with
+an older slice's power, so its power, IR and EM figures are estimates.
+The open items with their best figures:
+
+* slice setup -1.671 ns at global route (MAC product halves), -1.104 ns at
+  the last sign-off on the earlier RTL;
+* top setup -2.153 ns (43 endpoints, the upset flag of the register map),
+  `axi_phase` output -0.193 ns, 113 slew and 15 capacitance pins, clock
+  slew 199 ps against 150, 27 router violations (so DRC and LVS fail);
+* slice utilisation 60.8% against 56 +/- 2, the TMR region check at both
+  levels, flat timing and the netlist runs not yet on the present RTL.
 
 ![pfb_top routed: Metal2 to TopMetal2 of the GDS of top-final-8](doc/images/pfb_top_final.png)
 
@@ -33,33 +44,34 @@ slice of commit 248f871). Since then the RTL changed for timing, each change
 with the report that is its reason: the FFT twiddle products by shifts and
 adds, `PIPE_STAGES` 13 (the MAC product in two registered halves), the top's
 counter events registered at their source and its counter reset ahead of
-the increment. Slice run 8 and top run 9 are that RTL with the present
-flows. Timing is at the slow corner (1.08 V, 125 C) in
+the increment. Slice runs 8 and 9 and top run 9 are that RTL; slice run
+9 adds timing-driven global placement. Timing is at the slow corner (1.08 V, 125 C) in
 `func` mode with 5% derate and 0.2 ns setup uncertainty; sign-off reads the
 slow corner with 1.12 times the extracted capacitance.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Slice setup WNS / TNS, sign-off | 0 | -1.104 / -264.5 ns (783 endpoints), earlier RTL | slice-final-6 |
-| Slice setup WNS / TNS, global route after repair (flow, fitted parasitics) | 0 | -2.585 / -58.4 ns (315 endpoints), worst the MAC product halves | slice-groute-8 |
-| Slice hold WNS, fast corner | 0 | +0.083 ns sign-off; +0.065 ns at global route | slice-final-6, slice-groute-8 |
+| Slice setup WNS / TNS, global route after repair (flow, fitted parasitics) | 0 | -1.671 / -32.8 ns with timing-driven placement (-2.585 / -58.4 before), worst the MAC product halves | slice-groute-9, slice-groute-8 |
+| Slice hold WNS, fast corner | 0 | +0.083 ns sign-off; +0.07 ns at global route | slice-final-6, slice-groute-9 |
 | Slice slew / capacitance pins over the limits (slow, sign-off) | none | 102 / 126 on nominal-parasitic repair | slice-final-6 |
-| Top setup WNS / TNS, sign-off | 0 | -2.060 / -274.6 ns (551 endpoints), earlier RTL | top-final-8 |
-| Top setup WNS / TNS, global route after repair (flow, fitted parasitics, slices by global-route views) | 0 | -1.195 / -21.3 ns | top-groute-9 |
-| Top hold WNS, fast corner | 0 | -0.099 ns sign-off; +0.051 ns after the fast-corner hold repair (global routes) | top-final-8, top-groute-9 |
-| Top clock slew at the tree step (slow, worst leaf) | 150 ps at typ | core_clk 218 ps, axi_clk 62 ps; no leaf across a macro | top-cts-9 |
+| Top setup WNS / TNS, sign-off (slice views estimated) | 0 | -2.153 / -14.06 ns (43 endpoints; top-final-8: -2.060 / -274.6 over 551) | top-final-9r |
+| Top `axi_phase` output setup, sign-off | 0 | -0.193 ns | top-final-9r |
+| Top hold WNS, fast corner, func and shift, sign-off | 0 | +0.025 ns (top-final-8: -0.099) | top-final-9r |
+| Top clock slew at typ, sign-off | 150 ps | 199 ps at 5 of 2,346 pins (top-final-8: 959 ps); axi_clk_a port skew now passes | top-final-9r |
+| Top slew / capacitance pins over the limits (slow, sign-off) | none | 113 / 15 (top-final-8: 663 / 146) | top-final-9r |
 | Flat setup / hold across both levels (own script) | 0 | setup -1.416 ns at slow, hold -0.146 ns at fast | top-final-8 with slice-final-6 |
-| Global route overflow, slice / top | none | 0 / 22 (left to the detailed router) | slice-groute-8, top-groute-9 |
-| Router violations, DRC, LVS | none | slice 0, clean, clean; top 0, clean, clean | slice-final-6, top-final-8 |
+| Global route overflow, slice / top | none | 0 / 22 (left to the detailed router) | slice-groute-9, top-groute-9 |
+| Router violations, DRC, LVS | none | slice 0, clean, clean (earlier RTL); top 27 after 30 passes, DRC and LVS not run | slice-final-6, top-route-9r |
 | Slice cells (synthesis, with buffers) | plan 55,000; ceiling 110,000 | 47,197 (45,575 without buffers and ties) | slice-synth-8 |
 | Top cells (synthesis, with buffers) | plan 30,000; ceiling 60,000 | 30,741 | top-synth-9 |
-| Slice utilisation (cells over core outside SRAMs) | 56% +/- 2 on the final database | 55.3% legal placement, 60.7% at global route (not final) | slice-place-8, slice-groute-8 |
+| Slice utilisation (cells over core outside SRAMs) | 56% +/- 2 on the final database | 55.3% legal placement, 60.8% at global route (not final) | slice-place-8, slice-groute-9 |
 | Slice outline, aspect | at most 1,648,300 um2 | 1,452.00 x 990.36 um (1,438,000 um2), 1.47 | slice floorplan |
 | Top outline | | 3,004.32 x 2,638.44 um | top floorplan |
 | Channel between slice columns | at most 30 um | 29.76 um | top floorplan |
-| Power at the workload average, slice / top | | 50.9 mW / 243.9 mW; the peak window is now in both configurations, not yet run | slice-final-6, top-final-8 |
-| IR drop per rail, slice / top | 0.6% / 1.0% | slice 0.083% / 0.081%; top VDD 1.27%, VSS 0.51% (sign-off); new top grid VDD 0.46%, VSS 0.63% (own solve on top-final-8's currents, estimate) | slice-final-6, top-final-8 |
-| EM, worst margin at 1.25 x current against half the DC limit | positive on every strap and via | slice 55.0% (Metal1 rail); top fails, the two south VDD taps 131 and 123 mA against 80 (the north VDD taps fed nothing in sign-off's solve, fixed in the new grid) | check_em on slice-final-6, top-final-8 |
+| Power, slice / top | | slice 50.9 mW (workload average, earlier RTL); top 248.7 mW over the peak window, slices counted at 50.9 mW each (estimate) | slice-final-6, top-final-9r |
+| IR drop per rail, slice / top | 0.6% / 1.0% | slice 0.083% / 0.081% (earlier RTL); top VDD 0.757%, VSS 0.650% at the peak window (estimate; top-final-8: VDD 1.27%) | slice-final-6, top-final-9r |
+| EM, worst margin at 1.25 x current against half the DC limit | positive on every strap and via | slice 55.0% (Metal1 rail, earlier RTL); top 6.5% (a slice's VSS pin on TopMetal1), taps at most 118.0 of 160 mA, all 50,141 items pass (estimate; top-final-8 failed at its taps) | check_em on slice-final-6, top-final-9r |
 | bench_frame_cycles | at most 256 | 256 | current RTL |
 | Mutants caught, all / control | bars 26 of 30 / 14 of 20 | slice 29 / 16, top 30 / 20 | current RTL, tb/survivors.rst |
 | Line / branch coverage | 90% / 90% | top 100% / 99.0%, slice 100% / 98.1% | current RTL |
@@ -83,13 +95,19 @@ slow corner with 1.12 times the extracted capacitance.
   below the trunk at the top (design review R7).
 * Domain regions held through every legalisation of the slice, each repair
   and clock buffer in the region of the copy it carries (design review R1):
-  the TMR region check went from 690 failures on slice-final-6 to 43 on the
-  global routes of run 8, all antenna diodes.
+  the TMR region check went from 690 failures on slice-final-6 to 41 on the
+  global routes of slice run 9, all antenna diodes.
 * Repair on parasitics fitted to sign-off's extraction, with 20% slew and
   capacitance margins and 0.1 ns setup margin, on both levels; hold repaired
-  at the top in a session with the fast corner alone.
+  at the top in a session with the fast corner alone, which sign-off passes
+  on the routed top of run 9 (+0.025 ns in func and shift).
+* Top clock trees: one per domain below the trunk, and no leaf behind a
+  store SRAM. On the routed top of run 9, check_domains and check_trunk
+  pass and sign-off's port skew of `axi_clk_a` passes.
 * Top grid: taps of 20 um of TopMetal2 over their bars with 90 TopVia2 cuts,
-  TopMetal2 over the collector bars.
+  TopMetal2 over the collector bars. At the peak window the top's drop is
+  0.757% (VDD) and every strap, via and tap passes the EM check, with the
+  slices' power estimated (top-final-9r).
 * Own checks of what sign-off does not measure, each with a self-test:
   domain separation, trunk rule, utilisation, EM per strap and via at
   sign-off's currents, IR budget of both levels, TMR structure and regions,
@@ -97,47 +115,50 @@ slow corner with 1.12 times the extracted capacitance.
 
 ### Open
 
-* The present RTL and flows have not reached a signed-off database. When
-  these figures were written the slice of run 8 was in detailed routing
-  (2 violations left after 20 passes) and the top of run 9 in detailed
-  routing on the slice's global-route views (152 after 6 passes);
-  `make signoff` from a clean checkout builds them.
+* No slice of the present RTL is routed. Slice run 8 held 2 router
+  violations from its 28th pass to its 53rd and was stopped; slice run 9
+  (timing-driven placement) had 104 after 14 passes, crowded around the
+  clock pin, when the session's time ran out (runs/slice-route-9.rst). The
+  router now ends after 30 passes, and sign-off's DRC judges what is left.
+  `make signoff` from a clean checkout builds both levels.
 * Slice setup. With the twiddle products fixed and the MAC product split
   (`PIPE_STAGES` 13), the worst paths at global route are still the MAC
   product halves of domain `c`: a voted operand from column `a`, the voter's
-  fanout and a 6 x 16 product whose carry chain is mapped as a ripple
-  (-2.585 ns on fitted parasitics, -0.543 ns after the tree on placement
-  parasitics). The product register stands toward its peers' columns, so
-  its D net is long. Attempts so far: twiddle products by shifts and adds,
-  MAC product split, repair on calibrated parasitics with margins
-  (runs/slice-route-7.rst). A faster adder mapping of the product halves is
-  the next change.
-* Slice utilisation is 60.7% at global route against 56 +/- 2: the split
+  drive across column `b`, a 6 x 16 product of about 5.2 ns in the netlist
+  without wires, and its D net. Timing-driven placement took them from
+  -2.585 to -1.671 ns at global route; four synthesis mappings gained
+  nothing. Attempts are recorded in runs/slice-route-7.rst and
+  runs/slice-route-9.rst; the next change is a shorter product per stage in
+  the RTL.
+* Slice utilisation is 60.8% at global route against 56 +/- 2: the split
   product and repair margins added cells after the outline was set from a
   placement at `PIPE_STAGES` 12. The outline between the first (44%) and the
   present one is the next change.
 * The slice's global route needs nearly all of Metal3 and Metal5 across
-  column `b` (adjustments 0.05 and 0), and its detailed route took 14
-  passes; the top's incremental routes dropped the non-default rule of five
-  clock nets, the trunk net `clock_trunk_2_out` among them.
-* Slice and top electrical limits, top setup and hold, the top's clock leaf
-  and the top's IR drop are fixed in the flows but not measured by sign-off
-  yet; the figures above are from the runs named.
-* The top's cells are not kept in their domain regions through legalisation
-  (its port buffers and transit repeaters carry no single copy); the TMR
-  region check fails 1,753 cells of top-final-8. In the slice the 43 cells
-  left outside their region are antenna diodes, which the antenna repair
-  places itself after the fences are released.
+  column `b` (adjustments 0.05 and 0).
+* The routed top of run 9 keeps 27 router violations (shorts of domain `b`'s
+  register-map voter nets to a VDD strap on Metal4 and Metal5), so its DRC
+  and LVS fail; its setup misses by 2.153 ns on the upset flag of the
+  register map, `axi_phase` by 0.193 ns, and 113 slew and 15 capacitance
+  pins are over, the worst on antenna diodes that the router added after
+  the last repair. Its figures use slice views estimated from a global
+  route, and its power, IR and EM figures count the slices at an older
+  slice's power.
+* The top's cells are not kept in their domain regions through
+  legalisation: the TMR region check fails 1,569 cells of the routed top of
+  run 9. Holding the regions on the present floorplan sent repeaters round
+  the store SRAMs and cost over 6 ns of setup at global route (top runs 10,
+  reverted). In the slice the 41 cells left outside their region are
+  antenna diodes, which the antenna repair places itself after the fences
+  are released.
 * Upset injection on the final netlists (`make netlist-upset`: one upset
   in each domain of each level, the AXI divider toggle in both phases)
-  passes on the netlists of slice-final-6 and top-final-8, and on the
-  global-route databases of runs 8 and 9 as a trial. Flat timing and the
-  netlist simulations have not run on new final databases; the four-state
-  reset run of the top passes on the synthesised netlist of the current
-  RTL.
-* The power, IR and EM figures are the workload average of the earlier
-  runs; the peak window (frames 8 to 15 of the workload run) is configured
-  but has not been run through sign-off.
+  passes on the netlists of slice-final-6 and top-final-8. Flat timing and
+  the netlist simulations have not run on the present RTL, which has no
+  routed slice; the four-state reset run of the top passes on the
+  synthesised netlist of the present RTL.
+* The slice's power, IR and EM at the peak window have not been run through
+  sign-off; the top's use the peak window with the slices estimated.
 * The top's DRC leaves out the kit's extra rules (past two hours and out of
   memory at the top); they pass in the slice's run.
 * Slice mutants 4, 91, 104, 105 and 107 are not visible at the top's ports,
