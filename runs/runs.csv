@@ -51,6 +51,6 @@ top-route-9b,pfb_top,c4a1ff2,route,,,,,149,,,,"detailed route restarted from top
 top-place-10,pfb_top,9dbdcc0,place,-0.151,-0.767,,,,,,,domain regions held through legalisation; slice views from slice-groute-9; placement parasitics after repair
 top-groute-10,pfb_top,9dbdcc0,groute,,,,53,,,,,regions held; 53 overflow at the first global route (22 in run 9) on the voter nets crossing the spine's bands at x 650 and 1300 um; see top-route-10.rst
 slice-route-8b,pfb_slice,c4a1ff2,route,,,,,2,,,,"detailed route restarted from slice-groute-8 (8 threads): 2 violations from the 28th pass to the 53rd (one Metal2 spacing between u_domain_b/u_queue/net4821 and clknet_0_clock_gate_b_4); stopped there, no database written"
-slice-route-9,pfb_slice,88746f0,route,,,,,104,,,,"detailed route of slice-groute-9 (8 threads, 30 passes at most): 104 violations after 14 passes and about 10 min a pass, stopped for session time; the violations gather at x 700 to 900 um, y 0 to 400 um on Metal2 around the clock pin (clk, the roots of clock gates b_4 and b_7, voter nets); no database written"
-top-route-9r,pfb_top,88746f0,route,,,,,27,,,,"detailed route of top-groute-9 ended after 30 passes (6 threads): 18 shorts, 8 metal and 1 cut spacing within 60 um of x 1230, y 1290 um (domain b register-map voters beside a VDD strap on Metal4 and Metal5); final database written; check_domains, check_trunk and the flat TMR netlist check pass; TMR region check fails 1,569 cells"
-top-final-9r,pfb_top,88746f0,final,-2.153,-14.06,0.025,,27,,,,"routed top of run 9 (top-route-9r); signoff run --only parasitics,electrical,slack,clocks with slice views estimated from slice-groute-8 (no routed slice of this RTL): hold passes in func and shift, axi_clk_a port skew passes, 113 slew / 15 capacitance pins, clock slew 199 ps at typ (5 pins), axi_phase output -0.193 ns; power and IR in an own run of sign-off with power.macro_mw 50.9 per slice (slice-final-6): 248.7 mW over the peak window, IR VDD 0.757% VSS 0.650% (estimates); check_em passes (estimate); DRC and LVS not run"
+slice-route-9,pfb_slice,2a023c1,route,,,,,104,,,,"detailed route of slice-groute-9 (8 threads, 30 passes at most): 104 violations after 14 passes and about 10 min a pass, stopped for session time; the violations gather at x 700 to 900 um, y 0 to 400 um on Metal2 around the clock pin (clk, the roots of clock gates b_4 and b_7, voter nets); no database written"
+top-route-9r,pfb_top,2a023c1,route,,,,,27,,,,"detailed route of top-groute-9 ended after 30 passes (6 threads): 18 shorts, 8 metal and 1 cut spacing within 60 um of x 1230, y 1290 um (domain b register-map voters beside a VDD strap on Metal4 and Metal5); final database written; check_domains, check_trunk and the flat TMR netlist check pass; TMR region check fails 1,569 cells"
+top-final-9r,pfb_top,2a023c1,final,-2.153,-14.06,0.025,,27,,,,"routed top of run 9 (top-route-9r); signoff run --only parasitics,electrical,slack,clocks with slice views estimated from slice-groute-8 (no routed slice of this RTL): hold passes in func and shift, axi_clk_a port skew passes, 113 slew / 15 capacitance pins, clock slew 199 ps at typ (5 pins), axi_phase output -0.193 ns; power and IR in an own run of sign-off with power.macro_mw 50.9 per slice (slice-final-6): 248.7 mW over the peak window, IR VDD 0.757% VSS 0.650% (estimates); check_em passes (estimate); DRC and LVS not run"

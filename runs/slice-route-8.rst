@@ -57,6 +57,6 @@ clock gates::
 
 It was stopped there, without a database, for run 9 (runs/slice-route-9.rst).
 The router now ends after 30 passes and writes what it has, and sign-off's
-DRC judges what is left (commit 88746f0).
+DRC judges what is left (commit 2a023c1).
 
 Not run: sign-off and the own checks on a final database of run 8.

@@ -45,7 +45,7 @@ Repeaters over 100 um off       220         264
 
 Run 9's figures are from its own log. Its extra repair after the last
 routes then read -1.195 ns. Run 10 was stopped in that extra repair, and
-the change was reverted (commit db4a884).
+the change was reverted (commit 117eb06).
 
 Cause
 -----

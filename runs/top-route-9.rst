@@ -115,7 +115,7 @@ Detailed route and final database
 The first detailed route of run 9 was stopped at 152 violations after six
 passes. Restarted from the same global-route database, it held about 150
 violations from its 6th pass to its 15th (``top-route-9b``, stopped), and
-with the router ending after 30 passes (commit 88746f0) it ended at 27
+with the router ending after 30 passes (commit 2a023c1) it ended at 27
 (``top-route-9r``): 18 shorts, 8 metal spacings and one cut spacing, all
 within 60 um of x 1,230, y 1,290 um on Metal4 and Metal5, where the voters
 of domain ``b``'s register map take copies of ``a`` and ``c`` beside a
