@@ -170,3 +170,13 @@ antenna repair added after the flow's last repair (4.35 ns against 2.51).
 The taps carry 88.7 mA (VDD, north) and 118.0 mA (VSS, north) at the most
 against 160, and every one of the 50,141 straps, rails, via arrays and
 feeds is within half its DC limit.
+
+.. image:: ../doc/images/pfb_top_run9.png
+   :alt: pfb_top of run 9, Metal2 to TopMetal2
+
+The routed top of run 9, Metal2 to TopMetal2, drawn by
+``flow/common/gds_picture.py`` from a GDS whose slices are the placed slice
+of slice-groute-8 with its grid and no signal routes (no routed slice of
+this RTL exists): the spine's routing between the slices, the TopMetal2
+straps over the slices, the collector bars and the ten taps on the north
+and south edges.
