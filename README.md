@@ -29,7 +29,8 @@ The open items with their best figures:
   the last sign-off on the earlier RTL;
 * top setup -2.153 ns (43 endpoints, the upset flag of the register map),
   `axi_phase` output -0.193 ns, 113 slew and 15 capacitance pins, clock
-  slew 199 ps against 150, 27 router violations (so DRC and LVS fail);
+  slew 199 ps against 150, 27 router violations (DRC and LVS not run;
+  they would fail on them);
 * slice utilisation 60.8% against 56 +/- 2, the TMR region check at both
   levels, flat timing and the netlist runs not yet on the present RTL.
 
