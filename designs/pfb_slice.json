@@ -8,6 +8,8 @@
     "rtl/pfb_slice_domain.sv",
     "rtl/pfb_slice_fft.sv",
     "rtl/pfb_slice_mac.sv",
+    "rtl/pfb_slice_booth.sv",
+    "rtl/pfb_prefix_add.sv",
     "rtl/pfb_slice_queue.sv",
     "rtl/pfb_slice_readout.sv",
     "rtl/pfb_slice_sequencer.sv",

@@ -381,23 +381,31 @@ Stage  Register
 13     top output register
 =====  ======================================================================
 
-At 13 the MAC product is formed as two registered halves, the low six and
-the high six sample bits times the coefficient, and summed in the next stage,
-which moves the accumulator one cycle later within the slot. With 12 the
-product is one 12 x 16 multiplier between the voted operands and the product
-register. Values below 12 remove the slice sample input register (11) and
-then merge the rounding into the output register (10 and 9), so every value
-from 9 to 12 keeps that multiplier in one cycle. At 12 it missed the period
-at the slow corner by 1.552 ns after repair on the global routes, with
-parasitics fitted to sign-off's extraction (run ``slice-groute-7c``), and the
-repair could not shorten it. So 13 is the smallest value that can close
-timing. It has not closed yet: the product halves, each a voted operand
-from another column times the coefficient, read -2.585 ns at global route
-in run ``slice-groute-8`` and -1.671 ns in ``slice-groute-9`` with
-timing-driven placement, and no run at 13 has been signed off. If 13 cannot
-close, 14 is next, with the product spread over more stages. Values other
+At 13 the product stage recodes each 12-bit sample into four radix-8 Booth
+digits, selects the matching multiple of the coefficient (the triple is
+registered beside the operands) and reduces the four shifted multiples to two
+carry-save rows. The next stage adds the rows, which moves the accumulator
+one cycle later within the slot. With 12 the product is one 12 x 16
+multiplier between the voted operands and the product register. Values below
+12 remove the slice sample input register (11) and then merge the rounding
+into the output register (10 and 9), so every value from 9 to 12 keeps that
+multiplier in one cycle. At 12 it missed the period at the slow corner by
+1.552 ns after repair on the global routes, with parasitics fitted to
+sign-off's extraction (run ``slice-groute-7c``), and the repair could not
+shorten it. So 13 is the smallest value that can close timing. Values other
 than 12 and 13 are not built and stop elaboration. The slot schedule holds
 for both.
+
+The first form of 13 split the product into two 6 x 16 halves, the low and
+the high six sample bits, each a plain multiplier. The halves read -2.585 ns
+at global route (``slice-groute-8``) and -1.671 ns with timing-driven
+placement (``slice-groute-9``). Without wires that stage took 5.2 ns, because
+the flow's area-oriented ABC script maps the adders as ripple chains: the
+32-bit accumulator alone took 4.0 ns. The Booth stage takes 3.1 ns without
+wires, and the row sum and the accumulator use an adder whose prefix levels
+are kept apart in synthesis, so that ABC maps each level on its own (1.7 ns
+for 32 bits in a trial). Run ``slice-synth-10`` gives 51,812 cells a slice
+with buffers, 4,615 more than the halves, and 36,200 um2 more cell area.
 
 The planned size is 55,000 cells a slice and 30,000 at the top, as
 synthesised with buffers and with the slices as macros at the top. The first
@@ -412,9 +420,8 @@ run ``slice-final-6``, where it missed the period at the slow corner by 1.104
 ns. It is now formed from the four magnitudes with shifts and adds (see FFT),
 which removed 87 flops and about 7,600 cells a slice (45,538 cells with
 buffers at ``PIPE_STAGES = 12``, run ``slice-synth-7``). The split MAC product
-adds 264 flops: ORFS synthesis of the current RTL gives 47,197 cells a slice
-with buffers (45,575 without buffers and ties, 2,748 flops, run
-``slice-synth-8``).
+added 264 flops (47,197 cells a slice with buffers, run ``slice-synth-8``),
+and the Booth stage 126 more (51,812 cells, run ``slice-synth-10``).
 
 Test
 ----

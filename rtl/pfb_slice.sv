@@ -46,7 +46,7 @@ module pfb_slice
 );
 
   // Domain state width, as laid out in the domain
-  localparam int STATE_BITS = (PIPE_STAGES == 13) ? 903 : 815;
+  localparam int STATE_BITS = (PIPE_STAGES == 13) ? 945 : 815;
 
   logic [STATE_BITS-1:0] state_a;
   logic [STATE_BITS-1:0] state_b;

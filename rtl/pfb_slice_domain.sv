@@ -9,7 +9,7 @@ module pfb_slice_domain
 #(
   localparam int SEQUENCER_STATE_BITS = 16,
   localparam int COMMUTATOR_STATE_BITS = 25,
-  localparam int MAC_STATE_BITS = (PIPE_STAGES == 13) ? 296 : 208,
+  localparam int MAC_STATE_BITS = (PIPE_STAGES == 13) ? 338 : 208,
   localparam int FFT_STATE_BITS = 369,
   localparam int READOUT_STATE_BITS = 17,
   localparam int QUEUE_STATE_BITS = 148,

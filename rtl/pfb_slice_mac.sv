@@ -8,7 +8,7 @@
 module pfb_slice_mac
   import pfb_pkg::*;
 #(
-  localparam int PRODUCT_BITS = (PIPE_STAGES == 13) ? 144 : 56,
+  localparam int PRODUCT_BITS = (PIPE_STAGES == 13) ? 186 : 56,
   localparam int STATE_BITS = 152 + PRODUCT_BITS
 ) (
   input  logic                  clk,
@@ -136,39 +136,50 @@ module pfb_slice_mac
 
     assign {product_i, product_q} = product_state;
   end else if (PIPE_STAGES == 13) begin : g_split_product
-    // Low six sample bits are unsigned, high six signed
-    logic signed [21:0] low_i_next;
-    logic signed [21:0] high_i_next;
-    logic signed [21:0] low_q_next;
-    logic signed [21:0] high_q_next;
-    logic signed [21:0] low_i;
-    logic signed [21:0] high_i;
-    logic signed [21:0] low_q;
-    logic signed [21:0] high_q;
-    logic signed [27:0] low_i_wide;
-    logic signed [27:0] high_i_wide;
-    logic signed [27:0] low_q_wide;
-    logic signed [27:0] high_q_wide;
-    logic signed [27:0] sum_i;
-    logic signed [27:0] sum_q;
+    // The coefficient's triple is registered beside the operands. The
+    // product stage then only selects Booth multiples and reduces them to two
+    // carry-save rows, and the next stage adds the rows. A 6 x 16 product
+    // half in this stage missed the period by 1.671 ns at global route.
+    logic signed [17:0] triple_next;
+    logic signed [17:0] triple;
+    logic [27:0]        row_sum_i_next;
+    logic [27:0]        row_carry_i_next;
+    logic [27:0]        row_sum_q_next;
+    logic [27:0]        row_carry_q_next;
+    logic [27:0]        row_sum_i;
+    logic [27:0]        row_carry_i;
+    logic [27:0]        row_sum_q;
+    logic [27:0]        row_carry_q;
+    logic [27:0]        sum_i;
+    logic [27:0]        sum_q;
     logic [55:0]        sum_held;
 
-    assign low_i_next = $signed({1'b0, operand_i[5:0]}) * operand_coefficient;
-    assign high_i_next = $signed(operand_i[11:6]) * operand_coefficient;
-    assign low_q_next = $signed({1'b0, operand_q[5:0]}) * operand_coefficient;
-    assign high_q_next = $signed(operand_q[11:6]) * operand_coefficient;
+    assign triple_next = 18'($signed(coefficient_held)) + (18'($signed(coefficient_held)) <<< 1);
 
-    assign {low_i, high_i, low_q, high_q, sum_held} = product_state;
+    pfb_slice_booth u_booth_i (
+      .operand    (operand_i),
+      .coefficient(operand_coefficient),
+      .triple     (triple),
+      .row_sum    (row_sum_i_next),
+      .row_carry  (row_carry_i_next)
+    );
 
-    assign low_i_wide = {{6{low_i[21]}}, low_i};
-    assign high_i_wide = {{6{high_i[21]}}, high_i};
-    assign low_q_wide = {{6{low_q[21]}}, low_q};
-    assign high_q_wide = {{6{high_q[21]}}, high_q};
-    assign sum_i = (high_i_wide <<< 6) + low_i_wide;
-    assign sum_q = (high_q_wide <<< 6) + low_q_wide;
+    pfb_slice_booth u_booth_q (
+      .operand    (operand_q),
+      .coefficient(operand_coefficient),
+      .triple     (triple),
+      .row_sum    (row_sum_q_next),
+      .row_carry  (row_carry_q_next)
+    );
+
+    assign {triple, row_sum_i, row_carry_i, row_sum_q, row_carry_q, sum_held} = product_state;
+
+    pfb_prefix_add #(.WIDTH(28)) u_sum_i (.a(row_sum_i), .b(row_carry_i), .sum(sum_i));
+    pfb_prefix_add #(.WIDTH(28)) u_sum_q (.a(row_sum_q), .b(row_carry_q), .sum(sum_q));
 
     always_ff @(posedge clk) begin
-      product_state_q <= {low_i_next, high_i_next, low_q_next, high_q_next, sum_i, sum_q};
+      product_state_q <= {triple_next, row_sum_i_next, row_carry_i_next, row_sum_q_next,
+                          row_carry_q_next, sum_i, sum_q};
     end
 
     assign {product_i, product_q} = sum_held;
@@ -187,13 +198,19 @@ module pfb_slice_mac
   assign addend_i = {{4{product_i[27]}}, product_i};
   assign addend_q = {{4{product_q[27]}}, product_q};
 
+  logic [31:0] accumulated_i;
+  logic [31:0] accumulated_q;
+
+  pfb_prefix_add #(.WIDTH(32)) u_accumulate_i (.a(accumulator_i), .b(addend_i), .sum(accumulated_i));
+  pfb_prefix_add #(.WIDTH(32)) u_accumulate_q (.a(accumulator_q), .b(addend_q), .sum(accumulated_q));
+
   always_ff @(posedge clk) begin
     if (clear) begin
       accumulator_i_q <= addend_i;
       accumulator_q_q <= addend_q;
     end else begin
-      accumulator_i_q <= accumulator_i + addend_i;
-      accumulator_q_q <= accumulator_q + addend_q;
+      accumulator_i_q <= accumulated_i;
+      accumulator_q_q <= accumulated_q;
     end
   end
 
