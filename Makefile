@@ -49,7 +49,7 @@ $(SLICE_STAMPS)/groute.sum: STAMP_FILES = $(SLICE_COMMON) flow/common/fastroute.
                                           flow/common/congestion_policy.tcl \
                                           flow/common/regions.tcl
 $(SLICE_STAMPS)/groute.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Global route)
-$(SLICE_STAMPS)/route.sum: STAMP_FILES = $(SLICE_COMMON)
+$(SLICE_STAMPS)/route.sum: STAMP_FILES = $(SLICE_COMMON) flow/pfb_slice/route.tcl
 $(SLICE_STAMPS)/route.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Detailed route)
 $(SLICE_STAMPS)/names.sum: STAMP_FILES = flow/pfb_slice/names.tcl
 $(SLICE_STAMPS)/names.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Net names)

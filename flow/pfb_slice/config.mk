@@ -10,7 +10,7 @@ export DESIGN_NICKNAME = pfb_slice
 export PLATFORM        = ihp-sg13g2
 
 # Runs repeat exactly only with a fixed thread count and seed
-export NUM_CORES = 2
+export NUM_CORES = 4
 export OR_SEED   = 1
 
 # Sources and constraints
@@ -94,6 +94,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(PFB_FLOW)/pfb_slice/groute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Antennas are repaired after detailed routing only. In run 10 the global
+# router's reroute of the nets around 298 new diodes ran over an hour in
+# maze routing (GlobalRouter::repairAntennas), where run 9 took minutes.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed route
 # Fillers go in after routing, since the router's antenna repair needs free
@@ -102,7 +106,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # other stages'.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ROUTE_CORES = 8
-
+export PRE_DETAIL_ROUTE_TCL = $(PFB_FLOW)/pfb_slice/route.tcl
 # The router ends after 30 passes. In run 8 it reached 2 violations at the
 # 28th (one Metal2 spacing between a signal net and a clock net) and held
 # them to the 53rd. What it leaves is judged by sign-off's DRC.

@@ -21,15 +21,3 @@ source [file join [file dirname [info script]] regions.tcl]
 # detailed router clears them.
 source [file join [file dirname [info script]] .. common congestion_policy.tcl]
 pfb::allow_congestion_after_repair
-
-# Antenna diodes
-# The antenna repair places its diodes itself, and a diode in no group finds
-# no site in the fences (DPL-0036 on 31 diodes, slice-groute-7c). It is the
-# last placement of the stage, so the fences are released ahead of it and the
-# diodes stand beside the pins they protect. The floorplan's record of the
-# fences stays in the database for the checks.
-rename ::repair_antennas ::pfb_slice::repair_antennas_in_fences
-proc ::repair_antennas {args} {
-  pfb::remove_fences
-  uplevel 1 [list ::pfb_slice::repair_antennas_in_fences {*}$args]
-}
