@@ -27,7 +27,7 @@ EM_TOP_ARGS   = --lef $(CHECKS_TECH_LEF) --power-mw $(TOP_POWER_MW) --macro-mw p
 .PHONY: check-domains check-domains-slice check-domains-top check-domains-selftest \
         check-utilisation check-utilisation-selftest \
         check-em check-em-slice check-em-top check-em-ir check-em-estimate check-em-selftest checks-selftest \
-        check-trunk check-trunk-slice check-trunk-top check-trunk-selftest
+        check-trunk check-trunk-slice check-trunk-top check-trunk-selftest spef-opens-selftest
 
 check-domains: check-domains-slice check-domains-top
 
@@ -85,7 +85,8 @@ define check_must_fail
 	fi
 endef
 
-checks-selftest: check-domains-selftest check-utilisation-selftest check-em-selftest check-trunk-selftest
+checks-selftest: check-domains-selftest check-utilisation-selftest check-em-selftest check-trunk-selftest \
+                 spef-opens-selftest
 
 check-domains-selftest: $(SLICE_RESULTS)/2_floorplan.odb
 	@mkdir -p $(CHECKS_SELFTEST)
@@ -170,3 +171,12 @@ check-trunk-selftest:
 	$(call check_must_fail,trunk_narrow,times the default width away from its pins,PFB_DB=$(CHECKS_SELFTEST)/trunk_narrow.odb $(CHECKS_OPENROAD) scripts/check_trunk.tcl)
 	$(call check_must_fail,trunk_bare,has no non-default rule,PFB_DB=$(CHECKS_SELFTEST)/trunk_bare.odb $(CHECKS_OPENROAD) scripts/check_trunk.tcl)
 	$(call check_must_fail,trunk_unrouted,is not routed,PFB_DB=$(TRUNK_CTS_DB) $(CHECKS_OPENROAD) scripts/check_trunk.tcl)
+
+# Open nets in a SPEF file, as the top's repair on the routed database looks
+# for them: a closed case, the same with one trunk segment cut, and no file
+spef-opens-selftest:
+	@mkdir -p $(CHECKS_SELFTEST)
+	sed '/^4 \*1:2 \*1:3 /d' tests/cases/checks/spef_closed.spef > $(CHECKS_SELFTEST)/spef_open.spef
+	$(call check_must_pass,spef_closed,python3 flow/common/spef_opens.py tests/cases/checks/spef_closed.spef)
+	$(call check_must_fail,spef_open,open: trunk,python3 flow/common/spef_opens.py $(CHECKS_SELFTEST)/spef_open.spef)
+	$(call check_must_fail,spef_missing,No such file,python3 flow/common/spef_opens.py $(CHECKS_SELFTEST)/missing.spef)

@@ -116,8 +116,16 @@ TOP_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
 	$(TOP_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(SLICE_VIEWS)/pfb_slice.gds
-	$(TOP_ROUTE) do-finish do-gds
+# The routed database is repaired once more (eco.sh): the router's detours
+# leave some nets far longer than their global routes.
+$(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/pfb_top/setup.tcl \
+                                     flow/pfb_top/eco.sh flow/pfb_top/eco.tcl flow/pfb_top/eco_extract.tcl \
+                                     flow/pfb_top/eco_reroute.tcl flow/common/spef_opens.py \
+                                     constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(SLICE_VIEWS)/pfb_slice.gds $(TOP_STAMPS)/eco.sum
+	$(TOP_ROUTE) do-finish
+	flow/pfb_top/eco.sh "$(TOP_ROUTE)" $(TOP_RESULTS)
+	$(TOP_ROUTE) do-6_report do-gds
 
 # Figures and pictures of a stage
 $(TOP_WORK)/report/%/summary.txt: $(TOP_RESULTS)/%.odb flow/pfb_top/report.tcl flow/common/picture.py

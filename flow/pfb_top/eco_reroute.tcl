@@ -1,0 +1,30 @@
+# pfb_top nets left open by the repair's routing, routed again
+
+# In the first trial the router left five nets of the clock trunk open
+# without a violation: their extracted networks no longer reached every pin.
+# The nets that spef_opens.py lists lose their wires and are routed again
+# from their guides.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco.odb 6_final.sdc
+
+set block [ord::get_db_block]
+set fp [open $::env(ECO_OPENS)]
+set names [split [string trim [read $fp]] "\n"]
+close $fp
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 95 "open net $name is not in the database"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 96 "[llength $names] open nets routed again"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_reroute_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1
+
+orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
+utl::info FLW 97 "rerouted top written to 6_eco.odb"
