@@ -111,6 +111,10 @@ export PRE_DETAIL_ROUTE_TCL = $(PFB_FLOW)/pfb_slice/route.tcl
 # 28th (one Metal2 spacing between a signal net and a clock net) and held
 # them to the 53rd. What it leaves is judged by sign-off's DRC.
 export DETAILED_ROUTE_END_ITERATION = 30
+# One round of antenna repair after routing. In run 8c the router's passes
+# after the diodes went in held about 50 violations near the clock pin, at
+# 6 minutes a pass, where the route before them had ended with 2.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Net names
 # The filler step first renames the nets that share a cell's name.
