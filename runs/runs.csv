@@ -54,3 +54,9 @@ slice-route-8b,pfb_slice,c4a1ff2,route,,,,,2,,,,"detailed route restarted from s
 slice-route-9,pfb_slice,2a023c1,route,,,,,104,,,,"detailed route of slice-groute-9 (8 threads, 30 passes at most): 104 violations after 14 passes and about 10 min a pass, stopped for session time; the violations gather at x 700 to 900 um, y 0 to 400 um on Metal2 around the clock pin (clk, the roots of clock gates b_4 and b_7, voter nets); no database written"
 top-route-9r,pfb_top,2a023c1,route,,,,,27,,,,"detailed route of top-groute-9 ended after 30 passes (6 threads): 18 shorts, 8 metal and 1 cut spacing within 60 um of x 1230, y 1290 um (domain b register-map voters beside a VDD strap on Metal4 and Metal5); final database written; check_domains, check_trunk and the flat TMR netlist check pass; TMR region check fails 1,569 cells"
 top-final-9r,pfb_top,2a023c1,final,-2.153,-14.06,0.025,,27,,,,"routed top of run 9 (top-route-9r); signoff run --only parasitics,electrical,slack,clocks with slice views estimated from slice-groute-8 (no routed slice of this RTL): hold passes in func and shift, axi_clk_a port skew passes, 113 slew / 15 capacitance pins, clock slew 199 ps at typ (5 pins), axi_phase output -0.193 ns; power and IR in an own run of sign-off with power.macro_mw 50.9 per slice (slice-final-6): 248.7 mW over the peak window, IR VDD 0.757% VSS 0.650% (estimates); check_em passes (estimate); DRC and LVS not run"
+slice-synth-10,pfb_slice,3a95600,synth,,,,,,51812,863741,,"Booth product stage with carry-save rows and kept prefix adders (row sum, accumulator); ORFS synthesis with buffers, area with SRAMs; product stage 3.11 ns and accumulator within 1.60 ns slack without wires at slow (slice-synth-8: product 5.22 ns); 126 more flops"
+slice-groute-10,pfb_slice,3a95600,groute,,,,2,,,,,"run 10 (4 threads): tree step +0.026 ns; global route 2 overflow (Metal5, at x 880 um by the port edge); repair on the global routes from -1.852 ns (958 endpoints) to -0.022 ns against the 0.1 ns margin, worst a queue clock gate; stopped after more than an hour in the global router's reroute around 298 antenna diodes (maze routing in repairAntennas); see slice-route-10.rst"
+slice-route-8c,pfb_slice,39dd188,route,,,,,49,,,,"detailed route of slice-groute-8 again (8 threads, 30 passes): 2 violations at the 30th pass; the router's antenna round then brought back 127 and held about 50 at x 600 to 800 um, y 100 to 250 um, at 6 minutes a pass; stopped, no database written (earlier RTL)"
+top-final-9e,pfb_top,d54e961,final,-1.093,-8.70,0.034,,0,,,,"repair on the routed top of run 9 (eco.sh, 6 threads, about 20 min): 584 nets changed, 5 trunk nets rerouted after the open-net check; signoff run --only parasitics,electrical,slack,clocks with slice views estimated from slice-groute-8: parasitics pass, 76 slew / 7 capacitance pins, clock slew 196 ps at typ (5 pins), axi_phase output +0.326 ns; worst the register map read of domain a; see top-route-9e.rst"
+slice-groute-10b,pfb_slice,633120f,groute,-0.484,,,2,,,,,"global route of run 10 repeated from its tree database without antenna repair (4 threads): repair to -0.022 ns against the 0.1 ns margin, -0.484 ns at the end of the stage after legalisation pulled repair buffers into their regions (up to 472 um); worst the FFT butterfly sum; MAC product -0.069 ns; see slice-route-10.rst; the flow puts the design area with the SRAMs at 69% of the core"
+slice-groute-10c,pfb_slice,b484fa2,groute,-1.306,,,3,,54371,882385,,"not kept: FFT butterfly sums through the kept prefix adder and a second setup repair after legalisation (working tree on b484fa2, reverted); butterfly sums pass, but -2.042 ns after the flow repair and legalisation, -1.306 ns after the second round (own session), worst the output ports and the twiddle products of column c; see slice-route-10.rst"

@@ -1,0 +1,128 @@
+slice runs 10: the MAC product as Booth carry-save rows
+=======================================================
+
+Run 10 takes up the setup miss of run 9, the MAC product halves at -1.671 ns
+on the global routes of slice-groute-9. Its RTL change is the reason for the
+run (commit 3a95600).
+
+Cause
+-----
+
+Read cell by cell, the worst path of slice-groute-9 spent 0.8 ns in the
+column crossing and the voter, 3.9 ns in the partial products of a 6 x 16
+half and 2.2 ns in a chain of about twenty ``nand2`` cells, the carry of its
+final adder. The 32-bit accumulator, at -0.355 ns, was the same kind of
+chain::
+
+    u_domain_a/u_mac/_6538_ ... _7345_  nand2/nand3, about 28 cells  3.48 -> 9.30 ns
+
+The flow maps with its area-oriented ABC script, which folds an adder into
+a ripple chain whatever structure synthesis gave it. Trials on single stages,
+mapped as the flow maps them and timed at the slow corner without wires:
+
+==============================================  =========
+Stage                                           Data path
+==============================================  =========
+32-bit accumulator, plain adder                 4.03 ns
+the same, prefix adder written out              3.98 ns
+the same, prefix levels kept apart (``keep``)   1.71 ns
+two 6 x 16 product halves                       4.00 ns
+radix-8 Booth, two carry-save rows              2.26 ns
+==============================================  =========
+
+Fix
+---
+
+The product stage now recodes the 12-bit sample into four radix-8 Booth
+digits, selects multiples of the coefficient (its triple is registered
+beside the operands) and reduces them to two carry-save rows. The next stage
+adds the rows and the accumulator adds the product, both through a Sklansky
+adder whose prefix levels are kept as nets (``pfb_prefix_add``). The
+schedule, the bench and the model are unchanged, and the bench, coverage,
+mutants and the own simulations pass.
+
+==========================================  ===============  ================
+Figure                                      slice-synth-8    slice-synth-10
+==========================================  ===============  ================
+Cells with buffers                          47,197           51,812
+Cell area with the SRAMs                    827,504 um2      863,741 um2
+Product stage, no wires                     5.22 ns          3.11 ns
+Worst stage, no wires                       product          SRAM read capture
+==========================================  ===============  ================
+
+Run 10 through global route
+---------------------------
+
+On 4 threads, with run 9's settings:
+
+==================  ===============  ===============
+Step                run 9            run 10
+==================  ===============  ===============
+Tree step           -0.382 ns        +0.026 ns
+Global route        0 overflow       2 overflow
+Before repair       -1.394 ns        -1.852 ns
+After repair        -0.774 ns        -0.022 ns
+Global route, end   -1.671 ns        not reached
+==================  ===============  ===============
+
+After repair the figures count against the 0.1 ns setup margin, so run 10
+ended about 0.08 ns above zero, its worst endpoint the enable of a queue
+clock gate. The global router then stalled: after the antenna repair put in
+298 diodes, its reroute of the nets around them ran for over an hour in
+maze routing, and the run was stopped without a global-route database. The
+two overflows and the router's trouble sit at x 880 um by the port edge,
+where the via stacks of a VDD strap of TopMetal1 cross column ``b`` beside
+its output queue, the spot where runs 8 and 9 also kept their last router
+violations.
+
+The flow now repairs antennas after detailed routing only, in one round,
+with the fences released for the diodes (commits 633120f and b484fa2).
+
+Run 10b
+-------
+
+Run 10b repeats run 10's global route from its tree database with that
+setting. Its repair ended exactly where run 10's did, and the stage ended at
+-0.484 ns (slice-groute-10b), with 2 overflows and the flow's utilisation
+figure at 69% (979,816 um2 with the SRAMs). The MAC is no longer the worst:
+
+==================================  ==========  =========
+Endpoint group                      run 9       run 10b
+==================================  ==========  =========
+MAC product stage                   -1.671 ns   -0.069 ns
+MAC accumulator                     -0.355 ns   passes
+FFT butterfly sum (``sum_im_q``)    passes      -0.484 ns
+FFT twiddle products                -0.062 ns   -0.087 ns
+Endpoints below zero                155         88
+==================================  ==========  =========
+
+The butterfly sum's path starts at the hold register of word a in column
+``b`` (clock to output 1.65 ns into an unbuffered 530 um net), crosses into
+column ``a``'s voter and adds in a 17-bit ripple chain of about 3 ns. Setup
+repair had taken the stage to +0.08 ns before legalisation pulled its
+buffers into the regions of the copies they carry (87 cells by up to 472 um
+after the slew repair, 15 by up to 343 um after the setup repair).
+
+Run 10b was routed (below).
+
+Run 10c, not kept
+-----------------
+
+Run 10c tried both causes at once: the butterfly's sums and differences
+through the kept prefix adder, and a second round of setup repair after the
+last legalisation (a POST_GLOBAL_ROUTE hook). The butterfly sums passed
+(+0.24 ns), but the whole run came out worse (slice-groute-10c):
+
+* The new synthesis (54,371 cells) placed differently, and the flow's own
+  repair, from -2.946 ns, ended at -0.056 ns, after which legalisation
+  (24 cells pulled by up to 212 um) left -2.042 ns.
+* The second round repaired that to -0.016 ns, but after its own
+  legalisation and incremental routes an own session read -1.306 ns, the
+  worst now at the output ports (``chan_a_chan[1]``, ``chan_b_data``) and
+  the twiddle products of column ``c`` (-1.124 ns).
+
+Neither change is kept, so that the RTL stays that of run 10b. Both
+results point at the same cause: buffers placed by repair and then moved
+hundreds of microns into their regions. The next step is to keep repair
+from placing a buffer outside the region of the copy it carries, rather
+than repairing again after the move.
