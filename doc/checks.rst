@@ -212,7 +212,9 @@ The routed top of run 9 (top-final-9r) has the new taps and TopMetal2 over
 the bars. With no routed slice of the same RTL, its power and IR come from
 an own run of sign-off's checks that counts each slice at slice-final-6's
 50.9 mW (``power.macro_mw``), with the top's own power over the peak window
-(45.1 mW, 248.7 mW in all), so these figures are estimates:
+(45.1 mW, 248.7 mW in all), so these figures are estimates. The same run
+on the top after its repair on the routed database (top-final-9e) gave
+248.8 mW, the same drops to 0.01% and the same worst items:
 
 ==========  ====  ==============================  ==========  =========  =======  ==========================================
 Level       Rail  Worst item                      Current mA  Limit mA   Margin   Where

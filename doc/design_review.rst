@@ -32,11 +32,13 @@ part of it has run, and ``open`` where it has not run yet.
        injection on RTL passes. The region check of the placed database
        (each cell in the region of the copy it carries) failed 690 cells of
        slice-final-6 and 1,753 of top-final-8; the slice now holds its
-       regions through legalisation and 41 antenna diodes remain outside them
-       on the global routes of slice-groute-9. The top does not hold its
+       regions through legalisation, and the global routes of
+       slice-groute-10b pass (its antenna diodes come only with the router
+       and are not yet judged on a routed slice). The top does not hold its
        regions: holding them on the present floorplan cost over 6 ns of
        setup at global route (top runs 10) and was reverted, and the routed
-       top of run 9 fails 1,569 cells. Upset injection on the final netlists of
+       top of run 9 fails 1,569 cells, before and after its repair on the
+       routed database (top-final-9e). Upset injection on the final netlists of
        slice-final-6 and top-final-8 passes (one upset in each domain of
        each level, counted once, output stream unchanged; a double upset
        fails it)

@@ -62,7 +62,8 @@ north  VSS   2115 to 2135  104.1               44.7
 south  VSS   2661 to 2681  10.3                47.0
 =====  ====  ============  ==================  ==================
 
-Every tap passes in both models (top-final-9r, check_em). In sign-off's
+Every tap passes in both models (top-final-9r, check_em), with the same
+currents after the repair on the routed database (top-final-9e). In sign-off's
 solve the north taps carry most of each rail.
 
 Static IR drop is shared between the levels: 0.6% in each slice and 1.0% at

@@ -405,7 +405,9 @@ the flow's area-oriented ABC script maps the adders as ripple chains: the
 wires, and the row sum and the accumulator use an adder whose prefix levels
 are kept apart in synthesis, so that ABC maps each level on its own (1.7 ns
 for 32 bits in a trial). Run ``slice-synth-10`` gives 51,812 cells a slice
-with buffers, 4,615 more than the halves, and 36,200 um2 more cell area.
+with buffers, 4,615 more than the halves, and 36,200 um2 more cell area. At
+global route the product stage reads -0.069 ns and the accumulator passes
+(``slice-groute-10b``), so 13 is the value that the design keeps.
 
 The planned size is 55,000 cells a slice and 30,000 at the top, as
 synthesised with buffers and with the slices as macros at the top. The first
