@@ -60,3 +60,6 @@ slice-route-8c,pfb_slice,39dd188,route,,,,,49,,,,"detailed route of slice-groute
 top-final-9e,pfb_top,d54e961,final,-1.093,-8.70,0.034,,0,,,,"repair on the routed top of run 9 (eco.sh, 6 threads, about 20 min): 584 nets changed, 5 trunk nets rerouted after the open-net check; signoff run --only parasitics,electrical,slack,clocks with slice views estimated from slice-groute-8: parasitics pass, 76 slew / 7 capacitance pins, clock slew 196 ps at typ (5 pins), axi_phase output +0.326 ns; worst the register map read of domain a; see top-route-9e.rst"
 slice-groute-10b,pfb_slice,633120f,groute,-0.484,,,2,,,,,"global route of run 10 repeated from its tree database without antenna repair (4 threads): repair to -0.022 ns against the 0.1 ns margin, -0.484 ns at the end of the stage after legalisation pulled repair buffers into their regions (up to 472 um); worst the FFT butterfly sum; MAC product -0.069 ns; see slice-route-10.rst; the flow puts the design area with the SRAMs at 69% of the core"
 slice-groute-10c,pfb_slice,b484fa2,groute,-1.306,,,3,,54371,882385,,"not kept: FFT butterfly sums through the kept prefix adder and a second setup repair after legalisation (working tree on b484fa2, reverted); butterfly sums pass, but -2.042 ns after the flow repair and legalisation, -1.306 ns after the second round (own session), worst the output ports and the twiddle products of column c; see slice-route-10.rst"
+slice-groute-11w,pfb_slice,8de63fe,groute,-1.570,,,0,,,,57.64,"trial on a 1,530.00 x 990.36 um outline (DIE_AREA and CORE_AREA on the command line), synthesis of run 10b, 4 threads: 0 overflow, repair to -0.035 ns against the 0.1 ns margin, then legalisation pulled 33 repair buffers up to 264 um into their regions and the stage ended at -1.570 ns on the MAC product of column c; not kept; see slice-route-10.rst"
+slice-groute-12w,pfb_slice,8de63fe,groute,-0.298,-0.448,,0,,,,,"trial: global route of run 11w (1,530 um outline) with a sizing-only setup repair after the last legalisation (POST_GLOBAL_ROUTE hook, repair_timing -sequence sizeup,swap, 3 threads): -1.570 -> -0.298 ns, 4 cells moved at most 5.8 um; not in the flow yet; see slice-route-10.rst"
+slice-groute-12a,pfb_slice,8de63fe,groute,,,,2,,,,,"trial: the same sizing round on run 10b's tree (present outline, 3 threads): stopped at -0.455 ns after 15 minutes, each sizing move re-routing the nets around the two overflows (updateDirtyRoutes); see slice-route-10.rst"

@@ -126,3 +126,55 @@ results point at the same cause: buffers placed by repair and then moved
 hundreds of microns into their regions. The next step is to keep repair
 from placing a buffer outside the region of the copy it carries, rather
 than repairing again after the move.
+
+Run 11w, a wider outline
+------------------------
+
+Run 11w places run 10b's synthesis on an outline one strap pitch wider,
+1,530.00 x 990.36 um (1,515,300 um2, within the outline goal of
+1,648,300 um2), from the floorplan to global route on 4 threads:
+
+==============================  ================  ================
+Figure                          slice-groute-10b  slice-groute-11w
+==============================  ================  ================
+Utilisation (own check)         61.22%            57.64%
+Global-route overflow           2                 0
+Metal3 usage                    72.5%             69.7%
+Tree step                       +0.026 ns         +0.080 ns
+Before repair                   -1.852 ns         -1.169 ns
+After repair                    -0.022 ns         -0.035 ns
+Largest pull into a region      472 um            264 um
+End of the stage                -0.484 ns         -1.570 ns
+==============================  ================  ================
+
+The wider outline meets the utilisation band and routes globally without
+overflow, but the stage ended worse: legalisation pulled 33 repair buffers
+into their regions, and the worst path is again a MAC product bit of column
+``c`` (-1.570 ns, 45 endpoints). Which endpoint loses depends on which
+buffers are pulled, not on the outline. The outline stays as it is until
+the repair keeps its buffers in their regions, because a wider slice also
+moves every slice and tap position of the top.
+
+Runs 12a and 12w, sizing after the last legalisation
+----------------------------------------------------
+
+A POST_GLOBAL_ROUTE hook repaired setup once more after the stage's last
+legalisation, with sizing and pin swaps only (``repair_timing -sequence
+sizeup,swap``), so that no new buffer has to be pulled into a region. Each
+trial started from a tree database, on 3 threads:
+
+====================  ================  ==============================
+Trial                 Stage end before  After the sizing round
+====================  ================  ==============================
+12w, wide outline     -1.570 ns         -0.298 ns, TNS -0.45 ns
+12a, present outline  -0.484 ns         stopped at -0.455 ns
+====================  ================  ==============================
+
+On the wide outline the round moved 4 cells by at most 5.8 um and took the
+stage from -1.570 to -0.298 ns. On the present outline each sizing move
+re-routed the nets around the two overflowing spots by the port edge
+(``updateDirtyRoutes`` in the incremental global router), and the round had
+not passed its third iteration after 15 minutes. Neither is in the flow
+yet: the pair of changes, the wider outline and the sizing round, is the
+next step, and the wider slice moves the top's slice and tap positions too.
+

@@ -140,12 +140,15 @@ slow corner with 1.12 times the extracted capacitance.
   moved repair buffers up to 472 um into the regions of the copies they
   carry. Kept prefix adders in the butterfly fixed the sum, but the trial
   (slice-groute-10c) came out worse elsewhere for the same reason and was
-  not kept. The next step is repair that places each buffer in the region
-  of the copy it carries.
+  not kept. On an outline one strap pitch wider (1,530 um), a sizing-only
+  repair after the last legalisation took the stage from -1.570 to
+  -0.298 ns (slice-groute-12w); on the present outline the same round
+  stalled in the incremental global router around its two overflows.
 * Slice utilisation is 61.2% at global route against 56 +/- 2: the Booth
   stage and the repair margins added cells after the outline was set from a
-  placement at `PIPE_STAGES` 12. The outline between the first (44%) and the
-  present one is the next change.
+  placement at `PIPE_STAGES` 12. The 1,530 um outline gives 57.64% and no
+  global-route overflow (slice-groute-11w). Adopting it, with the sizing
+  round, is the next change; it moves the top's slice and tap positions.
 * The slice's global route needs nearly all of Metal3 and Metal5 across
   column `b` (adjustments 0.05 and 0).
 * The repaired top of run 9 (top-final-9e) misses setup by 1.093 ns on the
