@@ -63,3 +63,4 @@ slice-groute-10c,pfb_slice,b484fa2,groute,-1.306,,,3,,54371,882385,,"not kept: F
 slice-groute-11w,pfb_slice,8de63fe,groute,-1.570,,,0,,,,57.64,"trial on a 1,530.00 x 990.36 um outline (DIE_AREA and CORE_AREA on the command line), synthesis of run 10b, 4 threads: 0 overflow, repair to -0.035 ns against the 0.1 ns margin, then legalisation pulled 33 repair buffers up to 264 um into their regions and the stage ended at -1.570 ns on the MAC product of column c; not kept; see slice-route-10.rst"
 slice-groute-12w,pfb_slice,8de63fe,groute,-0.298,-0.448,,0,,,,,"trial: global route of run 11w (1,530 um outline) with a sizing-only setup repair after the last legalisation (POST_GLOBAL_ROUTE hook, repair_timing -sequence sizeup,swap, 3 threads): -1.570 -> -0.298 ns, 4 cells moved at most 5.8 um; not in the flow yet; see slice-route-10.rst"
 slice-groute-12a,pfb_slice,8de63fe,groute,,,,2,,,,,"trial: the same sizing round on run 10b's tree (present outline, 3 threads): stopped at -0.455 ns after 15 minutes, each sizing move re-routing the nets around the two overflows (updateDirtyRoutes); see slice-route-10.rst"
+slice-route-10b,pfb_slice,b484fa2,route,,,,,213,,,,"detailed route of slice-groute-10b (8 threads, 30 passes and one antenna round at most): 48,888 violations at the first pass, 5,241 at the 4th, 213 at the 14th, gathered at the port edge of column b and the edge of columns a and b; still running when recorded, no database; see slice-route-10.rst"

@@ -103,7 +103,7 @@ repair had taken the stage to +0.08 ns before legalisation pulled its
 buffers into the regions of the copies they carry (87 cells by up to 472 um
 after the slew repair, 15 by up to 343 um after the setup repair).
 
-Run 10b was routed (below).
+Run 10b went on to detailed routing (below).
 
 Run 10c, not kept
 -----------------
@@ -177,4 +177,30 @@ re-routed the nets around the two overflowing spots by the port edge
 not passed its third iteration after 15 minutes. Neither is in the flow
 yet: the pair of changes, the wider outline and the sizing round, is the
 next step, and the wider slice moves the top's slice and tap positions too.
+
+Detailed route of run 10b
+-------------------------
+
+The router ran on 8 threads with at most 30 passes and one antenna round
+afterwards. It had not finished when this record was written (about 10 to
+15 minutes a pass from the 4th on):
+
+=======  ========  ========  ==========
+Pass     run 8     run 9     run 10b
+=======  ========  ========  ==========
+1        38,448    37,422    48,888
+2                  16,904    24,261
+3                  17,228    23,784
+4        2,366     2,663     5,241
+11       91        212       492
+14       56        104       213
+=======  ========  ========  ==========
+
+(Passes counted from 1; run 8 and 9 from slice-route-8.rst and
+slice-route-9.rst.) At the 10th pass the violations gathered at the port
+edge of column ``b`` (x 800 to 900 um, y 0 to 200 um) and at the edge
+between columns ``a`` and ``b`` (x 500 to 600 um, y 200 to 500 um), the
+spots of runs 8 and 9. A router on the wide outline of run 12w (7 threads)
+started from 45,718 and 22,774 violations in its first two passes, against
+48,888 and 24,261, and was not taken further.
 

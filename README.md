@@ -126,8 +126,9 @@ slow corner with 1.12 times the extracted capacitance.
 
 ### Open
 
-* No slice of the present RTL is routed. The router of slice run 10b was
-  still in its early passes when this state was recorded; runs 8 and 9 of
+* No slice of the present RTL is routed. The router of slice run 10b had
+  213 violations after 14 of its 30 passes when this state was recorded,
+  slower than runs 8 and 9 (runs/slice-route-10.rst); runs 8 and 9 of
   the earlier split product held their last violations, and run 8c after
   its antenna round about 50, around the clock pin and the VDD strap at
   x 880 um by the port edge, where the via stacks of the TopMetal1 strap
@@ -217,9 +218,10 @@ It runs `scripts/ci.sh`, two lanes side by side:
   reset run, the reset copy check over every bench run and the self-tests
   of the TMR netlist and region checks;
 * flow: the slice from synthesis through placement, the floorplan check and
-  its self-test, `signoff run --early` on the placed slice, the TMR netlist
-  check on both synthesised levels, and `signoff run --early` on the
-  synthesised top.
+  its self-test, the self-tests of the utilisation check and of the
+  open-net check of the top's repair stage, `signoff run --early` on the
+  placed slice, the TMR netlist check on both synthesised levels, and
+  `signoff run --early` on the synthesised top.
 
 Any failed step fails the run. `.ci/run` installs the Debian packages that
 the checks use and calls `make ci`.
@@ -227,7 +229,8 @@ the checks use and calls `make ci`.
 Other targets: `make slice-place`, `slice-groute`, `slice-final`, `top-place`,
 `top-groute`, `top-final` (stages saved under `build/`, rerun when their
 inputs' content changes), `make upset`, `make ports`, `make xstate`,
-`make check-tmr`.
+`make check-tmr`. `top-final` includes the repair on the routed top
+(`flow/pfb_top/eco.sh`) ahead of the final report and the GDS.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on the slice and
 then the top, writes the hand-off views (`make handoff`: GDS, SPEF,
