@@ -25,10 +25,15 @@ Stage                                           Data path
 ==============================================  =========
 32-bit accumulator, plain adder                 4.03 ns
 the same, prefix adder written out              3.98 ns
-the same, prefix levels kept apart (``keep``)   1.71 ns
+the same, Kogge-Stone levels kept (``keep``)    1.71 ns
 two 6 x 16 product halves                       4.00 ns
 radix-8 Booth, two carry-save rows              2.26 ns
 ==============================================  =========
+
+The Booth trial recoded its digits a stage earlier; in the design the
+product stage recodes them itself, and the whole slice's netlist, voter
+included, gives 3.11 ns for that stage. The design's adder is a Sklansky
+tree, which needs half the merge cells of a Kogge-Stone tree.
 
 Fix
 ---
