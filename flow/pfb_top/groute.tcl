@@ -67,64 +67,20 @@ proc pfb_top_far_repeaters {limit} {
   return $far
 }
 
-# Far repeaters out
-# Repair on global-route parasitics builds each buffer tree along the net's
-# global route. Where the router took a net round a hot spot, over the slices
-# and along the die's margins, the repeaters land on that detour and hold it
-# there: state_a[508], whose pins lie within 160 x 430 um of the spine, got
-# three buf_8 at the spine (1251, 1625), the channel's top row (1498, 2763)
-# and the west margin (41, 1659). Such buffers are taken out, and their nets
-# are buffered again on Steiner trees of their pins, with placement
-# parasitics, so that the new repeaters stay in the spine.
-proc pfb_top_far_buffers {limit} {
-  set far {}
-  foreach name [pfb_top_far_repeaters $limit] {
-    set inst [[pfb::block] findInst $name]
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
-      continue
-    }
-    set ports 0
-    foreach term {A X} {
-      incr ports [llength [[[$inst findITerm $term] getNet] getBTerms]]
-    }
-    if {$ports == 0} {
-      lappend far $name
-    }
-  }
-  return $far
-}
-
+# Repair after the last legalisation
+# The flow legalises after its last repair, and its antenna repair adds
+# diodes after that, so the wires to the displaced repeaters and the diodes'
+# load are never repaired. One more repair_design on the new routes, with the
+# flow's margins, takes the slew and capacitance misses that they leave. It
+# does not bring the repeaters back. A second round only buffered nets whose
+# antenna diodes count as fanout (48 buffers in 10 nets), which sign-off does
+# not count, and cost 0.25 ns of setup.
 estimate_parasitics -global_routing
-set far [pfb_top_far_buffers 100.0]
-utl::info FLW 60 "[llength [pfb_top_far_repeaters 100.0]] repeaters over 100 um off their nets,\
- [llength $far] buffers of them removed"
+utl::info FLW 60 "[llength [pfb_top_far_repeaters 100.0]] repeaters over 100 um off their nets"
 report_worst_slack -max -digits 3
 
 global_route -start_incremental
-if {[llength $far] > 0} {
-  remove_buffers {*}$far
-}
-estimate_parasitics -placement
 repair_design_helper
-detailed_placement
-global_route -end_incremental
-
-# Repair after the last legalisation
-# The flow legalises after its last repair, so the wires to displaced
-# repeaters, and the nets that the incremental routes took round hot spots,
-# are never repaired. One more repair_design on the new routes takes the slew
-# and capacitance misses that they leave (u_domain_b/u_registers/_4036_, an
-# a221oi_1, drove a 400 um net routed over 1.2 mm at 4.6 ns of slew), and a
-# setup repair on the same routes follows it.
-estimate_parasitics -global_routing
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-estimate_parasitics -global_routing
-repair_timing_helper -setup
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
