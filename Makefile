@@ -31,6 +31,9 @@ SLICE_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
                  SLICE_DESIGN=$(abspath $(SLICE_DESIGN))
 SLICE_COMMON  := flow/common/util.tcl flow/common/checks.tcl flow/common/parasitics.tcl flow/pfb_slice/setup.tcl
+# Scripts of the repairs on a routed database, shared by both levels
+ECO_COMMON    := flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_reroute.tcl \
+                 flow/common/reroute_opens.sh flow/common/spef_opens.py
 
 $(SLICE_STAMPS)/synth.sum: STAMP_FILES = $(SLICE_DESIGN) $(SLICE_RTL) constraints/pfb_slice_func.sdc
 $(SLICE_STAMPS)/synth.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Sources and constraints); \
@@ -52,9 +55,11 @@ $(SLICE_STAMPS)/groute.sum: STAMP_FILES = $(SLICE_COMMON) flow/common/fastroute.
 $(SLICE_STAMPS)/groute.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Global route)
 $(SLICE_STAMPS)/route.sum: STAMP_FILES = $(SLICE_COMMON) flow/pfb_slice/route.tcl
 $(SLICE_STAMPS)/route.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Detailed route)
-$(SLICE_STAMPS)/routefix.sum: STAMP_FILES = $(SLICE_COMMON) flow/pfb_slice/route_fix.tcl flow/common/router_report.tcl \
-                                            flow/pfb_top/eco_extract.tcl flow/pfb_top/eco_reroute.tcl flow/common/spef_opens.py
+$(SLICE_STAMPS)/routefix.sum: STAMP_FILES = $(SLICE_COMMON) flow/pfb_slice/route_fix.tcl flow/common/router_report.tcl $(ECO_COMMON)
 $(SLICE_STAMPS)/routefix.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Detailed route)
+$(SLICE_STAMPS)/eco.sum: STAMP_FILES = $(SLICE_COMMON) flow/pfb_slice/eco.tcl flow/common/congestion_policy.tcl $(ECO_COMMON) \
+                                       constraints/pfb_slice_func.sdc
+$(SLICE_STAMPS)/eco.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Detailed route)
 $(SLICE_STAMPS)/names.sum: STAMP_FILES = flow/pfb_slice/names.tcl
 $(SLICE_STAMPS)/names.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Net names)
 
@@ -90,24 +95,27 @@ $(SLICE_RESULTS)/5_2_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/rou
 # The router's last violations are routed again on a copy of its database
 # (route_fix.tcl), which then takes the router's place. The router can leave
 # a net open without a violation (the clock pin's net in run 13), so the
-# database is extracted and any open net routed again, as in the top's
-# repair stage, whose scripts these are.
+# database is extracted as sign-off extracts it and any open net routed
+# again (reroute_opens.sh). The result and its extraction are kept as
+# 5_2_route_fix, the input of the repair below.
 $(SLICE_WORK)/route_fix.done: $(SLICE_RESULTS)/5_2_route.odb $(SLICE_STAMPS)/routefix.sum
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/pfb_slice/route_fix.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route_fix
-	@set -e; for round in 1 2 3; do \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pfb_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract_$$round \
-	    ECO_DB=$(SLICE_RESULTS)/5_2_route.odb ECO_SPEF=$(SLICE_RESULTS)/5_2_route.spef; \
-	  if python3 flow/common/spef_opens.py $(SLICE_RESULTS)/5_2_route.spef \
-	      --list $(SLICE_RESULTS)/5_2_route_opens.txt; then break; fi; \
-	  if [ $$round = 3 ]; then echo "open nets remain after three routing rounds"; exit 1; fi; \
-	  $(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/pfb_top/eco_reroute.tcl \
-	    RUN_LOG_NAME_STEM=5_2_route_reroute_$$round ECO_OPENS=$(SLICE_RESULTS)/5_2_route_opens.txt \
-	    ECO_INPUT=5_2_route.odb ECO_INPUT_SDC=5_1_grt.sdc; \
-	done
+	flow/common/reroute_opens.sh "$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES)" $(SLICE_RESULTS) 5_2_route.odb 5_1_grt.sdc
+	cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_fix.odb
+	cp $(SLICE_RESULTS)/5_2_route.spef $(SLICE_RESULTS)/5_2_route_fix.spef
 	touch $@
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_WORK)/route_fix.done $(SLICE_STAMPS)/names.sum
+# Repair on the routed database (eco.tcl): sizing for setup and buffers
+# only where a net is over a limit, on the extraction above, at the slow
+# corner alone; then the same check for open nets.
+$(SLICE_WORK)/route_eco.done: $(SLICE_WORK)/route_fix.done $(SLICE_STAMPS)/eco.sum
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/pfb_slice/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_eco
+	flow/common/reroute_opens.sh "$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES)" $(SLICE_RESULTS) 5_2_route.odb 5_1_grt.sdc
+	touch $@
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_WORK)/route_eco.done $(SLICE_STAMPS)/names.sum
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb

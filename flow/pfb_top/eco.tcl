@@ -21,23 +21,9 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
-# Pins and positions of every net, to find the nets that the repair touched
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                    {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
-
+source [file join [file dirname [info script]] .. common eco.tcl]
 set block [ord::get_db_block]
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set before [$net getName] [net_signature $net]
-}
+set before [pfb::net_signatures $block]
 
 # Repair
 remove_fillers
@@ -48,18 +34,7 @@ detailed_placement
 check_placement -verbose
 
 # Old wires of changed nets go, so that the router connects them again
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $before $name]} continue
-  if {[dict get $before $name] eq [net_signature $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-utl::info FLW 90 "$changed routed nets changed by the repair"
+utl::info FLW 90 "[pfb::clear_changed_nets $block $before] routed nets changed by the repair"
 
 # Nets that the router left in violation are routed again too
 source [file join [file dirname [info script]] .. common router_report.tcl]

@@ -1,19 +1,14 @@
 # Nets left open by routing, routed again
 
-# In the first trial the router left five nets of the clock trunk open
-# without a violation: their extracted networks no longer reached every pin.
-# The nets that spef_opens.py lists lose their wires and are routed again
-# from their guides.
-# The slice's repair after routing runs the same check on its own database
-# (ECO_INPUT, ECO_INPUT_SDC).
-set input 6_eco.odb
-set input_sdc 6_final.sdc
-if {[info exists ::env(ECO_INPUT)]} {
-  set input $::env(ECO_INPUT)
-  set input_sdc $::env(ECO_INPUT_SDC)
-}
+# In the top's first repair trial the router left five nets of the clock
+# trunk open without a violation, and in slice run 13 the clock pin's net:
+# their extracted networks no longer reached every pin. The nets that
+# spef_opens.py lists lose their wires and are routed again from their
+# guides. ECO_INPUT and ECO_INPUT_SDC name the database, which is written
+# back in place.
+set input $::env(ECO_INPUT)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $input $input_sdc
+load_design $input $::env(ECO_INPUT_SDC)
 
 set block [ord::get_db_block]
 set fp [open $::env(ECO_OPENS)]
@@ -31,7 +26,7 @@ foreach name $names {
 }
 utl::info FLW 96 "[llength $names] open nets routed again"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_reroute_drc.rpt -verbose 1 \
+detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname $input]_reroute_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1
 
 orfs_write_db $::env(RESULTS_DIR)/$input

@@ -1,4 +1,4 @@
-# pfb_top routed database extracted as sign-off reads it at the slow corner
+# A routed database extracted as sign-off reads it at the slow corner
 
 # The kit's rules and 1.12 times the capacitance. On the flow's own
 # extraction the routed top of run 9 read -1.361 ns, where sign-off read

@@ -1,0 +1,106 @@
+# pfb_slice repair on the routed database: sizing, slow corner alone
+
+# The routed slice of run 13 missed setup at sign-off by 0.452 ns on 37
+# endpoints (a sequencer copy through the commutator's buf_1 fanout buffers
+# into an SRAM's write data, the readout, the MAC product and the FFT sum),
+# and two flop outputs drove just over 300 fF. The top's repair stage,
+# buffering every net within 20% of a limit, changed 1,496 routed nets of
+# the slice and its router did not converge (trial 13e). This stage repairs
+# on the extracted parasitics as sign-off reads them, with sizing and pin
+# swaps only for setup, on the cells of nets shorter than 500 um. Every
+# cell that the repair did not resize stays locked where it is, and only
+# the nets whose pins changed are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_fix.odb 5_1_grt.sdc
+source $::env(PFB_SETUP)
+source [file join [file dirname [info script]] .. common eco.tcl]
+source [file join [file dirname [info script]] .. common congestion_policy.tcl]
+pfb::allow_congestion_after_repair
+
+read_sdc $::env(PFB_SDC)
+set_propagated_clock [all_clocks]
+
+# Parasitics of the routed database as sign-off reads them, extracted in a
+# session of their own (eco_extract.tcl)
+read_spef $::env(RESULTS_DIR)/5_2_route_fix.spef
+
+proc eco_report {when} {
+  utl::info FLW 120 "$when: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+ TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns,\
+ [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance pins over"
+}
+eco_report "before"
+report_check_types -max_slew -max_capacitance -violators
+
+set block [ord::get_db_block]
+set signatures [pfb::net_signatures $block]
+set masters [pfb::instance_masters $block]
+
+# Long nets keep their wires
+# A net whose pins change loses its wires and is routed again. In the first
+# trials the voter fabric's nets across the columns, routed again, came back
+# up to 1.15 mm longer (state_c[883]: 998 -> 2,145 um), since the horizontal
+# tracks they had taken were gone, and a MAC operand flop rerouted that way
+# drove 427 fF. Every net that came back over 50 um longer had been routed
+# over 670 um or more. Every cell on a net whose pins span more than 500 um
+# (half perimeter) is therefore kept as it is, so that no such net is routed
+# again. At 250 um the repair held 17,592 cells and gave a worst slack 17 ps
+# better but twice the TNS (slice-final-14c). The two flops over their
+# capacitance limit drive voters in the other columns; no repair here
+# reaches them, since a buffer on their nets reroutes those nets.
+set long_limit 500
+set dbu [$block getDbUnitsPerMicron]
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} continue
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  if {$span <= $long_limit} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
+set held [lsort -unique $held]
+utl::info FLW 124 "[llength $held] cells on nets over $long_limit um held as they are"
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap -verbose
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+utl::info FLW 121 "[pfb::legalise_changed $block $masters] cells added or resized and legalised"
+check_placement -verbose
+
+utl::info FLW 122 "[pfb::clear_changed_nets $block $signatures] routed nets changed by the repair"
+global_route -end_incremental
+
+# Timing before routing, on the parasitics left after the repair: the
+# extracted ones on unchanged nets, estimates on the changed ones
+eco_report "repaired, before routing"
+report_worst_slack -min -digits 3
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+# The diodes' incremental route runs on the repair's routes, which carry
+# the congestion that the global route allowed; without the flag the router
+# refuses the new guides (DRT-0352)
+if {[check_antennas] && [repair_antennas -allow_congestion]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+utl::info FLW 123 "repaired slice written to 5_2_route.odb"
