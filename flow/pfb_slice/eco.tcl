@@ -81,7 +81,41 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap -v
 foreach inst $held {
   $inst setDoNotTouch 0
 }
-utl::info FLW 121 "[pfb::legalise_changed $block $masters] cells added or resized and legalised"
+# The channels between the domains' columns stay empty: the fences are gone
+# by now, and in the trial with the 500 um limit the legaliser put one
+# upsized nor3_2 of domain b into the channel beside it. Blockages over the
+# channels, from the floorplan's record of the fences, hold them for this
+# legalisation only.
+proc eco_channel_blockages {} {
+  set block [ord::get_db_block]
+  set columns {}
+  foreach domain $pfb_slice::domains {
+    set xs {}
+    set ys {}
+    foreach box [pfb::fence_boxes domain_$domain] {
+      lassign $box x0 y0 x1 y1
+      lappend xs $x0 $x1
+      lappend ys $y0 $y1
+    }
+    lappend columns [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                       [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  }
+  set columns [lsort -integer -index 0 $columns]
+  set blockages {}
+  foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+    set blockage [odb::dbBlockage_create $block [lindex $west 2] \
+                    [expr {min([lindex $west 1], [lindex $east 1])}] [lindex $east 0] \
+                    [expr {max([lindex $west 3], [lindex $east 3])}]]
+    lappend blockages $blockage
+  }
+  return $blockages
+}
+set blockages [eco_channel_blockages]
+utl::info FLW 121 "[pfb::legalise_changed $block $masters] cells added or resized and legalised,\
+ [llength $blockages] channels blocked"
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 
 utl::info FLW 122 "[pfb::clear_changed_nets $block $signatures] routed nets changed by the repair"
