@@ -70,3 +70,38 @@ proc pfb::legalise_changed {block masters} {
   }
   return $free
 }
+
+# Antenna diodes off their nets, and back
+# OpenROAD counts a diode's pin as fanout, and sign-off does not. On the
+# routed top of run 15 the repair found 5 nets over the fanout limit of 8,
+# the worst at 18 with its diodes, buffered them with buf_1 cells that the
+# legaliser took up to 1.9 mm away, and sign-off then read -1.17 ns where
+# the routed top had read -0.69. The diodes leave their nets for the design
+# repair and go back to the same nets after it; a repair that moved their
+# gates behind a buffer leaves them on the driver's side, which the antenna
+# round after routing judges again.
+proc pfb::detach_diodes {block} {
+  set detached {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      lappend detached [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+proc pfb::attach_diodes {block detached} {
+  foreach pair $detached {
+    lassign $pair iterm name
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 127 "net $name of a detached antenna diode is gone"
+    }
+    $iterm connect $net
+  }
+  return [llength $detached]
+}

@@ -28,7 +28,16 @@ set before [pfb::net_signatures $block]
 # Repair
 remove_fillers
 global_route -start_incremental
+# The functional constraints hold scan_en and test_mode at 0, so the scan
+# enable trees carry no transition there and repair_design passed them by;
+# sign-off checks their slew all the same (top-final-15: 6.8 ns at
+# u_domain_a/scan_enable_tree_2_1/A, 135 antenna diodes on those trees over
+# the limit). Design repair runs with both free, timing repair without.
+set diodes [pfb::detach_diodes $block]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+utl::info FLW 98 "[pfb::attach_diodes $block $diodes] antenna diode pins off their nets during repair_design"
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
@@ -41,11 +50,36 @@ source [file join [file dirname [info script]] .. common router_report.tcl]
 lassign [pfb::router_report_nets $::env(REPORTS_DIR)/5_route_drc.rpt] violations names
 utl::info FLW 92 "$violations router violations on [llength $names] nets,\
  [pfb::clear_wires $names] of them routed again"
+
+# Clock branches into the slices
+# The trunk rule doubles the width, to 0.40 um on Metal4, and the slice's
+# clk pin is 0.28 um wide. On top-final-15 sign-off's routing check found
+# the wire of clock_branch_east_out overlapping the slice's obstruction
+# beside the pin of u_slice_ne and u_slice_se (6 shorts, where the router
+# had reported none). The nets that end on a slice's clk pin take the
+# default rule here and are routed again.
+set branches {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pfb_slice"} continue
+  set net [[$inst findITerm clk] getNet]
+  $net setNonDefaultRule NULL
+  lappend branches [$net getName]
+}
+set branches [lsort -unique $branches]
+utl::info FLW 93 "default rule on the [llength $branches] slice clock branch nets,\
+ [pfb::clear_wires $branches] of them routed again"
 global_route -end_incremental
 
 # Route the changed and new nets
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1
+# and the nets over the antenna ratio after it: on top-final-15 the new
+# repeaters' inputs on 8 long nets broke the rule at sign-off
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1]
+detailed_route {*}$route_args
+if {[check_antennas] && [repair_antennas -allow_congestion]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
