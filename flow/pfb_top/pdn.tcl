@@ -81,7 +81,37 @@ if {!$grid_built} {
   # their via stacks to TopMetal1, which met the SRAMs' own Metal1 (27,037
   # faults at sign-off on a routed top). The rows are cut there now, ahead of
   # the grid, with the macro grid's halo.
+  #
+  # The floorplan gives each store SRAM a halo over the strip above it (its
+  # shadow) and none on its other sides. cut_rows takes an instance's halo
+  # in place of its own 4 um: rows then ran up to the SRAMs' edges, and the
+  # kit's DRC found 69 M1.b, 42 NW.b, 23 NBL.d and one NBL.b error where
+  # cells stood against them (top-final-15). A 4 um halo on every side
+  # changed the macro grid, and the router then held over 600 violations
+  # over SRAM b (top run 16). The halos are lifted for the rows and the
+  # grid, and put back once the grid is built.
+  set ::pfb_top_sram_halos {}
+  foreach sram $srams {
+    set halo [$sram getHalo]
+    if {$halo ne "NULL"} {
+      lappend ::pfb_top_sram_halos [list [$sram getName] [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+      odb::dbBox_destroy $halo
+    }
+  }
   cut_rows -halo_width_x 4 -halo_width_y 4
+
+  # No row may come within the 4 um of an SRAM's sides or bottom
+  foreach sram $srams {
+    set box [$sram getBBox]
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      set gap_x [expr {max([$box xMin] - [$rbox xMax], [$rbox xMin] - [$box xMax])}]
+      set gap_y [expr {max([$box yMin] - [$rbox yMax], [$rbox yMin] - [$box yMax])}]
+      if {max($gap_x, $gap_y) < round(3.9 * $dbu)} {
+        utl::error FLW 19 "row [$row getName] comes within 4 um of [$sram getName]"
+      }
+    }
+  }
 
   # Supply connections
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -370,4 +400,14 @@ foreach net_name {VDD VSS} {
  [format %.1f [expr {($x2 - $x1) / double($dbu)}]] um wide, $cuts TopVia2 cuts into its bar"
     }
   }
+}
+
+# Store SRAM halos back, once the grid is built
+if {$grid_built && [info exists ::pfb_top_sram_halos]} {
+  foreach halo $::pfb_top_sram_halos {
+    lassign $halo name x0 y0 x1 y1
+    odb::dbBox_create [$block findInst $name] $x0 $y0 $x1 $y1
+  }
+  utl::info FLW 18 "[llength $::pfb_top_sram_halos] store SRAM halos put back after the grid"
+  unset ::pfb_top_sram_halos
 }
