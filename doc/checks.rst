@@ -526,15 +526,16 @@ trunk, which is one register tree shared by the top's three domains.
 Routed slice of the present RTL
 -------------------------------
 
-The own checks run on the routed slice of run slice-final-13, whose EM takes
-its current from sign-off's IR run at the peak window:
+The own checks run on the routed slice of slice-final-14 (slice-final-13
+after the repair stage on its routed database), whose EM takes its current
+from sign-off's IR run at the peak window:
 
 =====================  ===================  ===============================================================
 Check                  Database             Result
 =====================  ===================  ===============================================================
 domains                slice ``6_final``    pass, 1,260 nets
-trunk                  slice ``6_final``    pass, ``clk`` 1,478 um at double width and spacing
-utilisation            slice ``6_final``    55.49% (sign-off figure 63.82%), within 56 +/- 2
+trunk                  slice ``6_final``    pass, ``clk`` at double width and spacing
+utilisation            slice ``6_final``    55.50% (sign-off figure 63.83%), within 56 +/- 2
 em                     slice ``6_final``    pass at 65.6 mW, least margin 33.2% (VSS Metal1 rail),
                                             21,943 items
 TMR, flat netlist      slice ``6_final.v``  pass

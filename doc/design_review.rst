@@ -33,7 +33,7 @@ part of it has run, and ``open`` where it has not run yet.
        (each cell in the region of the copy it carries) failed 690 cells of
        slice-final-6 and 1,753 of top-final-8; the slice now holds its
        regions through legalisation, and on the routed slice of the
-       present RTL (slice-final-13) every cell passes except 132 of the
+       present RTL (slice-final-13 and slice-final-14) every cell passes except 132 of the
        router's 461 antenna diodes, which stand beside voter inputs in the
        region of another copy or in a channel. The top does not hold its
        regions: holding them on the present floorplan cost over 6 ns of

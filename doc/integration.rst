@@ -41,43 +41,44 @@ TopMetal2 laid over their collector bars, with 90 TopVia2 cuts each. The
 south VDD and north VSS taps run 42.36 um into the block, the others 21 um.
 
 The table gives each tap's current at 1.25 times the power of the routed top
-of run 9 over the peak window (248.7 mW), with each slice counted at the
-50.9 mW of slice-final-6, on the earlier outline 2,638 um high, so the
-figures are estimates. The slice of the present RTL draws 65.6 mW at the
-peak window (slice-final-13), which will raise every tap's current once the
-top is run with it. Two figures are given, because sign-off's IR
-run and our own grid model share out the rail differently. The
-electromigration limit of a tap is 160 mA at 1.25 times the peak current.
+of run 15 over the peak window (306.1 mW, of which the four slices draw
+264.6 mW at the 65.6 mW each of slice-final-13's sign-off run), on the
+present 2,812 um outline (top-final-15, check_em with the currents of its
+sign-off IR run). Two figures are given, because sign-off's IR run and our
+own grid model share out the rail differently. The electromigration limit
+of a tap is 160 mA at 1.25 times the peak current.
 
 =====  ====  ============  ==================  ==================
 Edge   Net   x (um)        Sign-off's IR (mA)  Own model (mA)
 =====  ====  ============  ==================  ==================
-north  VDD   282 to 302    88.7                58.4
-south  VDD   906 to 926    16.6                52.6
-north  VDD   1530 to 1550  76.0                58.0
-south  VDD   2076 to 2096  13.0                43.7
-north  VDD   2700 to 2720  64.7                46.5
-south  VSS   321 to 341    11.8                57.5
-north  VSS   867 to 887    118.0               52.8
-south  VSS   1491 to 1511  14.8                57.0
-north  VSS   2115 to 2135  104.1               44.7
-south  VSS   2661 to 2681  10.3                47.0
+north  VDD   282 to 302    107.0               69.2
+south  VDD   906 to 926    19.6                64.0
+north  VDD   1530 to 1550  94.4                72.0
+south  VDD   2076 to 2096  15.9                55.5
+north  VDD   2700 to 2720  82.0                58.2
+south  VSS   321 to 341    13.9                68.1
+north  VSS   867 to 887    143.8               64.4
+south  VSS   1491 to 1511  17.6                70.6
+north  VSS   2115 to 2135  131.0               56.9
+south  VSS   2661 to 2681  12.5                58.8
 =====  ====  ============  ==================  ==================
 
-Every tap passes in both models (top-final-9r, check_em), with the same
-currents after the repair on the routed database (top-final-9e). In sign-off's
-solve the north taps carry most of each rail.
+Every tap passes in both models; the north VSS tap at x 867 um has the
+least margin (10.1%). In sign-off's solve the north taps carry most of
+each rail. One item of the 51,768 fails: the slices' VSS straps on
+TopMetal1 are 4 um wide, and the strap of ``u_slice_nw`` at x 875 um
+carries 32.19 mA against its 30 mA limit (sign-off's current); the slices'
+TopMetal1 supply straps must be widened, which needs a slice run and a top
+run built on it.
 
 Static IR drop is shared between the levels: 0.6% in each slice and 1.0% at
 the top at 1 times the power, which is 2.0% in all at 1.25 times. The budget
 assumes each tap is held at the nominal 1.2 V by the core ring. At the
-peak window sign-off measured 0.08% (VDD) and 0.15% (VSS) in the slice at
-65.6 mW (slice-final-13). At the same window the top drops 0.757% (VDD) and
-0.650% (VSS) with the slices estimated at 50.9 mW each, on the earlier
-2,638 um outline (top-final-9r). Together that is 1.05% and 1.00% at 1.25
-times, within 2%, and each level is within its share; the top's drop on
-its present outline, with the slices at their measured power, has not been
-run.
+peak window sign-off measured 0.078% (VDD) and 0.152% (VSS) in the slice at
+65.6 mW (slice-final-14; slice-final-13 the same) and 0.613% (VDD) and
+0.770% (VSS) at the top with the slices at that power (top-final-15).
+Together that is 0.86% and 1.15% at 1.25 times, within 2%, and each level
+is within its share (``check_em --ir-budget``).
 
 Clock
 -----

@@ -76,3 +76,14 @@ top-groute-14,pfb_top,7a6315c,groute,-0.177,-0.624,,,,,,,"run 13's tree with the
 top-route-14,pfb_top,7a6315c,route,,,,,0,,,,"detailed route of top-groute-14 (6 threads, antenna rounds): 0 violations at the end"
 top-final-14,pfb_top,368b946,final,-0.548,-0.961,-0.022,,0,,,,"repair on the routed database of run 14 (363 nets changed, 5 open nets rerouted); signoff run --only parasitics,electrical,slack,clocks with slice views from slice-groute-13: setup -0.548 ns over 8 endpoints (u_slice_nw chan_b_data[16] to domain c's upset flag), hold -0.022 ns at 2 sample capture endpoints, 82 slew / 8 capacitance pins, clocks and parasitics pass; worse than top-final-13 although its global route read better; see top-route-13.rst"
 slice-final-13e,pfb_slice,26f3e56,final,,,,,,,,,"trial: the top's repair stage on the routed database, adapted to the slice in an uncommitted script, on a copy of slice-final-13 (8 threads): extraction read -0.452 ns, TNS -3.16; repair_design with the 20% margin buffered 745 nets (378 buffers) and 1,496 routed nets changed; the router held 101 to 148 violations from its 6th to its 26th pass and was stopped, no database; see slice-route-13.rst"
+slice-final-14a,pfb_slice,4b16262,final,-1.087,-39.4,,,,,,,"trial, uncommitted variant of the repair on the routed database: repair_design at sign-off's limits (12 nets buffered for fanout that antenna diodes make, 2 for capacitance) then sizing; signoff run --only parasitics,electrical,slack: worst an output path of the queue, register paths -0.644 ns over 162 endpoints, 47 slew / 11 capacitance pins; see slice-route-14.rst"
+slice-final-14b,pfb_slice,4b16262,final,-0.585,-10.47,,,,,,,"trial: load split behind a buf_4 for the two capacitance pins, then sizing; the split net ran 998 um (379 fF at sign-off) and voter fabric nets came back up to 1.15 mm longer from the router; 16 slew / 3 capacitance pins; see slice-route-14.rst"
+slice-final-14c,pfb_slice,4b16262,final,-0.254,-1.103,0.061,,,,,,"trial: sizing only, cells on nets spanning over 250 um held (17,592); 11 endpoints; 0 slew / 2 capacitance pins; see slice-route-14.rst"
+slice-final-14e,pfb_slice,a58d1df,final,-0.271,-0.523,0.063,,,,,,"trial: sizing only, cells on nets over 500 um held (14,337), 35 resized, 136 nets routed again; 6 endpoints; one upsized nor3_2 legalised into a channel (TMR region check 5 in a channel); see slice-route-14.rst"
+slice-final-14,pfb_slice,a81f5c9,final,-0.271,-0.583,0.062,,0,51809,,55.50,"repair on the routed database of slice-final-13 (eco.tcl as committed, channels blocked for its legalisation; driver script with the Makefile rule's commands, 8 threads): whole sign-off run OPEN, 27 pass incl. DRC and LVS, open slack (6 endpoints) and electrical (0 slew / 2 capacitance pins, 306.6 and 302.8 fF); power 65.6 mW, IR VDD 0.078% VSS 0.152%, EM least margin 33.2%; TMR region check 132 antenna diodes; see slice-route-14.rst"
+top-groute-15,pfb_top,4b16262,groute,-0.569,-8.076,0.050,15,,31143,,,"first top on slice views written from the routed slice (slice-final-13); the first attempt crashed in the hook's remove_buffers (signal 11 in GlobalRouter::removeNet), so the hook went back to run 13's (4b16262); flow repair -0.825 ns, after the hook -0.569 ns; hold repaired in the fast-corner session; see top-route-15.rst"
+top-route-15,pfb_top,4b16262,route,,,,,0,,,,"detailed route (6 threads, 36 minutes): 10,765 violations at pass 0, 83 at pass 3, 0 at the end after antenna rounds"
+top-final-15,pfb_top,a58d1df,final,-1.175,-132.8,0.019,,143,31143,,,"repair on the routed database (24 buffers on 51 nets, 5 of them over the fanout limit only by antenna diodes; 456 nets changed; the open-net check chased the clock trunk for three rounds, now cumulative); whole sign-off run, recorded: SIGNOFF FAIL, setup 250 endpoints, 6 routing shorts (clock branch at the slice clk pins), 8 antenna nets, 168 slew / 4 capacitance pins, DRC 143 at the store SRAMs' sides, LVS pass, IR VDD 0.613% VSS 0.770%, power 306.1 mW, clock slew 88 ps; check_em 1 failure of 51,768 (slice VSS TopMetal1 strap 32.19 of 30 mA); see top-route-15.rst"
+top-final-15d,pfb_top,b560113,final,-0.308,-0.82,0.014,,,,,,"repair stage rerun on the routed database of run 15 with diodes off their nets for repair_design, slice clock branches on the default rule and an antenna round: signoff run --only parasitics,electrical,slack,routing,antenna: 9 endpoints, routing and antenna pass, 169 slew / 3 capacitance pins; flat timing with slice-final-13: setup -0.144 ns (2 endpoints), hold +0.035 ns; see top-route-15.rst"
+top-groute-16,pfb_top,b560113,groute,-2.000,-809.2,0.057,0,,,,,"views of slice-final-14, store SRAM halo 4 um on every side (uncommitted): -0.388 ns before the hook, -2.000 after it (a voted state net at 545 fF on its global route); detailed route held 643 violations at pass 10, all over SRAM b on Metal5 and TopMetal1 against VDD and VSS; stopped; see top-route-15.rst"
+top-groute-17,pfb_top,90440bb,groute,,,,,,,,,"views of slice-final-14, halos lifted for cut_rows and pdngen: placement keeps 4.16 um from every store SRAM (run 15: 0.00 at SRAMs a and b); flow repair -0.453 ns, then the hook's repair_design ran 15 minutes and its legalisation moved all 35,302 cells; global_route -end_incremental failed (GRT-0232); no database past placement; see top-route-15.rst"

@@ -15,75 +15,82 @@ The design is described in `doc/`: the specification, the interface document
 (ports, registers and the outcome of every collision), the design review table
 and the integration notes for the chip team.
 
-**The block is not signed off.** The slice of the present RTL is routed and
-had a whole sign-off run (slice-final-13, OPEN): it misses setup by
-0.452 ns on 37 endpoints and 2 capacitance pins by up to 2%, and every
-other check passes, DRC and LVS included. The top of the present RTL is
-routed and repaired on its routed database (top-final-13 and top-final-14,
-no router violations) and was judged by sign-off's timing, electrical,
-clock and parasitics checks on slice views written from the slice's global
-route, so its figures are estimates; its DRC, LVS, power, IR and EM have not
-been run on it. Every miss is on the pending list (`signoff/pending`). The
-open items with their best figures:
+**The block is not signed off.** Both levels of the present RTL are routed
+and have whole sign-off runs. The slice (slice-final-14) is SIGNOFF OPEN:
+it misses setup by 0.271 ns on 6 endpoints and 2 capacitance pins by up to
+2%; every other check passes, DRC and LVS included. The top (top-final-15,
+the first top built on views of the routed slice) is SIGNOFF FAIL; its
+repair stage has since been fixed at the causes of most of its misses and
+rerun on the same routed database (top-final-15d, sign-off's timing,
+electrical, routing and antenna checks), but no top has yet been built on
+the views of slice-final-14. Every miss is on the pending list
+(`signoff/pending`). The open items with their best figures:
 
-* slice setup -0.452 ns (37 endpoints, TNS -3.08 ns), a sequencer copy of
-  domain `c` into SRAM `b`'s write data through the commutator's weak
-  fanout buffers; 2 capacitance pins over by 2%;
-* TMR region check of the slice: 132 of the router's 461 antenna diodes
-  stand beside a voter input in another domain's region or in a channel;
-* top setup -0.299 ns (8 endpoints) on estimated slice views, 49 slew and
-  9 capacitance pins; DRC, LVS, power, IR and EM not run on the top of the
-  present RTL, which needs slice views written from the routed slice;
-* the TMR region check at the top, flat timing and the netlist runs on the
-  present RTL.
+* slice setup -0.271 ns (6 endpoints, TNS -0.58 ns), the FFT butterfly sum
+  behind a twiddle step copied across the columns; 2 capacitance pins at
+  306.6 and 302.8 fF against 300;
+* top setup -0.308 ns on 9 endpoints (top-final-15d; -1.175 ns on
+  top-final-15), flat across both levels -0.144 ns on 2 endpoints, hold
+  passes;
+* top slew: 169 pins, most of them antenna diodes on the scan enable trees
+  and reset nets, which the flow's repairs saw as constant;
+* top DRC: 143 markers where cells abut the store SRAMs (fixed in the grid
+  script, verified at placement only); top EM: one slice VSS strap on
+  TopMetal1 at 32.19 mA against 30 mA;
+* TMR region check: 132 antenna diodes of the slice, 1,569 cells at the
+  top (run 9, not rerun).
 
-![pfb_slice routed: the GDS of slice-final-13](doc/images/pfb_slice_final.png)
+![pfb_slice routed: the GDS of slice-final-14](doc/images/pfb_slice_final.png)
+
+![pfb_top routed, with its four slices: the GDS of top-final-15d](doc/images/pfb_top_final.png)
 
 ## Results
 
 Each figure comes from the run named; `runs/runs.csv` gives each run's
-commit and `runs/` its record. Slice-final-13 is the slice of the present
-RTL signed off as a whole; top-final-8 is the last top signed off as a
-whole, on the earlier RTL (frozen at 60361c2). Since then the RTL changed
-for timing, each change with the report that is its reason: the FFT
-twiddle products by shifts and adds, `PIPE_STAGES` 13, the MAC product as
-Booth carry-save rows with kept prefix adders (commit 3a95600), the top's
-counter events registered at their source, its counter reset ahead of the
-increment, and its register map's request address registered on the core
-clock (commit 6c081cc). The slice outline is now 1,452.00 x 1,077.30 um
-and the top's 3,004.32 x 2,812.32 um (commit 1c704ee). Timing is at the
-slow corner (1.08 V, 125 C) in `func` mode with 5% derate and 0.2 ns setup
+commit and `runs/` its record. Slice-final-14 and top-final-15 are the
+levels' last whole sign-off runs, recorded in `runs/signoff.csv`;
+top-final-15 was built on views of slice-final-13, of which slice-final-14
+is the repaired copy (the same placement and routes except 35 resized
+cells and 136 nets). Since top-final-8 the RTL changed for timing, each
+change with the report that is its reason: the FFT twiddle products by
+shifts and adds, `PIPE_STAGES` 13, the MAC product as Booth carry-save rows
+with kept prefix adders (commit 3a95600), the top's counter events
+registered at their source, its counter reset ahead of the increment, and
+its register map's request address registered on the core clock (commit
+6c081cc). The slice outline is 1,452.00 x 1,077.30 um and the top's
+3,004.32 x 2,812.32 um (commit 1c704ee). Timing is at the slow corner
+(1.08 V, 125 C) in `func` mode with 5% derate and 0.2 ns setup
 uncertainty; sign-off reads the slow corner with 1.12 times the extracted
 capacitance.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Slice setup WNS / TNS, sign-off | 0 | -0.452 / -3.08 ns (37 of 5,976 endpoints; slice-final-6: -1.104 / -264.5 over 783) | slice-final-13 |
-| Slice setup, global route after repair (flow, fitted parasitics) | 0 | -0.184 / -0.228 ns (slice-groute-10b: -0.484 / -3.98) | slice-groute-13 |
-| Slice hold WNS, fast corner, sign-off | 0 | passes in func and shift | slice-final-13 |
-| Slice slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 2 (306.6 and 302.6 fF against 300; slice-final-6: 102 / 126) | slice-final-13 |
-| Slice router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | slice-final-13 |
-| Top setup WNS / TNS, sign-off (slice views estimated) | 0 | -0.299 / -1.48 ns (8 endpoints; top-final-14: -0.548 / -0.96; top-final-9e: -1.093 / -8.70) | top-final-13 |
-| Top hold WNS, fast corner, func and shift, sign-off | 0 | +0.023 ns (top-final-14: -0.022 ns at 2 sample capture endpoints) | top-final-13 |
-| Top clock slew at typ, sign-off | 150 ps | passes (top-final-9e: 196 ps) | top-final-13 |
-| Top slew / capacitance pins over the limits (slow, sign-off) | none | 49 / 9 (top-final-14: 82 / 8; top-final-9e: 76 / 7) | top-final-13 |
-| Top global route after the last repair (flow) | 0 | -0.177 / -0.624 ns (top-groute-13: -0.639 / -3.08) | top-groute-14 |
-| Flat setup / hold across both levels (own script) | 0 | setup -1.416 ns at slow, hold -0.146 ns at fast (earlier RTL) | top-final-8 with slice-final-6 |
-| Global route overflow, slice / top | none | 0 / 10 (left to the detailed router) | slice-groute-13, top-groute-13 |
-| Router violations, top | none | 0 after the repair on the routed database (12 before) | top-final-13 |
-| Slice cells (synthesis, with buffers) | plan 55,000; ceiling 110,000 | 51,809 | slice-final-13 |
-| Top cells (synthesis, with buffers) | plan 30,000; ceiling 60,000 | 31,150 | top-synth-13 |
-| Slice utilisation (cells over core outside SRAMs) | 56% +/- 2 on the final database | 55.49% | slice-final-13 |
+| Slice setup WNS / TNS, sign-off | 0 | -0.271 / -0.58 ns (6 of 5,976 endpoints; slice-final-13: -0.452 / -3.08 over 37) | slice-final-14 |
+| Slice hold WNS, fast corner, sign-off | 0 | +0.062 ns in func and shift | slice-final-14 |
+| Slice slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 2 (306.6 and 302.8 fF against 300) | slice-final-14 |
+| Slice router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | slice-final-14 |
+| Top setup WNS / TNS, sign-off | 0 | -0.308 / -0.82 ns (9 endpoints; whole run top-final-15: -1.175 / -132.8 over 250) | top-final-15d |
+| Top hold WNS, fast corner, func and shift, sign-off | 0 | +0.014 ns (top-final-15: +0.019 func, +0.041 shift) | top-final-15d |
+| Top clock slew at typ, sign-off | 150 ps | 88 ps | top-final-15 |
+| Top slew / capacitance pins over the limits (slow, sign-off) | none | 169 / 3 (top-final-15: 168 / 4) | top-final-15d |
+| Top routing and antennas, sign-off | none | pass (top-final-15: 6 shorts at the slice clk pins, 8 antenna nets) | top-final-15d |
+| Top DRC (main rules), LVS | none | 143 markers at the store SRAMs' sides; LVS pass | top-final-15 |
+| Flat setup / hold across both levels (own script) | 0 | setup -0.144 ns at slow (2 endpoints), hold +0.035 ns at fast | top-final-15d with slice-final-13 |
+| Global route overflow, slice / top | none | 0 / 15 (left to the detailed router) | slice-groute-13, top-groute-15 |
+| Slice cells (synthesis, with buffers) | plan 55,000; ceiling 110,000 | 51,809 | slice-final-14 |
+| Top cells (synthesis, with buffers) | plan 30,000; ceiling 60,000 | 31,143 | top-final-15 |
+| Slice utilisation (cells over core outside SRAMs) | 56% +/- 2 on the final database | 55.50% | slice-final-14 |
 | Slice outline, aspect | at most 1,648,300 um2 | 1,452.00 x 1,077.30 um (1,564,200 um2), 1.35 | slice floorplan |
 | Top outline | | 3,004.32 x 2,812.32 um | top floorplan |
 | Channel between slice columns | at most 30 um | 29.76 um | top floorplan |
-| Power, slice / top | | slice 65.6 mW at the peak window; top 248.8 mW over the peak window on the earlier outline, slices counted at 50.9 mW each (estimate) | slice-final-13, top-final-9e |
-| IR drop per rail, slice / top | 0.6% / 1.0% | slice 0.08% / 0.15% at the peak window; top VDD 0.76%, VSS 0.65% on the earlier outline (estimate) | slice-final-13, top-final-9e |
-| EM, worst margin at 1.25 x current against half the DC limit | positive on every strap and via | slice 33.2% (a VSS Metal1 rail), all 21,943 items pass; top 6.5% on the earlier outline (estimate) | check_em on slice-final-13, top-final-9e |
+| Power at the peak window, slice / top | | 65.6 mW / 306.1 mW (the four slices 264.6 mW of it) | slice-final-14, top-final-15 |
+| IR drop per rail, slice / top | 0.6% / 1.0% | slice VDD 0.078%, VSS 0.152%; top VDD 0.613%, VSS 0.770% | slice-final-14, top-final-15 |
+| IR drop of both levels at 1.25 x power | 2% | VDD 0.864%, VSS 1.153% (own check) | slice-final-13 with top-final-15 |
+| EM at 1.25 x current against half the DC limit | positive margin on every strap and via | slice: all 21,943 items pass, least margin 33.2% (a VSS Metal1 rail); top: 1 of 51,768 fails, a slice VSS strap on TopMetal1 at 32.19 of 30 mA; taps at most 143.8 of 160 mA | check_em on slice-final-14, top-final-15 |
 | bench_frame_cycles | at most 256 | 256 | current RTL |
 | Mutants caught, all / control | bars 26 of 30 / 14 of 20 | slice 29 / 16, top 30 / 20 | current RTL, tb/survivors.rst |
 | Line / branch coverage | 90% / 90% | top 100% / 99.0%, slice 100% / 98.1% | current RTL |
-| Sign-off verdict | SIGNOFF PASS | slice OPEN (slice-final-13); top OPEN on the earlier RTL (top-final-8), partial runs only on the present RTL | slice-final-13, top-final-8 |
+| Sign-off verdict | SIGNOFF PASS | slice OPEN (slice-final-14); top FAIL (top-final-15) | slice-final-14, top-final-15 |
 
 ### Closed
 
@@ -101,29 +108,41 @@ capacitance.
   own, every chain on its own pair of ports.
 * One clock root and tree per domain below the clock pin in the slice and
   below the trunk at the top (design review R7).
-* Slice of the present RTL routed without violation and signed off as a
-  whole (slice-final-13): DRC, LVS, antennas, routing, parasitics, power,
-  IR, hold, clocks, crossings, equivalence, gate-level simulation, bench,
-  coverage and mutants pass; utilisation 55.49% (own check); EM at the
-  peak window passes every strap, rail and via with 33.2% margin at worst.
+* Slice of the present RTL routed without violation, repaired on its
+  routed database and signed off as a whole (slice-final-14, OPEN): DRC,
+  LVS, antennas, routing, parasitics, power, IR, hold, clocks, crossings,
+  equivalence, gate-level simulation, bench, coverage and mutants pass;
+  utilisation 55.50%, domain, trunk and flat TMR netlist checks pass (own
+  checks); EM at the peak window passes every strap, rail and via with
+  33.2% margin at worst.
 * The slice outline gives the voter fabric the horizontal tracks it needs:
   the global route has no overflow, and the router converges (runs/
   slice-route-13.rst). A repair stage after the router routes its last
   violations again, with the clock gates' root nets on the default rule,
-  and routes again any net that the extraction finds open.
+  and routes again any net that the extraction finds open. A second
+  stage repairs setup on the routed slice by sizing only, and holds every
+  cell on a net over 500 um so that no voter fabric net is routed again
+  (runs/slice-route-14.rst).
 * Repair on parasitics fitted to sign-off's extraction, with 20% slew and
   capacitance margins and 0.1 ns setup margin, on both levels, and a sizing
   round after the slice's last legalisation at global route; hold repaired
   at the top in a session with the fast corner alone.
 * Top clock trees: one per domain below the trunk, no leaf behind a store
-  SRAM; the top's clock slew passes on the routed top of run 13.
+  SRAM; the top's clock slew (88 ps), port skews and clock checks pass on
+  top-final-15.
+* Top LVS passes with the slices and SRAMs as black boxes, and the top's
+  IR drop at the peak window with the slices at their measured power
+  (top-final-15: VDD 0.613%, VSS 0.770%); the IR budget of both levels is
+  met (own check).
 * Top grid: taps of 20 um of TopMetal2 over their bars with 90 TopVia2 cuts,
-  TopMetal2 over the collector bars (top-final-9e on the earlier outline:
-  VDD 0.76%, every strap, via and tap within the EM limit, estimates).
+  TopMetal2 over the collector bars; every tap within its EM limit at the
+  peak window (top-final-15, least margin 10.1%).
 * A repair stage on the routed top (`flow/pfb_top/eco.sh`): extraction as
-  sign-off extracts, slew, capacitance and setup repair, routing of the
-  changed nets, of the router's last violations and of any net that the
-  extraction finds open (runs/top-route-9e.rst, runs/top-route-13.rst).
+  sign-off extracts, slew, capacitance and setup repair with the antenna
+  diodes off their nets, routing of the changed nets, of the router's last
+  violations and of the slice clock branches on the default rule, an
+  antenna round, and routing of any net that the extraction finds open
+  (runs/top-route-9e.rst, runs/top-route-13.rst, runs/top-route-15.rst).
 * Own checks of what sign-off does not measure, each with a self-test:
   domain separation, trunk rule, utilisation, EM per strap and via at
   sign-off's currents, IR budget of both levels, TMR structure and regions,
@@ -131,40 +150,41 @@ capacitance.
 
 ### Open
 
-* Slice setup, -0.452 ns on 37 endpoints at sign-off (slice-final-13),
-  where the flow's global route read -0.184 ns. The worst paths carry a
-  sequencer or readout copy across the columns into an SRAM's write data
-  through fanout buffers of the smallest size, which extraction reads
-  slower than the flow's estimate; a MAC product (-0.226 ns) and the FFT
-  butterfly sum (-0.222 ns) follow. The slice has no repair stage on its
-  routed database yet. The top's, adapted in a trial, buffered 745 nets
-  against the 20% capacitance margin, and the router then held about 100
-  violations for 20 passes (slice-final-13e, stopped); a repair restricted
-  to sizing and to the failing paths is next.
-* Slice electrical: two flop outputs of the MAC drive 306.6 and 302.6 fF
-  against 300 fF.
-* The TMR region check fails 132 antenna diodes of the slice. The router's
-  antenna repair puts a diode beside the gate it protects, which for a
-  voter input is in another domain's region, so a diode on one copy's net
-  stands among the cells of another. Moving those diodes to the driving
-  side, or jumpers in place of diodes, is not done yet.
-* The top of the present RTL has only partial sign-off runs on slice views
-  written from the slice's global route: setup -0.299 ns on 8 endpoints
-  (a slice output into the merge's voter and the upset flag, then the
-  register map's read at -0.194 ns), 49 slew and 9 capacitance pins (a
-  reset net of domain `a` and a repair buffer). The far-repeater hook of
-  the top's global route (top run 14) took the global route from -0.639 to
-  -0.177 ns, but its routed top read worse at sign-off (-0.548 ns, hold
-  -0.022 ns at two sample capture endpoints, 82 slew pins) on the same kind
-  of paths; the next top run, on the routed slice's views, decides whether
-  the hook stays. Its DRC, LVS, power, IR and EM need views and the GDS of
-  the routed slice, and a top run from them.
+* Slice setup, -0.271 ns on 6 endpoints at sign-off (slice-final-14). The
+  worst is the FFT butterfly sum: a twiddle step copy from column `a`
+  through domain `c`'s voter and six repeaters into a 16-bit ripple-carry
+  sum; the readout into SRAM `c` (-0.193 ns), the `coef_c_start` port
+  (-0.114 ns) and a MAC product (-0.110 ns) follow. Sizing on the routed
+  database has nothing left on the sum; a registered copy of the step
+  beside each column's butterfly is next.
+* Slice electrical: two MAC flops drive voters in the other columns at
+  306.6 and 302.8 fF against 300 fF; a buffer on those nets rerouted them
+  longer (runs/slice-route-14.rst).
+* The TMR region check fails 132 antenna diodes of the slice: the router's
+  antenna repair puts a diode beside the voter input it protects, in
+  another copy's region or in a channel. Jumpers in place of diodes,
+  measured at global route, would clear about a third of them.
+* The top of the present RTL has no whole sign-off run that passes. Its
+  last whole run (top-final-15) fails setup (-1.175 ns), routing, antenna,
+  DRC and electrical checks; the repair stage, fixed at the causes, read
+  -0.308 ns with routing and antennas passing on the same routed database
+  (top-final-15d). The store SRAMs' rows are now cut with 4 um on every
+  side (verified at placement); the top run on the views of slice-final-14
+  (run 17) stopped at global route on congestion after the hook's repair,
+  so no top is yet built on the repaired slice.
+* Top electrical: 169 slew pins, 135 of them antenna diodes on the scan
+  enable trees and reset nets, which the flow's repairs saw as constant;
+  the repair stage now repairs them with the scan controls free, not yet
+  run.
+* Top EM: the slices' 4 um VSS straps on TopMetal1 carry up to 32.19 mA
+  against 30 mA at 1.25 times the peak (top-final-15); the straps must be
+  widened in the slice.
 * The top's cells are not kept in their domain regions through
   legalisation (1,569 cells on the routed top of run 9); holding them on
   the present floorplan cost over 6 ns at global route (top run 10).
-* Flat timing and the netlist simulations have not run on the present RTL.
-  Upset injection on the final netlists passes on the netlists of
-  slice-final-6 and top-final-8.
+* The top's four-state reset and upset injection runs on the final
+  netlists have not run on the present RTL's routed top (see the pending
+  list); flat timing did (-0.144 ns setup).
 * The top's DRC leaves out the kit's extra rules (past two hours and out of
   memory at the top); they pass in the slice's run.
 * Slice mutants 6, 91, 104, 105 and 107 are not visible at the top's ports,
