@@ -546,3 +546,32 @@ TMR, placement         slice ``6_final``    fail, 132 of the router's 461 antenn
 
 Not run on it: scan shift, four-state reset and upset injection of the
 final netlist, and flat timing, which needs a top built on this slice.
+
+Routed top of run 15
+--------------------
+
+The own checks on the top of run 15, the first built on views of a routed
+slice (slice-final-13), after its repair stage was rerun at the causes of
+its sign-off misses (top-final-15d); the netlist runs pair it with the
+netlist of slice-final-13:
+
+=====================  =====================  =============================================================
+Check                  Database               Result
+=====================  =====================  =============================================================
+flat timing            both ``6_final``       setup at slow -0.144 ns in ``func`` (2 endpoints, domain
+                                              ``b``'s upset flag); hold passes, +0.035 ns at fast; the
+                                              flow's SPEF of each level
+four-state reset       top ``6_final.v``      pass: 816 of 13,848 flops unknown at the release, none at
+                                              the end
+upset injection        top ``6_final.v``      pass, 14 cases; the output stream, ``axi_phase`` and the
+                                              register copies equal the run without upsets
+em                     top-final-15           fail, 1 of 51,768 items: a slice VSS strap on TopMetal1 at
+                                              32.19 of 30 mA; every tap passes, least margin 10.1%
+IR budget              slice-final-13, top    pass: VDD 0.864%, VSS 1.153% at 1.25 times, against 2%
+                       top-final-15
+=====================  =====================  =============================================================
+
+The EM and IR figures use the currents of top-final-15's sign-off IR run;
+the repair of top-final-15d changed 419 signal nets and no supply shape.
+Not run on it: scan shift of the top netlist, the TMR region check, the
+domain and trunk checks.

@@ -173,6 +173,15 @@ the path that sign-off of the top reads through the slice's Liberty view
 (-0.308 ns). Top-final-8 with slice-final-6 read -1.416 ns and hold
 -0.146 ns.
 
+Netlist runs
+------------
+
+On the netlists of top-final-15d and slice-final-13: the four-state reset
+run passes (816 of 13,848 flops unknown at the release, none at the end;
+top-final-8's netlist had failed it), and upset injection passes its 14
+cases, the output stream, ``axi_phase`` and the register copies equal to
+the run without upsets.
+
 What is left for the top
 ------------------------
 

@@ -100,7 +100,9 @@ capacitance.
   CI (slice 29 of 30 and 16 of 20 control, top 30 of 30 and 20 of 20).
 * Upset injection, SRAM port collision and four-state reset simulations of
   the project's own, each shown to fail on a bad input; the four-state reset
-  run passes on the top's synthesised netlist as well.
+  run (816 flops unknown at the release, none at the end) and upset
+  injection (14 cases) pass on the netlists of the repaired routed top
+  top-final-15d with slice-final-13.
 * Constraints per level and mode, `axi_phase` with an output delay whose
   minimum checks hold at the AXI master; `signoff run --early` PARTIAL on
   both levels.
@@ -182,9 +184,8 @@ capacitance.
 * The top's cells are not kept in their domain regions through
   legalisation (1,569 cells on the routed top of run 9); holding them on
   the present floorplan cost over 6 ns at global route (top run 10).
-* The top's four-state reset and upset injection runs on the final
-  netlists have not run on the present RTL's routed top (see the pending
-  list); flat timing did (-0.144 ns setup).
+* The top netlist's scan shift run, and the top's domain, trunk and TMR
+  region checks, have not run on the present RTL's routed top.
 * The top's DRC leaves out the kit's extra rules (past two hours and out of
   memory at the top); they pass in the slice's run.
 * Slice mutants 6, 91, 104, 105 and 107 are not visible at the top's ports,
