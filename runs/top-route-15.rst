@@ -142,14 +142,14 @@ store SRAMs' halos while the rows are cut and the grid is built (commit
 4.16 um between every store SRAM and the nearest cell (run 15: 0.00 um at
 SRAMs a and b, where the DRC markers stood), and the shadow halos were put
 back after the grid. Its global route stopped in the stage's hook: the
-flow's repair read -0.453 ns, the hook's ``repair_design`` then ran for
-15 minutes (85 seconds in the flow's own round before it), the following
-legalisation moved every one of the 35,302 cells, and the incremental route
-after it failed on congestion (GRT-0232). No database past placement, no
-sign-off figure. Why the hook's repair ran so long, and why its
-legalisation moved every cell, was not traced in this landing; the hook's
-last incremental route has no congestion allowance, where the flow's own
-rounds have one.
+flow's repair read -0.453 ns; the hook's ``repair_design`` then took about
+12 minutes (its log stops at net 2,000 of 36,043, where the flow's own
+round before it took 85 seconds), and the incremental route after the
+following legalisation failed on congestion (GRT-0232, with the router's
+hint to lower the layer adjustment from 20% to 12%). No database past
+placement, no sign-off figure. The cause was not traced in this landing;
+the hook's last incremental route has no congestion allowance, where the
+flow's own rounds have one.
 
 Flat timing of the repaired top with its slice
 ----------------------------------------------
