@@ -240,9 +240,10 @@ Other targets: `make slice-place`, `slice-groute`, `slice-final`, `top-place`,
 `top-groute`, `top-final` (stages saved under `build/`, rerun when their
 inputs' content changes), `make upset`, `make ports`, `make xstate`,
 `make check-tmr`. `slice-final` includes the repair after the slice's
-router (`flow/pfb_slice/route_fix.tcl` and the open-net check), and
-`top-final` the repair on the routed top (`flow/pfb_top/eco.sh`), ahead of
-the final report and the GDS.
+router (`flow/pfb_slice/route_fix.tcl` and the open-net check,
+`flow/common/reroute_opens.sh`) and the sizing repair on the routed slice
+(`flow/pfb_slice/eco.tcl`), and `top-final` the repair on the routed top
+(`flow/pfb_top/eco.sh`), ahead of the final report and the GDS.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on the slice and
 then the top, writes the hand-off views (`make handoff`: GDS, SPEF,
