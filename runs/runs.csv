@@ -86,4 +86,4 @@ top-route-15,pfb_top,4b16262,route,,,,,0,,,,"detailed route (6 threads, 36 minut
 top-final-15,pfb_top,a58d1df,final,-1.175,-132.8,0.019,,143,31143,,,"repair on the routed database (24 buffers on 51 nets, 5 of them over the fanout limit only by antenna diodes; 456 nets changed; the open-net check chased the clock trunk for three rounds, now cumulative); whole sign-off run, recorded: SIGNOFF FAIL, setup 250 endpoints, 6 routing shorts (clock branch at the slice clk pins), 8 antenna nets, 168 slew / 4 capacitance pins, DRC 143 at the store SRAMs' sides, LVS pass, IR VDD 0.613% VSS 0.770%, power 306.1 mW, clock slew 88 ps; check_em 1 failure of 51,768 (slice VSS TopMetal1 strap 32.19 of 30 mA); see top-route-15.rst"
 top-final-15d,pfb_top,b560113,final,-0.308,-0.82,0.014,,,,,,"repair stage rerun on the routed database of run 15 with diodes off their nets for repair_design, slice clock branches on the default rule and an antenna round: signoff run --only parasitics,electrical,slack,routing,antenna: 9 endpoints, routing and antenna pass, 169 slew / 3 capacitance pins; flat timing with slice-final-13: setup -0.144 ns (2 endpoints), hold +0.035 ns; see top-route-15.rst"
 top-groute-16,pfb_top,b560113,groute,-2.000,-809.2,0.057,0,,,,,"views of slice-final-14, store SRAM halo 4 um on every side (uncommitted): -0.388 ns before the hook, -2.000 after it (a voted state net at 545 fF on its global route); detailed route held 643 violations at pass 10, all over SRAM b on Metal5 and TopMetal1 against VDD and VSS; stopped; see top-route-15.rst"
-top-groute-17,pfb_top,90440bb,groute,,,,,,,,,"views of slice-final-14, halos lifted for cut_rows and pdngen: placement keeps 4.16 um from every store SRAM (run 15: 0.00 at SRAMs a and b); flow repair -0.453 ns, then the hook's repair_design took about 12 minutes and the incremental route after its legalisation failed on congestion (GRT-0232); no database past placement; see top-route-15.rst"
+top-groute-17,pfb_top,90440bb,groute,,,,,,,,,"views of slice-final-14, halos lifted for cut_rows and pdngen: placement keeps 4.16 um from every store SRAM (run 15: 0.00 at SRAMs a and b); flow repair -0.453 ns, then the hook's repair_design took about 12 minutes and the incremental route after its legalisation failed on congestion (GRT-0232), again with the hook's routes given the congestion allowance (uncommitted trial); no database past placement; see top-route-15.rst"

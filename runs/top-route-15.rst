@@ -147,9 +147,12 @@ flow's repair read -0.453 ns; the hook's ``repair_design`` then took about
 round before it took 85 seconds), and the incremental route after the
 following legalisation failed on congestion (GRT-0232, with the router's
 hint to lower the layer adjustment from 20% to 12%). No database past
-placement, no sign-off figure. The cause was not traced in this landing;
-the hook's last incremental route has no congestion allowance, where the
-flow's own rounds have one.
+placement, no sign-off figure. A second attempt gave the hook's
+incremental routes the flow's congestion allowance (uncommitted): the
+hook's ``repair_design`` again took about 12 minutes and the route after it
+stopped with the same error, so the allowance is not the cause. Why that
+repair runs so long on this placement, where run 15's took 137 seconds, was
+not traced in this landing.
 
 Flat timing of the repaired top with its slice
 ----------------------------------------------
