@@ -79,8 +79,13 @@ estimate_parasitics -global_routing
 utl::info FLW 60 "[llength [pfb_top_far_repeaters 100.0]] repeaters over 100 um off their nets"
 report_worst_slack -max -digits 3
 
-global_route -start_incremental
+# The repair runs ahead of the incremental session, in the flow's own order.
+# Inside it (-start_incremental first), the resizer rerouted every net it
+# touched with the router's congestion iterations: on the placement of top
+# runs 17 and 18, whose first route left 16 to 21 gcells over, the repair
+# took about 12 minutes and the route stopped on congestion (GRT-0232).
 repair_design_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 

@@ -73,7 +73,13 @@ foreach net {VDD VSS} {
 }
 set pitch_um [expr {$pitch / double($dbu)}]
 set spine_strap 6.0
-set top_strap 10.0
+# Each top strap lies over a slice strap of its net, stitched to it along its
+# whole length, so the two share the strap's current in proportion to their
+# conductance (TopMetal1 0.021, TopMetal2 0.0145 ohm a square). A 10 um strap
+# left the 4 um slice strap 22% of the current that a north tap feeds into
+# the strap below it: 32.19 mA against the slice pin's 30 mA (top-final-15,
+# check_em). At 16 um the slice strap's share falls to 15%.
+set top_strap 16.0
 
 if {!$grid_built} {
   # Rows under the store
@@ -88,27 +94,44 @@ if {!$grid_built} {
   # kit's DRC found 69 M1.b, 42 NW.b, 23 NBL.d and one NBL.b error where
   # cells stood against them (top-final-15). A 4 um halo on every side
   # changed the macro grid, and the router then held over 600 violations
-  # over SRAM b (top run 16). The halos are lifted for the rows and the
-  # grid, and put back once the grid is built.
+  # over SRAM b (top run 16). With the halos lifted for cut_rows, the rows
+  # ran on through the shadows, whose Metal1 rails and via stacks to
+  # TopMetal1 took the tracks that lead round SRAM a: the first global route
+  # overflowed there (21 gcells, run 17; none in run 16). So cut_rows now
+  # sees a halo of 4 um on the sides and bottom and the shadow on top, the
+  # grid is built with no halo, and the shadow halos are put back once the
+  # grid is built.
   set ::pfb_top_sram_halos {}
+  set keep [expr {round(4.0 * $dbu)}]
+  set cut_boxes {}
   foreach sram $srams {
     set halo [$sram getHalo]
+    set above $keep
     if {$halo ne "NULL"} {
       lappend ::pfb_top_sram_halos [list [$sram getName] [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+      set above [expr {max($keep, [$halo yMax])}]
       odb::dbBox_destroy $halo
     }
+    odb::dbBox_create $sram $keep $keep $keep $above
+    set box [$sram getBBox]
+    lappend cut_boxes [list [$sram getName] [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
+      [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $above}]]
   }
   cut_rows -halo_width_x 4 -halo_width_y 4
-
-  # No row may come within the 4 um of an SRAM's sides or bottom
   foreach sram $srams {
-    set box [$sram getBBox]
+    odb::dbBox_destroy [$sram getHalo]
+  }
+
+  # No row may come within 4 um of an SRAM's sides or bottom, or into its
+  # shadow
+  set tolerance [expr {round(0.1 * $dbu)}]
+  foreach cut $cut_boxes {
+    lassign $cut name x1 y1 x2 y2
     foreach row [$block getRows] {
       set rbox [$row getBBox]
-      set gap_x [expr {max([$box xMin] - [$rbox xMax], [$rbox xMin] - [$box xMax])}]
-      set gap_y [expr {max([$box yMin] - [$rbox yMax], [$rbox yMin] - [$box yMax])}]
-      if {max($gap_x, $gap_y) < round(3.9 * $dbu)} {
-        utl::error FLW 19 "row [$row getName] comes within 4 um of [$sram getName]"
+      if {[$rbox xMin] < $x2 - $tolerance && [$rbox xMax] > $x1 + $tolerance &&
+          [$rbox yMin] < $y2 - $tolerance && [$rbox yMax] > $y1 + $tolerance} {
+        utl::error FLW 19 "row [$row getName] comes within 4 um of $name or into its shadow"
       }
     }
   }
