@@ -173,10 +173,14 @@ check-trunk-selftest:
 	$(call check_must_fail,trunk_unrouted,is not routed,PFB_DB=$(TRUNK_CTS_DB) $(CHECKS_OPENROAD) scripts/check_trunk.tcl)
 
 # Open nets in a SPEF file, as the top's repair on the routed database looks
-# for them: a closed case, the same with one trunk segment cut, and no file
+# for them: a closed case, the same with one trunk segment cut, the same
+# with one net's pins left out of its *CONN section (a net the extractor could
+# not order), and no file
 spef-opens-selftest:
 	@mkdir -p $(CHECKS_SELFTEST)
 	sed '/^4 \*1:2 \*1:3 /d' tests/cases/checks/spef_closed.spef > $(CHECKS_SELFTEST)/spef_open.spef
 	$(call check_must_pass,spef_closed,python3 flow/common/spef_opens.py tests/cases/checks/spef_closed.spef)
 	$(call check_must_fail,spef_open,open: trunk,python3 flow/common/spef_opens.py $(CHECKS_SELFTEST)/spef_open.spef)
+	sed '/^\*I \*[45]:[XB] /d' tests/cases/checks/spef_closed.spef > $(CHECKS_SELFTEST)/spef_unordered.spef
+	$(call check_must_fail,spef_unordered,open: branch. its wires start from no pin,python3 flow/common/spef_opens.py $(CHECKS_SELFTEST)/spef_unordered.spef)
 	$(call check_must_fail,spef_missing,No such file,python3 flow/common/spef_opens.py $(CHECKS_SELFTEST)/missing.spef)

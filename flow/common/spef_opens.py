@@ -63,6 +63,13 @@ def main():
     checked = 0
     opens = []
     for net, pins, edges in read_nets(args.spef):
+        # A net with wires but no pin in its *CONN section is one that the
+        # extractor could not order from a pin (the slice's clk net after a
+        # repair round: 'cannot order clk'); its wires reach no pin at all.
+        if not pins and edges:
+            checked += 1
+            opens.append((net, ['every pin']))
+            continue
         if len(pins) < 2:
             continue
         checked += 1
@@ -77,7 +84,10 @@ def main():
         with open(args.list, 'w') as out:
             out.writelines(f'{net}\n' for net, _ in opens)
     for net, missing in opens:
-        print(f'open: {net}, {len(missing)} pins not reached: {" ".join(missing[:4])}')
+        if missing == ['every pin']:
+            print(f'open: {net}, its wires start from no pin')
+        else:
+            print(f'open: {net}, {len(missing)} pins not reached: {" ".join(missing[:4])}')
     print(f'{checked} nets checked, {len(opens)} open')
     return 1 if opens else 0
 
