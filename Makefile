@@ -106,12 +106,18 @@ $(SLICE_WORK)/route_fix.done: $(SLICE_RESULTS)/5_2_route.odb $(SLICE_STAMPS)/rou
 	cp $(SLICE_RESULTS)/5_2_route.spef $(SLICE_RESULTS)/5_2_route_fix.spef
 	touch $@
 
-# Repair on the routed database (eco.tcl): sizing for setup and buffers
-# only where a net is over a limit, on the extraction above, at the slow
-# corner alone; then the same check for open nets.
+# Repair on the routed database (eco.tcl): sizing for setup, on the
+# extraction above, at the slow corner alone; then the same check for open
+# nets. A second round repairs on the first round's routes and extraction,
+# since the first one's new routes differ from its estimates.
 $(SLICE_WORK)/route_eco.done: $(SLICE_WORK)/route_fix.done $(SLICE_STAMPS)/eco.sum
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/pfb_slice/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_2_route_eco
+	  RUN_LOG_NAME_STEM=5_2_route_eco_1 ECO_ROUND_INPUT=5_2_route_fix
+	flow/common/reroute_opens.sh "$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES)" $(SLICE_RESULTS) 5_2_route.odb 5_1_grt.sdc
+	cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_eco1.odb
+	cp $(SLICE_RESULTS)/5_2_route.spef $(SLICE_RESULTS)/5_2_route_eco1.spef
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/pfb_slice/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_eco_2 ECO_ROUND_INPUT=5_2_route_eco1
 	flow/common/reroute_opens.sh "$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES)" $(SLICE_RESULTS) 5_2_route.odb 5_1_grt.sdc
 	touch $@
 
