@@ -11,6 +11,12 @@ $orfs run RUN_SCRIPT=$flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extrac
 $orfs run CORNERS=slow RUN_SCRIPT=$flow/pfb_top/eco.tcl RUN_LOG_NAME_STEM=6_eco
 $flow/common/reroute_opens.sh "$orfs" $results 6_eco.odb 6_final.sdc
 
+# Hold on the repaired database, fast corner alone (eco_hold.tcl)
+$orfs run RUN_SCRIPT=$flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_hold_extract \
+  ECO_DB=$results/6_eco.odb ECO_SPEF=$results/6_eco_fast.spef ECO_CAP_FACTOR=0.88
+$orfs run CORNERS=fast RUN_SCRIPT=$flow/pfb_top/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold
+$flow/common/reroute_opens.sh "$orfs" $results 6_eco.odb 6_final.sdc
+
 # The final report and the GDS read the repaired database in place of the
 # filled one
 cp $results/6_eco.odb $results/6_1_fill.odb

@@ -68,11 +68,70 @@ set file [open $lib_file w]
 puts -nonewline $file $text
 close $file
 
+# Driver diffusion of the slice's outputs
+# write_abstract_lef gives the pins no antenna values. Without the diffusion
+# of the slice's output drivers, the top's router took every net driven by
+# a slice for an undriven net under the no-diffusion ratio of 200 and put up
+# to 48 diodes on one (928 diodes after the first detailed route of top run
+# 18, most on slice outputs); their load then slowed the slice's output
+# buffers (u_slice_nw chan_c_data[26]: 380 fF, 4.38 ns, top run 18). Each
+# output pin gets the ANTENNADIFFAREA of the cell output that drives it in
+# the slice, as the standard cell LEF gives it.
+proc slice_view_diff_areas {lef_file} {
+  set areas {}
+  set file [open $lef_file r]
+  set master ""
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^MACRO\s+(\S+)} $line - master]} {
+      set pin ""
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line - pin]} {
+    } elseif {$pin ne "" && [regexp {ANTENNADIFFAREA\s+([0-9.]+)} $line - area]} {
+      dict set areas $master/$pin $area
+    }
+  }
+  close $file
+  return $areas
+}
+proc slice_view_output_areas {block areas} {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $areas $key]} {
+        utl::error FLW 45 "no ANTENNADIFFAREA for $key, the driver of [$bterm getName]"
+      }
+      dict set pins [$bterm getName] [dict get $areas $key]
+    }
+  }
+  return $pins
+}
+
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $out/pfb_slice.lef.body
   set file [open $out/pfb_slice.lef.body r]
   set text [read $file]
   close $file
+  set diff_areas [slice_view_output_areas [ord::get_db_block] \
+                    [slice_view_diff_areas $platform/lef/sg13g2_stdcell.lef]]
+  set lines {}
+  set pin ""
+  set added 0
+  foreach line [split $text "\n"] {
+    lappend lines $line
+    if {[regexp {^\s*PIN\s+(\S+)} $line - pin]} {
+    } elseif {$pin ne "" && [regexp {^\s*USE\s+SIGNAL\s*;} $line] && [dict exists $diff_areas $pin]} {
+      lappend lines "    ANTENNADIFFAREA [dict get $diff_areas $pin] LAYER Metal1 ;"
+      incr added
+    }
+  }
+  if {$added != [dict size $diff_areas]} {
+    utl::error FLW 46 "ANTENNADIFFAREA went to $added of [dict size $diff_areas] output pins"
+  }
+  utl::info FLW 47 "ANTENNADIFFAREA on $added output pins"
+  set text [join $lines "\n"]
   set file [open $out/pfb_slice.lef w]
   puts $file "# pfb_slice abstract, $label"
   puts -nonewline $file $text
