@@ -105,3 +105,63 @@ proc pfb::attach_diodes {block detached} {
   }
   return [llength $detached]
 }
+
+# Pins over a limit (KIND: slew or capacitance) as report_check_types
+# lists them
+proc pfb::violator_pins {kind} {
+  sta::redirect_string_begin
+  report_check_types -max_$kind -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line - name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+# Drivers of nets over a limit, each to the largest of its family
+# A design repair with the diodes off their nets does not see their load: on
+# top run 18 it left a buf_1 (wire5491) on a slice input net that drove
+# 505.9 fF at sign-off once its diodes were back. Once they are back, the
+# driver of every net over its capacitance or slew limit takes the largest
+# cell of its family (sg13g2_buf_1 to sg13g2_buf_16, for example), which
+# changes no net's pins but its own. Returns the number of cells resized.
+proc pfb::upsize_overloaded_drivers {} {
+  set drivers {}
+  foreach kind {capacitance slew} {
+    foreach name [pfb::violator_pins $kind] {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set inst [$other getInst]
+          if {[[$inst getMaster] getType] eq "CORE" && ![$inst isDoNotTouch]} {
+            dict set drivers [$inst getName] $inst
+          }
+        }
+      }
+    }
+  }
+  set resized 0
+  foreach {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_([0-9]+)$} $master - family size]} continue
+    set best $size
+    foreach cell [get_name [get_lib_cells -quiet ${family}_*]] {
+      if {[regexp "^${family}_(\[0-9\]+)\$" $cell - other] && $other > $best} {
+        set best $other
+      }
+    }
+    if {$best > $size} {
+      replace_cell [$inst getName] ${family}_$best
+      utl::info FLW 129 "$name: $master to ${family}_$best for a net over its limit"
+      incr resized
+    }
+  }
+  return $resized
+}

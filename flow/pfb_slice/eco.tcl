@@ -215,7 +215,7 @@ proc eco_buffer_weak_drivers {} {
     incr count
     insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name eco_weak_buffer_$count \
       -net_name eco_weak_net_$count -net [$pin net] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    utl::info FLW 127 "buffered the output of $name ([[$inst getMaster] getName])"
+    utl::info FLW 128 "buffered the output of $name ([[$inst getMaster] getName])"
   }
   if {$count > 0} {
     global_connect

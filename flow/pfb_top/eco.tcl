@@ -33,11 +33,15 @@ global_route -start_incremental
 # sign-off checks their slew all the same (top-final-15: 6.8 ns at
 # u_domain_a/scan_enable_tree_2_1/A, 135 antenna diodes on those trees over
 # the limit). Design repair runs with both free, timing repair without.
+# With the diodes back, the drivers of nets over a limit are upsized
+# (pfb::upsize_overloaded_drivers), since the design repair did not see the
+# diodes' load.
 set diodes [pfb::detach_diodes $block]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 utl::info FLW 98 "[pfb::attach_diodes $block $diodes] antenna diode pins off their nets during repair_design"
+utl::info FLW 99 "[pfb::upsize_overloaded_drivers] drivers upsized for a net over its limit with its diodes"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose

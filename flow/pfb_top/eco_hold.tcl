@@ -10,6 +10,14 @@
 # extraction at the fast corner as sign-off reads it (0.88 times the
 # capacitance, eco_extract.tcl), in a session with the fast corner alone
 # (CORNERS=fast, see hold.tcl), and routes only the nets that it changed.
+#
+# The margin is 0.15 ns, not the hold stage's 0.05: the port budgets count
+# from the register clock pin nearest the mean clock arrival, and with the
+# fast corner alone loaded that pin is another than sign-off's, which
+# chooses it over all corners (top run 18: u_domain_a/u_axi_divider/
+# axi_phase_q at 1.253 ns here, u_domain_b/u_sample_capture/
+# capture_data_q[60] at 1.153 ns at sign-off). The session read +0.040 ns
+# on the input path where sign-off read -0.060 ns.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco.odb 6_final.sdc
 source [file join [file dirname [info script]] setup.tcl]
@@ -27,7 +35,7 @@ set before [pfb::net_signatures $block]
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement
 check_placement -verbose
 global_connect
