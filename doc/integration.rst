@@ -28,7 +28,7 @@ east   Metal3     40     ``out_data``, ``out_chan``, ``out_valid``, ``out_ready`
 =====  =========  =====  ===================================================================
 
 Signals use Metal1 to TopMetal1 inside the block. TopMetal2 carries the
-block's supply straps, 10 um wide, north to south over the whole block at a
+block's supply straps, 16 um wide, north to south over the whole block at a
 pitch of 78 um for each net, so chip routing over the block on TopMetal2 must
 keep clear of them. We recommend that the chip routes nothing over the block.
 

@@ -87,3 +87,7 @@ top-final-15,pfb_top,a58d1df,final,-1.175,-132.8,0.019,,143,31143,,,"repair on t
 top-final-15d,pfb_top,b560113,final,-0.308,-0.82,0.014,,,,,,"repair stage rerun on the routed database of run 15 with diodes off their nets for repair_design, slice clock branches on the default rule and an antenna round: signoff run --only parasitics,electrical,slack,routing,antenna: 9 endpoints, routing and antenna pass, 169 slew / 3 capacitance pins; flat timing with slice-final-13: setup -0.144 ns (2 endpoints), hold +0.035 ns; see top-route-15.rst"
 top-groute-16,pfb_top,b560113,groute,-2.000,-809.2,0.057,0,,,,,"views of slice-final-14, store SRAM halo 4 um on every side (uncommitted): -0.388 ns before the hook, -2.000 after it (a voted state net at 545 fF on its global route); detailed route held 643 violations at pass 10, all over SRAM b on Metal5 and TopMetal1 against VDD and VSS; stopped; see top-route-15.rst"
 top-groute-17,pfb_top,90440bb,groute,,,,,,,,,"views of slice-final-14, halos lifted for cut_rows and pdngen: placement keeps 4.16 um from every store SRAM (run 15: 0.00 at SRAMs a and b); flow repair -0.453 ns, then the hook's repair_design took about 12 minutes and the incremental route after its legalisation failed on congestion (GRT-0232), again with the hook's routes given the congestion allowance (uncommitted trial); no database past placement; see top-route-15.rst"
+slice-final-15,pfb_slice,57859af,final,-0.271,-0.55,0.062,,,,,,"trial of the repair stage on the route-repaired database of slice run 13 (uncommitted stage): drivers of held long nets on short paths released and held flops over their capacitance limit upsized to their _2 twin; both capacitance pins pass; setup unchanged (6 endpoints), since the stage's own view read every path above its margin; signoff run --only parasitics,electrical,slack; see slice-route-15.rst"
+slice-final-15b,pfb_slice,f0d8861,final,-0.215,-0.22,0.062,,,,,,"second round of the run 15 stage on its first round's routes and extraction: coef_c_start paths fixed, FFT sum left (1 endpoint); its router took the clk net off its pin, which the open-net check skipped (fixed in f0d8861) and the final report stopped on; routed again; signoff run --only parasitics,electrical,slack; see slice-route-15.rst"
+slice-final-16,pfb_slice,f0d8861,final,-0.238,,,,,,,,"stage with sizing only and the extraction read again after each pass (uncommitted): first round -0.452 -> -0.172 ns held, -0.060 ns with 9 drivers released in the stage's view; after routing and extraction -0.238 ns on one endpoint (the FFT sum's xnor2_1, 107 fF); stopped in its second round; see slice-route-15.rst"
+slice-final-17,pfb_slice,3bf0567,final,0.058,0,0.062,,0,51809,696169,55.51,"stage of 3bf0567 (run before its skip of routing in a round that changed no net) on the route-repaired database of slice run 13: weak driver buffered (the FFT sum's xnor2_1), 46 cells resized, 159 nets routed again in the first round, +0.053 ns at its extraction, nothing to do in the second round, whose router took clk off its pin (found and routed again); signoff run --record: SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antennas, routing, power 65.6 mW, IR 0.08% / 0.15%, slack +0.058 / hold +0.062 ns, electrical); utilisation 55.51%, EM all 21,943 items pass (least margin 33.2%), TMR flat check passes, TMR region check fails 132 antenna diodes (own checks); see slice-route-15.rst"

@@ -4,18 +4,18 @@ pfb_slice,bench_peak_end_ns,61892
 pfb_slice,bench_peak_start_ns,46533
 pfb_slice,bench_steady_end_ns,90802
 pfb_slice,bench_steady_start_ns,48461
-pfb_slice,cell_area_um2,696116
+pfb_slice,cell_area_um2,696169
 pfb_slice,core_area_um2,1.54299e+06
 pfb_slice,die_area_um2,1.56424e+06
 pfb_slice,excepted_endpoints,0
 pfb_slice,exceptions,4
-pfb_slice,hold_slack_ns,0.061747
+pfb_slice,hold_slack_ns,0.062078
 pfb_slice,period_ns,7.518
-pfb_slice,power_mw,65.5832
-pfb_slice,setup_slack_ns,-0.271158
+pfb_slice,power_mw,65.5821
+pfb_slice,setup_slack_ns,0.058293
 pfb_slice,synth_cells,51809
 pfb_slice,timed_endpoints,12198
-pfb_slice,wire_length_um,4.51774e+06
+pfb_slice,wire_length_um,4.51808e+06
 pfb_top,bench_frame_cycles,256
 pfb_top,bench_peak_end_ns,61892
 pfb_top,bench_peak_start_ns,46533
