@@ -495,8 +495,7 @@ outline goal of 1,648,300 um2. The slice's width of
 1,452 um makes it and a 30 um channel 19 pitches of the 78 um TopMetal1
 straps. That step of 1,482 um is half a site off the 0.48 um grid, so the
 east column stands at 1,481.76 um (a channel of 29.76 um), its pins on the
-top's tracks and its 4 um straps under the top's 16 um TopMetal2 straps (the
-width sets the slice strap's share of the current, see Power grid). The top core
+top's tracks and its 4 um straps under the top's 16 um TopMetal2 straps. The top core
 is two slices and the channel across, two slices and a spine of 150 rows
 (567 um) up, with margins of 35 um west and east for the AXI read channels
 and 45 um north and south for the collector bars. The spine's height is
@@ -515,11 +514,12 @@ Five VDD and five VSS taps on TopMetal2 enter from the chip's core ring, on
 the north edge VDD, VSS, VDD, VSS, VDD and on the south edge VSS, VDD, VSS,
 VDD, VSS. Over the slices the top's TopMetal2 straps run north to south above
 the slices' TopMetal1 straps of the same net and join them through TopVia2
-along their whole length. The two then share a strap's current in proportion
-to their conductance (TopMetal1 0.021 and TopMetal2 0.0145 ohm a square), so
-the top straps are 16 um wide: at 10 um the slice's 4 um strap below a north
-tap took 22% of that tap's current, 32.19 mA against its 30 mA limit at 1.25
-times the peak (top-final-15); at 16 um its share is 15%. Collector bars on TopMetal1 along the north and south margins join the straps
+along their whole length. The top straps are 16 um wide (10 um up to top
+run 17). In sign-off's IR solution the slice's 4 um TopMetal1 strap below
+each north VSS tap carries more than its 30 mA limit at 1.25 times the
+peak: 32.19 mA with 10 um top straps (top-final-15) and 33.59 mA with
+16 um (top-final-18), so the wider top strap did not relieve it; the
+slice's own straps are the open item. Collector bars on TopMetal1 along the north and south margins join the straps
 to the taps. Each tap is at least 5 um of TopMetal2 over at least 30 TopVia2
 cuts, because a cut is 2.2 ohm and seven cuts alone would drop 0.8%.
 
