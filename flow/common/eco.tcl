@@ -152,7 +152,8 @@ proc pfb::upsize_overloaded_drivers {} {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_([0-9]+)$} $master - family size]} continue
     set best $size
-    foreach cell [get_name [get_lib_cells -quiet ${family}_*]] {
+    foreach lib_cell [get_lib_cells -quiet ${family}_*] {
+      set cell [get_name $lib_cell]
       if {[regexp "^${family}_(\[0-9\]+)\$" $cell - other] && $other > $best} {
         set best $other
       }

@@ -198,7 +198,8 @@ proc eco_buffer_weak_drivers {} {
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*)_([0-9]+)$} $master - family size]} continue
       set larger 0
-      foreach cell [get_name [get_lib_cells -quiet ${family}_*]] {
+      foreach lib_cell [get_lib_cells -quiet ${family}_*] {
+        set cell [get_name $lib_cell]
         if {[regexp {_([0-9]+)$} $cell - other] && $other > $size} {
           set larger 1
         }
