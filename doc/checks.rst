@@ -526,26 +526,27 @@ trunk, which is one register tree shared by the top's three domains.
 Routed slice of the present RTL
 -------------------------------
 
-The own checks run on the routed slice of slice-final-14 (slice-final-13
-after the repair stage on its routed database), whose EM takes its current
-from sign-off's IR run at the peak window:
+The own checks run on the routed slice of slice-final-17 (slice run 13's
+routes after the two-round repair stage on the routed database), whose EM
+takes its current from sign-off's IR run at the peak window:
 
 =====================  ===================  ===============================================================
 Check                  Database             Result
 =====================  ===================  ===============================================================
 domains                slice ``6_final``    pass, 1,260 nets
 trunk                  slice ``6_final``    pass, ``clk`` at double width and spacing
-utilisation            slice ``6_final``    55.50% (sign-off figure 63.83%), within 56 +/- 2
+utilisation            slice ``6_final``    55.51% (sign-off figure 63.83%), within 56 +/- 2
 em                     slice ``6_final``    pass at 65.6 mW, least margin 33.2% (VSS Metal1 rail),
                                             21,943 items
 TMR, flat netlist      slice ``6_final.v``  pass
 TMR, placement         slice ``6_final``    fail, 132 of the router's 461 antenna diodes: 4 in a
                                             channel, 128 outside the region of the copy whose net they
-                                            protect; every other cell passes
+                                            protect; every other cell passes, the repair stage's new
+                                            buffer too
 =====================  ===================  ===============================================================
 
-Not run on it: scan shift, four-state reset and upset injection of the
-final netlist, and flat timing, which needs a top built on this slice.
+The netlist runs and flat timing of this slice are in the section of the
+top built on it.
 
 Routed top of run 15
 --------------------

@@ -72,6 +72,13 @@ slice-final-14 (before)                -0.271     6          -0.58       0 / 2
   again. The stage now leaves the routes alone in a round that changed no
   net (commit 3bf0567 and its successor); run 17 ran before that change.
 
+The stage as committed in 3bf0567 had one fault, found on the top's
+repair stage, which shares the code: it passed a family's list of library
+cells to ``get_name`` as one object, which stops the stage on the first
+family with several sizes. On run 17 the weak-driver step met only the
+``xnor2`` family, which has one size, so the run is unaffected; fixed in
+commit 4e53ef0.
+
 The run 17 stage is the committed one (commit 3bf0567; the Makefile rule
 runs it twice, the second time on the first round's routes and
 extraction). Sign-off on its final database, ``--only

@@ -74,11 +74,12 @@ foreach net {VDD VSS} {
 set pitch_um [expr {$pitch / double($dbu)}]
 set spine_strap 6.0
 # Each top strap lies over a slice strap of its net, stitched to it along its
-# whole length, so the two share the strap's current in proportion to their
-# conductance (TopMetal1 0.021, TopMetal2 0.0145 ohm a square). A 10 um strap
-# left the 4 um slice strap 22% of the current that a north tap feeds into
-# the strap below it: 32.19 mA against the slice pin's 30 mA (top-final-15,
-# check_em). At 16 um the slice strap's share falls to 15%.
+# whole length. With 10 um straps the 4 um slice strap below a north VSS tap
+# carried 32.19 mA against its 30 mA limit in sign-off's IR solution
+# (top-final-15, check_em). The straps were widened to 16 um on the reading
+# that the two straps share the current by conductance; top-final-18 then
+# read 33.59 mA, so that reading was wrong and the slice's own straps are
+# the open item. The 16 um straps stay, since top run 19 was built on them.
 set top_strap 16.0
 
 if {!$grid_built} {
