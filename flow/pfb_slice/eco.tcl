@@ -137,21 +137,9 @@ proc eco_released_drivers {held} {
   }
   return [lsort -unique $released]
 }
-proc eco_capacitance_pins {} {
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line - name]} {
-      lappend pins $name
-    }
-  }
-  return $pins
-}
 set released [eco_released_drivers $held]
 set upsized 0
-foreach name [eco_capacitance_pins] {
+foreach name [pfb::violator_pins capacitance] {
   set pin [get_pins [string map {[ \\[ ] \\]} $name]]
   set inst [sta::sta_to_db_inst [$pin instance]]
   set master [[$inst getMaster] getName]
