@@ -477,8 +477,8 @@ channel between the north slices has no TopVia2 to TopMetal2 and ends short of
 the collector bar. The cells in that channel are therefore fed along that one
 rail from the spine.
 
-Final databases
----------------
+Routed databases of the earlier RTL
+-----------------------------------
 
 The same checks, and the other own checks of ``make signoff``, on the routed
 slice of run slice-final-6 and the routed top of run top-final-8, which
@@ -548,31 +548,37 @@ TMR, placement         slice ``6_final``    fail, 132 of the router's 461 antenn
 The netlist runs and flat timing of this slice are in the section of the
 top built on it.
 
-Routed top of run 15
+Routed top of run 19
 --------------------
 
-The own checks on the top of run 15, the first built on views of a routed
-slice (slice-final-13), after its repair stage was rerun at the causes of
-its sign-off misses (top-final-15d); the netlist runs pair it with the
-netlist of slice-final-13:
+The own checks on the top of run 19 (top-final-19), built on the views of
+slice-final-17; flat timing and the netlist runs pair it with
+slice-final-17's database and netlist:
 
 =====================  =====================  =============================================================
 Check                  Database               Result
 =====================  =====================  =============================================================
-flat timing            both ``6_final``       setup at slow -0.144 ns in ``func`` (2 endpoints, domain
-                                              ``b``'s upset flag); hold passes, +0.035 ns at fast; the
-                                              flow's SPEF of each level
-four-state reset       top ``6_final.v``      pass: 816 of 13,848 flops unknown at the release, none at
-                                              the end
-upset injection        top ``6_final.v``      pass, 14 cases; the output stream, ``axi_phase`` and the
-                                              register copies equal the run without upsets
-em                     top-final-15           fail, 1 of 51,768 items: a slice VSS strap on TopMetal1 at
-                                              32.19 of 30 mA; every tap passes, least margin 10.1%
-IR budget              slice-final-13, top    pass: VDD 0.864%, VSS 1.153% at 1.25 times, against 2%
-                       top-final-15
+flat timing            both ``6_final``       setup at slow -0.536 ns in ``func`` (23 endpoints, TNS
+                                              -3.99 ns: a slice queue output into domain ``c``'s upset
+                                              flag); hold passes, +0.074 ns at fast; ``shift`` passes;
+                                              the flow's SPEF of each level
+scan shift             both ``6_final.v``     pass: 6 chains in the slice, 30 through the top and its
+                                              four slices
+four-state reset       both ``6_final.v``     pass, slice and top
+upset injection        top ``6_final.v``      pass, 14 cases; the output stream (209 samples), ``axi_phase``
+                                              and the register copies equal the run without upsets
+domains                top ``6_final``        pass, 1,445 nets
+trunk                  top ``6_final``        fail: ``clock_branch_east_out`` and ``clock_branch_west_out``
+                                              on the default rule (the repair stage takes the nets into the
+                                              slices' clk pins off the trunk rule since top-final-15d)
+TMR, flat netlist      top ``6_final.v``      pass
+TMR, placement         top ``6_final``        fail, 1,218 cells: 544 in a channel, 651 outside the region
+                                              of their copy, 23 outside the region they serve
+em                     top-final-19           fail, 2 of 51,697 items: the slice VSS straps on TopMetal1
+                                              below the north VSS taps at 33.66 and 30.45 of 30 mA; every
+                                              tap passes, least margin 14.8%
+IR budget              slice-final-17,        pass: VDD 0.902%, VSS 1.064% at 1.25 times, against 2%
+                       top-final-19
 =====================  =====================  =============================================================
 
-The EM and IR figures use the currents of top-final-15's sign-off IR run;
-the repair of top-final-15d changed 419 signal nets and no supply shape.
-Not run on it: scan shift of the top netlist, the TMR region check, the
-domain and trunk checks.
+The EM and IR figures use the currents of top-final-19's sign-off IR run.

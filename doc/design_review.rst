@@ -33,16 +33,17 @@ part of it has run, and ``open`` where it has not run yet.
        (each cell in the region of the copy it carries) failed 690 cells of
        slice-final-6 and 1,753 of top-final-8; the slice now holds its
        regions through legalisation, and on the routed slice of the
-       present RTL (slice-final-13 and slice-final-14) every cell passes except 132 of the
+       present RTL (slice-final-13 to slice-final-17) every cell passes except 132 of the
        router's 461 antenna diodes, which stand beside voter inputs in the
        region of another copy or in a channel. The top does not hold its
        regions: holding them on the present floorplan cost over 6 ns of
        setup at global route (top runs 10) and was reverted, and the routed
        top of run 9 fails 1,569 cells, before and after its repair on the
-       routed database (top-final-9e). Upset injection on the final netlists of
-       slice-final-6 and top-final-8 passes (one upset in each domain of
-       each level, counted once, output stream unchanged; a double upset
-       fails it)
+       routed database (top-final-9e); top-final-19 fails 1,218 (544 in a
+       channel). Upset injection on the final netlists passes: slice-final-6
+       with top-final-8 (one upset in each domain of each level, counted
+       once, output stream unchanged; a double upset fails it), and
+       top-final-19 with slice-final-17 (14 cases)
 
    * - R2
      - With the readout in the same half as the next frame's branch writes,

@@ -41,44 +41,47 @@ TopMetal2 laid over their collector bars, with 90 TopVia2 cuts each. The
 south VDD and north VSS taps run 42.36 um into the block, the others 21 um.
 
 The table gives each tap's current at 1.25 times the power of the routed top
-of run 15 over the peak window (306.1 mW, of which the four slices draw
-264.6 mW at the 65.6 mW each of slice-final-13's sign-off run), on the
-present 2,812 um outline (top-final-15, check_em with the currents of its
-sign-off IR run). Two figures are given, because sign-off's IR run and our
-own grid model share out the rail differently. The electromigration limit
-of a tap is 160 mA at 1.25 times the peak current.
+of run 19 over the peak window (307.0 mW; the four slices' pins carry
+275.7 mA of the 319.8 mA a rail at 1.25 times, at the 65.6 mW each of
+slice-final-17's sign-off run), on the 2,812 um outline (top-final-19,
+check_em with the currents of its sign-off IR run). Two figures are given,
+because sign-off's IR run and our own grid model share out the rail
+differently. The electromigration limit of a tap is 160 mA at 1.25 times
+the peak current.
 
 =====  ====  ============  ==================  ==================
 Edge   Net   x (um)        Sign-off's IR (mA)  Own model (mA)
 =====  ====  ============  ==================  ==================
-north  VDD   282 to 302    107.0               69.2
-south  VDD   906 to 926    19.6                64.0
-north  VDD   1530 to 1550  94.4                72.0
-south  VDD   2076 to 2096  15.9                55.5
-north  VDD   2700 to 2720  82.0                58.2
-south  VSS   321 to 341    13.9                68.1
-north  VSS   867 to 887    143.8               64.4
-south  VSS   1491 to 1511  17.6                70.6
-north  VSS   2115 to 2135  131.0               56.9
-south  VSS   2661 to 2681  12.5                58.8
+north  VDD   282 to 302    106.1               72.6
+south  VDD   906 to 926    20.2                60.5
+north  VDD   1530 to 1550  94.2                74.2
+south  VDD   2076 to 2096  16.3                51.7
+north  VDD   2700 to 2720  83.0                60.8
+south  VSS   321 to 341    18.4                71.6
+north  VSS   867 to 887    136.4               60.7
+south  VSS   1491 to 1511  24.0                73.0
+north  VSS   2115 to 2135  123.3               53.2
+south  VSS   2661 to 2681  17.7                61.4
 =====  ====  ============  ==================  ==================
 
 Every tap passes in both models; the north VSS tap at x 867 um has the
-least margin (10.1%). In sign-off's solve the north taps carry most of
-each rail. One item of the 51,768 fails: the slices' VSS straps on
-TopMetal1 are 4 um wide, and the strap of ``u_slice_nw`` at x 875 um
-carries 32.19 mA against its 30 mA limit (sign-off's current); the slices'
-TopMetal1 supply straps must be widened, which needs a slice run and a top
-run built on it.
+least margin (14.8%). In sign-off's solve the north taps carry most of
+each rail. Two items of the 51,697 fail: the slices' VSS straps on
+TopMetal1 are 4 um wide, and the straps of ``u_slice_nw`` at x 875 um and
+``u_slice_ne`` at x 2,123 um, below the north VSS taps, carry 33.66 and
+30.45 mA against their 30 mA limit (sign-off's current). The top's
+TopMetal2 straps, widened from 10 to 16 um, did not relieve them (32.19 mA
+on top-final-15); the slices' TopMetal1 supply straps must be widened,
+which needs a slice run and a top run built on it.
 
 Static IR drop is shared between the levels: 0.6% in each slice and 1.0% at
 the top at 1 times the power, which is 2.0% in all at 1.25 times. The budget
 assumes each tap is held at the nominal 1.2 V by the core ring. At the
-peak window sign-off measured 0.078% (VDD) and 0.152% (VSS) in the slice at
-65.6 mW (slice-final-14; slice-final-13 the same) and 0.613% (VDD) and
-0.770% (VSS) at the top with the slices at that power (top-final-15).
-Together that is 0.86% and 1.15% at 1.25 times, within 2%, and each level
-is within its share (``check_em --ir-budget``).
+peak window sign-off measured 0.08% (VDD) and 0.15% (VSS) in the slice at
+65.6 mW (slice-final-17) and 0.64% (VDD) and 0.70% (VSS) at the top with
+the slices at that power (top-final-19). Together that is 0.90% and 1.06%
+at 1.25 times, within 2%, and each level is within its share
+(``check_em --ir-budget``).
 
 Clock
 -----

@@ -91,3 +91,8 @@ slice-final-15,pfb_slice,57859af,final,-0.271,-0.55,0.062,,,,,,"trial of the rep
 slice-final-15b,pfb_slice,f0d8861,final,-0.215,-0.22,0.062,,,,,,"second round of the run 15 stage on its first round's routes and extraction: coef_c_start paths fixed, FFT sum left (1 endpoint); its router took the clk net off its pin, which the open-net check skipped (fixed in f0d8861) and the final report stopped on; routed again; signoff run --only parasitics,electrical,slack; see slice-route-15.rst"
 slice-final-16,pfb_slice,f0d8861,final,-0.238,,,,,,,,"stage with sizing only and the extraction read again after each pass (uncommitted): first round -0.452 -> -0.172 ns held, -0.060 ns with 9 drivers released in the stage's view; after routing and extraction -0.238 ns on one endpoint (the FFT sum's xnor2_1, 107 fF); stopped in its second round; see slice-route-15.rst"
 slice-final-17,pfb_slice,3bf0567,final,0.058,0,0.062,,0,51809,696169,55.51,"stage of 3bf0567 (run before its skip of routing in a round that changed no net) on the route-repaired database of slice run 13: weak driver buffered (the FFT sum's xnor2_1), 46 cells resized, 159 nets routed again in the first round, +0.053 ns at its extraction, nothing to do in the second round, whose router took clk off its pin (found and routed again); signoff run --record: SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antennas, routing, power 65.6 mW, IR 0.08% / 0.15%, slack +0.058 / hold +0.062 ns, electrical); utilisation 55.51%, EM all 21,943 items pass (least margin 33.2%), TMR flat check passes, TMR region check fails 132 antenna diodes (own checks); see slice-route-15.rst"
+top-groute-18,pfb_top,57859af,groute,-0.706,-7.54,0.053,16,,31143,,,"views of slice-final-14; rows cut over the store SRAM shadows too, 16 um TopMetal2 straps; first attempt stopped as run 17 (hook repair inside the incremental session, GRT-0232), second with the hook's repair ahead of it: 15 s, -3.652 ns before the hook, -0.706 after; see top-route-18.rst"
+top-final-18,pfb_top,57859af,final,-1.250,-3.27,-0.060,,0,,,,"whole sign-off run, not recorded: SIGNOFF FAIL, 26 pass; DRC passes (the SRAM-side markers are gone); LVS 1 short in domain b's register map; setup on a slice output with 48 antenna diodes (380 fF); hold -0.060 ns on 27 input paths; 11 slew / 4 capacitance pins; EM 2 slice VSS straps (33.59, 30.44 mA); see top-route-18.rst"
+top-final-18h,pfb_top,fec16a1,final,-1.239,-3.24,-0.049,,,,,,"hold stage (eco_hold.tcl at 0.05 ns) on the repaired routed database of run 18; signoff run --only parasitics,electrical,slack,routing,antenna: hold -0.049 ns on 22 paths (the session's reference pin differs from sign-off's); see top-route-18.rst"
+top-groute-19,pfb_top,fec16a1,groute,-0.765,-5.56,0.050,11,,31143,,,"views of slice-final-17 with each output's ANTENNADIFFAREA; 300 diodes after the first detailed route (run 18: 928); see top-route-18.rst"
+top-final-19,pfb_top,4e53ef0,final,-0.790,-16.9,0.091,,0,31143,489959,,"repair stage with the upsizing after the diodes and the hold stage at 0.15 ns; signoff run --record: SIGNOFF OPEN after the pending list was updated (first recorded run FAIL on stale pending rows): setup -0.790 ns over 89 endpoints (slice outputs into the upset flags), hold +0.091 ns, 17 slew / 5 capacitance pins, 1 antenna net, clock slew 281.8 ps on 15 pins; DRC, LVS, routing, IR 0.64% / 0.70%, power 307.0 mW pass; flat timing with slice-final-17 -0.536 ns setup, hold passes; EM 2 slice VSS straps (own check); see top-route-18.rst"

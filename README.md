@@ -15,43 +15,40 @@ The design is described in `doc/`: the specification, the interface document
 (ports, registers and the outcome of every collision), the design review table
 and the integration notes for the chip team.
 
-**The block is not signed off.** Both levels of the present RTL are routed
-and have whole sign-off runs. The slice (slice-final-14) is SIGNOFF OPEN:
-it misses setup by 0.271 ns on 6 endpoints and 2 capacitance pins by up to
-2%; every other check passes, DRC and LVS included. The top (top-final-15,
-the first top built on views of the routed slice) is SIGNOFF FAIL; its
-repair stage has since been fixed at the causes of most of its misses and
-rerun on the same routed database (top-final-15d, sign-off's timing,
-electrical, routing and antenna checks), but no top has yet been built on
-the views of slice-final-14. Every miss is on the pending list
-(`signoff/pending`). The open items with their best figures:
+**The block is not signed off.** The slice is: slice-final-17 is SIGNOFF
+PASS, recorded in `runs/signoff.csv` (setup +0.058 ns, hold +0.062 ns, DRC,
+LVS and every other check). The top built on its views, top-final-19
+(recorded), is not: sign-off leaves it OPEN with every miss on the pending
+list (`signoff/pending`), and the project's own EM, trunk and TMR region
+checks fail. The open items with their best figures:
 
-* slice setup -0.271 ns (6 endpoints, TNS -0.58 ns), the FFT butterfly sum
-  behind a twiddle step copied across the columns; 2 capacitance pins at
-  306.6 and 302.8 fF against 300;
-* top setup -0.308 ns on 9 endpoints (top-final-15d; -1.175 ns on
-  top-final-15), flat across both levels -0.144 ns on 2 endpoints, hold
-  passes;
-* top slew: 169 pins, most of them antenna diodes on the scan enable trees
-  and reset nets, which the flow's repairs saw as constant;
-* top DRC: 143 markers where cells abut the store SRAMs (fixed in the grid
-  script, verified at placement only); top EM: one slice VSS strap on
-  TopMetal1 at 32.19 mA against 30 mA;
-* TMR region check: 132 antenna diodes of the slice, 1,569 cells at the
-  top (run 9, not rerun).
+* top setup -0.790 ns on 89 endpoints (top-final-19): slice outputs, each
+  driven by a `buf_1` inside the slice, into 300 fF of top wire before the
+  first repeater, then the merge voters and the upset flags; flat across
+  both levels -0.536 ns on 23 endpoints, hold passes;
+* top electrical 17 slew / 5 capacitance pins (repeaters that the repair on
+  the routed top put on slice input nets), one antenna net on the clock
+  trunk, clock slew 281.8 ps on one leaf of domain `b` that spans store
+  SRAM `b`;
+* top EM: the slices' 4 um VSS straps on TopMetal1 below the north VSS taps
+  at 33.66 and 30.45 mA against 30 mA (own check);
+* clock trunk rule broken on the two branches into the slices; TMR region
+  check: 132 antenna diodes of the slice, 1,218 cells at the top.
 
-![pfb_slice routed: the GDS of slice-final-14](doc/images/pfb_slice_final.png)
+![pfb_slice routed: the GDS of slice-final-17](doc/images/pfb_slice_final.png)
 
-![pfb_top routed, with its four slices: the GDS of top-final-15d](doc/images/pfb_top_final.png)
+![pfb_top routed, with its four slices: the GDS of top-final-19](doc/images/pfb_top_final.png)
 
 ## Results
 
 Each figure comes from the run named; `runs/runs.csv` gives each run's
-commit and `runs/` its record. Slice-final-14 and top-final-15 are the
+commit and `runs/` its record. Slice-final-17 and top-final-19 are the
 levels' last whole sign-off runs, recorded in `runs/signoff.csv`;
-top-final-15 was built on views of slice-final-13, of which slice-final-14
-is the repaired copy (the same placement and routes except 35 resized
-cells and 136 nets). Since top-final-8 the RTL changed for timing, each
+top-final-19 was built on the views of slice-final-17, and the hand-off
+(`make handoff`) ships the two together. Slice-final-17 is slice run 13's
+placement and routes after the two-round repair stage on the routed
+database (46 resized cells and one buffer, 159 nets routed again; runs/
+slice-route-15.rst). Since top-final-8 the RTL changed for timing, each
 change with the report that is its reason: the FFT twiddle products by
 shifts and adds, `PIPE_STAGES` 13, the MAC product as Booth carry-save rows
 with kept prefix adders (commit 3a95600), the top's counter events
@@ -65,32 +62,32 @@ capacitance.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Slice setup WNS / TNS, sign-off | 0 | -0.271 / -0.58 ns (6 of 5,976 endpoints; slice-final-13: -0.452 / -3.08 over 37) | slice-final-14 |
-| Slice hold WNS, fast corner, sign-off | 0 | +0.062 ns in func and shift | slice-final-14 |
-| Slice slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 2 (306.6 and 302.8 fF against 300) | slice-final-14 |
-| Slice router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | slice-final-14 |
-| Top setup WNS / TNS, sign-off | 0 | -0.308 / -0.82 ns (9 endpoints; whole run top-final-15: -1.175 / -132.8 over 250) | top-final-15d |
-| Top hold WNS, fast corner, func and shift, sign-off | 0 | +0.014 ns (top-final-15: +0.019 func, +0.041 shift) | top-final-15d |
-| Top clock slew at typ, sign-off | 150 ps | 88 ps | top-final-15 |
-| Top slew / capacitance pins over the limits (slow, sign-off) | none | 169 / 3 (top-final-15: 168 / 4) | top-final-15d |
-| Top routing and antennas, sign-off | none | pass (top-final-15: 6 shorts at the slice clk pins, 8 antenna nets) | top-final-15d |
-| Top DRC (main rules), LVS | none | 143 markers at the store SRAMs' sides; LVS pass | top-final-15 |
-| Flat setup / hold across both levels (own script) | 0 | setup -0.144 ns at slow (2 endpoints), hold +0.035 ns at fast | top-final-15d with slice-final-13 |
-| Global route overflow, slice / top | none | 0 / 15 (left to the detailed router) | slice-groute-13, top-groute-15 |
-| Slice cells (synthesis, with buffers) | plan 55,000; ceiling 110,000 | 51,809 | slice-final-14 |
-| Top cells (synthesis, with buffers) | plan 30,000; ceiling 60,000 | 31,143 | top-final-15 |
-| Slice utilisation (cells over core outside SRAMs) | 56% +/- 2 on the final database | 55.50% | slice-final-14 |
+| Slice setup WNS, sign-off | 0 | +0.058 ns at slow (typ +1.509, fast +2.302; shift +25.57); slice-final-14: -0.271 ns over 6 endpoints | slice-final-17 |
+| Slice hold WNS, sign-off, func and shift | 0 | +0.062 ns at fast (slow +0.222, typ +0.117) | slice-final-17 |
+| Slice slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 (slice-final-14: 0 / 2) | slice-final-17 |
+| Slice router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | slice-final-17 |
+| Top setup WNS / TNS, sign-off | 0 | -0.790 / -16.9 ns (89 of 5,459 endpoints; typ +1.546, fast +2.369; shift +1.647); top-final-15: -1.175 / -132.8 over 250 | top-final-19 |
+| Top hold WNS, sign-off, func and shift | 0 | +0.091 ns at fast in func, +0.148 in shift (top-final-18: -0.060 ns) | top-final-19 |
+| Top clock slew at typ, sign-off | 150 ps | 281.8 ps on 15 pins of one domain `b` leaf (top-final-15: 88 ps) | top-final-19 |
+| Top slew / capacitance pins over the limits (slow, sign-off) | none | 17 / 5 (top-final-15: 168 / 4) | top-final-19 |
+| Top routing and antennas, sign-off | none | routing passes; 1 antenna net on the clock trunk | top-final-19 |
+| Top DRC (main rules; density not checked), LVS | none | pass, pass (top-final-15: 143 DRC markers at the store SRAMs) | top-final-19 |
+| Flat setup / hold across both levels (own script) | 0 | setup -0.536 ns at slow (23 endpoints), hold +0.074 ns at fast | top-final-19 with slice-final-17 |
+| Global route overflow, slice / top | none | 0 / 11 (left to the detailed router) | slice-groute-13, top-groute-19 |
+| Slice cells (synthesis, with buffers) | plan 55,000; ceiling 110,000 | 51,809 | slice-final-17 |
+| Top cells (synthesis, with buffers) | plan 30,000; ceiling 60,000 | 31,143 | top-final-19 |
+| Slice utilisation (cells over core outside SRAMs) | 56% +/- 2 on the final database | 55.51% | slice-final-17 |
 | Slice outline, aspect | at most 1,648,300 um2 | 1,452.00 x 1,077.30 um (1,564,200 um2), 1.35 | slice floorplan |
 | Top outline | | 3,004.32 x 2,812.32 um | top floorplan |
 | Channel between slice columns | at most 30 um | 29.76 um | top floorplan |
-| Power at the peak window, slice / top | | 65.6 mW / 306.1 mW (the four slices 264.6 mW of it) | slice-final-14, top-final-15 |
-| IR drop per rail, slice / top | 0.6% / 1.0% | slice VDD 0.078%, VSS 0.152%; top VDD 0.613%, VSS 0.770% | slice-final-14, top-final-15 |
-| IR drop of both levels at 1.25 x power | 2% | VDD 0.864%, VSS 1.153% (own check) | slice-final-13 with top-final-15 |
-| EM at 1.25 x current against half the DC limit | positive margin on every strap and via | slice: all 21,943 items pass, least margin 33.2% (a VSS Metal1 rail); top: 1 of 51,768 fails, a slice VSS strap on TopMetal1 at 32.19 of 30 mA; taps at most 143.8 of 160 mA | check_em on slice-final-14, top-final-15 |
+| Power at the peak window, slice / top | | 65.6 mW / 307.0 mW (the slices' pins 275.7 of the 319.8 mA a rail at 1.25 x) | slice-final-17, top-final-19 |
+| IR drop per rail, slice / top | 0.6% / 1.0% | slice VDD 0.08%, VSS 0.15%; top VDD 0.64%, VSS 0.70% | slice-final-17, top-final-19 |
+| IR drop of both levels at 1.25 x power | 2% | VDD 0.902%, VSS 1.064% (own check) | slice-final-17 with top-final-19 |
+| EM at 1.25 x current against half the DC limit | positive margin on every strap and via | slice: all 21,943 items pass, least margin 33.2% (a VSS Metal1 rail); top: 2 of 51,697 fail, slice VSS straps on TopMetal1 at 33.66 and 30.45 of 30 mA; taps at most 136.4 of 160 mA | check_em on slice-final-17, top-final-19 |
 | bench_frame_cycles | at most 256 | 256 | current RTL |
 | Mutants caught, all / control | bars 26 of 30 / 14 of 20 | slice 29 / 16, top 30 / 20 | current RTL, tb/survivors.rst |
 | Line / branch coverage | 90% / 90% | top 100% / 99.0%, slice 100% / 98.1% | current RTL |
-| Sign-off verdict | SIGNOFF PASS | slice OPEN (slice-final-14); top FAIL (top-final-15) | slice-final-14, top-final-15 |
+| Sign-off verdict | SIGNOFF PASS | slice PASS (slice-final-17); top OPEN (top-final-19) | slice-final-17, top-final-19 |
 
 ### Closed
 
@@ -98,96 +95,89 @@ capacitance.
   reference model, RTL of both levels at full size, self-checking testbench
   with a peak-power window and reset-copy checks; coverage and mutants in
   CI (slice 29 of 30 and 16 of 20 control, top 30 of 30 and 20 of 20).
+* The slice, signed off: slice-final-17 is SIGNOFF PASS (29 checks, DRC
+  with the kit's extra rules among them), and its own checks pass except
+  the TMR region check (below): utilisation 55.51%, domains, trunk, flat
+  TMR netlist, EM at the peak window with 33.2% margin at worst.
 * Upset injection, SRAM port collision and four-state reset simulations of
-  the project's own, each shown to fail on a bad input; the four-state reset
-  run (816 flops unknown at the release, none at the end) and upset
-  injection (14 cases) pass on the netlists of the repaired routed top
-  top-final-15d with slice-final-13.
+  the project's own, each shown to fail on a bad input. On the netlists of
+  top-final-19 and slice-final-17: scan shift passes (6 chains in the
+  slice, 30 through the top), the four-state reset run passes at both
+  levels, upset injection passes 14 cases.
 * Constraints per level and mode, `axi_phase` with an output delay whose
   minimum checks hold at the AXI master; `signoff run --early` PARTIAL on
   both levels.
 * Scan chains stitched by placement: six in the slice and six of the top's
   own, every chain on its own pair of ports.
 * One clock root and tree per domain below the clock pin in the slice and
-  below the trunk at the top (design review R7).
-* Slice of the present RTL routed without violation, repaired on its
-  routed database and signed off as a whole (slice-final-14, OPEN): DRC,
-  LVS, antennas, routing, parasitics, power, IR, hold, clocks, crossings,
-  equivalence, gate-level simulation, bench, coverage and mutants pass;
-  utilisation 55.50%, domain, trunk and flat TMR netlist checks pass (own
-  checks); EM at the peak window passes every strap, rail and via with
-  33.2% margin at worst.
+  below the trunk at the top (design review R7); domain checks pass on
+  both final databases.
 * The slice outline gives the voter fabric the horizontal tracks it needs:
   the global route has no overflow, and the router converges (runs/
   slice-route-13.rst). A repair stage after the router routes its last
-  violations again, with the clock gates' root nets on the default rule,
-  and routes again any net that the extraction finds open. A second
-  stage repairs setup on the routed slice by sizing only, and holds every
-  cell on a net over 500 um so that no voter fabric net is routed again
-  (runs/slice-route-14.rst).
+  violations again and any net that the extraction finds open. The repair
+  stage on the routed slice (runs/slice-route-15.rst) sizes only, reads
+  the extraction again after each pass, releases the drivers of held long
+  nets on failing paths, upsizes flops over their capacitance limit,
+  buffers a driver that has no larger size, and runs twice.
 * Repair on parasitics fitted to sign-off's extraction, with 20% slew and
   capacitance margins and 0.1 ns setup margin, on both levels, and a sizing
   round after the slice's last legalisation at global route; hold repaired
-  at the top in a session with the fast corner alone.
-* Top clock trees: one per domain below the trunk, no leaf behind a store
-  SRAM; the top's clock slew (88 ps), port skews and clock checks pass on
-  top-final-15.
-* Top LVS passes with the slices and SRAMs as black boxes, and the top's
-  IR drop at the peak window with the slices at their measured power
-  (top-final-15: VDD 0.613%, VSS 0.770%); the IR budget of both levels is
-  met (own check).
+  at the top in a session with the fast corner alone, after global route
+  and again on the repaired routed database (top hold passes, +0.091 ns).
+* Top DRC and LVS pass (top-final-19): the store SRAMs' rows are cut 4 um
+  from their sides and over their shadows. Top routing passes; the top's
+  IR drop at the peak window passes (VDD 0.64%, VSS 0.70%), and the IR
+  budget of both levels is met (own check).
 * Top grid: taps of 20 um of TopMetal2 over their bars with 90 TopVia2 cuts,
   TopMetal2 over the collector bars; every tap within its EM limit at the
-  peak window (top-final-15, least margin 10.1%).
+  peak window (top-final-19, least margin 14.8%).
+* Slice views for the top written one corner a session, from an SDC
+  without the clock's driving cell, with each output pin's driver
+  diffusion in the abstract (the top's router had put up to 48 antenna
+  diodes on a slice output net without it).
 * A repair stage on the routed top (`flow/pfb_top/eco.sh`): extraction as
   sign-off extracts, slew, capacitance and setup repair with the antenna
-  diodes off their nets, routing of the changed nets, of the router's last
-  violations and of the slice clock branches on the default rule, an
-  antenna round, and routing of any net that the extraction finds open
-  (runs/top-route-9e.rst, runs/top-route-13.rst, runs/top-route-15.rst).
+  diodes off their nets and the drivers of overloaded nets upsized once
+  they are back, routing of the changed nets, of the router's last
+  violations and of the slice clock branches, an antenna round, a hold
+  repair at the fast corner alone, and routing of any net that the
+  extraction finds open (runs/top-route-15.rst, runs/top-route-18.rst).
 * Own checks of what sign-off does not measure, each with a self-test:
   domain separation, trunk rule, utilisation, EM per strap and via at
   sign-off's currents, IR budget of both levels, TMR structure and regions,
-  flat timing, scan shift and four-state reset simulations.
+  flat timing, scan shift and four-state reset simulations, open nets in a
+  SPEF (a net that the extractor could not order counts as open).
 
 ### Open
 
-* Slice setup, -0.271 ns on 6 endpoints at sign-off (slice-final-14). The
-  worst is the FFT butterfly sum: a twiddle step copy from column `a`
-  through domain `c`'s voter and six repeaters into a 16-bit ripple-carry
-  sum; the readout into SRAM `c` (-0.193 ns), the `coef_c_start` port
-  (-0.114 ns) and a MAC product (-0.110 ns) follow. Sizing on the routed
-  database has nothing left on the sum; a registered copy of the step
-  beside each column's butterfly is next.
-* Slice electrical: two MAC flops drive voters in the other columns at
-  306.6 and 302.8 fF against 300 fF; a buffer on those nets rerouted them
-  longer (runs/slice-route-14.rst).
-* The TMR region check fails 132 antenna diodes of the slice: the router's
-  antenna repair puts a diode beside the voter input it protects, in
-  another copy's region or in a channel. Jumpers in place of diodes,
-  measured at global route, would clear about a third of them.
-* The top of the present RTL has no whole sign-off run that passes. Its
-  last whole run (top-final-15) fails setup (-1.175 ns), routing, antenna,
-  DRC and electrical checks; the repair stage, fixed at the causes, read
-  -0.308 ns with routing and antennas passing on the same routed database
-  (top-final-15d). The store SRAMs' rows are now cut with 4 um on every
-  side (verified at placement); the top run on the views of slice-final-14
-  (run 17) stopped at global route on congestion after the hook's repair,
-  so no top is yet built on the repaired slice.
-* Top electrical: 169 slew pins, 135 of them antenna diodes on the scan
-  enable trees and reset nets, which the flow's repairs saw as constant;
-  the repair stage now repairs them with the scan controls free, not yet
-  run.
-* Top EM: the slices' 4 um VSS straps on TopMetal1 carry up to 32.19 mA
-  against 30 mA at 1.25 times the peak (top-final-15); the straps must be
-  widened in the slice.
-* The top's cells are not kept in their domain regions through
-  legalisation (1,569 cells on the routed top of run 9); holding them on
-  the present floorplan cost over 6 ns at global route (top run 10).
-* The top netlist's scan shift run, and the top's domain, trunk and TMR
-  region checks, have not run on the present RTL's routed top.
-* The top's DRC leaves out the kit's extra rules (past two hours and out of
-  memory at the top); they pass in the slice's run.
+* Top setup, -0.790 ns on 89 endpoints at sign-off (top-final-19): the
+  slices' outputs are driven by `buf_1` cells sized for the slice's own
+  20 fF output load, and the top's first repeater stands up to 300 fF of
+  wire away (4.44 ns on the worst); the merge voters and the upset flags
+  follow. Flat timing with slice-final-17 reads -0.536 ns on 23 endpoints.
+  Next: a repeater beside each slice output pin from placement on, or a
+  slice output load that matches the top's wires.
+* Top electrical: 17 slew and 5 capacitance pins (repeaters that the repair
+  on the routed top put on slice input nets with the antenna diodes off,
+  482 fF with them back); one antenna net on the clock trunk, routed again
+  by the open-net check after the hold stage; clock slew 281.8 ps on one
+  leaf of domain `b` that gathers flops on both sides of store SRAM `b`.
+* Top EM: the slices' 4 um VSS straps on TopMetal1 below the north VSS
+  taps carry 33.66 and 30.45 mA against 30 mA at 1.25 times the peak
+  (top-final-19); widening the top's TopMetal2 straps to 16 um did not
+  relieve them, and the slices' own straps must be widened.
+* The trunk rule: the repair stage puts the clock branches into the
+  slices' clk pins on the default rule (since top-final-15d, against
+  shorts at the 0.28 um pin); the trunk check fails them.
+* The TMR region check fails 132 antenna diodes of the slice (beside voter
+  inputs of other copies or in a channel) and 1,218 top cells (544 in a
+  channel), since the top's flow releases its fences before legalisation;
+  holding them on the present floorplan cost over 6 ns at global route
+  (top run 10). Jumpers in place of diodes, measured at global route,
+  would clear about a third of the slice's.
+* The top's DRC leaves out the kit's extra rules and density (past two
+  hours and out of memory at the top); they pass in the slice's run.
 * Slice mutants 6, 91, 104, 105 and 107 are not visible at the top's ports,
   where the three copies agree; the upset bench catches them.
 
@@ -241,9 +231,10 @@ Other targets: `make slice-place`, `slice-groute`, `slice-final`, `top-place`,
 inputs' content changes), `make upset`, `make ports`, `make xstate`,
 `make check-tmr`. `slice-final` includes the repair after the slice's
 router (`flow/pfb_slice/route_fix.tcl` and the open-net check,
-`flow/common/reroute_opens.sh`) and the sizing repair on the routed slice
-(`flow/pfb_slice/eco.tcl`), and `top-final` the repair on the routed top
-(`flow/pfb_top/eco.sh`), ahead of the final report and the GDS.
+`flow/common/reroute_opens.sh`) and the two rounds of the repair on the
+routed slice (`flow/pfb_slice/eco.tcl`), and `top-final` the repair on the
+routed top (`flow/pfb_top/eco.sh`: setup and design repair, then hold at
+the fast corner), ahead of the final report and the GDS.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on the slice and
 then the top, writes the hand-off views (`make handoff`: GDS, SPEF,
