@@ -253,7 +253,7 @@ HANDOFF_SLICE_SIGNOFF ?= build/signoff/pfb_slice
 HANDOFF_TOP_SIGNOFF   ?= build/signoff/pfb_top
 HANDOFF_TOP_STAMP     ?= $(TOP_STAMPS)/synth.sum
 HANDOFF_EM_pfb_slice  :=
-HANDOFF_EM_pfb_top    := --judge-macro pfb_slice
+HANDOFF_EM_pfb_top    := --judge-macro pfb_slice --flatten pfb_slice=$(HANDOFF_SLICE)/6_final.odb,$(HANDOFF_SLICE_SIGNOFF)/ir
 
 define handoff_level
 @mkdir -p $(HANDOFF)/$(1)

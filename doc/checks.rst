@@ -146,6 +146,24 @@ slice's own straps. A feed at the die edge takes its limit across its length
 along the edge. In the slice the feeds are the TopMetal1 straps themselves,
 judged across their width.
 
+At the top the own network holds each slice as its routed grid
+(``--flatten pfb_slice=DATABASE,IR_DIR``): the slice database's rails, via
+stacks, Metal5 straps and TopMetal1 straps, placed by the instance's
+transform, with each slice cell drawing its power from the slice's own deck
+at its place, scaled to the instance's power in the top's deck. The script
+fails if a pin shape of the instance lies on no strap of the placed grid, or
+if a deck names cells that the slice database does not hold, and it prints
+each slice's balance (current drawn, and current passed down by its TopVia1
+arrays). Sign-off's IR solver models a macro another way: it joins every
+pin shape of the macro's supply pin at one node and draws the macro's whole
+current there. A slice's current (54.7 mA at 1 times) then enters through
+the straps nearest a tap, and on top-final-19 sign-off's solve put 66 mA
+into the pair of straps below the north-west VSS tap at the slice's edge and
+9 mA about 70 um further in. Those currents still map onto the slices'
+straps and are still judged, so the check is as strict as it was without
+the flattening, and a note gives the own model's figure beside each such
+item.
+
 The IR budget is checked by the same script with ``--ir-budget``. It reads the
 worst node of each rail from each level's ``ir/NET.voltage.csv``, holds each
 drop to its share (slice 0.6%, top 1.0% at 1 times the power) and their sum at

@@ -4,6 +4,8 @@
 #     --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --power-mw 35 --estimate
 #   openroad -python -exit scripts/check_em.py --db build/.../6_final.odb --lef ... \
 #     --ir-dir build/signoff/pfb_top/ir
+#   openroad -python -exit scripts/check_em.py --db build/.../pfb_top/.../6_final.odb --lef ... \
+#     --ir-dir build/signoff/pfb_top/ir --flatten pfb_slice=build/.../pfb_slice/.../6_final.odb,build/signoff/pfb_slice/ir
 #   openroad -python -exit scripts/check_em.py --ir-budget \
 #     --slice-ir build/signoff/pfb_slice/ir --top-ir build/signoff/pfb_top/ir
 
@@ -11,6 +13,7 @@ import argparse
 import bisect
 import json
 import math
+import os
 import re
 import sys
 import time
@@ -39,6 +42,9 @@ def parse_args():
                         help="as --macro-mw, with the power_mw of the macro's own signoff report")
     parser.add_argument("--judge-macro", action="append", default=[], metavar="MASTER",
                         help="judge the pin shapes of this macro as straps of the grid")
+    parser.add_argument("--flatten", action="append", default=[], metavar="MASTER=DATABASE,IR_DIR",
+                        help="replace each instance of a hardened macro by the grid of its own database, "
+                             "loaded at its own cells with the power of its own IR deck (needs --ir-dir)")
     parser.add_argument("--volts", type=float, default=1.2)
     parser.add_argument("--factor", type=float, default=1.25, help="current multiple judged")
     parser.add_argument("--derating", type=float, default=0.5, help="share of the LEF limit allowed")
@@ -266,9 +272,19 @@ def rect_of(box):
     return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
+def supply_pin_rects(inst, net):
+    for iterm in inst.getITerms():
+        if iterm.getNet() is None or iterm.getNet().getName() != net.getName():
+            continue
+        for layer, rect in iterm.getGeometries():
+            if layer.getType() == "ROUTING":
+                yield layer.getName(), rect_of(rect)
+
+
 # Shapes of one supply net: straps, rails and pads; via arrays; macro pins;
-# block pins
-def collect(block, net, lef_layers, units, judged_masters=()):
+# block pins. An instance of a flattened macro brings its own grid instead
+# of its pin shapes.
+def collect(block, net, lef_layers, units, judged_masters=(), parts=None):
     wires = []
     vias = []
     for swire in net.getSWires():
@@ -293,18 +309,17 @@ def collect(block, net, lef_layers, units, judged_masters=()):
         raise CheckError(f"{net.getName()} has routed (non-special) wires, which this model does not read")
 
     macros = {}
+    flattened = {}
     for inst in block.getInsts():
         if not inst.getMaster().isBlock():
             continue
-        for iterm in inst.getITerms():
-            if iterm.getNet() is None or iterm.getNet().getName() != net.getName():
-                continue
-            for layer, rect in iterm.getGeometries():
-                if layer.getType() != "ROUTING":
-                    continue
-                wires.append({"layer": layer.getName(), "rect": rect_of(rect), "shape": "PIN",
-                              "owner": inst.getName(), "judged": inst.getMaster().getName() in judged_masters})
-                macros.setdefault(inst.getName(), inst)
+        if parts and inst.getMaster().getName() in parts:
+            flattened[inst.getName()] = place_part(inst, parts[inst.getMaster().getName()], net, wires, vias, units)
+            continue
+        for layer, rect in supply_pin_rects(inst, net):
+            wires.append({"layer": layer, "rect": rect, "shape": "PIN",
+                          "owner": inst.getName(), "judged": inst.getMaster().getName() in judged_masters})
+            macros.setdefault(inst.getName(), inst)
 
     pins = []
     for bterm in net.getBTerms():
@@ -326,7 +341,188 @@ def collect(block, net, lef_layers, units, judged_masters=()):
         if not any(within(pin["rect"], feed["rect"]) for feed in feeds):
             feeds.append(pin)
     feeds.sort(key=lambda pin: (pin["rect"][0], pin["rect"][1]))
-    return wires, vias, macros, feeds
+    if parts is None:
+        return wires, vias, macros, feeds
+    for master in parts:
+        if not any(place["master"] == master for place in flattened.values()):
+            raise CheckError(f"{block.getName()} has no instance of {master} to flatten")
+    return wires, vias, macros, feeds, flattened
+
+
+# Flattened macros
+# The macro's database is read once. Its grid, its SRAM pins and the rail of
+# each of its cells are kept in its own coordinates and placed for each
+# instance.
+def read_flatten(entries):
+    flatten = {}
+    for entry in entries:
+        master, _, paths = entry.partition("=")
+        database, _, folder = paths.partition(",")
+        if not master or not database or not folder or "," in folder:
+            raise CheckError(f"{entry} is not MASTER=DATABASE,IR_DIR")
+        if master in flatten:
+            raise CheckError(f"{master} is flattened twice")
+        if not os.path.isfile(database):
+            raise CheckError(f"no database of {master} at {database}")
+        if not os.path.isdir(folder):
+            raise CheckError(f"no IR folder of {master} at {folder}")
+        db = odb.dbDatabase.create()
+        odb.read_db(db, database)
+        if db.getChip() is None or db.getChip().getBlock() is None:
+            raise CheckError(f"{database} holds no design")
+        block = db.getChip().getBlock()
+        if block.getName() != master:
+            raise CheckError(f"{database} holds {block.getName()}, not {master}")
+        flatten[master] = {"db": db, "block": block, "path": database, "ir_dir": folder}
+    return flatten
+
+
+def read_part(entry, net_name, lef_layers, units, volts):
+    block = entry["block"]
+    master = block.getName()
+    net = block.findNet(net_name)
+    if net is None:
+        raise CheckError(f"{entry['path']} has no net {net_name}")
+    if block.getDefUnits() != units:
+        raise CheckError(f"{entry['path']} has {block.getDefUnits()} units per um, the top {units}")
+    wires, vias, macros, _ = collect(block, net, lef_layers, units)
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() and inst.getName() not in macros:
+            raise CheckError(f"macro {inst.getName()} of {master} has no pin shape on {net_name}")
+
+    deck_volts, watts = read_deck(entry["ir_dir"], net_name)
+    if abs(deck_volts - volts) > 1e-9:
+        raise CheckError(f"the IR deck of {net_name} in {entry['ir_dir']} is at {deck_volts} V, this check at {volts} V")
+    instances = {inst.getName().replace("\\", ""): inst for inst in block.getInsts()}
+    unknown = [name for name in watts if name not in instances]
+    if unknown:
+        raise CheckError(f"the IR deck of {net_name} in {entry['ir_dir']} lists instances that {master} in "
+                         f"{entry['path']} does not hold ({len(unknown)} of {len(watts)}, such as {unknown[0]})")
+    srams = []
+    for name in macros:
+        key = name.replace("\\", "")
+        if key not in watts:
+            raise CheckError(f"the IR deck of {net_name} in {entry['ir_dir']} gives no power for macro {name}")
+        srams.append((name, watts[key]))
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
+             and inst.getName().replace("\\", "") in watts]
+    if not cells:
+        raise CheckError(f"the IR deck of {net_name} in {entry['ir_dir']} lists no cell of {master}")
+    unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
+    if unplaced:
+        raise CheckError(f"{len(unplaced)} cells of {master} are not placed, such as {unplaced[0]}")
+    silent = sum(1 for inst in block.getInsts() if not inst.getMaster().isBlock()
+                 and inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")
+                 and inst.getName().replace("\\", "") not in watts)
+
+    rails = [number for number, wire in enumerate(wires) if wire["shape"] == "FOLLOWPIN"]
+    if not rails:
+        raise CheckError(f"{net_name} of {master} has no cell rails")
+    attached, strays = nearest_rails([wires[number] for number in rails], [rect_of(inst.getBBox()) for inst in cells],
+                                     [inst.getName() for inst in cells], f"{net_name} of {master}")
+    return {"master": master, "wires": wires, "vias": vias, "srams": srams, "die": rect_of(block.getDieArea()),
+            "rail": numpy.array([rails[number] for number, _ in attached], dtype=numpy.int64),
+            "centre": numpy.array([centre for _, centre in attached], dtype=numpy.int64),
+            "watts": numpy.array([watts[inst.getName().replace("\\", "")] for inst in cells]),
+            "total": sum(watts.values()), "cells": len(cells), "silent": silent, "strays": strays}
+
+
+# The placement as a matrix and an offset, read from the instance's own
+# transform. Only placements that keep the macro's rails horizontal are read.
+def placement(inst, part):
+    transform = inst.getTransform()
+    moved = []
+    for x, y in ((0, 0), (1, 0), (0, 1)):
+        point = odb.Point(x, y)
+        transform.apply(point)
+        moved.append((point.getX(), point.getY()))
+    (ox, oy), (ax, ay), (bx, by) = moved
+    matrix = (ax - ox, bx - ox, ay - oy, by - oy)
+    if matrix not in ((1, 0, 0, 1), (-1, 0, 0, 1), (1, 0, 0, -1), (-1, 0, 0, -1)):
+        raise CheckError(f"{inst.getName()} is placed {inst.getOrient()} (matrix {matrix}); only placements "
+                         f"that keep the rails of {part['master']} horizontal can be flattened")
+    move = (matrix, (ox, oy))
+    outline = move_rect(move, part["die"])
+    if outline != rect_of(inst.getBBox()):
+        raise CheckError(f"the outline of {part['master']} placed as {inst.getName()} ({inst.getOrient()}) is "
+                         f"{outline}, the instance's {rect_of(inst.getBBox())}")
+    return move
+
+
+def move_point(move, x, y):
+    (a, b, c, d), (ox, oy) = move
+    return a * x + b * y + ox, c * x + d * y + oy
+
+
+def move_rect(move, rect):
+    x0, y0 = move_point(move, rect[0], rect[1])
+    x1, y1 = move_point(move, rect[2], rect[3])
+    return (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+
+
+def place_part(inst, part, net, wires, vias, units):
+    name = inst.getName()
+    move = placement(inst, part)
+    (a, b, c, d), _ = move
+    placed = []
+    for wire in part["wires"]:
+        grid_wire = wire["owner"] == "grid"
+        placed.append({"layer": wire["layer"], "rect": move_rect(move, wire["rect"]), "shape": wire["shape"],
+                       "owner": name if grid_wire else f"{name}/{wire['owner']}", "judged": grid_wire,
+                       "scope": part["master"]})
+    wires.extend(placed)
+    for via in part["vias"]:
+        x, y = move_point(move, via["x"], via["y"])
+        vias.append(dict(via, x=x, y=y, cuts=[(a * cx + b * cy, c * cx + d * cy) for cx, cy in via["cuts"]],
+                         owner=name, scope=part["master"]))
+
+    # Every pin shape must be a shape of the placed grid, or the placement
+    # was not read right
+    found = 0
+    for layer, (x0, y0, x1, y1) in supply_pin_rects(inst, net):
+        found += 1
+        if not any(wire["layer"] == layer and wire["owner"] == name and wire["rect"][0] <= x0
+                   and wire["rect"][1] <= y0 and wire["rect"][2] >= x1 and wire["rect"][3] >= y1
+                   for wire in placed):
+            raise CheckError(f"pin shape {describe_rect((x0, y0, x1, y1), units)} on {layer} of "
+                             f"{name} lies on no shape of the grid of {part['master']} as placed")
+    if not found:
+        raise CheckError(f"macro {name} has no pin shape on {net.getName()}")
+    return {"inst": inst, "master": part["master"], "move": move, "wires": placed, "part": part}
+
+
+# Nearest rail of each cell
+# The nearest, so that a placement that is not yet legal can be read too;
+# cells off their rail are counted
+def nearest_rails(rails, boxes, names, what):
+    rail_rows = {}
+    for number, wire in enumerate(rails):
+        rail_rows.setdefault((wire["rect"][1], wire["rect"][3]), []).append(number)
+    edges = sorted(rail_rows)
+    middles = [(low + high) / 2 for low, high in edges]
+    attached = []
+    strays = 0
+    for (x0, y0, x1, y1), name in zip(boxes, names):
+        centre = (x0 + x1) // 2
+        found = None
+        nearest = None
+        row = bisect.bisect_left(middles, (y0 + y1) / 2)
+        for window in (range(max(row - 3, 0), min(row + 3, len(edges))), range(len(edges))):
+            for near in window:
+                for number in rail_rows[edges[near]]:
+                    rect = rails[number]["rect"]
+                    outside = max(rect[0] - centre, centre - rect[2], 0)
+                    distance = outside + min(abs(middles[near] - y0), abs(middles[near] - y1))
+                    if nearest is None or distance < nearest:
+                        found, nearest = number, distance
+            if found is not None and nearest <= y1 - y0:
+                break
+        if found is None:
+            raise CheckError(f"{what} has no rail for cell {name}")
+        if nearest > 0:
+            strays += 1
+        attached.append((found, centre))
+    return attached, strays
 
 
 def inside(xs, ys, rect):
@@ -359,7 +555,8 @@ def build(wires, vias, lef_layers, units):
             bottom = grid.node(via["bottom"], x, y)
             top = grid.node(via["top"], x, y)
             item = grid.item(kind="via", layer=via["cut"], cuts=len(members), x=x, y=y, judged=True,
-                             bottom=via["bottom"], top=via["top"])
+                             bottom=via["bottom"], top=via["top"], owner=via.get("owner", "grid"),
+                             scope=via.get("scope", ""))
             grid.edge(bottom, top, 1.0 / resistance, item)
 
     # Crossings of shapes on one layer
@@ -378,9 +575,15 @@ def build(wires, vias, lef_layers, units):
                 cy = (max(y0, oy0) + min(y1, oy1)) // 2
                 grid.node(layer, int(cx), int(cy))
 
+    # Nodes of each layer by x, to find those on a wire
     node_x = numpy.array(grid.x, dtype=numpy.int64)
     node_y = numpy.array(grid.y, dtype=numpy.int64)
     node_layer = numpy.array(grid.layer)
+    by_x = {}
+    for layer in set(grid.layer):
+        numbers = numpy.nonzero(node_layer == layer)[0]
+        numbers = numbers[numpy.argsort(node_x[numbers], kind="stable")]
+        by_x[layer] = (numbers, node_x[numbers])
     for wire in wires:
         x0, y0, x1, y1 = wire["rect"]
         horizontal = (x1 - x0) >= (y1 - y0)
@@ -390,8 +593,10 @@ def build(wires, vias, lef_layers, units):
         kind = {"FOLLOWPIN": "rail", "PIN": "macro pin", "DRCFILL": "pad"}.get(wire["shape"], "strap")
         wire["kind"] = kind
         wire["item"] = grid.item(kind=kind, layer=wire["layer"], width=width, rect=wire["rect"],
-                                 judged=judged, owner=wire["owner"])
-        members = numpy.nonzero((node_layer == wire["layer"]) & inside(node_x, node_y, wire["rect"]))[0]
+                                 judged=judged, owner=wire["owner"], scope=wire.get("scope", ""))
+        numbers, xs = by_x.get(wire["layer"], (numpy.zeros(0, dtype=numpy.int64), numpy.zeros(0, dtype=numpy.int64)))
+        members = numbers[numpy.searchsorted(xs, x0, "left"):numpy.searchsorted(xs, x1, "right")]
+        members = numpy.sort(members[(node_y[members] >= y0) & (node_y[members] <= y1)])
         axis = node_x[members] if horizontal else node_y[members]
         cross = node_y[members] if horizontal else node_x[members]
         centre = (y0 + y1) / 2 if horizontal else (x0 + x1) / 2
@@ -545,17 +750,19 @@ def solve(grid, fixed, injection):
     return voltage, current, iterations
 
 
-def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw):
+def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw, flatten):
     net = block.findNet(net_name)
     if net is None:
         raise CheckError(f"no net {net_name}")
-    wires, vias, macros, pins = collect(block, net, lef_layers, units, args.judge_macro)
+    started = time.time()
+    parts = {master: read_part(entry, net_name, lef_layers, units, args.volts) for master, entry in flatten.items()}
+    wires, vias, macros, pins, flattened = collect(block, net, lef_layers, units, args.judge_macro, parts)
     grid = build(wires, vias, lef_layers, units)
     count = len(grid.x)
     injection = numpy.zeros(count)
 
     for inst in block.getInsts():
-        if inst.getMaster().isBlock() and inst.getName() not in macros:
+        if inst.getMaster().isBlock() and inst.getName() not in macros and inst.getName() not in flattened:
             raise CheckError(f"macro {inst.getName()} has no pin shape on {net_name}")
 
     # Currents
@@ -568,11 +775,13 @@ def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw):
             raise CheckError(f"the IR deck of {net_name} is at {volts} V, this check at {args.volts} V")
         power_mw = 1e3 * sum(deck.values())
         macro_mw = {}
-        for name, inst in macros.items():
+        for name in list(macros) + list(flattened):
             key = name.replace("\\", "")
             if key not in deck:
                 raise CheckError(f"the IR deck of {net_name} gives no power for macro {name}")
             macro_mw[name] = 1e3 * deck[key]
+    elif flattened:
+        raise CheckError("--flatten scales each instance to its power in the IR deck, so it needs --ir-dir")
     total = args.factor * power_mw / 1e3 / args.volts
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / units / units
@@ -587,11 +796,17 @@ def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw):
         if deck is not None or master in macro_mw:
             listed[name] = args.factor * macro_mw[name if deck is not None else master] / 1e3 / args.volts
             open_area -= area
+    for name, place in flattened.items():
+        box = place["inst"].getBBox()
+        area = box.getDX() * box.getDY() / units / units
+        shared_area -= area
+        open_area -= area
+        listed[name] = args.factor * macro_mw[name] / 1e3 / args.volts
     rest = total - sum(listed.values())
     if rest < 0.0:
         raise CheckError("the listed macros draw more than the block's power")
     per_um2 = rest / open_area if open_area > 0.0 else 0.0
-    macro_current = dict(listed)
+    macro_current = {name: amount for name, amount in listed.items() if name in macros}
     for name, inst in macros.items():
         if name not in listed:
             box = inst.getBBox()
@@ -605,7 +820,7 @@ def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw):
         for wire in bars:
             spread(grid, wire, units, injection, per_um=amount / length)
 
-    rails = [wire for wire in wires if wire["kind"] == "rail"]
+    rails = [wire for wire in wires if wire["kind"] == "rail" and wire["owner"] == "grid"]
     if not rails:
         raise CheckError(f"{net_name} has no cell rails")
     cells = [inst for inst in block.getInsts()
@@ -632,39 +847,47 @@ def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw):
             area = numpy.array([inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells],
                                dtype=float)
             share = cell_current * area / area.sum()
-        rail_rows = {}
-        for wire in rails:
-            rail_rows.setdefault((wire["rect"][1], wire["rect"][3]), []).append(wire)
-        # The nearest rail, so that a placement that is not yet legal can be
-        # read too; cells off their rail are counted
-        edges = sorted(rail_rows)
-        middles = [(low + high) / 2 for low, high in edges]
-        points = {id(wire): [] for wire in rails}
-        strays = 0
-        for inst, amount in zip(cells, share):
-            box = inst.getBBox()
-            centre = (box.xMin() + box.xMax()) // 2
-            found = None
-            nearest = None
-            row = bisect.bisect_left(middles, (box.yMin() + box.yMax()) / 2)
-            for window in (range(max(row - 3, 0), min(row + 3, len(edges))), range(len(edges))):
-                for near in window:
-                    for wire in rail_rows[edges[near]]:
-                        outside = max(wire["rect"][0] - centre, centre - wire["rect"][2], 0)
-                        distance = outside + min(abs(middles[near] - box.yMin()), abs(middles[near] - box.yMax()))
-                        if nearest is None or distance < nearest:
-                            found, nearest = wire, distance
-                if found is not None and nearest <= box.getDY():
-                    break
-            if found is None:
-                raise CheckError(f"{net_name} has no rail for cell {inst.getName()}")
-            if nearest > 0:
-                strays += 1
-            points[id(found)].append((centre, amount))
-        for wire in rails:
-            spread(grid, wire, units, injection, points=points[id(wire)])
+        attached, strays = nearest_rails(rails, [rect_of(inst.getBBox()) for inst in cells],
+                                         [inst.getName() for inst in cells], net_name)
+        points = [[] for _ in rails]
+        for (number, centre), amount in zip(attached, share):
+            points[number].append((centre, amount))
+        for wire, loads in zip(rails, points):
+            spread(grid, wire, units, injection, points=loads)
         if strays:
             print(f"note: {strays} cells of {len(cells)} are off their {net_name} rail; each draws from the nearest")
+
+    # Flattened macros
+    # Each instance draws the power of its own cells and SRAMs from its own
+    # deck, scaled to the instance's power in the top's deck.
+    drawn_by = {}
+    for name, place in flattened.items():
+        part = place["part"]
+        scale = macro_mw[name] / 1e3 / part["total"]
+        amps = args.factor / args.volts * scale
+        own = numpy.zeros(count)
+        (a, _, _, _), (ox, _) = place["move"]
+        points = {}
+        for number, centre, watts in zip(part["rail"], a * part["centre"] + ox, part["watts"]):
+            points.setdefault(int(number), []).append((int(centre), amps * watts))
+        for number, loads in points.items():
+            spread(grid, place["wires"][number], units, own, points=loads)
+        sram_amps = 0.0
+        for sram, watts in part["srams"]:
+            bars = [wire for wire in place["wires"] if wire["owner"] == f"{name}/{sram}"]
+            length = sum(max(wire["rect"][2] - wire["rect"][0], wire["rect"][3] - wire["rect"][1]) / units
+                         for wire in bars)
+            for wire in bars:
+                spread(grid, wire, units, own, per_um=amps * watts / length)
+            sram_amps += amps * watts
+        injection += own
+        drawn_by[name] = own
+        print(f"note: {net_name}: {name} ({place['master']} placed {place['inst'].getOrient()}) draws "
+              f"{own.sum() * 1e3:.2f} mA: {macro_mw[name]:.4g} mW in the top's deck, {part['total'] * 1e3:.4g} mW "
+              f"in the deck of {flatten[place['master']]['ir_dir']} (scaled by {scale:.5f}); "
+              f"{len(part['srams'])} SRAMs {sram_amps * 1e3:.2f} mA along their pins, {part['cells']} cells "
+              f"at their places, {part['silent']} cells not listed in its deck draw nothing"
+              + (f", {part['strays']} cells off their rail draw from the nearest" if part["strays"] else ""))
 
     # Pins
     node_x = numpy.array(grid.x, dtype=numpy.int64)
@@ -685,8 +908,10 @@ def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw):
                 zip(wire["rect"], pin["rect"][:2] * 2, pin["rect"][2:] * 2))
             for pin in pins)
 
+    built = time.time() - started
     started = time.time()
     voltage, current, iterations = solve(grid, fixed, injection)
+    solved = time.time() - started
     edge_a = numpy.array(grid.edge_a)
     edge_b = numpy.array(grid.edge_b)
     fed = numpy.zeros(len(pins))
@@ -696,6 +921,31 @@ def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw):
     drawn = injection.sum()
     if abs(fed.sum() - drawn) > 1e-6 * drawn:
         raise CheckError(f"pins deliver {fed.sum() * 1e3:.4f} mA for {drawn * 1e3:.4f} mA drawn")
+
+    # Balance of each flattened instance
+    # What the top's grid delivers into the instance's own shapes, and what
+    # its TopMetal1 straps pass down through their TopVia1 arrays, must both
+    # be what its cells and SRAMs draw.
+    edge_item = numpy.array(grid.edge_item, dtype=numpy.int64)
+    on_topvia1 = numpy.array([item["layer"] == "TopVia1" for item in grid.items])[edge_item]
+    balances = []
+    for name in flattened:
+        owned = numpy.array([item["owner"] == name or item["owner"].startswith(name + "/") for item in grid.items])
+        inner = numpy.zeros(count, dtype=bool)
+        inner[edge_a[owned[edge_item]]] = True
+        inner[edge_b[owned[edge_item]]] = True
+        leaving = inner[edge_a] & ~inner[edge_b]
+        entering = inner[edge_b] & ~inner[edge_a]
+        delivered = current[entering].sum() - current[leaving].sum()
+        down = owned[edge_item] & on_topvia1
+        through_straps = -current[down].sum()
+        drawn_here = drawn_by[name].sum()
+        balances.append((name, drawn_here, delivered, through_straps))
+        for figure, what in ((delivered, "the top's grid delivers"),
+                             (through_straps, "the TopVia1 arrays under its TopMetal1 straps pass")):
+            if abs(figure - drawn_here) > 0.01 * drawn_here:
+                raise CheckError(f"{net_name}: {name} draws {drawn_here * 1e3:.4f} mA, but {what} "
+                                 f"{figure * 1e3:.4f} mA")
 
     # Worst segment of every item
     # The current at each end of a segment, and what flows in a wire's tails
@@ -717,10 +967,16 @@ def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw):
     source = args.power_source
     print(f"{net_name}: {total * 1e3:.2f} mA = {args.factor} x {power_mw:.4g} mW ({source}) / {args.volts} V; "
           f"cells {cell_current * 1e3:.2f} mA {'along their rails' if mode == 'rails' else 'at each placed cell'}, "
-          f"macros {sum(macro_current.values()) * 1e3:.2f} mA along their pins")
+          f"macros {sum(macro_current.values()) * 1e3:.2f} mA along their pins"
+          + (f", flattened macros {sum(own.sum() for own in drawn_by.values()) * 1e3:.2f} mA at their own cells "
+             f"and SRAMs" if flattened else ""))
     print(f"  own model: {count} nodes, {len(grid.edge_a)} resistors, {len(pins)} pin shapes on {pins[0]['layer']}, "
-          f"{iterations} iterations in {time.time() - started:.1f} s, "
+          f"built in {built:.1f} s, {iterations} iterations in {solved:.1f} s, "
           f"largest drop {voltage.max() * 1e3:.3f} mV at {args.factor} x")
+    for name, drawn_here, delivered, through_straps in balances:
+        print(f"  balance {name}: draws {drawn_here * 1e3:.4f} mA, the top's grid delivers {delivered * 1e3:.4f} mA "
+              f"({100.0 * (delivered / drawn_here - 1.0):+.4f}%), its TopVia1 arrays pass down "
+              f"{through_straps * 1e3:.4f} mA ({100.0 * (through_straps / drawn_here - 1.0):+.4f}%)")
     if measured is not None:
         print(f"  sign-off's run: {lost[0]} resistors on the items of this network; "
               f"each item is judged at the larger of the two currents")
@@ -730,20 +986,26 @@ def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw):
     judged_current = worst if measured is None else numpy.maximum(worst, measured)
 
     # Worst item of each layer and kind
-    print(f"  {'layer':<10} {'kind':<16} {'items':>6} {'worst mA':>10} {'limit mA':>10} {'margin':>8} "
-          f"{'own mA':>9} {'sign-off':>9}  where")
+    # Items of a flattened macro are listed apart, under the macro's name.
     failures = []
+    alone = []
     groups = {}
     for number, item in enumerate(grid.items):
         if item["kind"] != "pad":
-            groups.setdefault((item["layer"], group_kind(item, core)), []).append(number)
+            groups.setdefault((item["layer"], group_kind(item, core), item.get("scope", "")), []).append(number)
+    labels = {key: key[1] + (" arrays" if "via" in key[1] else "s") + (f" in {key[2]}" if key[2] else "")
+              for key in groups}
+    width = max([16] + [len(label) for label in labels.values()])
+    print(f"  {'layer':<10} {'kind':<{width}} {'items':>6} {'worst mA':>10} {'limit mA':>10} {'margin':>8} "
+          f"{'own mA':>9} {'sign-off':>9}  where")
     levels = {layer.getName(): position for position, layer in enumerate(block.getDb().getTech().getLayers())}
     checked = 0
-    for (layer, kind), numbers in sorted(groups.items(), key=lambda entry: (levels.get(entry[0][0], 0), entry[0][1])):
+    for (layer, kind, scope), numbers in sorted(groups.items(), key=lambda entry: (levels.get(entry[0][0], 0),
+                                                                                    entry[0][2], entry[0][1])):
         judged = all(grid.items[number]["judged"] for number in numbers)
-        label = kind + (" arrays" if "via" in kind else "s")
+        label = labels[(layer, kind, scope)]
         if lef_layers.get(layer, {}).get("dc") is None:
-            print(f"  {layer:<10} {label:<16} {len(numbers):>6}   no DCCURRENTDENSITY for {layer} in the LEF")
+            print(f"  {layer:<10} {label:<{width}} {len(numbers):>6}   no DCCURRENTDENSITY for {layer} in the LEF")
             if judged:
                 failures.append(f"{net_name} {layer} {label}: the technology LEF gives no DCCURRENTDENSITY for "
                                 f"{layer}, so {len(numbers)} items have no limit")
@@ -766,11 +1028,19 @@ def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw):
                 a, b = grid.edge_a[edge], grid.edge_b[edge]
                 place = (f"{item['width']:.2f} um wide, ({grid.x[a] / units:.2f} {grid.y[a] / units:.2f})"
                          f" to ({grid.x[b] / units:.2f} {grid.y[b] / units:.2f})")
+        if scope:
+            place = f"{item['owner']}, {place}"
         margin = 100.0 * (1.0 - ratio[top])
         signoff = "-" if measured is None else f"{measured[number] * 1e3:.4f}"
-        print(f"  {layer:<10} {label:<16} {len(numbers):>6} {judged_current[number] * 1e3:>10.4f} "
+        print(f"  {layer:<10} {label:<{width}} {len(numbers):>6} {judged_current[number] * 1e3:>10.4f} "
               f"{limits[top] * 1e3:>10.3f} {margin:>7.1f}% {worst[number] * 1e3:>9.4f} {signoff:>9}  "
               f"{place}{'' if judged else '  (not judged)'}")
+        own_ratio = worst[numbers] / limits
+        mine = int(numpy.argmax(own_ratio))
+        if scope and mine != top:
+            item = grid.items[numbers[mine]]
+            print(f"  {'':<10} note: the own model's worst of these is {worst[numbers[mine]] * 1e3:.4f} mA "
+                  f"(margin {100.0 * (1.0 - own_ratio[mine]):.1f}%), {describe_item(item, units)}")
         if measured is not None:
             bare = sum(1 for number in numbers if grid.items[number].get("resistors", 0) == 0)
             if bare:
@@ -787,6 +1057,32 @@ def check_net(block, net_name, args, lef_layers, units, power_mw, macro_mw):
                     continue
                 failures.append(f"{net_name} {layer} {kind} {describe_item(grid.items[number], units)}: "
                                 f"{judged_current[number] * 1e3:.4f} mA over its limit of {limits[place] * 1e3:.3f} mA")
+                if worst[number] <= limits[place]:
+                    alone.append((number, limits[place]))
+
+    # Items over their limit on sign-off's current alone
+    # PDNSim joins the pin shapes of a macro's supply terminal to one node, so
+    # the own model's figure is given beside it. With the macro flattened, the
+    # instance's own draw is also solved alone to split the segment's current.
+    alone_current = {}
+    for number, limit in alone:
+        item = grid.items[number]
+        text = (f"  note: {net_name} {item['layer']} {item['kind']} {describe_item(item, units)} is over its limit "
+                f"on sign-off's current alone ({measured[number] * 1e3:.4f} mA); own model"
+                f"{' with the ' + item['scope'] + ' grid flattened' if item.get('scope') else ''}: "
+                f"{worst[number] * 1e3:.4f} mA (margin {100.0 * (1.0 - worst[number] / limit):.1f}%)")
+        owner = item["owner"].split("/")[0] if item.get("scope") else None
+        edge = where.get(number)
+        if owner in drawn_by and edge is not None:
+            if owner not in alone_current:
+                alone_current[owner] = solve(grid, fixed, drawn_by[owner])[1]
+            sign = 1.0 if current[edge] >= 0.0 else -1.0
+            own_part = sign * alone_current[owner][edge]
+            a, b = grid.edge_a[edge], grid.edge_b[edge]
+            text += (f" from ({grid.x[a] / units:.2f} {grid.y[a] / units:.2f}) to ({grid.x[b] / units:.2f} "
+                     f"{grid.y[b] / units:.2f}), of which {own_part * 1e3:.4f} mA is the draw of {owner} and "
+                     f"{(abs(current[edge]) - own_part) * 1e3:.4f} mA passes through from the top")
+        print(text)
 
     # Feeds
     layer = pins[0]["layer"]
@@ -930,9 +1226,10 @@ def signoff_currents(grid, rows, pins, units):
 
 
 def describe_item(item, units):
+    owner = f"of {item['owner']}, " if item.get("scope") else ""
     if "via" in item["kind"]:
-        return f"{item['cuts']} cuts at ({item['x'] / units:.2f} {item['y'] / units:.2f})"
-    return f"{item['width']:.2f} um at {describe_rect(item['rect'], units)}"
+        return f"{owner}{item['cuts']} cuts at ({item['x'] / units:.2f} {item['y'] / units:.2f})"
+    return f"{owner}{item['width']:.2f} um at {describe_rect(item['rect'], units)}"
 
 
 def main():
@@ -981,10 +1278,11 @@ def main():
         print(f"check_em: {block.getName()} from {args.db}, limits {args.derating} x DCCURRENTDENSITY of {args.lef}")
         if args.estimate:
             print(f"note: {args.power_mw} mW is an estimate, not a power run on this database")
+        flatten = read_flatten(args.flatten)
         failures = []
         checked = 0
         for net_name in args.nets:
-            found, count = check_net(block, net_name, args, lef_layers, units, args.power_mw, macro_mw)
+            found, count = check_net(block, net_name, args, lef_layers, units, args.power_mw, macro_mw, flatten)
             failures += found
             checked += count
     except (CheckError, OSError, ValueError) as error:

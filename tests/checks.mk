@@ -50,10 +50,12 @@ TOP_IR_DIR   ?= build/signoff/pfb_top/ir
 check-em-slice:
 	$(CHECKS_PYTHON) scripts/check_em.py --db $(CHECK_SLICE_DB) --lef $(CHECKS_TECH_LEF) --ir-dir $(SLICE_IR_DIR)
 
-# At the top the slices' TopMetal1 pins are straps of the grid
+# At the top each slice is its own routed grid, drawing its cells' current
+# at their places. Sign-off's IR solver joins a macro's pin shapes at one
+# node, so its currents in the slices' straps stay judged as well.
 check-em-top:
 	$(CHECKS_PYTHON) scripts/check_em.py --db $(CHECK_TOP_DB) --lef $(CHECKS_TECH_LEF) --ir-dir $(TOP_IR_DIR) \
-	  --judge-macro pfb_slice
+	  --judge-macro pfb_slice --flatten pfb_slice=$(CHECK_SLICE_DB),$(SLICE_IR_DIR)
 
 check-em-ir:
 	$(CHECKS_PYTHON) scripts/check_em.py --ir-budget --slice-ir $(SLICE_IR_DIR) --top-ir $(TOP_IR_DIR)
@@ -116,9 +118,18 @@ check-utilisation-selftest: $(SLICE_RESULTS)/2_floorplan.odb
 	$(call check_must_fail,utilisation_missing,FAIL: PFB_DB,PFB_DB=$(CHECKS_SELFTEST)/missing.odb $(CHECKS_OPENROAD) scripts/check_utilisation.tcl)
 
 # The slice grid is far inside its limits at the estimated power, so the
-# narrowed strap is drawn at the top, where a tap carries a fifth of a rail.
+# narrowed tap is drawn at the top, where a tap carries a fifth of a rail.
+# The strap below it is narrowed too, but the tap's own via array into its
+# bar takes most of its current, so the tap is the shape that fails.
 # The IR budget cases put 0.3% and 0.5% (1.0% at 1.25 x) and then 0.5% and
-# 1.2% (2.1% at 1.25 x, and over the top's share) on VDD.
+# 1.2% (2.1% at 1.25 x, and over the top's share) on VDD. The flattening
+# cases name the top's own database as the slice's, a database that does not
+# exist, and a slice deck whose only instance is not in the slice.
+EM_FLATTEN_OTHER   = pfb_slice=$(TOP_RESULTS)/2_floorplan.odb,$(CHECKS_SELFTEST)/ir_slice_low
+EM_FLATTEN_MISSING = pfb_slice=$(CHECKS_SELFTEST)/missing.odb,$(CHECKS_SELFTEST)/ir_slice_low
+EM_FLATTEN_DECK    = pfb_slice=$(SLICE_RESULTS)/2_floorplan.odb,$(CHECKS_SELFTEST)/ir_slice_low
+EM_FLATTEN_TOP     = --db $(TOP_RESULTS)/2_floorplan.odb --lef $(CHECKS_TECH_LEF) --ir-dir $(CHECKS_SELFTEST)/ir_top_low
+
 check-em-selftest: $(SLICE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
 	@mkdir -p $(CHECKS_SELFTEST)
 	$(CHECKS_PYTHON) tests/cases/checks/em_narrow.py $(TOP_RESULTS)/2_floorplan.odb \
@@ -128,7 +139,7 @@ check-em-selftest: $(SLICE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.o
 	@test $$(grep -c DCCURRENTDENSITY $(CHECKS_SELFTEST)/no_metal5_limit.lef) -eq $$(( $$(grep -c DCCURRENTDENSITY $(CHECKS_TECH_LEF)) - 1 ))
 	$(call check_must_pass,em_slice_good,$(CHECKS_PYTHON) scripts/check_em.py --db $(SLICE_RESULTS)/2_floorplan.odb $(EM_SLICE_ARGS))
 	$(call check_must_pass,em_top_good,$(CHECKS_PYTHON) scripts/check_em.py --db $(TOP_RESULTS)/2_floorplan.odb $(EM_TOP_ARGS))
-	$(call check_must_fail,em_narrow,FAIL: VDD TopMetal2 strap 2.00 um,$(CHECKS_PYTHON) scripts/check_em.py --db $(CHECKS_SELFTEST)/em_narrow.odb $(EM_TOP_ARGS))
+	$(call check_must_fail,em_narrow,FAIL: VDD feed .* over 16.000 mA,$(CHECKS_PYTHON) scripts/check_em.py --db $(CHECKS_SELFTEST)/em_narrow.odb $(EM_TOP_ARGS))
 	$(call check_must_fail,em_no_limits,FAIL: .*the technology LEF gives no DCCURRENTDENSITY,$(CHECKS_PYTHON) scripts/check_em.py --db $(SLICE_RESULTS)/2_floorplan.odb --lef $(CHECKS_SELFTEST)/no_limits.lef --power-mw $(SLICE_POWER_MW))
 	$(call check_must_fail,em_no_metal5_limit,FAIL: VDD Metal5 straps: the technology LEF gives no DCCURRENTDENSITY for Metal5,$(CHECKS_PYTHON) scripts/check_em.py --db $(SLICE_RESULTS)/2_floorplan.odb --lef $(CHECKS_SELFTEST)/no_metal5_limit.lef --power-mw $(SLICE_POWER_MW))
 	printf '{"figures": {"power_mw": $(SLICE_POWER_MW)}}\n' > $(CHECKS_SELFTEST)/power.json
@@ -143,6 +154,9 @@ check-em-selftest: $(SLICE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.o
 	$(call check_must_pass,em_ir_good,$(CHECKS_PYTHON) scripts/check_em.py --ir-budget --slice-ir $(CHECKS_SELFTEST)/ir_slice_low --top-ir $(CHECKS_SELFTEST)/ir_top_low)
 	$(call check_must_fail,em_ir_over,FAIL: VDD 2.125% at 1.25 x power over 2.0%,$(CHECKS_PYTHON) scripts/check_em.py --ir-budget --slice-ir $(CHECKS_SELFTEST)/ir_slice_high --top-ir $(CHECKS_SELFTEST)/ir_top_high)
 	$(call check_must_fail,em_ir_missing,FAIL: no IR deck for VDD,$(CHECKS_PYTHON) scripts/check_em.py --ir-budget --slice-ir $(CHECKS_SELFTEST)/missing --top-ir $(CHECKS_SELFTEST)/ir_top_low)
+	$(call check_must_fail,em_flatten_other,FAIL: .*holds pfb_top. not pfb_slice,$(CHECKS_PYTHON) scripts/check_em.py $(EM_FLATTEN_TOP) --flatten $(EM_FLATTEN_OTHER))
+	$(call check_must_fail,em_flatten_missing,FAIL: no database of pfb_slice,$(CHECKS_PYTHON) scripts/check_em.py $(EM_FLATTEN_TOP) --flatten $(EM_FLATTEN_MISSING))
+	$(call check_must_fail,em_flatten_deck,FAIL: the IR deck of VDD .* lists instances that pfb_slice,$(CHECKS_PYTHON) scripts/check_em.py $(EM_FLATTEN_TOP) --flatten $(EM_FLATTEN_DECK))
 
 # Clock trunk rule of both levels
 # The self-test routes only the trunk nets of the top after the clock tree,

@@ -31,13 +31,13 @@ rect = (tap.yMin(), tap.yMax())
 odb.dbBox.destroy(tap)
 odb.dbBox.create(bpin, layer, new_x0, rect[0], new_x1, rect[1])
 
-# Stub and strap above the tap
+# Stub and strap above the tap, each no wider than it
 narrowed = 0
 for swire in net.getSWires():
     for sbox in list(swire.getWires()):
         if sbox.isVia() or sbox.getTechLayer().getName() != layer.getName():
             continue
-        if sbox.xMin() == x0 and sbox.xMax() == x1:
+        if sbox.xMin() >= x0 and sbox.xMax() <= x1:
             shape = sbox.getWireShapeType()
             y0, y1 = sbox.yMin(), sbox.yMax()
             odb.dbSBox.destroy(sbox)
