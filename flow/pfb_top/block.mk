@@ -119,7 +119,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
 # The routed database is repaired once more (eco.sh): the router's detours
 # leave some nets far longer than their global routes.
 $(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/pfb_top/setup.tcl \
-                                     flow/pfb_top/eco.sh flow/pfb_top/eco.tcl flow/pfb_top/eco_hold.tcl $(ECO_COMMON) \
+                                     flow/pfb_top/eco.sh flow/pfb_top/eco.tcl flow/pfb_top/eco_hold.tcl flow/pfb_top/eco_antenna.tcl $(ECO_COMMON) \
                                      flow/common/router_report.tcl \
                                      constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(SLICE_VIEWS)/pfb_slice.gds $(TOP_STAMPS)/eco.sum

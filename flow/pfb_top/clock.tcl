@@ -318,6 +318,58 @@ foreach net $leaves {
 }
 utl::info FLW 36 "$rehung registers moved to a leaf on their side of a macro"
 
+# A leaf whose sinks lie on both sides of a macro, with no leaf of its tree
+# on the far side that has room, keeps them across it: on top-final-19 the
+# leaf clknet_leaf_74_clock_root_b_out_regs ran from its buffer west of
+# store SRAM b to counters east of it, 538 um, and sign-off read 281.8 ps of
+# clock slew at typ against 150 ps. Such sinks move to a copy of the leaf
+# buffer at their middle, driven from the leaf buffer's own input net, unless
+# that middle lies on a macro.
+set split 0
+foreach net [leaf_nets] {
+  set found [crossings $net $macros]
+  if {[llength $found] == 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set input [$buffer findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach item $found {
+    incr sum_x [lindex $item 4]
+    incr sum_y [lindex $item 5]
+  }
+  set x [expr {$sum_x / [llength $found]}]
+  set y [expr {$sum_y / [llength $found]}]
+  set free 1
+  foreach macro $macros {
+    lassign $macro name x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set free 0
+    }
+  }
+  if {!$free} {
+    continue
+  }
+  set copy_net [add_buffer [$buffer getName]_split [[$buffer getMaster] getName] \
+    [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y [$input getNet]]
+  foreach item $found {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  incr split
+  utl::info FLW 133 "[llength $found] sinks of [$net getName] across [lindex $found 0 1] moved to a copy of [$buffer getName]"
+}
+utl::info FLW 134 "$split clock leaves split at a macro"
+
 # Balance
 # The slice clock pins must lead the top's registers by the slice's own
 # insertion delay, which its slow timing view gives as the clock tree paths of

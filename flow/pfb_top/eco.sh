@@ -17,6 +17,10 @@ $orfs run RUN_SCRIPT=$flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_hold_e
 $orfs run CORNERS=fast RUN_SCRIPT=$flow/pfb_top/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold
 $flow/common/reroute_opens.sh "$orfs" $results 6_eco.odb 6_final.sdc
 
+# Antennas after the last route (eco_antenna.tcl), and open nets once more
+$orfs run RUN_SCRIPT=$flow/pfb_top/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna
+$flow/common/reroute_opens.sh "$orfs" $results 6_eco.odb 6_final.sdc
+
 # The final report and the GDS read the repaired database in place of the
 # filled one
 cp $results/6_eco.odb $results/6_1_fill.odb

@@ -36,9 +36,16 @@ global_route -start_incremental
 # With the diodes back, the drivers of nets over a limit are upsized
 # (pfb::upsize_overloaded_drivers), since the design repair did not see the
 # diodes' load.
+#
+# The repeaters that this repair adds are buf_4 or larger: on top-final-19
+# it put five buf_1 repeaters (wire5439 to wire5443) on slice input nets,
+# the upsizing below found none of them over its limit in this session, and
+# with their routes and diodes sign-off read 403 to 483 fF against 300 fF.
 set diodes [pfb::detach_diodes $block]
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 utl::info FLW 98 "[pfb::attach_diodes $block $diodes] antenna diode pins off their nets during repair_design"
 utl::info FLW 99 "[pfb::upsize_overloaded_drivers] drivers upsized for a net over its limit with its diodes"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
