@@ -116,14 +116,18 @@ TOP_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
 	$(TOP_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The routed database is repaired once more (eco.sh): the router's detours
-# leave some nets far longer than their global routes.
+# The routed database is repaired in two rounds (eco.sh): the router's
+# detours leave some nets far longer than their global routes, and the
+# second round reads the extraction of the first one's routes (top run 20:
+# +0.075 ns in its session, -0.063 ns at sign-off).
 $(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/pfb_top/setup.tcl \
                                      flow/pfb_top/eco.sh flow/pfb_top/eco.tcl flow/pfb_top/eco_hold.tcl flow/pfb_top/eco_antenna.tcl $(ECO_COMMON) \
                                      flow/common/router_report.tcl \
                                      constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(SLICE_VIEWS)/pfb_slice.gds $(TOP_STAMPS)/eco.sum
 	$(TOP_ROUTE) do-finish
+	flow/pfb_top/eco.sh "$(TOP_ROUTE)" $(TOP_RESULTS)
+	$(TOP_ROUTE) do-6_report
 	flow/pfb_top/eco.sh "$(TOP_ROUTE)" $(TOP_RESULTS)
 	$(TOP_ROUTE) do-6_report do-gds
 

@@ -22,12 +22,68 @@ report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
 source [file join [file dirname [info script]] .. common eco.tcl]
+source [file join [file dirname [info script]] .. common util.tcl]
 set block [ord::get_db_block]
 set before [pfb::net_signatures $block]
 
 # Repair
 remove_fillers
 global_route -start_incremental
+
+# Clock leaves far from their sinks
+# The tree builder moves a buffer that falls on a macro to the macro's
+# nearest edge. On top run 20 the buffer of clknet_4_8__leaf_u_domain_a/axi_clk
+# stood at store SRAM a's south-west corner, 338 um from the middle of its
+# six flops on the SRAM's east side, and the router took the net round the
+# SRAM's pin strip: 463 fF and 781 ps of clock slew at typ at sign-off. A
+# leaf buffer more than 200 um from the middle of its flops moves there,
+# unless that lies on a macro, and both of its nets are routed again.
+proc pfb_top_move_far_leaves {block limit} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      if {![[[$iterm getInst] getMaster] isSequential]} {
+        set registers 0
+      }
+      set box [$iterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    if {$count == 0 || !$registers} continue
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] old_x old_y
+    if {[pfb::microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] <= $limit} continue
+    set free 1
+    foreach box $macros {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set free 0
+      }
+    }
+    if {!$free} continue
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+    incr moved
+    utl::info FLW 138 "[$buffer getName] moved from ([pfb::microns $old_x], [pfb::microns $old_y])\
+ to the middle of its $count flops ([pfb::microns $x], [pfb::microns $y])"
+  }
+  return $moved
+}
+utl::info FLW 139 "[pfb_top_move_far_leaves $block 200.0] clock leaf buffers moved to their flops"
 # The functional constraints hold scan_en and test_mode at 0, so the scan
 # enable trees carry no transition there and repair_design passed them by;
 # sign-off checks their slew all the same (top-final-15: 6.8 ns at
@@ -43,9 +99,13 @@ global_route -start_incremental
 # with their routes and diodes sign-off read 403 to 483 fF against 300 fF.
 set diodes [pfb::detach_diodes $block]
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+# Without buf_1 and buf_2 the repair took sg13g2_dlygate4sd3_1 as its
+# smallest buffer on top run 20, and four such delay cells on the test_mode
+# net read 3.55 ns of slew at sign-off, so the delay cells are kept out too.
+set small_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
+set_dont_use $small_buffers
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+unset_dont_use $small_buffers
 utl::info FLW 98 "[pfb::attach_diodes $block $diodes] antenna diode pins off their nets during repair_design"
 utl::info FLW 99 "[pfb::upsize_overloaded_drivers] drivers upsized for a net over its limit with its diodes"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
