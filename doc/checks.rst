@@ -273,8 +273,8 @@ utilisation           core cut from the south edge to give 56%             pass 
 utilisation           core cut to give 66%                                 pass with a note without it,
                                                                            ``FAIL`` with ``PFB_FINAL=1``
 em                    slice and top floorplans as built                    pass
-em                    one VDD tap of the top and its TopMetal2 strap       ``FAIL`` on the strap and the tap
-                      drawn 2 um wide instead of 10 um
+em                    one VDD tap of the top and its TopMetal2 strap       ``FAIL`` on the tap
+                      drawn 2 um wide instead of 20 and 16 um
 em                    a copy of the technology LEF without                 ``FAIL``
                       ``DCCURRENTDENSITY``
 em                    a copy of the technology LEF without the             ``FAIL`` on the Metal5 straps of
@@ -284,14 +284,24 @@ em                    a missing sign-off IR folder                         ``FAI
 em, IR budget         drops of 0.3% in the slice and 0.5% at the top       pass
 em, IR budget         VDD drops of 0.5% in the slice and 1.2% at the top   ``FAIL`` on VDD at 2.125%
 em, IR budget         a missing sign-off IR folder                         ``FAIL``
+em, flattened slice   the top's database named as the slice's              ``FAIL``, it holds ``pfb_top``
+em, flattened slice   a slice database that does not exist                 ``FAIL``
+em, flattened slice   a slice deck whose instance is not in the slice      ``FAIL`` on the deck
 ====================  ===================================================  ==================================
 
-The narrowed strap is drawn at the top, because at the estimated power no
+The narrowed tap is drawn at the top, because at the estimated power no
 item of the slice grid uses more than 10% of its limit, while a top tap
-carries about a fifth of its rail. The IR folders of the budget cases are
-written by ``tests/cases/checks/em_ir_drop.py``. ``make check-em-selftest``
-passed every EM case on the floorplans of slice-final-6 and top-final-8
-(``CHECKS_WORK`` moved to a folder of its own).
+carries about a fifth of its rail. The strap below the tap is narrowed as
+well, but the tap's own via array into its bar takes most of the current,
+so the tap is the item that fails (29.2 mA against 16 mA). Up to the 16 um
+straps the case expected the strap to fail, and its generator narrowed
+only shapes exactly as wide as the tap, so from top run 18 it narrowed the
+tap alone and the self-test failed on the message. The IR folders of the
+budget cases are written by ``tests/cases/checks/em_ir_drop.py``.
+``make check-em-selftest`` passed every EM case on the floorplans of
+slice-final-6 and top-final-8 (``CHECKS_WORK`` moved to a folder of its
+own), and again, with the narrowed-tap case and the three flattening
+cases, on the slice and top floorplans of the present RTL.
 
 Clock trunk
 -----------
