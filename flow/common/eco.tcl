@@ -166,3 +166,54 @@ proc pfb::upsize_overloaded_drivers {} {
   }
   return $resized
 }
+
+# Weak drivers at their largest size
+# Sizing cannot help a driver that has no larger twin (an xnor2_1 or an
+# o21ai_1, for example). On a path with less than SLACK_MAX ns such a driver
+# with over 0.5 ns of output slew gets a buf_4 beside it, which takes the
+# net's loads and its wire. With SINGLE_LOAD only drivers of one load are
+# taken. Returns the number of buffers added.
+proc pfb::buffer_weak_drivers {slack_max single_load} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set drivers {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $slack_max] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.5} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set net [sta::sta_to_db_net [$pin net]]
+      if {[llength [$net getBTerms]] != 0} continue
+      if {$single_load && [llength [$net getITerms]] != 2} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_([0-9]+)$} $master - family size]} continue
+      set larger 0
+      foreach lib_cell [get_lib_cells -quiet ${family}_*] {
+        set cell [get_name $lib_cell]
+        if {[regexp {_([0-9]+)$} $cell - other] && $other > $size} {
+          set larger 1
+        }
+      }
+      if {!$larger} {
+        dict set drivers [$inst getName] [list $pin $inst]
+      }
+    }
+  }
+  set count 0
+  set index 0
+  foreach {name driver} $drivers {
+    lassign $driver pin inst
+    lassign [$inst getLocation] x y
+    while {[$block findInst eco_weak_buffer_[incr index]] ne "NULL"} {}
+    insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name eco_weak_buffer_$index \
+      -net_name eco_weak_net_$index -net [$pin net] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    utl::info FLW 128 "buffered the output of $name ([[$inst getMaster] getName])"
+    incr count
+  }
+  if {$count > 0} {
+    global_connect
+  }
+  return $count
+}

@@ -170,48 +170,7 @@ if {[llength $released] > 0} {
 # path still short of the margin, such a driver with over 0.5 ns of output
 # slew and a single load gets a buf_4 beside it, which takes the wire; only
 # its two nets are routed again.
-proc eco_buffer_weak_drivers {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set drivers {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                 -slack_max 0.05] {
-    foreach point [get_property $end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.5} continue
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
-      set net [sta::sta_to_db_net [$pin net]]
-      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_([0-9]+)$} $master - family size]} continue
-      set larger 0
-      foreach lib_cell [get_lib_cells -quiet ${family}_*] {
-        set cell [get_name $lib_cell]
-        if {[regexp {_([0-9]+)$} $cell - other] && $other > $size} {
-          set larger 1
-        }
-      }
-      if {!$larger} {
-        dict set drivers [$inst getName] [list $pin $inst]
-      }
-    }
-  }
-  set count 0
-  foreach {name driver} $drivers {
-    lassign $driver pin inst
-    lassign [$inst getLocation] x y
-    incr count
-    insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name eco_weak_buffer_$count \
-      -net_name eco_weak_net_$count -net [$pin net] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    utl::info FLW 128 "buffered the output of $name ([[$inst getMaster] getName])"
-  }
-  if {$count > 0} {
-    global_connect
-  }
-  return $count
-}
-if {[eco_buffer_weak_drivers] > 0} {
+if {[pfb::buffer_weak_drivers 0.05 1] > 0} {
   eco_report "weak drivers buffered (their nets on estimates)"
 }
 
