@@ -109,14 +109,17 @@ unset_dont_use $small_buffers
 utl::info FLW 98 "[pfb::attach_diodes $block $diodes] antenna diode pins off their nets during repair_design"
 utl::info FLW 99 "[pfb::upsize_overloaded_drivers] drivers upsized for a net over its limit with its diodes"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 
 # Weak drivers at their largest size
-# The last two endpoints of top-final-21 (-0.094 ns) ran through
-# u_domain_c/u_registers/_4180_, an o21ai_1 (the kit's only o21ai) that
-# drove 112 fF to three loads at 1.69 ns of slew, and the resizer could not
-# buffer its net (RSZ-0075).
+# The last endpoints of top-final-21 and 22 (-0.094 and -0.072 ns) ran
+# through u_domain_c/u_registers/_4180_, an o21ai_1 (the kit's only o21ai)
+# that drove 112 fF to three loads at 1.69 ns of slew, and the resizer could
+# not buffer its net (RSZ-0075). The step runs ahead of the sizing, on the
+# extraction. After the sizing the session read that path above the margin
+# on run 22 where sign-off read -0.072 ns (the session warns that nets
+# without parasitics are timed on wire load models, EST-0027).
 utl::info FLW 140 "[pfb::buffer_weak_drivers 0.1 0] weak drivers buffered"
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 
