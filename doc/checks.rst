@@ -180,74 +180,50 @@ sign-off run, ``check-em-estimate`` spreads the specification's first power
 estimate (35 mW a slice, 152 mW at the top) by area, and every report then
 says it is an estimate.
 
-The figures below come from sign-off's IR runs of slice-final-6 and
-top-final-8, which ran at the workload's average power (50.9 mW a slice,
-243.9 mW at the top with its slices), not at the peak. They are the reports
-that ``make handoff`` wrote. Currents are at 1.25 times that power.
+The figures below come from sign-off's IR runs of slice-final-17 and
+top-final-22 at the peak window (65.6 mW a slice, 307.0 mW at the top with
+its slices), with the slices flattened into the top's own model. Currents
+are at 1.25 times that power.
 
-==========  ====  ==============================  ==========  =========  =======  ==========================================
-Level       Rail  Worst item                      Current mA  Limit mA   Margin   Where
-==========  ====  ==============================  ==========  =========  =======  ==========================================
-slice       VDD   Metal1 rail (own model)         0.099       0.220      55.0%    x 1,037 to 1,115 um, y 771.12 um
-slice       VSS   Metal1 rail (sign-off)          0.080       0.220      63.6%    y 351.32 um
-slice       both  Via1 to Via4 stacks             0.096       2.000      95.2%    10 cuts
-slice       both  Metal5 straps over SRAM ``b``   0.085       2.000      95.8%    2 um wide
-slice       both  TopVia1 arrays                  0.107       2.800      96.2%    4 cuts
-slice       VSS   TopMetal1 straps (feeds)        3.73        30.0       87.6%    strap at x 296 um
-top         VSS   Metal1 rail (own model)         0.204       0.220      7.4%     x 1,498 to 1,576 um, y 1,285.20 um
-top         both  TopMetal1 collector bars        41.1        135        69.5%    south bar, VDD
-top         both  slice TopMetal1 pins            19.9        30.0       33.8%    VSS, x 955 um over NW
-top         both  TopVia2 on slice pins           32.6        60.0       45.6%    VDD, 12 cuts at x 916 um
-top         VDD   TopMetal2 strap and tap         131.0       80.0       -63.7%   tap at x 916 um (sign-off's run)
-top         VDD   TopMetal2 strap and tap         123.0       80.0       -53.8%   tap at x 2,242 um (sign-off's run)
-top         VSS   TopMetal2 tap                   64.4        80.0       19.5%    tap at x 955 um
-==========  ====  ==============================  ==========  =========  =======  ==========================================
+==========  ====  ==================================  ==========  =========  =======  ======================================
+Level       Rail  Worst item                          Current mA  Limit mA   Margin   Where
+==========  ====  ==================================  ==========  =========  =======  ======================================
+slice       VSS   Metal1 rail (own model)             0.147       0.220      33.2%    y 427 um
+slice       both  Via1 to Via4 stacks                 0.131       2.000      93.4%    10 cuts
+slice       VSS   Metal5 straps over SRAM ``b``       0.092       2.000      95.4%    2 um wide
+slice       both  TopVia1 arrays                      0.132       2.800      95.3%    4 cuts
+top         VDD   Metal1 rail (own model)             0.203       0.220      7.5%     x 757 to 835 um, y 1,523.34 um
+top         VSS   Metal1 rail (own model)             0.194       0.220      11.8%    x 796 to 874 um, y 1,519.56 um
+top         VSS   TopMetal1 collector bar             39.1        135        71.0%    north bar
+top         VSS   TopVia2 on a slice strap            19.5        30.0       35.1%    6 cuts at x 877 um (sign-off)
+top         VSS   TopMetal2 strap                     62.0        128        51.6%    x 869 to 885 um (sign-off)
+top         VSS   TopMetal2 tap                       136.2       160        14.9%    north, x 867 um (sign-off)
+top, slice  VSS   slice TopVia1 arrays (flattened)    0.940       2.800      66.4%    ``u_slice_nw``, x 877 um
+top, slice  both  slice Metal5 straps (flattened)     0.481       2.000      76.0%    below the north VSS taps
+top, slice  VSS   slice TopMetal1 strap (own model)   2.05        30.0       93.2%    ``u_slice_nw``, x 877 um
+top, slice  VSS   slice TopMetal1 strap (sign-off)    33.63       30.0       -12.1%   ``u_slice_nw``, x 877 um: FAIL
+top, slice  VSS   slice TopMetal1 strap (sign-off)    30.49       30.0       -1.6%    ``u_slice_ne``, x 2,125 um: FAIL
+==========  ====  ==================================  ==========  =========  =======  ======================================
 
-The slice passes with 23,360 items checked. The top fails on VDD (53,821
-items checked). In sign-off's run the three north VDD taps deliver nothing,
-because their pins are 3 um stubs between the collector bar and the die edge
-that hold no node of its solve, so the two south VDD taps carry the whole
-rail (104.8 and 98.4 mA at 1 times). Our own model, which holds every tap at
-the supply, gives 33.8 to 46.8 mA a tap at 1 times and passes (worst margin
-26.8%). The same stubs explain the top's VDD IR drop of 1.27% in sign-off.
-The south VSS stubs are also 3 um but do hold a node each, so VSS is fed from
-all five taps in both models. The top's Metal1 rails keep only 7.4% margin
-at the average power, so they are the next item to fail at the peak.
+The slice passes with 21,943 items checked. The top fails 2 of 139,025
+items, both on sign-off's currents in the slices' straps below the north
+VSS taps (see above for why its solve loads those straps). With the slices
+flattened in, the top's current passes through the slices' own grids as
+well: the slice TopVia1 arrays and Metal5 straps below the taps carry about
+seven and five times what they carry in the slice's own run, and still
+keep 66% and 76% margin. Each slice draws 68.31 mA a rail at 1.25 times,
+and its TopVia1 arrays pass exactly that down. The top's own Metal1 rails
+near store SRAM ``a`` keep the least margin of the passing items (7.5% on
+VDD), in the own model only, since sign-off's solve gives them 0.128 mA.
 
 IR budget from the same runs (``ir_budget.txt`` of the hand-off):
 
 ====  ========  ======  ======  ==============  ======
 Rail  Slice %   Top %   Sum %   1.25 x sum %    Margin
 ====  ========  ======  ======  ==============  ======
-VDD   0.083     1.269   1.353   1.691           15.5%
-VSS   0.081     0.508   0.590   0.737           63.1%
+VDD   0.078     0.617   0.695   0.869           56.6%
+VSS   0.152     0.685   0.837   1.046           47.7%
 ====  ========  ======  ======  ==============  ======
-
-The sum is within the specification's 2%, but the top's VDD drop is over its
-share of 1.0%, so the budget check fails.
-
-The routed top of run 9 (top-final-9r) has the new taps and TopMetal2 over
-the bars. With no routed slice of the same RTL, its power and IR come from
-an own run of sign-off's checks that counts each slice at slice-final-6's
-50.9 mW (``power.macro_mw``), with the top's own power over the peak window
-(45.1 mW, 248.7 mW in all), so these figures are estimates. The same run
-on the top after its repair on the routed database (top-final-9e) gave
-248.8 mW, the same drops to 0.01% and the same worst items:
-
-==========  ====  ==============================  ==========  =========  =======  ==========================================
-Level       Rail  Worst item                      Current mA  Limit mA   Margin   Where
-==========  ====  ==============================  ==========  =========  =======  ==========================================
-top         VDD   Metal1 rail (own model)         0.186       0.220      15.3%    x 133 to 211 um, y 1,425.06 um
-top         VSS   slice TopMetal1 pin (sign-off)  28.1        30.0       6.5%     x 875 um over NW
-top         VSS   TopMetal2 strap (sign-off)      47.4        80.0       40.7%    x 872 um
-top         VDD   TopMetal2 tap (sign-off)        88.7        160        44.5%    north, x 282 um
-top         VSS   TopMetal2 tap (sign-off)        118.0       160        26.2%    north, x 867 um
-==========  ====  ==============================  ==========  =========  =======  ==========================================
-
-All 50,141 items pass. Every tap now holds a node of sign-off's solve, and
-the drop is 0.757% on VDD and 0.650% on VSS, within the top's 1.0%. The
-slices' TopMetal1 pins, which carry each slice's whole rail current up to the
-TopVia2 arrays, are now the closest to their limit.
 
 Self-tests
 ----------
@@ -610,3 +586,41 @@ IR budget              slice-final-17,        pass: VDD 0.902%, VSS 1.064% at 1.
 =====================  =====================  =============================================================
 
 The EM and IR figures use the currents of top-final-19's sign-off IR run.
+
+Routed top of run 22
+--------------------
+
+The own checks on the top of run 22 (top-final-22, recorded), built on the
+views of slice-final-17; flat timing and the netlist runs pair it with
+slice-final-17's database and netlist. The netlist runs were made on
+top-final-21, whose netlist differs from run 22's only by the third
+repair round:
+
+=====================  =====================  =============================================================
+Check                  Database               Result
+=====================  =====================  =============================================================
+flat timing            both ``6_final``       setup at slow -0.094 ns in ``func`` (5 endpoints, TNS
+                                              -0.28 ns: ``out_ready`` into domain ``a``'s merge pointer,
+                                              which sign-off's top run passes); hold passes, +0.031 ns
+                                              at fast; ``shift`` passes; the flow's SPEF of each level
+scan shift             both ``6_final.v``     pass on top-final-21: 6 chains in the slice, 30 through the
+                                              top and its four slices
+four-state reset       both ``6_final.v``     pass on top-final-21, slice and top
+upset injection        top ``6_final.v``      pass on top-final-21, 14 cases; the output stream (209
+                                              samples), ``axi_phase`` and the register copies equal the
+                                              run without upsets
+domains                top ``6_final``        pass, 1,464 nets
+trunk                  top ``6_final``        fail: ``clock_branch_east_out`` and ``clock_branch_west_out``
+                                              on the default rule
+TMR, flat netlist      top ``6_final.v``      pass
+TMR, placement         top ``6_final``        fail, 1,499 cells: 556 in a channel, 922 outside the region
+                                              of their copy, 21 outside the region they serve
+em                     top-final-22 with      fail, 2 of 139,025 items, on sign-off's currents: the slice
+                       the slices flattened   VSS straps on TopMetal1 below the north VSS taps at 33.63 and
+                                              30.49 of 30 mA (own model 2.05 and 1.76 mA); every tap
+                                              passes, least margin 14.9%
+IR budget              slice-final-17,        pass: VDD 0.869%, VSS 1.046% at 1.25 times, against 2%
+                       top-final-22
+=====================  =====================  =============================================================
+
+The EM and IR figures use the currents of top-final-22's sign-off IR run.

@@ -39,11 +39,12 @@ part of it has run, and ``open`` where it has not run yet.
        regions: holding them on the present floorplan cost over 6 ns of
        setup at global route (top runs 10) and was reverted, and the routed
        top of run 9 fails 1,569 cells, before and after its repair on the
-       routed database (top-final-9e); top-final-19 fails 1,218 (544 in a
-       channel). Upset injection on the final netlists passes: slice-final-6
+       routed database (top-final-9e); top-final-22 fails 1,499 (556 in a
+       channel, and the buffers at the slice output pins, which stand at
+       the slice edge). Upset injection on the final netlists passes: slice-final-6
        with top-final-8 (one upset in each domain of each level, counted
        once, output stream unchanged; a double upset fails it), and
-       top-final-19 with slice-final-17 (14 cases)
+       top-final-21 with slice-final-17 (14 cases)
 
    * - R2
      - With the readout in the same half as the next frame's branch writes,
@@ -146,13 +147,13 @@ part of it has run, and ``open`` where it has not run yet.
        sub-budgets of 0.2% taps, 0.3% collector bars, 0.5% straps and spine.
      - Top IR run and EM check at the peak workload, with drop and current
        per tap.
-     - partly: sign-off's IR drop on VDD was 1.27% against 1.0% at 243.9 mW
-       (top-final-8), because the three north VDD taps were pin stubs with no
-       node in the solve and the two south taps fed the rail (131 and 123 mA
-       at 1.25 times, over the 80 mA limit). The taps are now 20 um of
-       TopMetal2 over their bars with 90 TopVia2 cuts and TopMetal2 covers
-       the bars: 0.46% on VDD and 0.63% on VSS in our own solve on the same
-       currents (an estimate); not yet signed off
+     - closed for the taps and the drop: sign-off's IR drop at the peak
+       window is 0.62% on VDD and 0.68% on VSS at 307.0 mW (top-final-22),
+       and every tap is within its EM limit at 1.25 times in both models
+       (least margin 14.9%, the north VSS tap at x 867 um). Up to top-final-8
+       the three north VDD taps were pin stubs with no node in sign-off's
+       solve (1.27% on VDD); they are now 20 um of TopMetal2 over their bars
+       with 90 TopVia2 cuts, and TopMetal2 covers the bars
 
    * - R11
      - 106 AXI signals and the AXI reset need 78% of a 30 um channel's tracks.

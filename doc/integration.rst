@@ -2,14 +2,14 @@ Integration notes
 =================
 
 ``pfb_top`` is placed in the payload processor as one hard block of
-3,160.32 by 2,812.32 um. It holds the four hardened slices, the three
+3,004.32 by 2,812.32 um. It holds the four hardened slices, the three
 coefficient store SRAMs and the top's own logic, and needs from the chip a
 133 MHz clock, two resets, the four sample feeds, the output stream, the AXI
 port and ten supply taps from the core ring. The block's behaviour is in the
 specification and the interface document. These notes cover what the chip
 needs around the block. Figures name the run that made them. Runs
-slice-final-6 and top-final-8 are the latest routed databases, and none of
-their figures is from the peak workload yet.
+slice-final-17 and top-final-21 are the latest routed databases, and the
+power, IR and EM figures are at the peak workload.
 
 Outline and pins
 ----------------
@@ -41,45 +41,48 @@ TopMetal2 laid over their collector bars, with 90 TopVia2 cuts each. The
 south VDD and north VSS taps run 42.36 um into the block, the others 21 um.
 
 The table gives each tap's current at 1.25 times the power of the routed top
-of run 19 over the peak window (307.0 mW; the four slices' pins carry
+top-final-22 over the peak window (307.0 mW; the four slices' pins carry
 275.7 mA of the 319.8 mA a rail at 1.25 times, at the 65.6 mW each of
-slice-final-17's sign-off run), on the 2,812 um outline (top-final-19,
-check_em with the currents of its sign-off IR run). Two figures are given,
-because sign-off's IR run and our own grid model share out the rail
-differently. The electromigration limit of a tap is 160 mA at 1.25 times
-the peak current.
+slice-final-17's sign-off run), from check_em with the currents of the
+top's sign-off IR run. Two figures are given, because sign-off's IR run and
+our own grid model share out the rail differently. The electromigration
+limit of a tap is 160 mA at 1.25 times the peak current.
 
 =====  ====  ============  ==================  ==================
 Edge   Net   x (um)        Sign-off's IR (mA)  Own model (mA)
 =====  ====  ============  ==================  ==================
-north  VDD   282 to 302    106.1               72.6
-south  VDD   906 to 926    20.2                60.5
-north  VDD   1530 to 1550  94.2                74.2
-south  VDD   2076 to 2096  16.3                51.7
-north  VDD   2700 to 2720  83.0                60.8
-south  VSS   321 to 341    18.4                71.6
-north  VSS   867 to 887    136.4               60.7
-south  VSS   1491 to 1511  24.0                73.0
-north  VSS   2115 to 2135  123.3               53.2
+north  VDD   282 to 302    106.0               70.1
+south  VDD   906 to 926    20.2                62.9
+north  VDD   1530 to 1550  94.2                71.9
+south  VDD   2076 to 2096  16.3                54.4
+north  VDD   2700 to 2720  83.1                60.5
+south  VSS   321 to 341    18.4                69.2
+north  VSS   867 to 887    136.2               62.6
+south  VSS   1491 to 1511  24.0                71.3
+north  VSS   2115 to 2135  123.5               55.3
 south  VSS   2661 to 2681  17.7                61.4
 =====  ====  ============  ==================  ==================
 
 Every tap passes in both models; the north VSS tap at x 867 um has the
-least margin (14.8%). In sign-off's solve the north taps carry most of
-each rail. Two items of the 51,697 fail: the slices' VSS straps on
-TopMetal1 are 4 um wide, and the straps of ``u_slice_nw`` at x 875 um and
-``u_slice_ne`` at x 2,123 um, below the north VSS taps, carry 33.66 and
-30.45 mA against their 30 mA limit (sign-off's current). The top's
-TopMetal2 straps, widened from 10 to 16 um, did not relieve them (32.19 mA
-on top-final-15); the slices' TopMetal1 supply straps must be widened,
-which needs a slice run and a top run built on it.
+least margin (14.9%). In sign-off's solve the north taps carry most of
+each rail. Our own model holds each slice as its routed grid, with its
+cells drawing their current where they stand. Sign-off's IR solver instead
+joins every pin shape of a slice's supply pin at one node and draws the
+slice's whole current there, so in its solve a slice's current enters
+through the straps nearest a tap. On those currents two of the 139,025
+items fail: the slices' 4 um VSS straps on TopMetal1 of ``u_slice_nw`` at
+x 877 um and ``u_slice_ne`` at x 2,125 um, below the north VSS taps, carry
+33.63 and 30.49 mA against their 30 mA limit. Our own model gives the same
+straps 2.05 and 1.76 mA. The chip team should know that the EM sign-off of
+these two straps rests on our own model (an item open against the sign-off
+tool, see Not signed off).
 
 Static IR drop is shared between the levels: 0.6% in each slice and 1.0% at
 the top at 1 times the power, which is 2.0% in all at 1.25 times. The budget
 assumes each tap is held at the nominal 1.2 V by the core ring. At the
 peak window sign-off measured 0.08% (VDD) and 0.15% (VSS) in the slice at
-65.6 mW (slice-final-17) and 0.64% (VDD) and 0.70% (VSS) at the top with
-the slices at that power (top-final-19). Together that is 0.90% and 1.06%
+65.6 mW (slice-final-17) and 0.62% (VDD) and 0.68% (VSS) at the top with
+the slices at that power (top-final-22). Together that is 0.87% and 1.05%
 at 1.25 times, within 2%, and each level is within its share
 (``check_em --ir-budget``).
 
@@ -90,21 +93,23 @@ Clock
 and is the clock root of the block. The chip drives it from the clock pad
 through its own tree to this pin. In test mode the clock mux
 (``u_clock_mux``) selects ``scan_clk``. The trunk runs along the spine to its
-middle, where it branches to the four slice clock pins, at double width and
-double spacing all the way.
+middle, where it branches to the four slice clock pins. The trunk is routed
+at double width and double spacing; the two branches into the slices' clock
+pins are on the default rule (see Not signed off).
 
 The latency from the ``clk`` pin to each slice's clock pin was measured in an
-OpenSTA session on the final database of top-final-8, with sign-off's SPEF
-and resolved constraints of each corner. The session is not kept in the
-repository. Figures include the 5% derate.
+OpenSTA session on the final database of top-final-22, with sign-off's SPEF and
+the functional constraints of each corner (``report_checks -from`` each
+slice's ``clk``). The session is not kept in the repository. Figures
+include the 5% derate.
 
 ================  ===============  ===============  ================
 Slice             Slow, max (ns)   Fast, min (ns)   Slow slew (ns)
 ================  ===============  ===============  ================
-``u_slice_nw``    2.284            0.828            0.503
-``u_slice_ne``    2.258            0.818            0.501
-``u_slice_sw``    2.333            0.873            0.528
-``u_slice_se``    2.259            0.818            0.501
+``u_slice_nw``    1.991            0.738            0.541
+``u_slice_ne``    2.005            0.741            0.534
+``u_slice_sw``    2.013            0.760            0.557
+``u_slice_se``    2.006            0.741            0.535
 ================  ===============  ===============  ================
 
 The chip does not balance against these figures. The port budgets below
@@ -183,8 +188,9 @@ Scan
 The block has 30 scan chains, each on its own pair of ports: slice ``s`` (feed
 order NW, NE, SW, SE) uses ``scan_in[6s+5:6s]`` and ``scan_out[6s+5:6s]``, and
 the top's own six chains use ``[29:24]``. The gate-level shift simulation of
-the final netlists (slice-final-6, top-final-8) traced 428 and 429 flops in
-the slice chains and 382 in each of the top's.
+the final netlists (slice-final-17, top-final-22) traced 478 flops in each slice
+chain and 396 in each of the top's, three of which also hold a lockup
+latch.
 
 To shift, hold ``test_mode`` and ``scan_en`` high and clock ``scan_clk`` at
 up to 25 MHz. ``test_mode`` selects ``scan_clk`` as the clock of every
@@ -202,28 +208,30 @@ checksum list of the whole hand-off. It ships only slice views whose
 checksums match both the list that the view step wrote and the top's
 synthesis stamp, so the top's final run is known to have read exactly these
 views. It writes every view and then fails when the EM report or the IR
-budget fails. It was run on slice-final-6 and top-final-8 with their sign-off
-reports, and wrote everything below. It failed at the end, on the top's EM
-report and the IR budget.
+budget fails. It was run on slice-final-17 and top-final-22 with their sign-off
+reports (the slice's recorded run and the top's), and wrote everything
+below. It failed at the end, on the top's EM report only (the two slice
+straps below the north VSS taps, on sign-off's currents, see Supply).
 
 =================================  =====================  =====================  ===============================================
 View                               Made by                Run                    Checked against
 =================================  =====================  =====================  ===============================================
-``pfb_slice.gds``                  slice flow             slice-final-6          sign-off DRC and LVS of slice-final-6
-``pfb_slice.lef``                  view step, slow        slice-final-6          checksum in the top's synthesis stamp of
-                                   session                                       top-final-8
-``pfb_slice_{slow,typ,fast}.lib``  view step, one         slice-final-6          the same stamp; written from a copy of the
+``pfb_slice.gds``                  slice flow             slice-final-17         sign-off DRC (with the kit's extra rules) and
+                                                                                 LVS of slice-final-17
+``pfb_slice.lef``                  view step, slow        slice-final-17         checksum in the top's synthesis stamp of
+                                   session                                       top-final-22
+``pfb_slice_{slow,typ,fast}.lib``  view step, one         slice-final-17         the same stamp; written from a copy of the
                                    session a corner                              functional SDC without the clock's driving cell
-``pfb_slice.v``                    hand-off, from the     slice-final-6          sign-off's gate-level bench and equivalence
+``pfb_slice.v``                    hand-off, from the     slice-final-17         sign-off's gate-level bench and equivalence
                                    final database                                (run on the flow's netlist)
-``pfb_slice_<corner>.spef``        sign-off extraction    slice-final-6          sign-off timing of slice-final-6
-``pfb_slice_<mode>_<corner>.sdc``  sign-off, resolved     slice-final-6          sign-off timing of slice-final-6
-``pfb_top.gds``                    top flow               top-final-8            sign-off DRC (without the kit's extra rules)
-                                                                                 and LVS of top-final-8
-``pfb_top.v``                      hand-off, from the     top-final-8            sign-off's gate-level bench and equivalence
+``pfb_slice_<corner>.spef``        sign-off extraction    slice-final-17         sign-off timing of slice-final-17
+``pfb_slice_<mode>_<corner>.sdc``  sign-off, resolved     slice-final-17         sign-off timing of slice-final-17
+``pfb_top.gds``                    top flow               top-final-22           sign-off DRC (without the kit's extra rules)
+                                                                                 and LVS of top-final-22
+``pfb_top.v``                      hand-off, from the     top-final-22           sign-off's gate-level bench and equivalence
                                    final database                                (run on the flow's netlist)
-``pfb_top_<corner>.spef``          sign-off extraction    top-final-8            sign-off timing of top-final-8
-``pfb_top_<mode>_<corner>.sdc``    sign-off, resolved     top-final-8            sign-off timing of top-final-8
+``pfb_top_<corner>.spef``          sign-off extraction    top-final-22           sign-off timing of top-final-22
+``pfb_top_<mode>_<corner>.sdc``    sign-off, resolved     top-final-22           sign-off timing of top-final-22
 ``ir/`` of each level              sign-off IR run        both                   the locked limits of each level
 ``em.txt`` of each level           ``check_em.py``        both                   half the LEF's DC limits at 1.25 times
 ``ir_budget.txt``                  ``check_em.py``        both                   2% at 1.25 times and each level's share
@@ -244,17 +252,21 @@ not these copies.
 Not signed off
 --------------
 
-Neither level is signed off, and none of the power, IR and EM figures above
-is at the peak workload, since the peak power run does not exist yet. Open
-at run slice-final-6 and top-final-8:
+The slice is signed off (slice-final-17, SIGNOFF PASS). The top is not.
+Open at top-final-22:
 
-* setup timing of both levels and the hold of three AXI strobe registers at
-  the top, as the README's results table gives them;
-* slew and capacitance limits of both levels, and clock slew and skew at one
-  AXI leaf of the top;
-* the top's VDD IR drop (1.269% against 1.0%) and the EM of the two south VDD
-  taps and their straps, both caused by the three north VDD tap stubs that
-  sign-off's IR run does not feed;
-* the top's Metal1 rails, which keep only 7.4% EM margin at the workload
-  average in our own model;
+* setup timing at the top as sign-off reads it, and flat across both
+  levels, as the README's results table gives them (the top at sign-off
+  -0.072 ns on one endpoint);
+* the EM of the slices' two VSS straps below the north VSS taps on
+  sign-off's currents (see Supply), for which our own model with the slices
+  flattened in stands in;
+* the double-width, double-spacing rule on the two clock branches into the
+  slices' ``clk`` pins, which run on the default rule because the slice
+  abstract's 0.28 um pin sits inside its obstruction;
+* the placement of the redundant domains in their regions at the top
+  (1,499 cells outside their region or in a channel) and of 132 antenna
+  diodes in the slice;
+* the top's DRC with the kit's extra rules and density, which ran out of
+  time and memory at the top;
 * scan capture, which no mode times.

@@ -515,12 +515,14 @@ the north edge VDD, VSS, VDD, VSS, VDD and on the south edge VSS, VDD, VSS,
 VDD, VSS. Over the slices the top's TopMetal2 straps run north to south above
 the slices' TopMetal1 straps of the same net and join them through TopVia2
 along their whole length. The top straps are 16 um wide (10 um up to top
-run 17). In sign-off's IR solution the slice's 4 um TopMetal1 strap below
-each north VSS tap carries more than its 30 mA limit at 1.25 times the
-peak: 32.19 mA with 10 um top straps (top-final-15) and 33.59 mA with
-16 um (top-final-18), so the wider top strap did not relieve it; the
-slice's own straps are the open item. Collector bars on TopMetal1 along the north and south margins join the straps
-to the taps. Each tap is at least 5 um of TopMetal2 over at least 30 TopVia2
+run 17). Sign-off's IR solver joins all pin shapes of a slice's supply pin at
+one node and draws the slice's whole current there, so in its solution the
+slice's 4 um TopMetal1 strap below each north VSS tap carries more than its
+30 mA limit at 1.25 times the peak (32.19 mA with 10 um top straps on
+top-final-15, 33.59 mA with 16 um on top-final-18). With the slice's routed
+grid in the model and its cells drawing their own current, the same strap
+carries about 2 mA (own EM check). Collector bars on TopMetal1 along the
+north and south margins join the straps to the taps. Each tap is at least 5 um of TopMetal2 over at least 30 TopVia2
 cuts, because a cut is 2.2 ohm and seven cuts alone would drop 0.8%.
 
 Static IR drop is limited to 1.0% at the top and 0.6% in the slice at the peak

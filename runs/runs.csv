@@ -96,3 +96,7 @@ top-final-18,pfb_top,57859af,final,-1.250,-3.27,-0.060,,0,,,,"whole sign-off run
 top-final-18h,pfb_top,fec16a1,final,-1.239,-3.24,-0.049,,,,,,"hold stage (eco_hold.tcl at 0.05 ns) on the repaired routed database of run 18; signoff run --only parasitics,electrical,slack,routing,antenna: hold -0.049 ns on 22 paths (the session's reference pin differs from sign-off's); see top-route-18.rst"
 top-groute-19,pfb_top,fec16a1,groute,-0.765,-5.56,0.050,11,,31143,,,"views of slice-final-17 with each output's ANTENNADIFFAREA; 300 diodes after the first detailed route (run 18: 928); see top-route-18.rst"
 top-final-19,pfb_top,4e53ef0,final,-0.790,-16.9,0.091,,0,31143,489959,,"repair stage with the upsizing after the diodes and the hold stage at 0.15 ns; signoff run --record: SIGNOFF OPEN after the pending list was updated (first recorded run FAIL on stale pending rows): setup -0.790 ns over 89 endpoints (slice outputs into the upset flags), hold +0.091 ns, 17 slew / 5 capacitance pins, 1 antenna net, clock slew 281.8 ps on 15 pins; DRC, LVS, routing, IR 0.64% / 0.70%, power 307.0 mW pass; flat timing with slice-final-17 -0.536 ns setup, hold passes; EM 2 slice VSS straps (own check); see top-route-18.rst"
+top-groute-20,pfb_top,7cde7b8,groute,-0.203,-0.40,0.050,11,,31143,,,"views of slice-final-17; a buf_8 at each of 469 slice output pins after global placement, 3 clock leaves split at a store SRAM (no sink left across a macro); run 19: -0.765 ns, TNS -5.56; see top-route-20.rst"
+top-final-20,pfb_top,7cde7b8,final,-0.063,-0.11,0.067,,0,31143,501950,,"repair repeaters buf_4 and up, antenna round after the last route; signoff run --out of its own, not recorded: SIGNOFF FAIL on stale rows (antenna, record), 26 pass; setup -0.063 ns on 4 endpoints (register map b into c), 3 slew pins (delay cells the repair took as buffers on test_mode), clock slew 780.6 ps on one AXI leaf of domain a (buffer 338 um from its flops), antenna, DRC, LVS, routing pass, IR 0.61% / 0.68%; flat -0.114 ns; see top-route-20.rst"
+top-final-21,pfb_top,4cea773,final,-0.094,-0.10,0.072,,0,31143,502060,,"second repair round on top-final-20 (4 clock leaf buffers moved to their flops, no delay cells as repair buffers); signoff run --out of its own, not recorded: electrical, clocks, antenna pass (rows left stale: FAIL), setup -0.094 ns on 2 endpoints through an o21ai_1 at 1.69 ns slew and a hold buffer; see top-route-20.rst"
+top-final-22,pfb_top,8d4f877,final,-0.072,-0.07,0.072,,0,31143,502226,,"third repair round on top-final-21 (weak-driver step after the sizing, which buffered nothing); signoff run --record: SIGNOFF OPEN, 29 pass, setup -0.072 ns on 1 endpoint (register map b into c through an o21ai_1), hold +0.072 ns, electrical, clocks (121.7 ps), antenna, routing, DRC, LVS pass, IR 0.62% / 0.68%, power 307.0 mW; flat -0.094 ns (5 endpoints); EM 2 slice straps on sign-off's currents (own model with the slices flattened passes); TMR regions 1,499; see top-route-20.rst"

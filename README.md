@@ -17,35 +17,39 @@ and the integration notes for the chip team.
 
 **The block is not signed off.** The slice is: slice-final-17 is SIGNOFF
 PASS, recorded in `runs/signoff.csv` (setup +0.058 ns, hold +0.062 ns, DRC,
-LVS and every other check). The top built on its views, top-final-19
-(recorded), is not: sign-off leaves it OPEN with every miss on the pending
-list (`signoff/pending`), and the project's own EM, trunk and TMR region
-checks fail. The open items with their best figures:
+LVS and every other check). The top built on its views, top-final-22
+(recorded), is not: sign-off leaves it OPEN on one setup endpoint, with
+every other check passing, and the project's own EM, trunk, TMR region and
+flat timing checks fail. The open items with their best figures:
 
-* top setup -0.790 ns on 89 endpoints (top-final-19): slice outputs, each
-  driven by a `buf_1` inside the slice, into 300 fF of top wire before the
-  first repeater, then the merge voters and the upset flags; flat across
-  both levels -0.536 ns on 23 endpoints, hold passes;
-* top electrical 17 slew / 5 capacitance pins (repeaters that the repair on
-  the routed top put on slice input nets), one antenna net on the clock
-  trunk, clock slew 281.8 ps on one leaf of domain `b` that spans store
-  SRAM `b`;
-* top EM: the slices' 4 um VSS straps on TopMetal1 below the north VSS taps
-  at 33.66 and 30.45 mA against 30 mA (own check);
+* top setup -0.072 ns on 1 endpoint (top-final-22): domain `b`'s register
+  map request address into domain `c`'s read data, through an `o21ai_1`
+  (the kit's only o21ai) at 1.69 ns of slew that the repair could not
+  buffer; flat across both levels -0.094 ns on 5 endpoints (`out_ready`
+  into domain `a`'s merge pointer, which sign-off's top run passes);
+* top EM: on sign-off's currents the slices' 4 um VSS straps on TopMetal1
+  below the north VSS taps carry 33.63 and 30.49 mA against 30 mA. Sign-off's
+  IR solver joins each slice's supply pin shapes at one node, which sends
+  the slice's whole current through the straps nearest a tap; our own model
+  with the slices' routed grids flattened in gives them about 2 mA and
+  passes every item. The item stays open with a `tool:` reason, and the
+  flattened model stands in;
 * clock trunk rule broken on the two branches into the slices; TMR region
-  check: 132 antenna diodes of the slice, 1,218 cells at the top.
+  check: 132 antenna diodes of the slice, 1,499 cells at the top.
 
 ![pfb_slice routed: the GDS of slice-final-17](doc/images/pfb_slice_final.png)
 
-![pfb_top routed, with its four slices: the GDS of top-final-19](doc/images/pfb_top_final.png)
+![pfb_top routed, with its four slices: the GDS of top-final-22](doc/images/pfb_top_final.png)
 
 ## Results
 
 Each figure comes from the run named; `runs/runs.csv` gives each run's
-commit and `runs/` its record. Slice-final-17 and top-final-19 are the
+commit and `runs/` its record. Slice-final-17 and top-final-22 are the
 levels' last whole sign-off runs, recorded in `runs/signoff.csv`;
-top-final-19 was built on the views of slice-final-17, and the hand-off
-(`make handoff`) ships the two together. Slice-final-17 is slice run 13's
+top-final-22 was built on the views of slice-final-17, and the hand-off
+(`make handoff`) ships the two together. Top-final-22 is top run 20's
+placement and routes after three rounds of the repair stage on the routed
+database (runs/top-route-20.rst). Slice-final-17 is slice run 13's
 placement and routes after the two-round repair stage on the routed
 database (46 resized cells and one buffer, 159 nets routed again; runs/
 slice-route-15.rst). Since top-final-8 the RTL changed for timing, each
@@ -66,28 +70,28 @@ capacitance.
 | Slice hold WNS, sign-off, func and shift | 0 | +0.062 ns at fast (slow +0.222, typ +0.117) | slice-final-17 |
 | Slice slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 (slice-final-14: 0 / 2) | slice-final-17 |
 | Slice router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | slice-final-17 |
-| Top setup WNS / TNS, sign-off | 0 | -0.790 / -16.9 ns (89 of 5,459 endpoints; typ +1.546, fast +2.369; shift +1.647); top-final-15: -1.175 / -132.8 over 250 | top-final-19 |
-| Top hold WNS, sign-off, func and shift | 0 | +0.091 ns at fast in func, +0.148 in shift (top-final-18: -0.060 ns) | top-final-19 |
-| Top clock slew at typ, sign-off | 150 ps | 281.8 ps on 15 pins of one domain `b` leaf (top-final-15: 88 ps) | top-final-19 |
-| Top slew / capacitance pins over the limits (slow, sign-off) | none | 17 / 5 (top-final-15: 168 / 4) | top-final-19 |
-| Top routing and antennas, sign-off | none | routing passes; 1 antenna net on the clock trunk | top-final-19 |
-| Top DRC (main rules; density not checked), LVS | none | pass, pass (top-final-15: 143 DRC markers at the store SRAMs) | top-final-19 |
-| Flat setup / hold across both levels (own script) | 0 | setup -0.536 ns at slow (23 endpoints), hold +0.074 ns at fast | top-final-19 with slice-final-17 |
-| Global route overflow, slice / top | none | 0 / 11 (left to the detailed router) | slice-groute-13, top-groute-19 |
+| Top setup WNS / TNS, sign-off | 0 | -0.072 / -0.072 ns (1 of 5,447 endpoints; typ +1.618, fast +2.409; shift +1.341); top-final-19: -0.790 / -16.9 over 89 | top-final-22 |
+| Top hold WNS, sign-off, func and shift | 0 | +0.072 ns at fast in func, +0.151 in shift (top-final-18: -0.060 ns) | top-final-22 |
+| Top clock slew at typ, sign-off | 150 ps | 121.7 ps (top-final-19: 281.8 ps on one leaf across store SRAM `b`) | top-final-22 |
+| Top slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 (top-final-19: 17 / 5) | top-final-22 |
+| Top routing and antennas, sign-off | none | pass, pass (top-final-19: 1 antenna net) | top-final-22 |
+| Top DRC (main rules; density not checked), LVS | none | pass, pass | top-final-22 |
+| Flat setup / hold across both levels (own script) | 0 | setup -0.094 ns at slow (5 endpoints, `out_ready` into domain `a`'s merge pointer), hold +0.031 ns at fast; top-final-19: -0.536 ns | top-final-22 with slice-final-17 |
+| Global route overflow, slice / top | none | 0 / 11 (left to the detailed router) | slice-groute-13, top-groute-20 |
 | Slice cells (synthesis, with buffers) | plan 55,000; ceiling 110,000 | 51,809 | slice-final-17 |
-| Top cells (synthesis, with buffers) | plan 30,000; ceiling 60,000 | 31,143 | top-final-19 |
+| Top cells (synthesis, with buffers) | plan 30,000; ceiling 60,000 | 31,143 | top-final-22 |
 | Slice utilisation (cells over core outside SRAMs) | 56% +/- 2 on the final database | 55.51% | slice-final-17 |
 | Slice outline, aspect | at most 1,648,300 um2 | 1,452.00 x 1,077.30 um (1,564,200 um2), 1.35 | slice floorplan |
 | Top outline | | 3,004.32 x 2,812.32 um | top floorplan |
 | Channel between slice columns | at most 30 um | 29.76 um | top floorplan |
-| Power at the peak window, slice / top | | 65.6 mW / 307.0 mW (the slices' pins 275.7 of the 319.8 mA a rail at 1.25 x) | slice-final-17, top-final-19 |
-| IR drop per rail, slice / top | 0.6% / 1.0% | slice VDD 0.08%, VSS 0.15%; top VDD 0.64%, VSS 0.70% | slice-final-17, top-final-19 |
-| IR drop of both levels at 1.25 x power | 2% | VDD 0.902%, VSS 1.064% (own check) | slice-final-17 with top-final-19 |
-| EM at 1.25 x current against half the DC limit | positive margin on every strap and via | slice: all 21,943 items pass, least margin 33.2% (a VSS Metal1 rail); top: 2 of 51,697 fail, slice VSS straps on TopMetal1 at 33.66 and 30.45 of 30 mA; taps at most 136.4 of 160 mA | check_em on slice-final-17, top-final-19 |
+| Power at the peak window, slice / top | | 65.6 mW / 307.0 mW (the slices' pins 275.7 of the 319.8 mA a rail at 1.25 x) | slice-final-17, top-final-22 |
+| IR drop per rail, slice / top | 0.6% / 1.0% | slice VDD 0.08%, VSS 0.15%; top VDD 0.62%, VSS 0.68% | slice-final-17, top-final-22 |
+| IR drop of both levels at 1.25 x power | 2% | VDD 0.869%, VSS 1.046% (own check) | slice-final-17 with top-final-22 |
+| EM at 1.25 x current against half the DC limit | positive margin on every strap and via | slice: all 21,943 items pass, least margin 33.2% (a VSS Metal1 rail); top with the slices flattened in: 2 of 139,025 fail on sign-off's currents, the slice VSS straps on TopMetal1 below the north VSS taps at 33.63 and 30.49 of 30 mA (own model 2.05 and 1.76 mA); taps at most 136.2 of 160 mA | check_em on slice-final-17, top-final-22 |
 | bench_frame_cycles | at most 256 | 256 | current RTL |
 | Mutants caught, all / control | bars 26 of 30 / 14 of 20 | slice 29 / 16, top 30 / 20 | current RTL, tb/survivors.rst |
 | Line / branch coverage | 90% / 90% | top 100% / 99.0%, slice 100% / 98.1% | current RTL |
-| Sign-off verdict | SIGNOFF PASS | slice PASS (slice-final-17); top OPEN (top-final-19) | slice-final-17, top-final-19 |
+| Sign-off verdict | SIGNOFF PASS | slice PASS (slice-final-17); top OPEN on one setup endpoint (top-final-22) | slice-final-17, top-final-22 |
 
 ### Closed
 
@@ -101,7 +105,7 @@ capacitance.
   TMR netlist, EM at the peak window with 33.2% margin at worst.
 * Upset injection, SRAM port collision and four-state reset simulations of
   the project's own, each shown to fail on a bad input. On the netlists of
-  top-final-19 and slice-final-17: scan shift passes (6 chains in the
+  top-final-21 and slice-final-17: scan shift passes (6 chains in the
   slice, 30 through the top), the four-state reset run passes at both
   levels, upset injection passes 14 cases.
 * Constraints per level and mode, `axi_phase` with an output delay whose
@@ -124,14 +128,18 @@ capacitance.
   capacitance margins and 0.1 ns setup margin, on both levels, and a sizing
   round after the slice's last legalisation at global route; hold repaired
   at the top in a session with the fast corner alone, after global route
-  and again on the repaired routed database (top hold passes, +0.091 ns).
-* Top DRC and LVS pass (top-final-19): the store SRAMs' rows are cut 4 um
-  from their sides and over their shadows. Top routing passes; the top's
-  IR drop at the peak window passes (VDD 0.64%, VSS 0.70%), and the IR
-  budget of both levels is met (own check).
+  and again on the repaired routed database (top hold passes, +0.072 ns).
+* Top electrical, clocks, antennas, routing, DRC and LVS pass
+  (top-final-22): a `buf_8` at each slice output pin from placement on,
+  clock leaves kept off the far side of the store SRAMs, repair repeaters
+  of `buf_4` and up, and an antenna round after the last routing
+  (runs/top-route-20.rst). The store SRAMs' rows are cut 4 um from their
+  sides and over their shadows. The top's IR drop at the peak window
+  passes (VDD 0.62%, VSS 0.68%), and the IR budget of both levels is met
+  (own check).
 * Top grid: taps of 20 um of TopMetal2 over their bars with 90 TopVia2 cuts,
   TopMetal2 over the collector bars; every tap within its EM limit at the
-  peak window (top-final-19, least margin 14.8%).
+  peak window (top-final-22, least margin 14.9%).
 * Slice views for the top written one corner a session, from an SDC
   without the clock's driving cell, with each output pin's driver
   diffusion in the abstract (the top's router had put up to 48 antenna
@@ -141,38 +149,46 @@ capacitance.
   diodes off their nets and the drivers of overloaded nets upsized once
   they are back, routing of the changed nets, of the router's last
   violations and of the slice clock branches, an antenna round, a hold
-  repair at the fast corner alone, and routing of any net that the
-  extraction finds open (runs/top-route-15.rst, runs/top-route-18.rst).
+  repair at the fast corner alone, routing of any net that the extraction
+  finds open and an antenna round after that, in two rounds; clock leaf
+  buffers far from their flops moved to them, and drivers with no larger
+  size buffered (runs/top-route-15.rst, runs/top-route-18.rst,
+  runs/top-route-20.rst).
 * Own checks of what sign-off does not measure, each with a self-test:
   domain separation, trunk rule, utilisation, EM per strap and via at
-  sign-off's currents, IR budget of both levels, TMR structure and regions,
+  sign-off's currents and in our own model with the slices' routed grids
+  flattened into the top, IR budget of both levels, TMR structure and regions,
   flat timing, scan shift and four-state reset simulations, open nets in a
   SPEF (a net that the extractor could not order counts as open).
 
 ### Open
 
-* Top setup, -0.790 ns on 89 endpoints at sign-off (top-final-19): the
-  slices' outputs are driven by `buf_1` cells sized for the slice's own
-  20 fF output load, and the top's first repeater stands up to 300 fF of
-  wire away (4.44 ns on the worst); the merge voters and the upset flags
-  follow. Flat timing with slice-final-17 reads -0.536 ns on 23 endpoints.
-  Next: a repeater beside each slice output pin from placement on, or a
-  slice output load that matches the top's wires.
-* Top electrical: 17 slew and 5 capacitance pins (repeaters that the repair
-  on the routed top put on slice input nets with the antenna diodes off,
-  482 fF with them back); one antenna net on the clock trunk, routed again
-  by the open-net check after the hold stage; clock slew 281.8 ps on one
-  leaf of domain `b` that gathers flops on both sides of store SRAM `b`.
-* Top EM: the slices' 4 um VSS straps on TopMetal1 below the north VSS
-  taps carry 33.66 and 30.45 mA against 30 mA at 1.25 times the peak
-  (top-final-19); widening the top's TopMetal2 straps to 16 um did not
-  relieve them, and the slices' own straps must be widened.
+* Top setup, -0.072 ns on 1 endpoint at sign-off (top-final-22): domain
+  `b`'s register map request address into domain `c`'s read data, through
+  a hold delay cell on the voter input and an `o21ai_1` at 1.69 ns of slew
+  into 112 fF, which the resizer could not buffer. The repair stage's
+  session read the path above its margin after its sizing, where sign-off
+  read it 0.16 ns worse; the stage now buffers such drivers ahead of the
+  sizing (commit 1b4cd57), not yet run through to sign-off. Flat timing
+  with slice-final-17 reads -0.094 ns on 5 endpoints (`out_ready` into
+  domain `a`'s merge pointer, on the flow's SPEF).
+* Top EM on sign-off's currents: the slices' 4 um VSS straps on TopMetal1
+  below the north VSS taps at 33.63 and 30.49 mA against 30 mA
+  (top-final-22). Sign-off's IR solver joins each slice's supply pin shapes
+  at one node, so a slice's whole current enters through the straps nearest
+  a tap; with the slices' routed grids flattened into our own model the
+  same straps carry 2.05 and 1.76 mA and every item passes. The pending row
+  gives `tool:` as its reason, and the flattened own model stands in
+  (`make check-em-top`).
 * The trunk rule: the repair stage puts the clock branches into the
   slices' clk pins on the default rule (since top-final-15d, against
-  shorts at the 0.28 um pin); the trunk check fails them.
+  shorts at the 0.28 um pin inside the slice's obstruction); the trunk
+  check fails them. A wider pin with the obstruction cut back is a slice
+  change.
 * The TMR region check fails 132 antenna diodes of the slice (beside voter
-  inputs of other copies or in a channel) and 1,218 top cells (544 in a
-  channel), since the top's flow releases its fences before legalisation;
+  inputs of other copies or in a channel) and 1,499 top cells (556 in a
+  channel; the 469 buffers at the slice output pins stand at the slice
+  edge), since the top's flow releases its fences before legalisation;
   holding them on the present floorplan cost over 6 ns at global route
   (top run 10). Jumpers in place of diodes, measured at global route,
   would clear about a third of the slice's.
@@ -180,6 +196,8 @@ capacitance.
   hours and out of memory at the top); they pass in the slice's run.
 * Slice mutants 6, 91, 104, 105 and 107 are not visible at the top's ports,
   where the three copies agree; the upset bench catches them.
+* The release run (`make signoff` from a clean checkout) has not been made:
+  the slice's flow alone takes about four hours.
 
 ## Repository
 
@@ -232,15 +250,16 @@ inputs' content changes), `make upset`, `make ports`, `make xstate`,
 `make check-tmr`. `slice-final` includes the repair after the slice's
 router (`flow/pfb_slice/route_fix.tcl` and the open-net check,
 `flow/common/reroute_opens.sh`) and the two rounds of the repair on the
-routed slice (`flow/pfb_slice/eco.tcl`), and `top-final` the repair on the
-routed top (`flow/pfb_top/eco.sh`: setup and design repair, then hold at
-the fast corner), ahead of the final report and the GDS.
+routed slice (`flow/pfb_slice/eco.tcl`), and `top-final` two rounds of the
+repair on the routed top (`flow/pfb_top/eco.sh`: setup and design repair,
+then hold at the fast corner, then antennas), ahead of the final report and
+the GDS.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on the slice and
 then the top, writes the hand-off views (`make handoff`: GDS, SPEF,
 constraints and netlists of both levels, the slice's abstract and timing
-views, sign-off's IR reports) and runs the project's own checks: flat TMR
-check, domain separation, utilisation, EM at the measured power, clock
-trunk rule, flat timing, scan shift and four-state reset simulations of the
-final netlists, and the self-tests of all of these. It takes hours and runs
-outside CI.
+views, sign-off's IR reports and the EM reports) and runs the project's own
+checks: flat TMR check, domain separation, utilisation, EM at the measured
+power, clock trunk rule, flat timing, scan shift and four-state reset
+simulations of the final netlists, and the self-tests of all of these. It
+takes hours and runs outside CI.
