@@ -181,7 +181,7 @@ estimate (35 mW a slice, 152 mW at the top) by area, and every report then
 says it is an estimate.
 
 The figures below come from sign-off's IR runs of slice-final-17 and
-top-final-22 at the peak window (65.6 mW a slice, 307.0 mW at the top with
+top-final-23 at the peak window (65.6 mW a slice, 307.0 mW at the top with
 its slices), with the slices flattened into the top's own model. Currents
 are at 1.25 times that power.
 
@@ -587,21 +587,21 @@ IR budget              slice-final-17,        pass: VDD 0.902%, VSS 1.064% at 1.
 
 The EM and IR figures use the currents of top-final-19's sign-off IR run.
 
-Routed top of run 22
+Routed top of run 23
 --------------------
 
-The own checks on the top of run 22 (top-final-22, recorded), built on the
+The own checks on the top of run 23 (top-final-23, recorded), built on the
 views of slice-final-17; flat timing and the netlist runs pair it with
 slice-final-17's database and netlist. The netlist runs were made on
-top-final-21, whose netlist differs from run 22's only by the third
-repair round:
+top-final-21, whose netlist differs from run 23's by the third and fourth
+repair rounds:
 
 =====================  =====================  =============================================================
 Check                  Database               Result
 =====================  =====================  =============================================================
-flat timing            both ``6_final``       setup at slow -0.094 ns in ``func`` (5 endpoints, TNS
-                                              -0.28 ns: ``out_ready`` into domain ``a``'s merge pointer,
-                                              which sign-off's top run passes); hold passes, +0.031 ns
+flat timing            both ``6_final``       setup at slow -0.091 ns in ``func`` (2 endpoints, TNS
+                                              -0.09 ns: ``out_ready`` into domain ``a``'s merge pointer,
+                                              which sign-off's top run passes); hold passes, +0.034 ns
                                               at fast; ``shift`` passes; the flow's SPEF of each level
 scan shift             both ``6_final.v``     pass on top-final-21: 6 chains in the slice, 30 through the
                                               top and its four slices
@@ -615,12 +615,12 @@ trunk                  top ``6_final``        fail: ``clock_branch_east_out`` an
 TMR, flat netlist      top ``6_final.v``      pass
 TMR, placement         top ``6_final``        fail, 1,499 cells: 556 in a channel, 922 outside the region
                                               of their copy, 21 outside the region they serve
-em                     top-final-22 with      fail, 2 of 139,025 items, on sign-off's currents: the slice
+em                     top-final-23 with      fail, 2 of 139,025 items, on sign-off's currents: the slice
                        the slices flattened   VSS straps on TopMetal1 below the north VSS taps at 33.63 and
                                               30.49 of 30 mA (own model 2.05 and 1.76 mA); every tap
                                               passes, least margin 14.9%
 IR budget              slice-final-17,        pass: VDD 0.869%, VSS 1.046% at 1.25 times, against 2%
-                       top-final-22
+                       top-final-23
 =====================  =====================  =============================================================
 
-The EM and IR figures use the currents of top-final-22's sign-off IR run.
+The EM and IR figures use the currents of top-final-23's sign-off IR run.

@@ -39,7 +39,7 @@ part of it has run, and ``open`` where it has not run yet.
        regions: holding them on the present floorplan cost over 6 ns of
        setup at global route (top runs 10) and was reverted, and the routed
        top of run 9 fails 1,569 cells, before and after its repair on the
-       routed database (top-final-9e); top-final-22 fails 1,499 (556 in a
+       routed database (top-final-9e); top-final-23 fails 1,499 (556 in a
        channel, and the buffers at the slice output pins, which stand at
        the slice edge). Upset injection on the final netlists passes: slice-final-6
        with top-final-8 (one upset in each domain of each level, counted
@@ -148,7 +148,7 @@ part of it has run, and ``open`` where it has not run yet.
      - Top IR run and EM check at the peak workload, with drop and current
        per tap.
      - closed for the taps and the drop: sign-off's IR drop at the peak
-       window is 0.62% on VDD and 0.68% on VSS at 307.0 mW (top-final-22),
+       window is 0.62% on VDD and 0.68% on VSS at 307.0 mW (top-final-23),
        and every tap is within its EM limit at 1.25 times in both models
        (least margin 14.9%, the north VSS tap at x 867 um). Up to top-final-8
        the three north VDD taps were pin stubs with no node in sign-off's
@@ -161,9 +161,10 @@ part of it has run, and ``open`` where it has not run yet.
      - Write channels down the channel between NW and NE, read channels down
        the west margin.
      - Top global route with the channel congestion.
-     - partly: the final top's global route kept one overflow, which the
-       detailed router cleared (top-final-8). The west margin's Metal2 was
-       last measured at 71% (top-place-1), above the 60% aimed for
+     - partly: the final top's global route kept 11 overflows, which the
+       detailed router cleared (top-groute-20, top-final-23 routes and
+       passes sign-off). The west margin's Metal2 was last measured at 71%
+       (top-place-1), above the 60% aimed for
    * - R12
      - 56% of the core outside the macros reads about 68% as sign-off's
        ``utilisation_pct``; read the other way the slice is 22% larger.
@@ -172,11 +173,11 @@ part of it has run, and ``open`` where it has not run yet.
        macro outlines, measured by the project's own script beside
        sign-off's.
      - Utilisation check on the placed and final slice.
-     - partly: the final slice of the earlier RTL read 55.75% by the
-       specification's definition and 63.61% as sign-off counts it
-       (slice-final-6). The outline was set again for the twiddle change
-       (52.7% placed) and the split MAC product then brought the global route
-       of slice-groute-8 to 60.7%, over the band
+     - closed: the final slice reads 55.51% by the specification's
+       definition (slice-final-17, the own check passes on the final
+       database). The slice of the earlier RTL read 55.75% (slice-final-6),
+       and the global route of slice-groute-8 had reached 60.7% before the
+       outline was set again
 
    * - S1
      - Three different store copies are voted by the scrubber; an AXI load of

@@ -8,8 +8,8 @@ coefficient store SRAMs and the top's own logic, and needs from the chip a
 port and ten supply taps from the core ring. The block's behaviour is in the
 specification and the interface document. These notes cover what the chip
 needs around the block. Figures name the run that made them. Runs
-slice-final-17 and top-final-21 are the latest routed databases, and the
-power, IR and EM figures are at the peak workload.
+slice-final-17 and top-final-23 are the latest routed databases, both
+SIGNOFF PASS, and the power, IR and EM figures are at the peak workload.
 
 Outline and pins
 ----------------
@@ -41,7 +41,7 @@ TopMetal2 laid over their collector bars, with 90 TopVia2 cuts each. The
 south VDD and north VSS taps run 42.36 um into the block, the others 21 um.
 
 The table gives each tap's current at 1.25 times the power of the routed top
-top-final-22 over the peak window (307.0 mW; the four slices' pins carry
+top-final-23 over the peak window (307.0 mW; the four slices' pins carry
 275.7 mA of the 319.8 mA a rail at 1.25 times, at the 65.6 mW each of
 slice-final-17's sign-off run), from check_em with the currents of the
 top's sign-off IR run. Two figures are given, because sign-off's IR run and
@@ -82,7 +82,7 @@ the top at 1 times the power, which is 2.0% in all at 1.25 times. The budget
 assumes each tap is held at the nominal 1.2 V by the core ring. At the
 peak window sign-off measured 0.08% (VDD) and 0.15% (VSS) in the slice at
 65.6 mW (slice-final-17) and 0.62% (VDD) and 0.68% (VSS) at the top with
-the slices at that power (top-final-22). Together that is 0.87% and 1.05%
+the slices at that power (top-final-23). Together that is 0.87% and 1.05%
 at 1.25 times, within 2%, and each level is within its share
 (``check_em --ir-budget``).
 
@@ -98,7 +98,7 @@ at double width and double spacing; the two branches into the slices' clock
 pins are on the default rule (see Not signed off).
 
 The latency from the ``clk`` pin to each slice's clock pin was measured in an
-OpenSTA session on the final database of top-final-22, with sign-off's SPEF and
+OpenSTA session on the final database of top-final-23, with sign-off's SPEF and
 the functional constraints of each corner (``report_checks -from`` each
 slice's ``clk``). The session is not kept in the repository. Figures
 include the 5% derate.
@@ -106,10 +106,10 @@ include the 5% derate.
 ================  ===============  ===============  ================
 Slice             Slow, max (ns)   Fast, min (ns)   Slow slew (ns)
 ================  ===============  ===============  ================
-``u_slice_nw``    1.991            0.738            0.541
-``u_slice_ne``    2.005            0.741            0.534
-``u_slice_sw``    2.013            0.760            0.557
-``u_slice_se``    2.006            0.741            0.535
+``u_slice_nw``    1.997            0.738            0.542
+``u_slice_ne``    2.009            0.740            0.534
+``u_slice_sw``    2.019            0.759            0.558
+``u_slice_se``    2.010            0.741            0.535
 ================  ===============  ===============  ================
 
 The chip does not balance against these figures. The port budgets below
@@ -188,7 +188,7 @@ Scan
 The block has 30 scan chains, each on its own pair of ports: slice ``s`` (feed
 order NW, NE, SW, SE) uses ``scan_in[6s+5:6s]`` and ``scan_out[6s+5:6s]``, and
 the top's own six chains use ``[29:24]``. The gate-level shift simulation of
-the final netlists (slice-final-17, top-final-22) traced 478 flops in each slice
+the final netlists (slice-final-17, top-final-23) traced 478 flops in each slice
 chain and 396 in each of the top's, three of which also hold a lockup
 latch.
 
@@ -208,7 +208,7 @@ checksum list of the whole hand-off. It ships only slice views whose
 checksums match both the list that the view step wrote and the top's
 synthesis stamp, so the top's final run is known to have read exactly these
 views. It writes every view and then fails when the EM report or the IR
-budget fails. It was run on slice-final-17 and top-final-22 with their sign-off
+budget fails. It was run on slice-final-17 and top-final-23 with their sign-off
 reports (the slice's recorded run and the top's), and wrote everything
 below. It failed at the end, on the top's EM report only (the two slice
 straps below the north VSS taps, on sign-off's currents, see Supply).
@@ -219,19 +219,19 @@ View                               Made by                Run                   
 ``pfb_slice.gds``                  slice flow             slice-final-17         sign-off DRC (with the kit's extra rules) and
                                                                                  LVS of slice-final-17
 ``pfb_slice.lef``                  view step, slow        slice-final-17         checksum in the top's synthesis stamp of
-                                   session                                       top-final-22
+                                   session                                       top-final-23
 ``pfb_slice_{slow,typ,fast}.lib``  view step, one         slice-final-17         the same stamp; written from a copy of the
                                    session a corner                              functional SDC without the clock's driving cell
 ``pfb_slice.v``                    hand-off, from the     slice-final-17         sign-off's gate-level bench and equivalence
                                    final database                                (run on the flow's netlist)
 ``pfb_slice_<corner>.spef``        sign-off extraction    slice-final-17         sign-off timing of slice-final-17
 ``pfb_slice_<mode>_<corner>.sdc``  sign-off, resolved     slice-final-17         sign-off timing of slice-final-17
-``pfb_top.gds``                    top flow               top-final-22           sign-off DRC (without the kit's extra rules)
-                                                                                 and LVS of top-final-22
-``pfb_top.v``                      hand-off, from the     top-final-22           sign-off's gate-level bench and equivalence
+``pfb_top.gds``                    top flow               top-final-23           sign-off DRC (without the kit's extra rules)
+                                                                                 and LVS of top-final-23
+``pfb_top.v``                      hand-off, from the     top-final-23           sign-off's gate-level bench and equivalence
                                    final database                                (run on the flow's netlist)
-``pfb_top_<corner>.spef``          sign-off extraction    top-final-22           sign-off timing of top-final-22
-``pfb_top_<mode>_<corner>.sdc``    sign-off, resolved     top-final-22           sign-off timing of top-final-22
+``pfb_top_<corner>.spef``          sign-off extraction    top-final-23           sign-off timing of top-final-23
+``pfb_top_<mode>_<corner>.sdc``    sign-off, resolved     top-final-23           sign-off timing of top-final-23
 ``ir/`` of each level              sign-off IR run        both                   the locked limits of each level
 ``em.txt`` of each level           ``check_em.py``        both                   half the LEF's DC limits at 1.25 times
 ``ir_budget.txt``                  ``check_em.py``        both                   2% at 1.25 times and each level's share
@@ -252,12 +252,13 @@ not these copies.
 Not signed off
 --------------
 
-The slice is signed off (slice-final-17, SIGNOFF PASS). The top is not.
-Open at top-final-22:
+Both levels pass sign-off: slice-final-17 and top-final-23 are SIGNOFF
+PASS. The block is not released, because the project's own checks of what
+sign-off does not measure still fail at top-final-23 on:
 
-* setup timing at the top as sign-off reads it, and flat across both
-  levels, as the README's results table gives them (the top at sign-off
-  -0.072 ns on one endpoint);
+* flat timing across both levels, setup -0.091 ns at slow on two endpoints
+  (``out_ready`` into domain ``a``'s merge pointer), which the top's own
+  sign-off run passes;
 * the EM of the slices' two VSS straps below the north VSS taps on
   sign-off's currents (see Supply), for which our own model with the slices
   flattened in stands in;
@@ -266,7 +267,8 @@ Open at top-final-22:
   abstract's 0.28 um pin sits inside its obstruction;
 * the placement of the redundant domains in their regions at the top
   (1,499 cells outside their region or in a channel) and of 132 antenna
-  diodes in the slice;
-* the top's DRC with the kit's extra rules and density, which ran out of
-  time and memory at the top;
-* scan capture, which no mode times.
+  diodes in the slice.
+
+Also not signed off: the top's DRC with the kit's extra rules and density,
+which ran out of time and memory at the top, and scan capture, which no
+mode times.

@@ -100,3 +100,4 @@ top-groute-20,pfb_top,7cde7b8,groute,-0.203,-0.40,0.050,11,,31143,,,"views of sl
 top-final-20,pfb_top,7cde7b8,final,-0.063,-0.11,0.067,,0,31143,501950,,"repair repeaters buf_4 and up, antenna round after the last route; signoff run --out of its own, not recorded: SIGNOFF FAIL on stale rows (antenna, record), 26 pass; setup -0.063 ns on 4 endpoints (register map b into c), 3 slew pins (delay cells the repair took as buffers on test_mode), clock slew 780.6 ps on one AXI leaf of domain a (buffer 338 um from its flops), antenna, DRC, LVS, routing pass, IR 0.61% / 0.68%; flat -0.114 ns; see top-route-20.rst"
 top-final-21,pfb_top,4cea773,final,-0.094,-0.10,0.072,,0,31143,502060,,"second repair round on top-final-20 (4 clock leaf buffers moved to their flops, no delay cells as repair buffers); signoff run --out of its own, not recorded: electrical, clocks, antenna pass (rows left stale: FAIL), setup -0.094 ns on 2 endpoints through an o21ai_1 at 1.69 ns slew and a hold buffer; see top-route-20.rst"
 top-final-22,pfb_top,8d4f877,final,-0.072,-0.07,0.072,,0,31143,502226,,"third repair round on top-final-21 (weak-driver step after the sizing, which buffered nothing); signoff run --record: SIGNOFF OPEN, 29 pass, setup -0.072 ns on 1 endpoint (register map b into c through an o21ai_1), hold +0.072 ns, electrical, clocks (121.7 ps), antenna, routing, DRC, LVS pass, IR 0.62% / 0.68%, power 307.0 mW; flat -0.094 ns (5 endpoints); EM 2 slice straps on sign-off's currents (own model with the slices flattened passes); TMR regions 1,499; see top-route-20.rst"
+top-final-23,pfb_top,1b4cd57,final,0.105,0,0.072,,0,31143,502603,,"fourth repair round on top-final-22 (the weak-driver step ahead of the sizing: 8 drivers buffered, among them the o21ai_1 of the last failing path); signoff run --record: SIGNOFF PASS, 30 checks (setup +0.105 ns, hold +0.072 ns, electrical, clocks 126.1 ps, antenna, routing, DRC main rules, LVS, IR 0.62% / 0.68%, power 307.0 mW); own checks: flat -0.091 ns (2 endpoints, out_ready), EM 2 slice straps on sign-off's currents (the flattened own model passes), trunk branches on the default rule, TMR regions 1,499; domains and flat TMR netlist pass; see top-route-20.rst"

@@ -1,14 +1,16 @@
-top runs 20 and 21: slice output buffers, split clock leaves, a second repair round
-====================================================================================
+top runs 20 to 23: slice output buffers, split clock leaves, repair rounds on the routed top
+==========================================================================================
 
-Both runs are the top on the views of slice-final-17, as run 19 was. Run 20
+All four runs are the top on the views of slice-final-17, as run 19 was. Run 20
 ran through a driver script that calls the Makefile's ``top-groute`` and
 ``top-final`` targets with ``SLICE_VIEW_SOURCE``, ``SLICE_VIEWS`` and
 ``TOP_WORK`` set (4 threads), from run 19's synthesis and floorplan, whose
-inputs were the same. Run 21 is a second pass of the repair stage
-(``eco.sh``) on run 20's final database, followed by the flow's final
-report and GDS, through a driver script with the commands of the
-Makefile's rule.
+inputs were the same. Runs 21 to 23 are further passes of the repair stage
+(``eco.sh``), each on the previous run's final database, followed by the
+flow's final report and GDS, through a driver script with the commands of
+the Makefile's rule. The Makefile now runs two rounds; top-final-23 went
+through four, each with the stage as committed at the time, so it is not
+what one clean ``make top-final`` gives.
 
 Run 20
 ------
@@ -213,12 +215,69 @@ slice VSS straps below the north VSS taps, 33.63 and 30.49 mA against
 (least margin 14.9%). The IR budget of both levels is met (VDD 0.869%,
 VSS 1.046% at 1.25 times).
 
+Run 23
+------
+
+Run 23 is a fourth pass of ``eco.sh`` (commit 1b4cd57, the weak-driver
+step ahead of the sizing) on run 22's final database, then the final
+report and GDS. The stage read -0.072 ns on its extraction. After
+``repair_design`` (33 capacitance and 1 slew violation, 2 buffers, 283
+diode pins off their nets) the weak-driver step put a ``buf_4`` beside 8
+drivers, among them ``u_domain_c/u_registers/_4180_`` (``o21ai_1``) and
+``_4173_`` (``a22oi_1``) of the failing path; the sizing then read
++0.008 ns in the session. 285 nets were routed again, the hold stage found
+nothing, the open-net check routed the clock trunk nets again (2, then 3
+nets) and no net was over the antenna ratio.
+
+Sign-off: a first run with ``--out`` of its own failed only on the setup
+row of the pending list, which had nothing left under it, and on the
+record; with the row removed, the recorded run:
+
+======================================  =======================================
+Check                                   top-final-23
+======================================  =======================================
+verdict                                 SIGNOFF PASS, 30 checks
+setup func slow                         +0.105 ns (typ +1.619, fast +2.411;
+                                        shift slow +1.348)
+hold fast                               +0.072 ns in func, +0.150 in shift
+electrical, clocks, antenna, routing    pass (clock slew 126.1 ps at typ)
+DRC (main rules), LVS                   pass
+IR at the peak window                   VDD 0.62%, VSS 0.68%
+power at the peak window                307.0 mW
+======================================  =======================================
+
+Own checks on top-final-23 with slice-final-17: the domain check passes
+(1,464 nets); the trunk check fails the two branches into the slices; the
+TMR region check fails 1,499 cells, as on runs 21 and 22; flat timing reads
+-0.091 ns at slow in func on 2 endpoints (``out_ready`` into
+``u_domain_a/u_merge/pointer_q[0]``, which sign-off's top run passes; the
+flat run reads the flow's SPEF of each level, and whether its port budget
+counts from another reference clock pin than the top's sign-off run was
+not traced), and passes hold (+0.034 ns at fast) and shift. EM with the
+slices flattened: the same 2 of 139,025 items fail on sign-off's currents
+(33.63 and 30.49 mA); every tap passes (least margin 14.9%); the top's own
+Metal1 rails near store SRAM ``a`` keep 7.7% (VDD) in the own model. The IR
+budget of both levels is met (VDD 0.869%, VSS 1.046% at 1.25 times).
+
+Summary of the runs:
+
+============  ============  =========  ================  ===========  ============
+Run           Setup (ns)    Hold (ns)  Slew / cap pins   Clock slew   Antenna nets
+============  ============  =========  ================  ===========  ============
+top-final-19  -0.790 (89)   +0.091     17 / 5            281.8 ps     1
+top-final-20  -0.063 (4)    +0.067     3 / 0             780.6 ps     0
+top-final-21  -0.094 (2)    +0.072     0 / 0             121.1 ps     0
+top-final-22  -0.072 (1)    +0.072     0 / 0             121.7 ps     0
+top-final-23  +0.105        +0.072     0 / 0             126.1 ps     0
+============  ============  =========  ================  ===========  ============
+
 What is left for the top
 ------------------------
 
-* Setup: the register map path through the ``o21ai_1``, with the
-  weak-driver step ahead of the sizing (commit 1b4cd57), and the cause of
-  the session's 0.16 ns optimism after sizing.
+* Flat timing (-0.091 ns on ``out_ready``), and the cause of the repair
+  session's optimism after its sizing (0.16 ns on run 22).
+* One clean ``make top-final`` with the stage as it now stands, which
+  top-final-23 is not.
 * EM on sign-off's currents in the two slice straps (sign-off's IR solver's
   macro model; the own model with the slices flattened stands in).
 * The trunk rule on the branches into the slices (a slice change: a wider

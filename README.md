@@ -15,41 +15,43 @@ The design is described in `doc/`: the specification, the interface document
 (ports, registers and the outcome of every collision), the design review table
 and the integration notes for the chip team.
 
-**The block is not signed off.** The slice is: slice-final-17 is SIGNOFF
-PASS, recorded in `runs/signoff.csv` (setup +0.058 ns, hold +0.062 ns, DRC,
-LVS and every other check). The top built on its views, top-final-22
-(recorded), is not: sign-off leaves it OPEN on one setup endpoint, with
-every other check passing, and the project's own EM, trunk, TMR region and
-flat timing checks fail. The open items with their best figures:
+**Both levels pass sign-off; the block is not released.** Slice-final-17
+and top-final-23, the top built on the slice's views, are SIGNOFF PASS,
+recorded in `runs/signoff.csv` (top setup +0.105 ns, hold +0.072 ns, DRC,
+LVS and every other check). The project's own checks of what sign-off does
+not measure still fail on four items, each on the pending list
+(`signoff/pending`) with its best figure:
 
-* top setup -0.072 ns on 1 endpoint (top-final-22): domain `b`'s register
-  map request address into domain `c`'s read data, through an `o21ai_1`
-  (the kit's only o21ai) at 1.69 ns of slew that the repair could not
-  buffer; flat across both levels -0.094 ns on 5 endpoints (`out_ready`
-  into domain `a`'s merge pointer, which sign-off's top run passes);
+* flat timing across both levels, setup -0.091 ns on 2 endpoints
+  (`out_ready` into domain `a`'s merge pointer), a path that the top's own
+  sign-off run passes;
 * top EM: on sign-off's currents the slices' 4 um VSS straps on TopMetal1
-  below the north VSS taps carry 33.63 and 30.49 mA against 30 mA. Sign-off's
-  IR solver joins each slice's supply pin shapes at one node, which sends
-  the slice's whole current through the straps nearest a tap; our own model
-  with the slices' routed grids flattened in gives them about 2 mA and
-  passes every item. The item stays open with a `tool:` reason, and the
-  flattened model stands in;
-* clock trunk rule broken on the two branches into the slices; TMR region
-  check: 132 antenna diodes of the slice, 1,499 cells at the top.
+  below the north VSS taps carry 33.63 and 30.49 mA against 30 mA.
+  Sign-off's IR solver joins each slice's supply pin shapes at one node,
+  which sends the slice's whole current through the straps nearest a tap;
+  our own model with the slices' routed grids flattened in gives them about
+  2 mA and passes every item. The item stays open with a `tool:` reason,
+  and the flattened model stands in;
+* the clock trunk rule, broken on the two branches into the slices;
+* the TMR region check: 132 antenna diodes of the slice, 1,499 cells at the
+  top.
+
+No release run (`make signoff` from a clean checkout) has been made.
 
 ![pfb_slice routed: the GDS of slice-final-17](doc/images/pfb_slice_final.png)
 
-![pfb_top routed, with its four slices: the GDS of top-final-22](doc/images/pfb_top_final.png)
+![pfb_top routed, with its four slices: the GDS of top-final-23](doc/images/pfb_top_final.png)
 
 ## Results
 
 Each figure comes from the run named; `runs/runs.csv` gives each run's
-commit and `runs/` its record. Slice-final-17 and top-final-22 are the
+commit and `runs/` its record. Slice-final-17 and top-final-23 are the
 levels' last whole sign-off runs, recorded in `runs/signoff.csv`;
-top-final-22 was built on the views of slice-final-17, and the hand-off
-(`make handoff`) ships the two together. Top-final-22 is top run 20's
-placement and routes after three rounds of the repair stage on the routed
-database (runs/top-route-20.rst). Slice-final-17 is slice run 13's
+top-final-23 was built on the views of slice-final-17, and the hand-off
+(`make handoff`) ships the two together. Top-final-23 is top run 20's
+placement and routes after four rounds of the repair stage on the routed
+database, each with the stage as committed at the time; the Makefile runs
+two (runs/top-route-20.rst). Slice-final-17 is slice run 13's
 placement and routes after the two-round repair stage on the routed
 database (46 resized cells and one buffer, 159 nets routed again; runs/
 slice-route-15.rst). Since top-final-8 the RTL changed for timing, each
@@ -70,28 +72,28 @@ capacitance.
 | Slice hold WNS, sign-off, func and shift | 0 | +0.062 ns at fast (slow +0.222, typ +0.117) | slice-final-17 |
 | Slice slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 (slice-final-14: 0 / 2) | slice-final-17 |
 | Slice router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | slice-final-17 |
-| Top setup WNS / TNS, sign-off | 0 | -0.072 / -0.072 ns (1 of 5,447 endpoints; typ +1.618, fast +2.409; shift +1.341); top-final-19: -0.790 / -16.9 over 89 | top-final-22 |
-| Top hold WNS, sign-off, func and shift | 0 | +0.072 ns at fast in func, +0.151 in shift (top-final-18: -0.060 ns) | top-final-22 |
-| Top clock slew at typ, sign-off | 150 ps | 121.7 ps (top-final-19: 281.8 ps on one leaf across store SRAM `b`) | top-final-22 |
-| Top slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 (top-final-19: 17 / 5) | top-final-22 |
-| Top routing and antennas, sign-off | none | pass, pass (top-final-19: 1 antenna net) | top-final-22 |
-| Top DRC (main rules; density not checked), LVS | none | pass, pass | top-final-22 |
-| Flat setup / hold across both levels (own script) | 0 | setup -0.094 ns at slow (5 endpoints, `out_ready` into domain `a`'s merge pointer), hold +0.031 ns at fast; top-final-19: -0.536 ns | top-final-22 with slice-final-17 |
+| Top setup WNS / TNS, sign-off | 0 | +0.105 / 0 ns (typ +1.619, fast +2.411; shift +1.348); top-final-19: -0.790 / -16.9 over 89 endpoints | top-final-23 |
+| Top hold WNS, sign-off, func and shift | 0 | +0.072 ns at fast in func, +0.150 in shift (top-final-18: -0.060 ns) | top-final-23 |
+| Top clock slew at typ, sign-off | 150 ps | 126.1 ps (top-final-19: 281.8 ps on one leaf across store SRAM `b`) | top-final-23 |
+| Top slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 (top-final-19: 17 / 5) | top-final-23 |
+| Top routing and antennas, sign-off | none | pass, pass (top-final-19: 1 antenna net) | top-final-23 |
+| Top DRC (main rules; density not checked), LVS | none | pass, pass | top-final-23 |
+| Flat setup / hold across both levels (own script) | 0 | setup -0.091 ns at slow (2 endpoints, `out_ready` into domain `a`'s merge pointer), hold +0.034 ns at fast; top-final-19: -0.536 ns | top-final-23 with slice-final-17 |
 | Global route overflow, slice / top | none | 0 / 11 (left to the detailed router) | slice-groute-13, top-groute-20 |
 | Slice cells (synthesis, with buffers) | plan 55,000; ceiling 110,000 | 51,809 | slice-final-17 |
-| Top cells (synthesis, with buffers) | plan 30,000; ceiling 60,000 | 31,143 | top-final-22 |
+| Top cells (synthesis, with buffers) | plan 30,000; ceiling 60,000 | 31,143 | top-final-23 |
 | Slice utilisation (cells over core outside SRAMs) | 56% +/- 2 on the final database | 55.51% | slice-final-17 |
 | Slice outline, aspect | at most 1,648,300 um2 | 1,452.00 x 1,077.30 um (1,564,200 um2), 1.35 | slice floorplan |
 | Top outline | | 3,004.32 x 2,812.32 um | top floorplan |
 | Channel between slice columns | at most 30 um | 29.76 um | top floorplan |
-| Power at the peak window, slice / top | | 65.6 mW / 307.0 mW (the slices' pins 275.7 of the 319.8 mA a rail at 1.25 x) | slice-final-17, top-final-22 |
-| IR drop per rail, slice / top | 0.6% / 1.0% | slice VDD 0.08%, VSS 0.15%; top VDD 0.62%, VSS 0.68% | slice-final-17, top-final-22 |
-| IR drop of both levels at 1.25 x power | 2% | VDD 0.869%, VSS 1.046% (own check) | slice-final-17 with top-final-22 |
-| EM at 1.25 x current against half the DC limit | positive margin on every strap and via | slice: all 21,943 items pass, least margin 33.2% (a VSS Metal1 rail); top with the slices flattened in: 2 of 139,025 fail on sign-off's currents, the slice VSS straps on TopMetal1 below the north VSS taps at 33.63 and 30.49 of 30 mA (own model 2.05 and 1.76 mA); taps at most 136.2 of 160 mA | check_em on slice-final-17, top-final-22 |
+| Power at the peak window, slice / top | | 65.6 mW / 307.0 mW (the slices' pins 275.7 of the 319.8 mA a rail at 1.25 x) | slice-final-17, top-final-23 |
+| IR drop per rail, slice / top | 0.6% / 1.0% | slice VDD 0.08%, VSS 0.15%; top VDD 0.62%, VSS 0.68% | slice-final-17, top-final-23 |
+| IR drop of both levels at 1.25 x power | 2% | VDD 0.869%, VSS 1.046% (own check) | slice-final-17 with top-final-23 |
+| EM at 1.25 x current against half the DC limit | positive margin on every strap and via | slice: all 21,943 items pass, least margin 33.2% (a VSS Metal1 rail); top with the slices flattened in: 2 of 139,025 fail on sign-off's currents, the slice VSS straps on TopMetal1 below the north VSS taps at 33.63 and 30.49 of 30 mA (own model 2.05 and 1.76 mA); taps at most 136.2 of 160 mA | check_em on slice-final-17, top-final-23 |
 | bench_frame_cycles | at most 256 | 256 | current RTL |
 | Mutants caught, all / control | bars 26 of 30 / 14 of 20 | slice 29 / 16, top 30 / 20 | current RTL, tb/survivors.rst |
 | Line / branch coverage | 90% / 90% | top 100% / 99.0%, slice 100% / 98.1% | current RTL |
-| Sign-off verdict | SIGNOFF PASS | slice PASS (slice-final-17); top OPEN on one setup endpoint (top-final-22) | slice-final-17, top-final-22 |
+| Sign-off verdict | SIGNOFF PASS | slice PASS (slice-final-17); top PASS (top-final-23) | slice-final-17, top-final-23 |
 
 ### Closed
 
@@ -129,17 +131,18 @@ capacitance.
   round after the slice's last legalisation at global route; hold repaired
   at the top in a session with the fast corner alone, after global route
   and again on the repaired routed database (top hold passes, +0.072 ns).
-* Top electrical, clocks, antennas, routing, DRC and LVS pass
-  (top-final-22): a `buf_8` at each slice output pin from placement on,
-  clock leaves kept off the far side of the store SRAMs, repair repeaters
-  of `buf_4` and up, and an antenna round after the last routing
-  (runs/top-route-20.rst). The store SRAMs' rows are cut 4 um from their
+* The top, signed off: top-final-23 is SIGNOFF PASS (setup +0.105 ns,
+  hold +0.072 ns; electrical, clocks, antennas, routing, DRC and LVS pass):
+  a `buf_8` at each slice output pin from placement on, clock leaves kept
+  off the far side of the store SRAMs, repair repeaters of `buf_4` and up,
+  drivers with no larger size buffered on the extraction, and an antenna
+  round after the last routing (runs/top-route-20.rst). The store SRAMs' rows are cut 4 um from their
   sides and over their shadows. The top's IR drop at the peak window
   passes (VDD 0.62%, VSS 0.68%), and the IR budget of both levels is met
   (own check).
 * Top grid: taps of 20 um of TopMetal2 over their bars with 90 TopVia2 cuts,
   TopMetal2 over the collector bars; every tap within its EM limit at the
-  peak window (top-final-22, least margin 14.9%).
+  peak window (top-final-23, least margin 14.9%).
 * Slice views for the top written one corner a session, from an SDC
   without the clock's driving cell, with each output pin's driver
   diffusion in the abstract (the top's router had put up to 48 antenna
@@ -163,18 +166,20 @@ capacitance.
 
 ### Open
 
-* Top setup, -0.072 ns on 1 endpoint at sign-off (top-final-22): domain
-  `b`'s register map request address into domain `c`'s read data, through
-  a hold delay cell on the voter input and an `o21ai_1` at 1.69 ns of slew
-  into 112 fF, which the resizer could not buffer. The repair stage's
-  session read the path above its margin after its sizing, where sign-off
-  read it 0.16 ns worse; the stage now buffers such drivers ahead of the
-  sizing (commit 1b4cd57), not yet run through to sign-off. Flat timing
-  with slice-final-17 reads -0.094 ns on 5 endpoints (`out_ready` into
-  domain `a`'s merge pointer, on the flow's SPEF).
+* Flat timing across both levels: setup -0.091 ns at slow on 2 endpoints
+  (`out_ready` into domain `a`'s merge pointer, on the flow's SPEF of each
+  level) with slice-final-17 and top-final-23, a path that the top's
+  sign-off run passes; hold passes. Whether the flat run's port budget
+  counts from another reference clock pin than the top's sign-off run was
+  not traced.
+* Top-final-23 went through four rounds of the repair stage, each with the
+  stage as it stood; the Makefile runs two, so a clean `make top-final`
+  has not been shown to reach it. The repair session's sizing also read
+  paths 0.16 ns better than sign-off did after routing (run 22), which is
+  not traced.
 * Top EM on sign-off's currents: the slices' 4 um VSS straps on TopMetal1
   below the north VSS taps at 33.63 and 30.49 mA against 30 mA
-  (top-final-22). Sign-off's IR solver joins each slice's supply pin shapes
+  (top-final-23). Sign-off's IR solver joins each slice's supply pin shapes
   at one node, so a slice's whole current enters through the straps nearest
   a tap; with the slices' routed grids flattened into our own model the
   same straps carry 2.05 and 1.76 mA and every item passes. The pending row
