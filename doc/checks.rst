@@ -592,9 +592,7 @@ Routed top of run 23
 
 The own checks on the top of run 23 (top-final-23, recorded), built on the
 views of slice-final-17; flat timing and the netlist runs pair it with
-slice-final-17's database and netlist. The netlist runs were made on
-top-final-21, whose netlist differs from run 23's by the third and fourth
-repair rounds:
+slice-final-17's database and netlist:
 
 =====================  =====================  =============================================================
 Check                  Database               Result
@@ -603,10 +601,10 @@ flat timing            both ``6_final``       setup at slow -0.091 ns in ``func`
                                               -0.09 ns: ``out_ready`` into domain ``a``'s merge pointer,
                                               which sign-off's top run passes); hold passes, +0.034 ns
                                               at fast; ``shift`` passes; the flow's SPEF of each level
-scan shift             both ``6_final.v``     pass on top-final-21: 6 chains in the slice, 30 through the
+scan shift             both ``6_final.v``     pass: 6 chains in the slice, 30 through the
                                               top and its four slices
-four-state reset       both ``6_final.v``     pass on top-final-21, slice and top
-upset injection        top ``6_final.v``      pass on top-final-21, 14 cases; the output stream (209
+four-state reset       both ``6_final.v``     pass, slice and top
+upset injection        top ``6_final.v``      pass, 14 cases; the output stream (209
                                               samples), ``axi_phase`` and the register copies equal the
                                               run without upsets
 domains                top ``6_final``        pass, 1,464 nets

@@ -44,7 +44,7 @@ part of it has run, and ``open`` where it has not run yet.
        the slice edge). Upset injection on the final netlists passes: slice-final-6
        with top-final-8 (one upset in each domain of each level, counted
        once, output stream unchanged; a double upset fails it), and
-       top-final-21 with slice-final-17 (14 cases)
+       top-final-23 with slice-final-17 (14 cases)
 
    * - R2
      - With the readout in the same half as the next frame's branch writes,

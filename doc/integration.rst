@@ -40,7 +40,7 @@ ring over the full width of the tap. The taps are 20 um wide and stand on
 TopMetal2 laid over their collector bars, with 90 TopVia2 cuts each. The
 south VDD and north VSS taps run 42.36 um into the block, the others 21 um.
 
-The table gives each tap's current at 1.25 times the power of the routed top
+The table gives each tap's current at 1.25 times the power of
 top-final-23 over the peak window (307.0 mW; the four slices' pins carry
 275.7 mA of the 319.8 mA a rail at 1.25 times, at the 65.6 mW each of
 slice-final-17's sign-off run), from check_em with the currents of the
@@ -73,9 +73,8 @@ through the straps nearest a tap. On those currents two of the 139,025
 items fail: the slices' 4 um VSS straps on TopMetal1 of ``u_slice_nw`` at
 x 877 um and ``u_slice_ne`` at x 2,125 um, below the north VSS taps, carry
 33.63 and 30.49 mA against their 30 mA limit. Our own model gives the same
-straps 2.05 and 1.76 mA. The chip team should know that the EM sign-off of
-these two straps rests on our own model (an item open against the sign-off
-tool, see Not signed off).
+straps 2.05 and 1.76 mA. The EM sign-off of these two straps therefore
+rests on our own model (see Not signed off).
 
 Static IR drop is shared between the levels: 0.6% in each slice and 1.0% at
 the top at 1 times the power, which is 2.0% in all at 1.25 times. The budget

@@ -271,6 +271,22 @@ top-final-22  -0.072 (1)    +0.072     0 / 0             121.7 ps     0
 top-final-23  +0.105        +0.072     0 / 0             126.1 ps     0
 ============  ============  =========  ================  ===========  ============
 
+Hand-off
+--------
+
+``make handoff`` with ``HANDOFF_SLICE``, ``HANDOFF_TOP``, ``SLICE_VIEWS``,
+``SLICE_VIEW_SOURCE`` and ``HANDOFF_TOP_STAMP`` pointing at slice-final-17,
+top-final-23 and the views the top read, with both levels' recorded
+sign-off runs: the views' checksums agree with the top's synthesis stamp,
+the slice database and GDS; both levels' GDS, netlists, SPEF of every
+corner, resolved constraints of each mode and corner, IR reports and EM
+reports were written with their checksum list. The target fails, as it
+must, on the top's EM report (2 of 139,025 items, the slice straps on
+sign-off's currents); the slice's EM report passes and the IR budget is
+met. The netlist runs on top-final-23 with slice-final-17 pass: scan
+shift (6 chains in the slice, 30 through the top), four-state reset at
+both levels, upset injection (14 cases).
+
 What is left for the top
 ------------------------
 

@@ -107,7 +107,7 @@ capacitance.
   TMR netlist, EM at the peak window with 33.2% margin at worst.
 * Upset injection, SRAM port collision and four-state reset simulations of
   the project's own, each shown to fail on a bad input. On the netlists of
-  top-final-21 and slice-final-17: scan shift passes (6 chains in the
+  top-final-23 and slice-final-17: scan shift passes (6 chains in the
   slice, 30 through the top), the four-state reset run passes at both
   levels, upset injection passes 14 cases.
 * Constraints per level and mode, `axi_phase` with an output delay whose
