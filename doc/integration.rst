@@ -257,7 +257,8 @@ sign-off does not measure still fail at top-final-23 on:
 
 * flat timing across both levels, setup -0.091 ns at slow on two endpoints
   (``out_ready`` into domain ``a``'s merge pointer), which the top's own
-  sign-off run passes;
+  sign-off run passes; the flat run counts the input budget from a slice
+  register's clock, 0.46 ns later than the top's reference;
 * the EM of the slices' two VSS straps below the north VSS taps on
   sign-off's currents (see Supply), for which our own model with the slices
   flattened in stands in;

@@ -250,10 +250,14 @@ Own checks on top-final-23 with slice-final-17: the domain check passes
 (1,464 nets); the trunk check fails the two branches into the slices; the
 TMR region check fails 1,499 cells, as on runs 21 and 22; flat timing reads
 -0.091 ns at slow in func on 2 endpoints (``out_ready`` into
-``u_domain_a/u_merge/pointer_q[0]``, which sign-off's top run passes; the
-flat run reads the flow's SPEF of each level, and whether its port budget
-counts from another reference clock pin than the top's sign-off run was
-not traced), and passes hold (+0.034 ns at fast) and shift. EM with the
+``u_domain_a/u_merge/pointer_q[0]``, which sign-off's top run passes), and
+passes hold (+0.034 ns at fast) and shift. The flat run's input budget
+counts from ``u_slice_sw/u_domain_a/u_fft/result_b_q[2]``'s clock pin at
+3.265 ns: the SDC takes the register clock pin nearest the mean clock
+arrival, and in the flat netlist that mean takes in the slices' registers,
+where the top's sign-off run counts from a top register near its mean of
+2.803 ns. A flat session on the top's resolved constraints, tried by hand,
+read -91.9 ns and was not pursued. EM with the
 slices flattened: the same 2 of 139,025 items fail on sign-off's currents
 (33.63 and 30.49 mA); every tap passes (least margin 14.9%); the top's own
 Metal1 rails near store SRAM ``a`` keep 7.7% (VDD) in the own model. The IR
@@ -290,8 +294,9 @@ both levels, upset injection (14 cases).
 What is left for the top
 ------------------------
 
-* Flat timing (-0.091 ns on ``out_ready``), and the cause of the repair
-  session's optimism after its sizing (0.16 ns on run 22).
+* Flat timing (-0.091 ns on ``out_ready``): the reference of the port
+  budgets in the flat run; and the cause of the repair session's optimism
+  after its sizing (0.16 ns on run 22).
 * One clean ``make top-final`` with the stage as it now stands, which
   top-final-23 is not.
 * EM on sign-off's currents in the two slice straps (sign-off's IR solver's

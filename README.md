@@ -169,9 +169,10 @@ capacitance.
 * Flat timing across both levels: setup -0.091 ns at slow on 2 endpoints
   (`out_ready` into domain `a`'s merge pointer, on the flow's SPEF of each
   level) with slice-final-17 and top-final-23, a path that the top's
-  sign-off run passes; hold passes. Whether the flat run's port budget
-  counts from another reference clock pin than the top's sign-off run was
-  not traced.
+  sign-off run passes; hold passes. The flat run counts the input budget
+  from a slice register's clock (3.265 ns at slow), since its mean clock
+  arrival takes in the slices' registers, where the top's sign-off run
+  counts from a top register near 2.80 ns.
 * Top-final-23 went through four rounds of the repair stage, each with the
   stage as it stood; the Makefile runs two, so a clean `make top-final`
   has not been shown to reach it. The repair session's sizing also read
