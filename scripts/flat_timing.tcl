@@ -140,6 +140,15 @@ foreach path [concat [dict values $inputs] $libraries $limits_files] {
     fail "missing file $path"
   }
 }
+# A sign-off extraction of another database than the netlist's, as the
+# make rule that wrote the netlists found it
+if {[setting PFB_MISMATCH_DIR] ne ""} {
+  foreach path [lsort [glob -nocomplain -directory [setting PFB_MISMATCH_DIR] mismatch_*]] {
+    set file [open $path]
+    fail [string trim [read $file]]
+    close $file
+  }
+}
 if {[llength $failures]} {
   finish
 }
@@ -354,11 +363,120 @@ if {[dict exists $inputs PFB_TOP_SPEF]} {
 }
 
 # Constraints
-# The SDC measures port budgets from the mean clock arrival once the tree is
-# built. Here that mean takes in the slices' registers, which sign-off of the
-# top, where the slices are macros, leaves out.
+# The SDC measures port budgets from the register clock pin nearest the mean
+# clock arrival once the tree is built. Sign-off of the top, where the slices
+# are macros, takes that mean and that pin over the top's own registers; in
+# the flat netlist the same words would take in the slices' 11,000 registers
+# as well and move the reference by about 0.4 ns at slow (top-final-23). The
+# session therefore reads a copy of the SDC in which each call of
+# at_mean_arrival and mean_clock_arrival is answered by the procedures below,
+# over the registers outside the slices.
+
+# {pin arrival} of each register clock pin of the clock outside the slices,
+# at the rising edge, midway between early and late. Clock gates and the
+# registers of a clock generated in its tree (the AXI domains behind their
+# gates, for core_clk) are left out, as the top's sign-off leaves them.
+proc top_register_arrivals {clock_name} {
+  global slices
+  set clock [get_clocks -quiet $clock_name]
+  if {$clock eq ""} {
+    error "no clock $clock_name"
+  }
+  if {[$clock is_virtual]} {
+    error "$clock_name is a virtual clock and reaches no register of the top"
+  }
+  foreach other [all_clocks] {
+    if {![$other is_virtual]} {
+      set_propagated_clock $other
+    }
+  }
+  set others {}
+  foreach other [all_clocks] {
+    if {$other ne $clock && [$other is_generated]} {
+      foreach pin [all_registers -clock $other -clock_pins] {
+        dict set others [get_full_name $pin] 1
+      }
+    }
+  }
+  set found {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $others $name]} {
+      continue
+    }
+    if {[string match *gcp* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    set inside 0
+    foreach slice $slices {
+      if {[string first $slice/ $name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      continue
+    }
+    lappend found [list $pin [expr {($late + $early) / 2.0}]]
+  }
+  if {![llength $found]} {
+    error "$clock_name reaches no register of the top"
+  }
+  return $found
+}
+
+proc top_mean_arrival {clock_name} {
+  global reference_pins
+  set arrivals [top_register_arrivals $clock_name]
+  set sum 0.0
+  foreach item $arrivals {
+    set sum [expr {$sum + [lindex $item 1]}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  if {![dict exists $reference_pins $clock_name]} {
+    dict set reference_pins $clock_name [list "the mean" $mean $mean [llength $arrivals]]
+  }
+  return $mean
+}
+
+# The words '-clock CLOCK -reference_pin PIN' for the top's register nearest
+# its mean; ties go to the first name in order
+proc top_at_mean_arrival {clock_name} {
+  global reference_pins
+  set arrivals [top_register_arrivals $clock_name]
+  set sum 0.0
+  foreach item $arrivals {
+    set sum [expr {$sum + [lindex $item 1]}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  set ranked [lmap item $arrivals {
+    list [expr {abs([lindex $item 1] - $mean)}] [get_full_name [lindex $item 0]] [lindex $item 0] [lindex $item 1]
+  }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin time
+  dict set reference_pins $clock_name [list $label $time $mean [llength $arrivals]]
+  return [list -clock $clock_name -reference_pin $pin]
+}
+
+set reference_pins {}
+set file [open [dict get $inputs PFB_SDC]]
+set sdc_text [read $file]
+close $file
+set calls [regexp -all {\m(at_mean_arrival|mean_clock_arrival)\M} $sdc_text]
+set flat_sdc_text [regsub -all {\mat_mean_arrival\M} $sdc_text top_at_mean_arrival]
+set flat_sdc_text [regsub -all {\mmean_clock_arrival\M} $flat_sdc_text top_mean_arrival]
+set flat_sdc $out/flat.sdc
+set file [open $flat_sdc w]
+puts $file "# [dict get $inputs PFB_SDC], its $calls port budget references answered over the top's own registers (written by scripts/flat_timing.tcl)"
+puts -nonewline $file $flat_sdc_text
+close $file
+
 set ::clock_tree_built 1
-if {[catch {captured {read_sdc [dict get $inputs PFB_SDC]}} messages]} {
+if {[catch {captured {read_sdc $flat_sdc}} messages]} {
   fail "the SDC stopped: $messages"
   finish
 }
@@ -436,13 +554,14 @@ foreach clock $clocks {
   if {[llength $means]} {
     puts "flat_timing: mean arrival of $name at the registers: [join $means {, }]"
   }
-  if {[dict exists $sums top,count] && [dict exists $sums slices,count] && $name in $referenced} {
-    set top_mean [expr {[dict get $sums top,sum] / [dict get $sums top,count]}]
-    set all_mean [expr {([dict get $sums top,sum] + [dict get $sums slices,sum])
-                        / ([dict get $sums top,count] + [dict get $sums slices,count])}]
-    note "port budgets on $name count from the mean over all registers ([format %.3f $all_mean] ns at $corner),\
-      not the top's own ([format %.3f $top_mean] ns), so inputs get [format %.3f [expr {$all_mean - $top_mean}]] ns\
-      less than in sign-off of the top and outputs as much more"
+  if {$name in $referenced} {
+    if {![dict exists $reference_pins $name]} {
+      fail "the SDC names $name for port budgets, and no reference pin was chosen for it"
+      continue
+    }
+    lassign [dict get $reference_pins $name] label time mean count
+    puts "flat_timing: port budgets on $name from $label at [format %.3f $time] ns\
+      (the mean of the top's $count registers: [format %.3f $mean] ns)"
   }
 }
 

@@ -31,19 +31,28 @@ FLAT_STAGE       := 5_1_grt
 FLAT_TOP_SPEF    ?= $(FLAT_OUT)/inputs/pfb_top.spef
 FLAT_SLICE_SPEF  ?= $(FLAT_OUT)/inputs/pfb_slice.spef
 FLAT_WRITE_SPEF   = PFB_SPEF=$(FLAT_OUT)/inputs/pfb_$(1).spef
-else
-FLAT_OUT         ?= $(FLAT_WORK)
-FLAT_STAGE       := 6_final
-FLAT_TOP_SPEF    ?= $(TOP_RESULTS)/6_final.spef
-FLAT_SLICE_SPEF  ?= $(SLICE_RESULTS)/6_final.spef
-FLAT_WRITE_SPEF   =
-endif
-FLAT_TOP_NETLIST     ?= $(FLAT_OUT)/inputs/pfb_top.v
-FLAT_SLICE_NETLIST   ?= $(FLAT_OUT)/inputs/pfb_slice.v
 FLAT_TOP_SPEF_slow   ?= $(FLAT_TOP_SPEF)
 FLAT_TOP_SPEF_fast   ?= $(FLAT_TOP_SPEF)
 FLAT_SLICE_SPEF_slow ?= $(FLAT_SLICE_SPEF)
 FLAT_SLICE_SPEF_fast ?= $(FLAT_SLICE_SPEF)
+else
+# The final run reads each level's sign-off extraction at the corner's RC
+# (maximum at slow, minimum at fast); the flow's own SPEF is one nominal
+# extraction, on which a slice output path read 0.4 ns better at slow
+# (top-final-23 with slice-final-17). flat-inputs checks that the sign-off
+# runs are of the databases whose netlists it writes.
+FLAT_OUT         ?= $(FLAT_WORK)
+FLAT_STAGE       := 6_final
+FLAT_TOP_SIGNOFF   ?= build/signoff/pfb_top
+FLAT_SLICE_SIGNOFF ?= build/signoff/pfb_slice
+FLAT_TOP_SPEF_slow   ?= $(FLAT_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_fast   ?= $(FLAT_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+FLAT_SLICE_SPEF_slow ?= $(FLAT_SLICE_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+FLAT_SLICE_SPEF_fast ?= $(FLAT_SLICE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+FLAT_WRITE_SPEF   =
+endif
+FLAT_TOP_NETLIST     ?= $(FLAT_OUT)/inputs/pfb_top.v
+FLAT_SLICE_NETLIST   ?= $(FLAT_OUT)/inputs/pfb_slice.v
 
 # The parasitics estimate links the top's slices through their Liberty view
 FLAT_WRITE_LIBS = $(FLAT_LIBS_slow) $(SLICE_VIEWS)/pfb_slice_slow.lib
@@ -57,18 +66,31 @@ PFB_DB=$(2)/$(FLAT_STAGE).odb PFB_NETLIST=$(FLAT_OUT)/inputs/pfb_$(1).v $(call F
   > $(FLAT_OUT)/inputs/pfb_$(1).log 2>&1 || { echo "flat timing: no $(1) netlist"; tail -3 $(FLAT_OUT)/inputs/pfb_$(1).log; }
 endef
 
+# The sign-off extraction must be of the database that gives the netlist:
+# $(call flat_same,SIGNOFF,RESULTS,DIR) leaves a mismatch note in DIR, the
+# inputs folder, which each session then fails on.
+define flat_same
+rm -f $(3)/mismatch_$(notdir $(1)); \
+python3 scripts/signoff_input.py $(1) $(2)/$(FLAT_STAGE).odb > $(3)/mismatch.new \
+  && rm $(3)/mismatch.new || { cat $(3)/mismatch.new; mv $(3)/mismatch.new $(3)/mismatch_$(notdir $(1)); }
+endef
+
 .PHONY: flat-inputs
 flat-inputs:
 	@mkdir -p $(FLAT_OUT)/inputs
 	@$(call flat_write,slice,$(SLICE_RESULTS))
 	@$(call flat_write,top,$(TOP_RESULTS))
+ifneq ($(FLAT_ESTIMATE),1)
+	@$(call flat_same,$(FLAT_SLICE_SIGNOFF),$(SLICE_RESULTS),$(FLAT_OUT)/inputs)
+	@$(call flat_same,$(FLAT_TOP_SIGNOFF),$(TOP_RESULTS),$(FLAT_OUT)/inputs)
+endif
 
 # One session: $(call flat_session,MODE,CORNER,OUT,extra settings)
 define flat_session
 mkdir -p $(3) && rm -f $(3)/summary.txt && \
 PFB_MODE=$(1) PFB_CORNER=$(2) PFB_OUT=$(3) PFB_ESTIMATE=$(FLAT_ESTIMATE) PFB_LIMITS="$(FLAT_LIMITS)" \
   PFB_LIBS="$(FLAT_LIBS_$(2))" PFB_SDC=constraints/pfb_top_$(1).sdc \
-  PFB_TOP_NETLIST=$(FLAT_TOP_NETLIST) PFB_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  PFB_TOP_NETLIST=$(FLAT_TOP_NETLIST) PFB_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) PFB_MISMATCH_DIR=$(FLAT_OUT)/inputs \
   PFB_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) PFB_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(2)) \
   env $(4) timeout 1800 $(FLAT_STA) scripts/flat_timing.tcl > $(3)/flat.log 2>&1
 endef
@@ -100,7 +122,7 @@ flat-timing: flat-inputs
 	   echo; cat $(FLAT_LOGS) 2>/dev/null | grep '^note: ' | sort -u; } > $(FLAT_OUT)/summary.txt
 	@rm -f $(FLAT_OUT)/rows.txt
 	@cat $(FLAT_OUT)/summary.txt
-	@if awk '!/^#/ && $$1 != "mode" && $$4 != "PASS" {bad = 1} END {exit !bad}' $(FLAT_OUT)/summary.txt; then \
+	@if awk '!/^#/ && !/^note: / && NF > 0 && $$1 != "mode" && $$4 != "PASS" {bad = 1} END {exit !bad}' $(FLAT_OUT)/summary.txt; then \
 	  echo "flat timing: failed"; exit 1; fi
 	@echo "flat timing: passed"
 
@@ -109,7 +131,9 @@ flat-timing: flat-inputs
 # its own way, which the good session must not show: a period cut to 3 ns
 # must read a WNS at least 4 ns worse, a slice SPEF of the clock net alone
 # must leave at least 1,000 more drivers without parasitics, and a missing
-# file or slice module, or a limits line that can't be read, must be named.
+# file or slice module, a limits line that can't be read, a sign-off run of
+# another database, or a port budget against a clock that reaches no
+# register of the top, must be named.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
 
 flat-timing-selftest: flat-inputs
@@ -119,13 +143,20 @@ flat-timing-selftest: flat-inputs
 	@$(call flat_session,func,slow,$(FLAT_SELFTEST)/good); \
 	  grep -q '^flat_timing: setup ' $(FLAT_SELFTEST)/good/flat.log \
 	  || { echo "good: the session did not reach the timing checks"; tail -5 $(FLAT_SELFTEST)/good/flat.log; exit 1; }
-	@for fault in short_period clock_only_spef no_slice missing_file bad_limits; do \
+	@sed 's/^set axi_outside \[at_mean_arrival axi_clk_a\]$$/create_clock -name axi_virtual -period 15.036\nset axi_outside [at_mean_arrival axi_virtual]/' \
+	  constraints/pfb_top_func.sdc > $(FLAT_SELFTEST)/virtual_reference.sdc
+	@grep -q 'at_mean_arrival axi_virtual' $(FLAT_SELFTEST)/virtual_reference.sdc || { echo "virtual_reference: no change"; exit 1; }
+	@mkdir -p $(FLAT_SELFTEST)/other_signoff_inputs
+	@$(call flat_same,$(FLAT_SLICE_SIGNOFF),$(TOP_RESULTS),$(FLAT_SELFTEST)/other_signoff_inputs) > /dev/null
+	@for fault in short_period clock_only_spef no_slice missing_file bad_limits other_signoff virtual_reference; do \
 	  case $$fault in \
 	    short_period) extra="PFB_SDC=$(FLAT_SELFTEST)/short_period.sdc" ;; \
 	    clock_only_spef) extra="PFB_SLICE_SPEF=tests/cases/flat/clock_only.spef" ;; \
 	    no_slice) extra="PFB_SLICE_NETLIST=tests/cases/flat/no_slice.v" ;; \
 	    missing_file) extra="PFB_TOP_SPEF=$(FLAT_SELFTEST)/missing.spef" ;; \
 	    bad_limits) extra="PFB_LIMITS=tests/cases/flat/bad_limits.toml" ;; \
+	    other_signoff) extra="PFB_MISMATCH_DIR=$(FLAT_SELFTEST)/other_signoff_inputs" ;; \
+	    virtual_reference) extra="PFB_SDC=$(FLAT_SELFTEST)/virtual_reference.sdc" ;; \
 	  esac; \
 	  if $(call flat_session,func,slow,$(FLAT_SELFTEST)/$$fault,$$extra); then \
 	    echo "$$fault: the check passed a bad input"; exit 1; fi; \
@@ -150,6 +181,12 @@ flat-timing-selftest: flat-inputs
 	        || { echo "$$fault: failed for another reason"; tail -3 $$log; exit 1; } ;; \
 	    bad_limits) \
 	      grep -q '^FAIL: .*bad_limits.toml:6: line not read' $$log \
+	        || { echo "$$fault: failed for another reason"; tail -3 $$log; exit 1; } ;; \
+	    other_signoff) \
+	      grep -q '^FAIL: the sign-off run in .* is not of .*$(FLAT_STAGE).odb' $$log \
+	        || { echo "$$fault: failed for another reason"; tail -3 $$log; exit 1; } ;; \
+	    virtual_reference) \
+	      grep -q '^FAIL: the SDC stopped: .*axi_virtual is a virtual clock and reaches no register of the top' $$log \
 	        || { echo "$$fault: failed for another reason"; tail -3 $$log; exit 1; } ;; \
 	  esac; \
 	  echo "$$fault: fails as it must"; \
