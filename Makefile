@@ -315,20 +315,26 @@ pictures:
 	klayout -zz -r flow/common/gds_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd image=doc/images/pfb_top_final.png
 
 # Sign-off
-# Both levels from their sources to GDS, the sign-off runs (the slice's
-# first, since the top's reads it), the hand-off views and the project's
-# own checks of what sign-off does not measure. It takes hours and runs
-# outside CI. Every check runs; the target fails at the end if any failed.
+# Both levels from their sources to GDS, the sign-off runs, the hand-off
+# views and the project's own checks of what sign-off does not measure. The
+# slice's sign-off run comes before the top's views, which read its
+# extraction of each corner, and the top's run reads the slice's. It takes
+# hours and runs outside CI. Every check runs; the target fails at the end
+# if any failed.
 SIGNOFF_OWN := check-tmr-final-slice check-tmr-final-top check-domains check-utilisation \
                check-em check-trunk flat-timing netlist-sim \
                check-tmr-selftest checks-selftest netlist-selftest flat-timing-selftest
 
 signoff:
 	$(MAKE) slice-final $(SLICE_WORK)/signoff/final.gds
+	-$(MAKE) signoff-slice
 	$(MAKE) top-views
 	$(MAKE) top-final $(TOP_WORK)/signoff/final.gds
-	$(MAKE) -k signoff-runs handoff $(SIGNOFF_OWN)
+	$(MAKE) -k signoff-top handoff $(SIGNOFF_OWN)
 
-signoff-runs:
-	-signoff run signoff/pfb_slice.toml
+.PHONY: signoff-slice signoff-top
+signoff-runs: signoff-slice signoff-top
+signoff-slice:
+	signoff run signoff/pfb_slice.toml
+signoff-top:
 	signoff run signoff/pfb_top.toml

@@ -27,6 +27,20 @@ VIEW_LIBS_slow := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_S
 VIEW_LIBS_typ := $(TOP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(TOP_SRAM_2P)_typ_1p20V_25C.lib
 VIEW_LIBS_fast := $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_SRAM_2P)_fast_1p32V_m55C.lib
 VIEW_THREADS ?= 4
+# A routed slice's views read its sign-off extraction, one corner each; the
+# sign-off run must be of the same database (checked by the slow session's rule)
+SLICE_VIEW_SIGNOFF ?= $(CURDIR)/build/signoff/pfb_slice
+SLICE_VIEW_ROUTED = $(filter %/6_final.odb,$(SLICE_VIEW_SOURCE))
+VIEW_SPEF_slow := $(SLICE_VIEW_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+VIEW_SPEF_typ := $(SLICE_VIEW_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+VIEW_SPEF_fast := $(SLICE_VIEW_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+# Transition of the top's clock at the slices' clk pins, the mean of the four
+# pins on the top's sign-off extraction of top-final-23 (slow 0.534 to 0.558,
+# typ 0.357 to 0.395, fast 0.251 to 0.307 ns); integration notes, section
+# Clock
+VIEW_CLOCK_SLEW_slow := 0.542
+VIEW_CLOCK_SLEW_typ := 0.371
+VIEW_CLOCK_SLEW_fast := 0.272
 SLICE_VIEW_RUN = PLATFORM_DIR=$(TOP_PLATFORM) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(SLICE_VIEWS) \
                  VIEW_SDC=$(SLICE_VIEWS)/pfb_slice_views.sdc \
                  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
@@ -43,21 +57,37 @@ $(SLICE_VIEWS)/pfb_slice_views.sdc: constraints/pfb_slice_func.sdc
 	@if grep -n 'set_driving_cell.*clk' $@; then echo "$@ still drives clk"; rm $@; exit 1; fi
 
 $(SLICE_VIEWS)/inputs.sum: STAMP_FILES = $(SLICE_VIEW_SOURCE) $(SLICE_VIEWS)/pfb_slice_views.sdc \
-                                         flow/pfb_top/slice_views.tcl
-$(SLICE_VIEWS)/inputs.sum: STAMP_CONFIG = true
+                                         flow/pfb_top/slice_views.tcl \
+                                         $(if $(SLICE_VIEW_ROUTED),$(VIEW_SPEF_slow) $(VIEW_SPEF_typ) $(VIEW_SPEF_fast))
+$(SLICE_VIEWS)/inputs.sum: STAMP_CONFIG = echo clock slew $(VIEW_CLOCK_SLEW_slow) $(VIEW_CLOCK_SLEW_typ) $(VIEW_CLOCK_SLEW_fast)
 $(SLICE_VIEWS)/inputs.sum: $(SLICE_VIEWS)/pfb_slice_views.sdc
 
 $(SLICE_VIEWS)/pfb_slice.lef $(SLICE_VIEWS)/pfb_slice_slow.lib &: $(SLICE_VIEWS)/inputs.sum
 	@test -n "$(SLICE_VIEW_SOURCE)" || { echo "no slice database in $(SLICE_RESULTS)"; exit 1; }
+	@if [ -n "$(SLICE_VIEW_ROUTED)" ]; then python3 scripts/signoff_input.py $(SLICE_VIEW_SIGNOFF) $(SLICE_VIEW_SOURCE); fi
 	@mkdir -p $(SLICE_VIEWS)/logs
-	VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_LEF=1 $(SLICE_VIEW_RUN) > $(SLICE_VIEWS)/logs/slow.log 2>&1 \
+	VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_SPEF=$(VIEW_SPEF_slow) VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_slow) VIEW_LEF=1 $(SLICE_VIEW_RUN) > $(SLICE_VIEWS)/logs/slow.log 2>&1 \
 	  || { tail -20 $(SLICE_VIEWS)/logs/slow.log; exit 1; }
 	@grep FLW-0041 $(SLICE_VIEWS)/logs/slow.log
 
 $(SLICE_VIEWS)/pfb_slice_%.lib: $(SLICE_VIEWS)/pfb_slice_slow.lib
-	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" $(SLICE_VIEW_RUN) > $(SLICE_VIEWS)/logs/$*.log 2>&1 \
+	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$(VIEW_SPEF_$*) VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_$*) $(SLICE_VIEW_RUN) > $(SLICE_VIEWS)/logs/$*.log 2>&1 \
 	  || { tail -20 $(SLICE_VIEWS)/logs/$*.log; exit 1; }
 	@grep FLW-0041 $(SLICE_VIEWS)/logs/$*.log
+
+# Self-test of the clk pin's opening: with the opening grown to 1 um around
+# the pin, another net's metal lies in it (net17350 on slice-final-17), and
+# the view step must stop on it
+.PHONY: slice-views-selftest
+slice-views-selftest: $(SLICE_VIEWS)/pfb_slice_views.sdc
+	@mkdir -p $(SLICE_VIEWS)/selftest
+	@if VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_SPEF=$(VIEW_SPEF_slow) VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_slow) \
+	    VIEW_LEF=1 VIEW_PIN_SPACING=1.0 $(subst VIEW_DIR=$(SLICE_VIEWS),VIEW_DIR=$(SLICE_VIEWS)/selftest,$(SLICE_VIEW_RUN)) \
+	    > $(SLICE_VIEWS)/selftest/wide_opening.log 2>&1; then \
+	  echo "wide_opening: the view step passed an opening with another net's metal in it"; exit 1; fi
+	@grep -q 'FLW-0156' $(SLICE_VIEWS)/selftest/wide_opening.log \
+	  || { echo "wide_opening: failed for another reason"; tail -3 $(SLICE_VIEWS)/selftest/wide_opening.log; exit 1; }
+	@echo "wide_opening: fails as it must"
 
 # The slice's GDS, for the top's stream-out and sign-off, comes only from a
 # routed slice
