@@ -136,18 +136,27 @@ utl::info FLW 92 "$violations router violations on [llength $names] nets,\
 # The trunk rule doubles the width, to 0.40 um on Metal4, and the slice's
 # clk pin is 0.28 um wide. On top-final-15 sign-off's routing check found
 # the wire of clock_branch_east_out overlapping the slice's obstruction
-# beside the pin of u_slice_ne and u_slice_se (6 shorts, where the router
-# had reported none). The nets that end on a slice's clk pin take the
-# default rule here and are routed again.
+# beside the pin of u_slice_ne and u_slice_se (6 shorts), and top runs 15d
+# to 24 routed the nets that end on a slice's clk pin on the default rule.
+# The slice view now gives the pin the first 0.5 um of the slice's own
+# trunk wire and opens its obstruction by the rule's spacing (slice views,
+# clk pin opening), so the branches keep the trunk rule. A branch found
+# without it, as in a database of those runs, gets it and is routed again.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  utl::error FLW 141 "no clock_trunk rule in the database"
+}
 set branches {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "pfb_slice"} continue
   set net [[$inst findITerm clk] getNet]
-  $net setNonDefaultRule NULL
-  lappend branches [$net getName]
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    $net setNonDefaultRule $trunk_rule
+    lappend branches [$net getName]
+  }
 }
 set branches [lsort -unique $branches]
-utl::info FLW 93 "default rule on the [llength $branches] slice clock branch nets,\
+utl::info FLW 93 "trunk rule given to [llength $branches] slice clock branch nets,\
  [pfb::clear_wires $branches] of them routed again"
 global_route -end_incremental
 
