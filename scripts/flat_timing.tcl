@@ -430,14 +430,18 @@ proc top_register_arrivals {clock_name} {
   return $found
 }
 
-proc top_mean_arrival {clock_name} {
-  global reference_pins
-  set arrivals [top_register_arrivals $clock_name]
+proc top_mean {arrivals} {
   set sum 0.0
   foreach item $arrivals {
     set sum [expr {$sum + [lindex $item 1]}]
   }
-  set mean [expr {$sum / [llength $arrivals]}]
+  return [expr {$sum / [llength $arrivals]}]
+}
+
+proc top_mean_arrival {clock_name} {
+  global reference_pins
+  set arrivals [top_register_arrivals $clock_name]
+  set mean [top_mean $arrivals]
   if {![dict exists $reference_pins $clock_name]} {
     dict set reference_pins $clock_name [list "the mean" $mean $mean [llength $arrivals]]
   }
@@ -449,11 +453,7 @@ proc top_mean_arrival {clock_name} {
 proc top_at_mean_arrival {clock_name} {
   global reference_pins
   set arrivals [top_register_arrivals $clock_name]
-  set sum 0.0
-  foreach item $arrivals {
-    set sum [expr {$sum + [lindex $item 1]}]
-  }
-  set mean [expr {$sum / [llength $arrivals]}]
+  set mean [top_mean $arrivals]
   set ranked [lmap item $arrivals {
     list [expr {abs([lindex $item 1] - $mean)}] [get_full_name [lindex $item 0]] [lindex $item 0] [lindex $item 1]
   }]

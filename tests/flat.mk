@@ -153,10 +153,14 @@ flat-timing-selftest: flat-inputs
 	    short_period) extra="PFB_SDC=$(FLAT_SELFTEST)/short_period.sdc" ;; \
 	    clock_only_spef) extra="PFB_SLICE_SPEF=tests/cases/flat/clock_only.spef" ;; \
 	    no_slice) extra="PFB_SLICE_NETLIST=tests/cases/flat/no_slice.v" ;; \
-	    missing_file) extra="PFB_TOP_SPEF=$(FLAT_SELFTEST)/missing.spef" ;; \
-	    bad_limits) extra="PFB_LIMITS=tests/cases/flat/bad_limits.toml" ;; \
-	    other_signoff) extra="PFB_MISMATCH_DIR=$(FLAT_SELFTEST)/other_signoff_inputs" ;; \
-	    virtual_reference) extra="PFB_SDC=$(FLAT_SELFTEST)/virtual_reference.sdc" ;; \
+	    missing_file) extra="PFB_TOP_SPEF=$(FLAT_SELFTEST)/missing.spef"; \
+	      expect='^FAIL: missing file .*missing.spef' ;; \
+	    bad_limits) extra="PFB_LIMITS=tests/cases/flat/bad_limits.toml"; \
+	      expect='^FAIL: .*bad_limits.toml:6: line not read' ;; \
+	    other_signoff) extra="PFB_MISMATCH_DIR=$(FLAT_SELFTEST)/other_signoff_inputs"; \
+	      expect='^FAIL: the sign-off run in .* is not of .*$(FLAT_STAGE).odb' ;; \
+	    virtual_reference) extra="PFB_SDC=$(FLAT_SELFTEST)/virtual_reference.sdc"; \
+	      expect='^FAIL: the SDC stopped: .*axi_virtual is a virtual clock and reaches no register of the top' ;; \
 	  esac; \
 	  if $(call flat_session,func,slow,$(FLAT_SELFTEST)/$$fault,$$extra); then \
 	    echo "$$fault: the check passed a bad input"; exit 1; fi; \
@@ -176,17 +180,8 @@ flat-timing-selftest: flat-inputs
 	    no_slice) \
 	      grep -q '^FAIL: 4 unlinked instances' $$log && ! grep -q '^FAIL: .*unlinked' $(FLAT_SELFTEST)/good/flat.log \
 	        || { echo "$$fault: failed for another reason"; tail -3 $$log; exit 1; } ;; \
-	    missing_file) \
-	      grep -q '^FAIL: missing file .*missing.spef' $$log \
-	        || { echo "$$fault: failed for another reason"; tail -3 $$log; exit 1; } ;; \
-	    bad_limits) \
-	      grep -q '^FAIL: .*bad_limits.toml:6: line not read' $$log \
-	        || { echo "$$fault: failed for another reason"; tail -3 $$log; exit 1; } ;; \
-	    other_signoff) \
-	      grep -q '^FAIL: the sign-off run in .* is not of .*$(FLAT_STAGE).odb' $$log \
-	        || { echo "$$fault: failed for another reason"; tail -3 $$log; exit 1; } ;; \
-	    virtual_reference) \
-	      grep -q '^FAIL: the SDC stopped: .*axi_virtual is a virtual clock and reaches no register of the top' $$log \
+	    *) \
+	      grep -q "$$expect" $$log \
 	        || { echo "$$fault: failed for another reason"; tail -3 $$log; exit 1; } ;; \
 	  esac; \
 	  echo "$$fault: fails as it must"; \
