@@ -101,3 +101,8 @@ top-final-20,pfb_top,7cde7b8,final,-0.063,-0.11,0.067,,0,31143,501950,,"repair r
 top-final-21,pfb_top,4cea773,final,-0.094,-0.10,0.072,,0,31143,502060,,"second repair round on top-final-20 (4 clock leaf buffers moved to their flops, no delay cells as repair buffers); signoff run --out of its own, not recorded: electrical, clocks, antenna pass (rows left stale: FAIL), setup -0.094 ns on 2 endpoints through an o21ai_1 at 1.69 ns slew and a hold buffer; see top-route-20.rst"
 top-final-22,pfb_top,8d4f877,final,-0.072,-0.07,0.072,,0,31143,502226,,"third repair round on top-final-21 (weak-driver step after the sizing, which buffered nothing); signoff run --record: SIGNOFF OPEN, 29 pass, setup -0.072 ns on 1 endpoint (register map b into c through an o21ai_1), hold +0.072 ns, electrical, clocks (121.7 ps), antenna, routing, DRC, LVS pass, IR 0.62% / 0.68%, power 307.0 mW; flat -0.094 ns (5 endpoints); EM 2 slice straps on sign-off's currents (own model with the slices flattened passes); TMR regions 1,499; see top-route-20.rst"
 top-final-23,pfb_top,1b4cd57,final,0.105,0,0.072,,0,31143,502603,,"fourth repair round on top-final-22 (the weak-driver step ahead of the sizing: 8 drivers buffered, among them the o21ai_1 of the last failing path); signoff run --record: SIGNOFF PASS, 30 checks (setup +0.105 ns, hold +0.072 ns, electrical, clocks 126.1 ps, antenna, routing, DRC main rules, LVS, IR 0.62% / 0.68%, power 307.0 mW); own checks: flat -0.091 ns (2 endpoints, out_ready), EM 2 slice straps on sign-off's currents (the flattened own model passes), trunk branches on the default rule, TMR regions 1,499; domains and flat TMR netlist pass; see top-route-20.rst"
+top-final-23v,pfb_top,e97fa5a,final,-0.175,-0.29,0.072,,,31143,,,top-final-23's database timed by sign-off (--only timing) on slice views written from the slice's sign-off extraction with the top's clk transition at each corner; the old views had given +0.105 ns; flat timing on sign-off's extraction -0.117 ns on the same slice-to-top path; see top-route-24.rst
+top-trial-tmr1,pfb_top,e97fa5a,groute,-1.037,-16.27,,24,,,,,"trial, not in the flow: each slice output buffer inside the region of the copy its pin carries, placement to global route from run 20's global placement; TMR region failures 1,286 (run 20's global route 1,384); see top-route-24.rst"
+top-final-24,pfb_top,e97fa5a,final,0.098,0,0.074,,0,31143,503055,,"two repair rounds (eco.sh) on top-final-23 with the new slice views, second round finished by hand after a Tcl error; signoff run with a configuration of its own (not recorded): SIGNOFF PASS, 31 checks; flat timing passes (+0.058 / +0.069 ns); trunk fails the 2 branches (default rule); TMR regions 1,500 cells; see top-route-24.rst"
+top-groute-25,pfb_top,c4e301b,groute,-0.122,-0.43,0.05,0,,31143,,,"make top-groute from empty on the views of the committed view step (slice-final-17, sign-off extraction per corner, clk transition, clk pin opening); trunk rule on all 8 trunk nets; placed +0.003 ns; see top-route-24.rst"
+top-final-25,pfb_top,c4e301b,final,0.097,0,0.152,,0,31143,498612,,"make top-final from empty, the Makefile's two repair rounds; signoff run --record: SIGNOFF PASS, 30 checks (setup +0.097 ns, hold +0.152 ns, clock slew 62.5 ps, IR 0.64% / 0.71%, power 306.9 mW); flat timing passes (+0.058 / +0.069 ns), trunk check passes, TMR regions 1,384 cells, EM 2 items on sign-off's currents (tool:); see top-route-24.rst"
