@@ -21,6 +21,7 @@ Target                  Script                                             Level
 ``check-utilisation``   ``scripts/check_utilisation.tcl``                  slice
 ``check-em``            ``scripts/check_em.py``                            slice, top and IR budget
 ``check-trunk``         ``scripts/check_trunk.tcl``                        routed slice and top
+``flat-timing``         ``scripts/flat_timing.tcl`` (``tests/flat.mk``)    both levels, routed
 ``checks-selftest``     the three self-tests below                         slice and top floorplans
 ======================  =================================================  ==========================
 
@@ -181,7 +182,7 @@ estimate (35 mW a slice, 152 mW at the top) by area, and every report then
 says it is an estimate.
 
 The figures below come from sign-off's IR runs of slice-final-17 and
-top-final-23 at the peak window (65.6 mW a slice, 307.0 mW at the top with
+top-final-25 at the peak window (65.6 mW a slice, 306.9 mW at the top with
 its slices), with the slices flattened into the top's own model. Currents
 are at 1.25 times that power.
 
@@ -192,16 +193,16 @@ slice       VSS   Metal1 rail (own model)             0.147       0.220      33.
 slice       both  Via1 to Via4 stacks                 0.131       2.000      93.4%    10 cuts
 slice       VSS   Metal5 straps over SRAM ``b``       0.092       2.000      95.4%    2 um wide
 slice       both  TopVia1 arrays                      0.132       2.800      95.3%    4 cuts
-top         VDD   Metal1 rail (own model)             0.203       0.220      7.5%     x 757 to 835 um, y 1,523.34 um
-top         VSS   Metal1 rail (own model)             0.194       0.220      11.8%    x 796 to 874 um, y 1,519.56 um
+top         VDD   Metal1 rail (own model)             0.158       0.220      28.0%    x 1,506 to 1,537 um, y 1,682.10 um
+top         VSS   Metal1 rail (own model)             0.160       0.220      27.1%    x 796 to 874 um, y 1,353.24 um
 top         VSS   TopMetal1 collector bar             39.1        135        71.0%    north bar
 top         VSS   TopVia2 on a slice strap            19.5        30.0       35.1%    6 cuts at x 877 um (sign-off)
 top         VSS   TopMetal2 strap                     62.0        128        51.6%    x 869 to 885 um (sign-off)
-top         VSS   TopMetal2 tap                       136.2       160        14.9%    north, x 867 um (sign-off)
-top, slice  VSS   slice TopVia1 arrays (flattened)    0.940       2.800      66.4%    ``u_slice_nw``, x 877 um
-top, slice  both  slice Metal5 straps (flattened)     0.481       2.000      76.0%    below the north VSS taps
-top, slice  VSS   slice TopMetal1 strap (own model)   2.05        30.0       93.2%    ``u_slice_nw``, x 877 um
-top, slice  VSS   slice TopMetal1 strap (sign-off)    33.63       30.0       -12.1%   ``u_slice_nw``, x 877 um: FAIL
+top         VSS   TopMetal2 tap                       136.1       160        14.9%    north, x 867 um (sign-off)
+top, slice  VSS   slice TopVia1 arrays (flattened)    0.939       2.800      66.5%    ``u_slice_nw``, x 877 um
+top, slice  both  slice Metal5 straps (flattened)     0.480       2.000      76.0%    below the north VSS taps
+top, slice  VSS   slice TopMetal1 strap (own model)   2.04        30.0       93.2%    ``u_slice_nw``, x 877 um
+top, slice  VSS   slice TopMetal1 strap (sign-off)    33.60       30.0       -12.0%   ``u_slice_nw``, x 877 um: FAIL
 top, slice  VSS   slice TopMetal1 strap (sign-off)    30.49       30.0       -1.6%    ``u_slice_ne``, x 2,125 um: FAIL
 ==========  ====  ==================================  ==========  =========  =======  ======================================
 
@@ -213,16 +214,17 @@ well: the slice TopVia1 arrays and Metal5 straps below the taps carry about
 seven and five times what they carry in the slice's own run, and still
 keep 66% and 76% margin. Each slice draws 68.31 mA a rail at 1.25 times,
 and its TopVia1 arrays pass exactly that down. The top's own Metal1 rails
-near store SRAM ``a`` keep the least margin of the passing items (7.5% on
-VDD), in the own model only, since sign-off's solve gives them 0.128 mA.
+keep the least margin of the top's passing items (27.1% on VSS, 28.0% on
+VDD), in the own model; on top-final-23 the rails near store SRAM ``a``
+had kept 7.5%.
 
 IR budget from the same runs (``ir_budget.txt`` of the hand-off):
 
 ====  ========  ======  ======  ==============  ======
 Rail  Slice %   Top %   Sum %   1.25 x sum %    Margin
 ====  ========  ======  ======  ==============  ======
-VDD   0.078     0.617   0.695   0.869           56.6%
-VSS   0.152     0.685   0.837   1.046           47.7%
+VDD   0.078     0.636   0.714   0.892           55.4%
+VSS   0.152     0.714   0.866   1.083           45.8%
 ====  ========  ======  ======  ==============  ======
 
 Self-tests
@@ -294,6 +296,39 @@ slice it also fails unless ``clk`` drives exactly three root buffers. Its
 self-test routes the top's trunk nets alone with the rule, with double
 spacing at the default width, and bare; on the slice of run slice-final-5,
 whose stock tree had one shared root, it fails as it must.
+
+Flat timing across the levels
+-----------------------------
+
+Sign-off times the top with each slice as its Liberty view, so no sign-off
+run sees a path from a slice register through the top into another
+register as one path. ``make flat-timing`` (``tests/flat.mk``,
+``scripts/flat_timing.tcl``) writes both levels' netlists from their final
+databases, links the four slice copies into the top, and times every mode
+at the slow and the fast corner in OpenSTA, one session a mode and corner.
+Each session reads the sign-off extraction of its corner for each level
+(maximum RC at slow, minimum at fast), each slice copy under its own path,
+after a check that both sign-off runs read the databases whose netlists it
+times (``scripts/signoff_input.py``, on the input checksums in each run's
+report). It reads the top's SDC of the mode. The SDC counts every port
+budget from the register clock pin nearest the mean clock arrival; sign-off
+of the top takes that mean over the top's own registers, and in the flat
+netlist the same call would take in the slices' 11,496 registers as well
+(0.42 ns later at slow on top-final-23). The session therefore answers the
+SDC's reference calls over the registers outside the slices, leaving out
+clock gates and the registers of clocks generated inside the tree, and
+prints the pin it chose: on top-final-23 its mean was 2.807 ns at slow,
+where sign-off's was 2.803 ns. A session fails on a setup or hold slack
+below the limits' margins, on a slice copy or cell that does not link, on
+more than 10 loaded drivers without parasitics, on an SDC warning, and on
+anything it cannot read.
+
+Its self-test (``make flat-timing-selftest``) runs one good session and
+seven bad inputs, each of which must fail for its own reason: a period cut
+to 3 ns (a WNS at least 4 ns worse), a slice SPEF of the clock net alone,
+a netlist without the slice module, a missing file, a limits line that
+cannot be read, a sign-off run of another database, and a port budget
+against a virtual clock.
 
 Redundant domains after place and route
 ---------------------------------------
@@ -622,3 +657,43 @@ IR budget              slice-final-17,        pass: VDD 0.869%, VSS 1.046% at 1.
 =====================  =====================  =============================================================
 
 The EM and IR figures use the currents of top-final-23's sign-off IR run.
+
+Routed top of run 25
+--------------------
+
+The own checks on the top of run 25 (top-final-25, recorded), built from
+empty on the views of slice-final-17 that the present view step writes;
+flat timing and the netlist runs pair it with slice-final-17's database and
+netlist:
+
+=====================  =====================  =============================================================
+Check                  Database               Result
+=====================  =====================  =============================================================
+flat timing            both ``6_final``       pass in both modes at both corners on each level's sign-off
+                                              extraction: setup +0.058 ns at slow (a path inside a slice),
+                                              hold +0.069 ns at fast; port budgets from
+                                              ``u_domain_c/u_output/out_data_q[22]`` at 2.933 ns (sign-off's
+                                              mean 2.934 ns)
+scan shift             both ``6_final.v``     pass: 6 chains in the slice, 30 through the
+                                              top and its four slices
+four-state reset       both ``6_final.v``     pass, slice and top
+upset injection        top ``6_final.v``      pass, 14 cases; the output stream (209
+                                              samples), ``axi_phase`` and the register copies equal the
+                                              run without upsets
+domains                top ``6_final``        pass, 1,473 nets
+trunk                  top ``6_final``        pass: all 8 trunk nets at twice the default width and
+                                              spacing, the branches into the slices included (tapered
+                                              for at most 3.78 um at a pin)
+TMR, flat netlist      top ``6_final.v``      pass
+TMR, placement         top ``6_final``        fail, 1,384 cells: 549 in a channel, 817 outside the region
+                                              of their copy, 18 outside the region they serve
+em                     top-final-25 with      fail, 2 of 139,025 items, on sign-off's currents: the slice
+                       the slices flattened   VSS straps on TopMetal1 below the north VSS taps at 33.60 and
+                                              30.49 of 30 mA (own model 2.04 and 1.76 mA); every tap
+                                              passes, least margin 14.9%
+IR budget              slice-final-17,        pass: VDD 0.892%, VSS 1.083% at 1.25 times, against 2%
+                       top-final-25
+=====================  =====================  =============================================================
+
+The EM and IR figures use the currents of top-final-25's sign-off IR run.
+

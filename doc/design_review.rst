@@ -39,9 +39,11 @@ part of it has run, and ``open`` where it has not run yet.
        regions: holding them on the present floorplan cost over 6 ns of
        setup at global route (top runs 10) and was reverted, and the routed
        top of run 9 fails 1,569 cells, before and after its repair on the
-       routed database (top-final-9e); top-final-23 fails 1,499 (556 in a
+       routed database (top-final-9e); top-final-25 fails 1,384 (549 in a
        channel, and the buffers at the slice output pins, which stand at
-       the slice edge). Upset injection on the final netlists passes: slice-final-6
+       the slice edge; placing those in their copy's region cost about
+       0.8 ns at global route for 98 fewer failures, in a trial recorded
+       with top runs 24 and 25). Upset injection on the final netlists passes: slice-final-6
        with top-final-8 (one upset in each domain of each level, counted
        once, output stream unchanged; a double upset fails it), and
        top-final-23 with slice-final-17 (14 cases)
@@ -148,7 +150,7 @@ part of it has run, and ``open`` where it has not run yet.
      - Top IR run and EM check at the peak workload, with drop and current
        per tap.
      - closed for the taps and the drop: sign-off's IR drop at the peak
-       window is 0.62% on VDD and 0.68% on VSS at 307.0 mW (top-final-23),
+       window is 0.64% on VDD and 0.71% on VSS at 306.9 mW (top-final-25),
        and every tap is within its EM limit at 1.25 times in both models
        (least margin 14.9%, the north VSS tap at x 867 um). Up to top-final-8
        the three north VDD taps were pin stubs with no node in sign-off's
@@ -161,9 +163,9 @@ part of it has run, and ``open`` where it has not run yet.
      - Write channels down the channel between NW and NE, read channels down
        the west margin.
      - Top global route with the channel congestion.
-     - partly: the final top's global route kept 11 overflows, which the
-       detailed router cleared (top-groute-20, top-final-23 routes and
-       passes sign-off). The west margin's Metal2 was last measured at 71%
+     - partly: the final top's global route has no overflow (top-groute-25;
+       top-groute-20 kept 11, which the detailed router cleared), and
+       top-final-25 routes and passes sign-off. The west margin's Metal2 was last measured at 71%
        (top-place-1), above the 60% aimed for
    * - R12
      - 56% of the core outside the macros reads about 68% as sign-off's

@@ -16,42 +16,42 @@ The design is described in `doc/`: the specification, the interface document
 and the integration notes for the chip team.
 
 **Both levels pass sign-off; the block is not released.** Slice-final-17
-and top-final-23, the top built on the slice's views, are SIGNOFF PASS,
-recorded in `runs/signoff.csv` (top setup +0.105 ns, hold +0.072 ns, DRC,
-LVS and every other check). The project's own checks of what sign-off does
-not measure still fail on four items, each on the pending list
-(`signoff/pending`) with its best figure:
+and top-final-25, the top built from empty by `make top-final` on the
+slice's views, are SIGNOFF PASS, recorded in `runs/signoff.csv` (top setup
++0.097 ns, hold +0.152 ns, DRC, LVS and every other check). Flat timing
+across both levels and the trunk rule now pass. Two of the project's own
+checks of what sign-off does not measure still fail, each on the pending
+list (`signoff/pending`) with its best figure:
 
-* flat timing across both levels, setup -0.091 ns on 2 endpoints
-  (`out_ready` into domain `a`'s merge pointer), a path that the top's own
-  sign-off run passes;
 * top EM: on sign-off's currents the slices' 4 um VSS straps on TopMetal1
-  below the north VSS taps carry 33.63 and 30.49 mA against 30 mA.
+  below the north VSS taps carry 33.60 and 30.49 mA against 30 mA.
   Sign-off's IR solver joins each slice's supply pin shapes at one node,
   which sends the slice's whole current through the straps nearest a tap;
   our own model with the slices' routed grids flattened in gives them about
   2 mA and passes every item. The item stays open with a `tool:` reason,
   and the flattened model stands in;
-* the clock trunk rule, broken on the two branches into the slices;
-* the TMR region check: 132 antenna diodes of the slice, 1,499 cells at the
+* the TMR region check: 132 antenna diodes of the slice, 1,384 cells at the
   top.
 
 No release run (`make signoff` from a clean checkout) has been made.
 
 ![pfb_slice routed: the GDS of slice-final-17](doc/images/pfb_slice_final.png)
 
-![pfb_top routed, with its four slices: the GDS of top-final-23](doc/images/pfb_top_final.png)
+![pfb_top routed, with its four slices: the GDS of top-final-25](doc/images/pfb_top_final.png)
 
 ## Results
 
 Each figure comes from the run named; `runs/runs.csv` gives each run's
-commit and `runs/` its record. Slice-final-17 and top-final-23 are the
+commit and `runs/` its record. Slice-final-17 and top-final-25 are the
 levels' last whole sign-off runs, recorded in `runs/signoff.csv`;
-top-final-23 was built on the views of slice-final-17, and the hand-off
-(`make handoff`) ships the two together. Top-final-23 is top run 20's
-placement and routes after four rounds of the repair stage on the routed
-database, each with the stage as committed at the time; the Makefile runs
-two (runs/top-route-20.rst). Slice-final-17 is slice run 13's
+top-final-25 was built from an empty work folder by `make top-views`,
+`top-groute` and `top-final` (the Makefile's two repair rounds) on the
+views of slice-final-17, and the hand-off (`make handoff`) ships the two
+together (runs/top-route-24.rst). The views of each corner are written on
+the slice's sign-off extraction of that corner, with the clock transition
+that the top brings to the slice's clk pin; views on the flow's nominal
+extraction with an ideal edge had let the top pass a slice-to-top path
+that flat timing fails by 0.117 ns. Slice-final-17 is slice run 13's
 placement and routes after the two-round repair stage on the routed
 database (46 resized cells and one buffer, 159 nets routed again; runs/
 slice-route-15.rst). Since top-final-8 the RTL changed for timing, each
@@ -72,28 +72,29 @@ capacitance.
 | Slice hold WNS, sign-off, func and shift | 0 | +0.062 ns at fast (slow +0.222, typ +0.117) | slice-final-17 |
 | Slice slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 (slice-final-14: 0 / 2) | slice-final-17 |
 | Slice router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | slice-final-17 |
-| Top setup WNS / TNS, sign-off | 0 | +0.105 / 0 ns (typ +1.619, fast +2.411; shift +1.348); top-final-19: -0.790 / -16.9 over 89 endpoints | top-final-23 |
-| Top hold WNS, sign-off, func and shift | 0 | +0.072 ns at fast in func, +0.150 in shift (top-final-18: -0.060 ns) | top-final-23 |
-| Top clock slew at typ, sign-off | 150 ps | 126.1 ps (top-final-19: 281.8 ps on one leaf across store SRAM `b`) | top-final-23 |
-| Top slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 (top-final-19: 17 / 5) | top-final-23 |
-| Top routing and antennas, sign-off | none | pass, pass (top-final-19: 1 antenna net) | top-final-23 |
-| Top DRC (main rules; density not checked), LVS | none | pass, pass | top-final-23 |
-| Flat setup / hold across both levels (own script) | 0 | setup -0.091 ns at slow (2 endpoints, `out_ready` into domain `a`'s merge pointer), hold +0.034 ns at fast; top-final-19: -0.536 ns | top-final-23 with slice-final-17 |
-| Global route overflow, slice / top | none | 0 / 11 (left to the detailed router) | slice-groute-13, top-groute-20 |
+| Top setup WNS / TNS, sign-off | 0 | +0.097 / 0 ns (typ +1.581, fast +2.311; shift +1.342); top-final-23 on the present slice views: -0.175 ns | top-final-25 |
+| Top hold WNS, sign-off, func and shift | 0 | +0.152 ns at fast in func and in shift (top-final-18: -0.060 ns) | top-final-25 |
+| Top clock slew at typ, sign-off | 150 ps | 62.5 ps (top-final-19: 281.8 ps on one leaf across store SRAM `b`) | top-final-25 |
+| Top slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 (top-final-19: 17 / 5) | top-final-25 |
+| Top routing and antennas, sign-off | none | pass, pass (top-final-19: 1 antenna net) | top-final-25 |
+| Top DRC (main rules; density not checked), LVS | none | pass, pass | top-final-25 |
+| Flat setup / hold across both levels (own script, each level's sign-off extraction) | 0 | setup +0.058 ns at slow (inside a slice), hold +0.069 ns at fast, both modes; top-final-23: -0.117 ns on a slice-to-top path | top-final-25 with slice-final-17 |
+| Clock trunk at double width and spacing (own script) | every trunk net | all 8, the branches into the slices included (top-final-23: the two branches on the default rule) | top-final-25 |
+| Global route overflow, slice / top | none | 0 / 0 | slice-groute-13, top-groute-25 |
 | Slice cells (synthesis, with buffers) | plan 55,000; ceiling 110,000 | 51,809 | slice-final-17 |
-| Top cells (synthesis, with buffers) | plan 30,000; ceiling 60,000 | 31,143 | top-final-23 |
+| Top cells (synthesis, with buffers) | plan 30,000; ceiling 60,000 | 31,143 | top-final-25 |
 | Slice utilisation (cells over core outside SRAMs) | 56% +/- 2 on the final database | 55.51% | slice-final-17 |
 | Slice outline, aspect | at most 1,648,300 um2 | 1,452.00 x 1,077.30 um (1,564,200 um2), 1.35 | slice floorplan |
 | Top outline | | 3,004.32 x 2,812.32 um | top floorplan |
 | Channel between slice columns | at most 30 um | 29.76 um | top floorplan |
-| Power at the peak window, slice / top | | 65.6 mW / 307.0 mW (the slices' pins 275.7 of the 319.8 mA a rail at 1.25 x) | slice-final-17, top-final-23 |
-| IR drop per rail, slice / top | 0.6% / 1.0% | slice VDD 0.08%, VSS 0.15%; top VDD 0.62%, VSS 0.68% | slice-final-17, top-final-23 |
-| IR drop of both levels at 1.25 x power | 2% | VDD 0.869%, VSS 1.046% (own check) | slice-final-17 with top-final-23 |
-| EM at 1.25 x current against half the DC limit | positive margin on every strap and via | slice: all 21,943 items pass, least margin 33.2% (a VSS Metal1 rail); top with the slices flattened in: 2 of 139,025 fail on sign-off's currents, the slice VSS straps on TopMetal1 below the north VSS taps at 33.63 and 30.49 of 30 mA (own model 2.05 and 1.76 mA); taps at most 136.2 of 160 mA | check_em on slice-final-17, top-final-23 |
+| Power at the peak window, slice / top | | 65.6 mW / 306.9 mW (the slices 273.3 of the 319.7 mA a rail at 1.25 x) | slice-final-17, top-final-25 |
+| IR drop per rail, slice / top | 0.6% / 1.0% | slice VDD 0.08%, VSS 0.15%; top VDD 0.64%, VSS 0.71% | slice-final-17, top-final-25 |
+| IR drop of both levels at 1.25 x power | 2% | VDD 0.892%, VSS 1.083% (own check) | slice-final-17 with top-final-25 |
+| EM at 1.25 x current against half the DC limit | positive margin on every strap and via | slice: all 21,943 items pass, least margin 33.2% (a VSS Metal1 rail); top with the slices flattened in: 2 of 139,025 fail on sign-off's currents, the slice VSS straps on TopMetal1 below the north VSS taps at 33.60 and 30.49 of 30 mA (own model 2.04 and 1.76 mA); taps at most 136.1 of 160 mA | check_em on slice-final-17, top-final-25 |
 | bench_frame_cycles | at most 256 | 256 | current RTL |
 | Mutants caught, all / control | bars 26 of 30 / 14 of 20 | slice 29 / 16, top 30 / 20 | current RTL, tb/survivors.rst |
 | Line / branch coverage | 90% / 90% | top 100% / 99.0%, slice 100% / 98.1% | current RTL |
-| Sign-off verdict | SIGNOFF PASS | slice PASS (slice-final-17); top PASS (top-final-23) | slice-final-17, top-final-23 |
+| Sign-off verdict | SIGNOFF PASS | slice PASS (slice-final-17); top PASS (top-final-25) | slice-final-17, top-final-25 |
 
 ### Closed
 
@@ -107,7 +108,7 @@ capacitance.
   TMR netlist, EM at the peak window with 33.2% margin at worst.
 * Upset injection, SRAM port collision and four-state reset simulations of
   the project's own, each shown to fail on a bad input. On the netlists of
-  top-final-23 and slice-final-17: scan shift passes (6 chains in the
+  top-final-25 and slice-final-17: scan shift passes (6 chains in the
   slice, 30 through the top), the four-state reset run passes at both
   levels, upset injection passes 14 cases.
 * Constraints per level and mode, `axi_phase` with an output delay whose
@@ -131,27 +132,38 @@ capacitance.
   round after the slice's last legalisation at global route; hold repaired
   at the top in a session with the fast corner alone, after global route
   and again on the repaired routed database (top hold passes, +0.072 ns).
-* The top, signed off: top-final-23 is SIGNOFF PASS (setup +0.105 ns,
-  hold +0.072 ns; electrical, clocks, antennas, routing, DRC and LVS pass):
+* The top, signed off: top-final-25 is SIGNOFF PASS (setup +0.097 ns,
+  hold +0.152 ns; electrical, clocks, antennas, routing, DRC and LVS pass),
+  built from empty by the Makefile's targets (runs/top-route-24.rst):
   a `buf_8` at each slice output pin from placement on, clock leaves kept
   off the far side of the store SRAMs, repair repeaters of `buf_4` and up,
   drivers with no larger size buffered on the extraction, and an antenna
-  round after the last routing (runs/top-route-20.rst). The store SRAMs' rows are cut 4 um from their
-  sides and over their shadows. The top's IR drop at the peak window
-  passes (VDD 0.62%, VSS 0.68%), and the IR budget of both levels is met
-  (own check).
+  round after the last routing (runs/top-route-20.rst). The store SRAMs'
+  rows are cut 4 um from their sides and over their shadows. The top's IR
+  drop at the peak window passes (VDD 0.64%, VSS 0.71%), and the IR budget
+  of both levels is met (own check).
+* Flat timing across both levels passes in both modes at slow and fast on
+  each level's sign-off extraction (top-final-25 with slice-final-17:
+  setup +0.058 ns, hold +0.069 ns), with the port budgets counted from the
+  top's own registers as in the top's sign-off.
+* The clock trunk at double width and double spacing on every trunk net,
+  the branches into the slices' clk pins included (top-final-25).
 * Top grid: taps of 20 um of TopMetal2 over their bars with 90 TopVia2 cuts,
   TopMetal2 over the collector bars; every tap within its EM limit at the
-  peak window (top-final-23, least margin 14.9%).
-* Slice views for the top written one corner a session, from an SDC
-  without the clock's driving cell, with each output pin's driver
-  diffusion in the abstract (the top's router had put up to 48 antenna
-  diodes on a slice output net without it).
+  peak window (top-final-25, least margin 14.9%).
+* Slice views for the top written one corner a session, each on the
+  slice's sign-off extraction of its corner and with the clock transition
+  that the top brings to the slice's clk pin, from an SDC without the
+  clock's driving cell, with each output pin's driver diffusion in the
+  abstract (the top's router had put up to 48 antenna diodes on a slice
+  output net without it), and with the clk pin carrying the first 0.5 um
+  of the slice's own trunk wire in an opening of the obstruction, so that
+  the top's trunk wire lands on it.
 * A repair stage on the routed top (`flow/pfb_top/eco.sh`): extraction as
   sign-off extracts, slew, capacitance and setup repair with the antenna
   diodes off their nets and the drivers of overloaded nets upsized once
   they are back, routing of the changed nets, of the router's last
-  violations and of the slice clock branches, an antenna round, a hold
+  violations, an antenna round, a hold
   repair at the fast corner alone, routing of any net that the extraction
   finds open and an antenna round after that, in two rounds; clock leaf
   buffers far from their flops moved to them, and drivers with no larger
@@ -166,44 +178,39 @@ capacitance.
 
 ### Open
 
-* Flat timing across both levels: setup -0.091 ns at slow on 2 endpoints
-  (`out_ready` into domain `a`'s merge pointer, on the flow's SPEF of each
-  level) with slice-final-17 and top-final-23, a path that the top's
-  sign-off run passes; hold passes. The flat run counts the input budget
-  from a slice register's clock (3.265 ns at slow), since its mean clock
-  arrival takes in the slices' registers, where the top's sign-off run
-  counts from a top register near 2.80 ns.
-* Top-final-23 went through four rounds of the repair stage, each with the
-  stage as it stood; the Makefile runs two, so a clean `make top-final`
-  has not been shown to reach it. The repair session's sizing also read
-  paths 0.16 ns better than sign-off did after routing (run 22), which is
-  not traced.
 * Top EM on sign-off's currents: the slices' 4 um VSS straps on TopMetal1
-  below the north VSS taps at 33.63 and 30.49 mA against 30 mA
-  (top-final-23). Sign-off's IR solver joins each slice's supply pin shapes
+  below the north VSS taps at 33.60 and 30.49 mA against 30 mA
+  (top-final-25). Sign-off's IR solver joins each slice's supply pin shapes
   at one node, so a slice's whole current enters through the straps nearest
   a tap; with the slices' routed grids flattened into our own model the
-  same straps carry 2.05 and 1.76 mA and every item passes. The pending row
+  same straps carry 2.04 and 1.76 mA and every item passes. Sign-off 1.6d's
+  IR run repeated on top-final-23 gave the same currents. The pending row
   gives `tool:` as its reason, and the flattened own model stands in
   (`make check-em-top`).
-* The trunk rule: the repair stage puts the clock branches into the
-  slices' clk pins on the default rule (since top-final-15d, against
-  shorts at the 0.28 um pin inside the slice's obstruction); the trunk
-  check fails them. A wider pin with the obstruction cut back is a slice
-  change.
 * The TMR region check fails 132 antenna diodes of the slice (beside voter
-  inputs of other copies or in a channel) and 1,499 top cells (556 in a
-  channel; the 469 buffers at the slice output pins stand at the slice
-  edge), since the top's flow releases its fences before legalisation;
-  holding them on the present floorplan cost over 6 ns at global route
-  (top run 10). Jumpers in place of diodes, measured at global route,
-  would clear about a third of the slice's.
+  inputs of other copies or in a channel) and 1,384 top cells (549 in a
+  channel, 817 outside the region of their copy; the buffers at the slice
+  output pins stand at the slice edge), since the top's flow releases its
+  fences before legalisation. Holding them on the present floorplan cost
+  over 6 ns at global route (top run 10); each slice output buffer inside
+  its copy's region cost about 0.8 ns at global route for 98 fewer
+  failures, since each slice output feeds all three domains' voters (trial,
+  runs/top-route-24.rst). Jumpers in place of diodes, measured at global
+  route, would clear about a third of the slice's.
+* The slice views' clock transitions were measured on top-final-23; the
+  branches of top-final-25, now on the trunk rule, bring 0.547 to 0.575 ns
+  at slow (views: 0.542) and 0.213 to 0.248 ns at fast (views: 0.272).
+  Flat timing reads the real edges and passes.
+* The repair session's sizing read paths 0.16 ns better than sign-off did
+  after routing (top run 22), which is not traced.
 * The top's DRC leaves out the kit's extra rules and density (past two
   hours and out of memory at the top); they pass in the slice's run.
 * Slice mutants 6, 91, 104, 105 and 107 are not visible at the top's ports,
   where the three copies agree; the upset bench catches them.
 * The release run (`make signoff` from a clean checkout) has not been made:
-  the slice's flow alone takes about four hours.
+  the slice's flow alone takes about four hours. The slice's final database
+  comes from its flow of slice run 13 and the two-round repair stage run by
+  a driver script; the top's from `make top-final` from empty (top-final-25).
 
 ## Repository
 
