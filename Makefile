@@ -323,7 +323,8 @@ pictures:
 # if any failed.
 SIGNOFF_OWN := check-tmr-final-slice check-tmr-final-top check-domains check-utilisation \
                check-em check-trunk flat-timing netlist-sim \
-               check-tmr-selftest checks-selftest netlist-selftest flat-timing-selftest
+               check-tmr-selftest checks-selftest netlist-selftest flat-timing-selftest \
+               slice-views-selftest
 
 signoff:
 	$(MAKE) slice-final $(SLICE_WORK)/signoff/final.gds

@@ -268,11 +268,13 @@ repair on the routed top (`flow/pfb_top/eco.sh`: setup and design repair,
 then hold at the fast corner, then antennas), ahead of the final report and
 the GDS.
 
-`make signoff` builds both levels to GDS, runs `signoff run` on the slice and
-then the top, writes the hand-off views (`make handoff`: GDS, SPEF,
-constraints and netlists of both levels, the slice's abstract and timing
-views, sign-off's IR reports and the EM reports) and runs the project's own
-checks: flat TMR check, domain separation, utilisation, EM at the measured
-power, clock trunk rule, flat timing, scan shift and four-state reset
-simulations of the final netlists, and the self-tests of all of these. It
-takes hours and runs outside CI.
+`make signoff` builds the slice to GDS, runs `signoff run` on it, writes the
+slice's abstract and timing views for the top from that run's extraction,
+builds the top to GDS and runs `signoff run` on it, writes the hand-off
+views (`make handoff`: GDS, SPEF, constraints and netlists of both levels,
+the slice's abstract and timing views, sign-off's IR reports and the EM
+reports) and runs the project's own checks: flat TMR check, domain
+separation, utilisation, EM at the measured power, clock trunk rule, flat
+timing, scan shift and four-state reset simulations of the final netlists,
+and the self-tests of all of these and of the view step's clk pin opening
+(`make slice-views-selftest`). It takes hours and runs outside CI.
