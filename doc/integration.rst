@@ -255,11 +255,11 @@ alone and would otherwise assume an ideal edge:
 
 =======  ===========================  ==========================================
 Corner   ``clk`` transition (ns)      Range over the four slice pins (ns),
-                                      top-final-23, sign-off's extraction
+                                      top-final-25, sign-off's extraction
 =======  ===========================  ==========================================
-slow     0.542                        0.534 to 0.558
-typ      0.371                        0.357 to 0.395
-fast     0.272                        0.251 to 0.307
+slow     0.558                        0.547 to 0.575
+typ      0.347                        0.336 to 0.366
+fast     0.224                        0.213 to 0.248
 =======  ===========================  ==========================================
 
 Views written on the flow's nominal SPEF with an ideal edge gave the slow
@@ -301,8 +301,9 @@ run of a clean checkout has been made:
 Flat timing across both levels, on each level's sign-off extraction, and
 the trunk rule on every trunk net pass at top-final-25. Also not signed
 off: the top's DRC with the kit's extra rules and density, which ran out of
-time and memory at the top, and scan capture, which no mode times. The
-slice views' clock transitions come from top-final-23; at top-final-25 the
-four slice pins see 0.547 to 0.575 ns at slow and 0.213 to 0.248 ns at fast
-against the views' 0.542 and 0.272 ns. Flat timing, which reads the real
-edges, passes with the margins above.
+time and memory at the top, and scan capture, which no mode times.
+Top-final-25 was built on views written with top-final-23's clock
+transitions (0.542 / 0.371 / 0.272 ns); its own branches, on the trunk
+rule, bring the ones in the table above, which the views now take. Flat
+timing, which reads the real edges, passes at top-final-25 with the margins
+above.

@@ -35,12 +35,12 @@ VIEW_SPEF_slow := $(SLICE_VIEW_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 VIEW_SPEF_typ := $(SLICE_VIEW_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 VIEW_SPEF_fast := $(SLICE_VIEW_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 # Transition of the top's clock at the slices' clk pins, the mean of the four
-# pins on the top's sign-off extraction of top-final-23 (slow 0.534 to 0.558,
-# typ 0.357 to 0.395, fast 0.251 to 0.307 ns); integration notes, section
-# Clock
-VIEW_CLOCK_SLEW_slow := 0.542
-VIEW_CLOCK_SLEW_typ := 0.371
-VIEW_CLOCK_SLEW_fast := 0.272
+# pins on the top's sign-off extraction of top-final-25, whose branches keep
+# the trunk rule (slow 0.547 to 0.575, typ 0.336 to 0.366, fast 0.213 to
+# 0.248 ns); integration notes, section Clock
+VIEW_CLOCK_SLEW_slow := 0.558
+VIEW_CLOCK_SLEW_typ := 0.347
+VIEW_CLOCK_SLEW_fast := 0.224
 SLICE_VIEW_RUN = PLATFORM_DIR=$(TOP_PLATFORM) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(SLICE_VIEWS) \
                  VIEW_SDC=$(SLICE_VIEWS)/pfb_slice_views.sdc \
                  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \

@@ -197,10 +197,11 @@ capacitance.
   failures, since each slice output feeds all three domains' voters (trial,
   runs/top-route-24.rst). Jumpers in place of diodes, measured at global
   route, would clear about a third of the slice's.
-* The slice views' clock transitions were measured on top-final-23; the
-  branches of top-final-25, now on the trunk rule, bring 0.547 to 0.575 ns
+* Top-final-25 was built on slice views with top-final-23's clock
+  transitions; its branches, now on the trunk rule, bring 0.547 to 0.575 ns
   at slow (views: 0.542) and 0.213 to 0.248 ns at fast (views: 0.272).
-  Flat timing reads the real edges and passes.
+  Flat timing reads the real edges and passes. The views now take
+  top-final-25's means (0.558 / 0.347 / 0.224 ns).
 * The repair session's sizing read paths 0.16 ns better than sign-off did
   after routing (top run 22), which is not traced.
 * The top's DRC leaves out the kit's extra rules and density (past two
