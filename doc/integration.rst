@@ -300,8 +300,10 @@ run of a clean checkout has been made:
 
 Flat timing across both levels, on each level's sign-off extraction, and
 the trunk rule on every trunk net pass at top-final-25. Also not signed
-off: the top's DRC with the kit's extra rules and density, which ran out of
-time and memory at the top, and scan capture, which no mode times.
+off: the top's DRC with the kit's extra rules, which ran out of
+time and memory at the top; the density rules at either level, since the
+block carries no fill (a trial on slice-final-17 fails every layer's global
+minimum, so fill is the chip's); and scan capture, which no mode times.
 Top-final-25 was built on views written with top-final-23's clock
 transitions (0.542 / 0.371 / 0.272 ns); its own branches, on the trunk
 rule, bring the ones in the table above, which the views now take. Flat

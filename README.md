@@ -204,8 +204,14 @@ capacitance.
   top-final-25's means (0.558 / 0.347 / 0.224 ns).
 * The repair session's sizing read paths 0.16 ns better than sign-off did
   after routing (top run 22), which is not traced.
-* The top's DRC leaves out the kit's extra rules and density (past two
-  hours and out of memory at the top); they pass in the slice's run.
+* The top's DRC leaves out the kit's extra rules (past two hours and out
+  of memory at the top; sign-off leaves them out of a release of over
+  10,000 cells too); they pass in the slice's run.
+* Neither level carries metal or Activ fill, and the kit's density rules
+  are run at neither level's sign-off. A trial of them on the slice
+  (slice-final-17) fails the global minimum of Activ, Metal1 to Metal5 and
+  both top metals, and the Metal2, Metal4 and Metal5 coverage of every
+  800 um window: fill is left to the chip's assembly.
 * Slice mutants 6, 91, 104, 105 and 107 are not visible at the top's ports,
   where the three copies agree; the upset bench catches them.
 * The release run (`make signoff` from a clean checkout) has not been made:
