@@ -288,8 +288,9 @@ Not signed off
 
 Both levels pass sign-off: slice-final-17 and top-final-25 are SIGNOFF
 PASS. The block is not released, because two of the project's own checks of
-what sign-off does not measure still fail at top-final-25, and no release
-run of a clean checkout has been made:
+what sign-off does not measure still fail at top-final-25, and the release
+run of a clean checkout has not finished (its slice passes sign-off with
+slice-final-17's figures; runs/release-1.0.rst):
 
 * the EM of the slices' two VSS straps below the north VSS taps on
   sign-off's currents (see Supply), for which our own model with the slices

@@ -33,7 +33,11 @@ list (`signoff/pending`) with its best figure:
 * the TMR region check: 132 antenna diodes of the slice, 1,384 cells at the
   top.
 
-No release run (`make signoff` from a clean checkout) has been made.
+The release run (`make signoff` on a clean clone of commit 1d79da5,
+`build/` empty) has not finished: it built the slice and signed it off
+(SIGNOFF PASS, every figure within 1 ps of slice-final-17's) and was
+building the top when the working session ended; it resumes from its saved
+stage databases (runs/release-1.0.rst). The block is not released.
 
 ![pfb_slice routed: the GDS of slice-final-17](doc/images/pfb_slice_final.png)
 
@@ -214,10 +218,13 @@ capacitance.
   800 um window: fill is left to the chip's assembly.
 * Slice mutants 6, 91, 104, 105 and 107 are not visible at the top's ports,
   where the three copies agree; the upset bench catches them.
-* The release run (`make signoff` from a clean checkout) has not been made:
-  the slice's flow alone takes about four hours. The slice's final database
-  comes from its flow of slice run 13 and the two-round repair stage run by
-  a driver script; the top's from `make top-final` from empty (top-final-25).
+* The release run (`make signoff` from a clean checkout) is not finished:
+  the slice took 3 h 17 min to GDS and 27 minutes to sign off, and the top
+  and the checks after it take about four hours more, longer than a working
+  session, so the run goes on from its saved stage databases. Its slice
+  repeats slice-final-17 from one `make slice-final` (the recorded
+  slice-final-17 came from slice run 13's flow and the repair stage run by
+  a driver script).
 
 ## Repository
 
