@@ -72,6 +72,45 @@ pfb_slice  fill, report, GDS       17:21      3.3         2.6
 sign-off   pfb_slice               17:48      26.5
 =========  ======================  =========  ==========  ================
 
+Slice views and top
+-------------------
+
+``make top-views`` wrote the slice's LEF and its three timing views from
+the release slice and its sign-off extraction, each corner in a session
+of its own, with the clk transitions of commit 1d79da5 (17:48 to 17:49
+UTC). The top's synthesis, floorplan, placement and clock tree took 4
+minutes (17:49 to 17:53), with the same placed slack as top run 25 (+0.003
+ns). Global route, with the hook's repair, took 10 minutes and has no
+overflow; its slack after repair is -0.480 ns, where top run 25 read
+-0.122 ns (-2.111 and -0.986 ns before the repair). With placement
+parasitics both databases pass every path at slow, so the difference lies
+in the global route's wires; it was not traced further. Its hold stage
+left +0.049 ns. Detailed routing started at 18:03 on 6 threads and was at
+its last iterations with 9 violations at 19:11 (top run 25: about 55
+minutes).
+
+The run was stopped there, in the top's detailed routing, at the end of
+the working session. It goes on with the rest of the ``signoff`` recipe
+on the same clone and build folder: ``make top-final``, the top's
+sign-off, the hand-off and the own checks. The slice's part is complete
+and its stages are not run again.
+
+Stage times of the top so far (the first row includes the slice views):
+
+=======  ======================  =========  ==========  ================
+Level    Step                    End (UTC)  Wall (min)  Flow's own (min)
+=======  ======================  =========  ==========  ================
+pfb_top  views and 1_2_yosys     17:49      1.3         0.4
+pfb_top  2_1 to 2_4 floorplan    17:49      0.1         0.1
+pfb_top  3_3_place_gp            17:50      0.4         0.4
+pfb_top  3_4_place_resized       17:52      1.6         1.6
+pfb_top  3_5_place_dp            17:52      0.2         0.2
+pfb_top  4_1_cts                 17:53      1.0         1.0
+pfb_top  5_1_grt                 18:03      10.1        10.1
+pfb_top  5_1_hold                18:03      0.2
+pfb_top  5_2_route               (running)  over 67
+=======  ======================  =========  ==========  ================
+
 Checks made beside the run
 --------------------------
 
