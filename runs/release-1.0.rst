@@ -85,11 +85,12 @@ overflow; its slack after repair is -0.480 ns, where top run 25 read
 -0.122 ns (-2.111 and -0.986 ns before the repair). With placement
 parasitics both databases pass every path at slow, so the difference lies
 in the global route's wires; it was not traced further. Its hold stage
-left +0.049 ns. Detailed routing started at 18:03 on 6 threads and was at
-its last iterations with 9 violations at 19:11 (top run 25: about 55
-minutes).
+left +0.049 ns. Detailed routing took 1 h 18 min on 6 threads (18:03 to 19:22; top run
+25: about 55 minutes) and left 12 violations, which the repair stage's
+rounds route again. The first repair round read -0.700 ns on the routed
+top's extraction at its start (19:31).
 
-The run was stopped there, in the top's detailed routing, at the end of
+The run was stopped there, in the top's first repair round, at the end of
 the working session. It goes on with the rest of the ``signoff`` recipe
 on the same clone and build folder: ``make top-final``, the top's
 sign-off, the hand-off and the own checks. The slice's part is complete
@@ -108,7 +109,8 @@ pfb_top  3_5_place_dp            17:52      0.2         0.2
 pfb_top  4_1_cts                 17:53      1.0         1.0
 pfb_top  5_1_grt                 18:03      10.1        10.1
 pfb_top  5_1_hold                18:03      0.2
-pfb_top  5_2_route               (running)  over 67
+pfb_top  5_2_route               19:22      78.5        78.5
+pfb_top  repair round 1          (stopped)
 =======  ======================  =========  ==========  ================
 
 Checks made beside the run

@@ -107,4 +107,4 @@ top-final-24,pfb_top,e97fa5a,final,0.098,0,0.074,,0,31143,503055,,"two repair ro
 top-groute-25,pfb_top,c4e301b,groute,-0.122,-0.43,0.05,0,,31143,,,"make top-groute from empty on the views of the committed view step (slice-final-17, sign-off extraction per corner, clk transition, clk pin opening); trunk rule on all 8 trunk nets; placed +0.003 ns; see top-route-24.rst"
 top-final-25,pfb_top,c4e301b,final,0.097,0,0.152,,0,31143,498612,,"make top-final from empty, the Makefile's two repair rounds; signoff run --record: SIGNOFF PASS, 30 checks (setup +0.097 ns, hold +0.152 ns, clock slew 62.5 ps, IR 0.64% / 0.71%, power 306.9 mW); flat timing passes (+0.058 / +0.069 ns), trunk check passes, TMR regions 1,384 cells, EM 2 items on sign-off's currents (tool:); see top-route-24.rst"
 slice-release-1.0,pfb_slice,1d79da5,final,0.058,0,0.062,,0,51809,,,"release run: make signoff on a clean clone, build/ empty; make slice-final 3 h 17 min (detailed route 2 h 15 min on 8 threads), the same netlist, global route and repair as slice-final-17; signoff run (not recorded in signoff.csv): SIGNOFF PASS, 29 checks; setup +0.058 / hold +0.062 ns, power 65.58 mW, IR 0.15%; see release-1.0.rst"
-top-groute-release-1.0,pfb_top,1d79da5,groute,-0.480,,0.049,0,,,,,"release run: make top-views / top-groute on the release slice, views with the clk transitions of 1d79da5; placed +0.003 ns as run 25; global route -2.111 ns before the hook repair, -0.480 after (run 25: -0.986 / -0.122), not traced; detailed route still running when the session ended; see release-1.0.rst"
+top-groute-release-1.0,pfb_top,1d79da5,groute,-0.480,,0.049,0,,,,,"release run: make top-views / top-groute on the release slice, views with the clk transitions of 1d79da5; placed +0.003 ns as run 25; global route -2.111 ns before the hook repair, -0.480 after (run 25: -0.986 / -0.122), not traced; detailed route 1 h 18 min, 12 violations left, -0.700 ns at the first repair round's start, stopped there at the session's end; see release-1.0.rst"

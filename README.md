@@ -36,7 +36,8 @@ list (`signoff/pending`) with its best figure:
 The release run (`make signoff` on a clean clone of commit 1d79da5,
 `build/` empty) has not finished: it built the slice and signed it off
 (SIGNOFF PASS, every figure within 1 ps of slice-final-17's), and stopped
-in the top's detailed routing at the end of the working session (global
+in the top's first repair round after detailed routing at the end of the
+working session (global
 route -0.480 ns after repair, where top run 25 read -0.122 ns); it goes on
 from its saved stage databases (runs/release-1.0.rst). The block is not
 released.
