@@ -127,7 +127,13 @@ proc pfb::violator_pins {kind} {
 # 505.9 fF at sign-off once its diodes were back. Once they are back, the
 # driver of every net over its capacitance or slew limit takes the largest
 # cell of its family (sg13g2_buf_1 to sg13g2_buf_16, for example), which
-# changes no net's pins but its own. Returns the number of cells resized.
+# changes no net's pins but its own. A driver that has no larger cell gets
+# a buf_8 beside it, which takes the net's loads and its wire: the release
+# run's first repair round at the top put a hold delay cell
+# (sg13g2_dlygate4sd3_1, hold5925) on a coefficient net to two slices,
+# whose wire came back from the router at 316.6 fF against 300 fF at
+# sign-off, and the second round could neither size nor buffer it. Returns
+# the number of cells resized or buffered.
 proc pfb::upsize_overloaded_drivers {} {
   set drivers {}
   foreach kind {capacitance slew} {
@@ -141,14 +147,18 @@ proc pfb::upsize_overloaded_drivers {} {
         if {[$other isOutputSignal]} {
           set inst [$other getInst]
           if {[[$inst getMaster] getType] eq "CORE" && ![$inst isDoNotTouch]} {
-            dict set drivers [$inst getName] $inst
+            dict set drivers [$inst getName] [list $inst [$pin net]]
           }
         }
       }
     }
   }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set resized 0
-  foreach {name inst} $drivers {
+  set index 0
+  foreach {name driver} $drivers {
+    lassign $driver inst sta_net
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_([0-9]+)$} $master - family size]} continue
     set best $size
@@ -162,7 +172,19 @@ proc pfb::upsize_overloaded_drivers {} {
       replace_cell [$inst getName] ${family}_$best
       utl::info FLW 129 "$name: $master to ${family}_$best for a net over its limit"
       incr resized
+      continue
     }
+    if {[llength [[sta::sta_to_db_net $sta_net] getBTerms]] != 0} continue
+    lassign [$inst getLocation] x y
+    while {[$block findInst eco_load_buffer_[incr index]] ne "NULL"} {}
+    insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name eco_load_buffer_$index \
+      -net_name eco_load_net_$index -net $sta_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    utl::info FLW 142 "$name: $master has no larger cell, buf_8 beside it for a net over its limit"
+    incr resized
+  }
+  if {$index > 0} {
+    global_connect
   }
   return $resized
 }

@@ -151,14 +151,24 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
 # second round reads the extraction of the first one's routes (top run 20:
 # +0.075 ns in its session, -0.063 ns at sign-off).
 $(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/pfb_top/setup.tcl \
-                                     flow/pfb_top/eco.sh flow/pfb_top/eco.tcl flow/pfb_top/eco_hold.tcl flow/pfb_top/eco_antenna.tcl $(ECO_COMMON) \
+                                     flow/pfb_top/eco.sh flow/pfb_top/eco.tcl flow/pfb_top/eco_hold.tcl flow/pfb_top/eco_antenna.tcl \
+                                     flow/pfb_top/eco_last.sh flow/pfb_top/eco_last.tcl $(ECO_COMMON) \
                                      flow/common/router_report.tcl \
                                      constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
+#
+# A last repair (eco_last.sh) then takes what is still over a slew or
+# capacitance limit on the extraction of the finished database, and changes
+# and routes only those nets: the release run's top failed sign-off on one
+# hold delay cell of the first round's hold stage (316.6 fF against 300),
+# and a third full round routed 289 nets again and left new misses (top
+# run 26).
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(SLICE_VIEWS)/pfb_slice.gds $(TOP_STAMPS)/eco.sum
 	$(TOP_ROUTE) do-finish
 	flow/pfb_top/eco.sh "$(TOP_ROUTE)" $(TOP_RESULTS)
 	$(TOP_ROUTE) do-6_report
 	flow/pfb_top/eco.sh "$(TOP_ROUTE)" $(TOP_RESULTS)
+	$(TOP_ROUTE) do-6_report
+	flow/pfb_top/eco_last.sh "$(TOP_ROUTE)" $(TOP_RESULTS)
 	$(TOP_ROUTE) do-6_report do-gds
 
 # Figures and pictures of a stage

@@ -107,7 +107,7 @@ set_dont_use $small_buffers
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 unset_dont_use $small_buffers
 utl::info FLW 98 "[pfb::attach_diodes $block $diodes] antenna diode pins off their nets during repair_design"
-utl::info FLW 99 "[pfb::upsize_overloaded_drivers] drivers upsized for a net over its limit with its diodes"
+utl::info FLW 99 "[pfb::upsize_overloaded_drivers] drivers upsized or buffered for a net over its limit with its diodes"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Weak drivers at their largest size
