@@ -697,3 +697,37 @@ IR budget              slice-final-17,        pass: VDD 0.892%, VSS 1.083% at 1.
 
 The EM and IR figures use the currents of top-final-25's sign-off IR run.
 
+Release run
+-----------
+
+The release run (``make signoff`` on a clean checkout of commit 1d79da5;
+runs/release-1.0.rst) ran every own check of the recipe on its own
+databases:
+
+=====================  =====================  =============================================================
+Check                  Database               Result
+=====================  =====================  =============================================================
+flat timing            both ``6_final``       pass in both modes at both corners: setup +0.058 ns at slow
+                                              (inside a slice), hold +0.069 ns at fast
+scan shift             both ``6_final.v``     pass: 6 chains in the slice, 30 through the top
+four-state reset       both ``6_final.v``     pass, slice and top
+upset injection        top ``6_final.v``      pass, 14 cases
+domains                both ``6_final``       pass, 1,260 and 1,473 nets
+utilisation            slice ``6_final``      pass, 55.51%
+trunk                  both ``6_final``       pass, 1 and 8 trunk nets
+TMR, flat netlist      both ``6_final.v``     pass
+TMR, placement         slice ``6_final``      fail, 132 antenna diodes (4 in a channel, 128 outside their
+                                              copy's region)
+TMR, placement         top ``6_final``        fail, 1,449 cells: 556 in a channel, 876 outside the region
+                                              of their copy, 17 outside the region they serve
+em                     slice                  pass, all 21,943 items, least margin 33.2%
+em                     top, the slices        fail, 2 of 139,025 items, on sign-off's currents: 33.63 and
+                       flattened              30.49 of 30 mA (own model 2.05 and 1.76 mA); every tap
+                                              passes, least margin 14.8% (136.26 of 160 mA)
+IR budget              both levels            pass: VDD 0.890%, VSS 0.983% at 1.25 times, against 2%
+self-tests             every own check        pass: each bad input fails as it must
+=====================  =====================  =============================================================
+
+The release top itself failed sign-off on one capacitance pin; the checks
+above ran on it as built.
+

@@ -7,9 +7,12 @@ coefficient store SRAMs and the top's own logic, and needs from the chip a
 133 MHz clock, two resets, the four sample feeds, the output stream, the AXI
 port and ten supply taps from the core ring. The block's behaviour is in the
 specification and the interface document. These notes cover what the chip
-needs around the block. Figures name the run that made them. Runs
-slice-final-17 and top-final-25 are the latest routed databases, both
-SIGNOFF PASS, and the power, IR and EM figures are at the peak workload.
+needs around the block. Figures name the run that made them. The
+hand-off described here pairs the release run's slice (slice-release-1.0,
+SIGNOFF PASS) with top-final-27, the release run's top after the last
+repair stage (SIGNOFF PASS); the release run's own top missed sign-off on
+one capacitance pin (see Not signed off). The power, IR and EM figures are
+at the peak workload.
 
 Outline and pins
 ----------------
@@ -41,30 +44,30 @@ TopMetal2 laid over their collector bars, with 90 TopVia2 cuts each. The
 south VDD and north VSS taps run 42.36 um into the block, the others 21 um.
 
 The table gives each tap's current at 1.25 times the power of
-top-final-25 over the peak window (306.9 mW; the four slices draw 273.3 mA
-of the 319.7 mA a rail at 1.25 times, at the 65.6 mW each of
-slice-final-17's sign-off run), from check_em with the currents of the
-top's sign-off IR run. Two figures are given, because sign-off's IR run and
+top-final-27 over the peak window (307.0 mW; the four slices draw 273.3 mA
+of the 319.8 mA a rail at 1.25 times, at the 65.6 mW each of the release
+slice's sign-off run), from check_em with the currents of the top's
+sign-off IR run (the hand-off's ``em.txt``). Two figures are given, because sign-off's IR run and
 our own grid model share out the rail differently. The electromigration
 limit of a tap is 160 mA at 1.25 times the peak current.
 
 =====  ====  ============  ==================  ==================
 Edge   Net   x (um)        Sign-off's IR (mA)  Own model (mA)
 =====  ====  ============  ==================  ==================
-north  VDD   282 to 302    105.9               70.0
-south  VDD   906 to 926    20.2                62.8
+north  VDD   282 to 302    106.0               70.1
+south  VDD   906 to 926    20.2                62.9
 north  VDD   1530 to 1550  94.2                71.9
 south  VDD   2076 to 2096  16.3                54.4
 north  VDD   2700 to 2720  83.1                60.5
 south  VSS   321 to 341    18.4                69.2
-north  VSS   867 to 887    136.1               62.5
+north  VSS   867 to 887    136.3               62.6
 south  VSS   1491 to 1511  24.0                71.3
 north  VSS   2115 to 2135  123.5               55.3
 south  VSS   2661 to 2681  17.7                61.4
 =====  ====  ============  ==================  ==================
 
 Every tap passes in both models; the north VSS tap at x 867 um has the
-least margin (14.9%). In sign-off's solve the north taps carry most of
+least margin (14.8%). In sign-off's solve the north taps carry most of
 each rail. Our own model holds each slice as its routed grid, with its
 cells drawing their current where they stand. Sign-off's IR solver instead
 joins every pin shape of a slice's supply pin at one node and draws the
@@ -72,17 +75,18 @@ slice's whole current there, so in its solve a slice's current enters
 through the straps nearest a tap. On those currents two of the 139,025
 items fail: the slices' 4 um VSS straps on TopMetal1 of ``u_slice_nw`` at
 x 877 um and ``u_slice_ne`` at x 2,125 um, below the north VSS taps, carry
-33.60 and 30.49 mA against their 30 mA limit (top-final-25). Our own model
-gives the same straps 2.04 and 1.76 mA. Sign-off 1.6d's IR run repeated on
-top-final-23 gave the same currents. The EM sign-off of these two straps therefore
+33.63 and 30.49 mA against their 30 mA limit (top-final-27 and the
+release run; top-final-25: 33.60 and 30.49). Our own model gives the same
+straps 2.05 and 1.76 mA. Sign-off 1.6d's IR run repeated on top-final-23
+and top-final-25 gave the same currents. The EM sign-off of these two straps therefore
 rests on our own model (see Not signed off).
 
 Static IR drop is shared between the levels: 0.6% in each slice and 1.0% at
 the top at 1 times the power, which is 2.0% in all at 1.25 times. The budget
 assumes each tap is held at the nominal 1.2 V by the core ring. At the
-peak window sign-off measured 0.08% (VDD) and 0.15% (VSS) in the slice at
-65.6 mW (slice-final-17) and 0.64% (VDD) and 0.71% (VSS) at the top with
-the slices at that power (top-final-25). Together that is 0.89% and 1.08%
+peak window sign-off measured 0.078% (VDD) and 0.152% (VSS) in the slice
+at 65.6 mW (slice-release-1.0) and 0.634% on each rail at the top with the
+slices at that power (top-final-27). Together that is 0.890% and 0.983%
 at 1.25 times, within 2%, and each level is within its share
 (``check_em --ir-budget``).
 
@@ -95,12 +99,12 @@ through its own tree to this pin. In test mode the clock mux
 (``u_clock_mux``) selects ``scan_clk``. The trunk runs along the spine to its
 middle, where it branches to the four slice clock pins. The whole trunk,
 the two branches into the slices' clock pins included, is routed at double
-width and double spacing (top-final-25); the slice abstract's clock pin
+width and double spacing (top-final-27); the slice abstract's clock pin
 carries the first 0.5 um of the slice's own trunk wire, so that the wide
 wire can land on it (see Hand-off views).
 
 The latency from the ``clk`` pin to each slice's clock pin was measured in an
-OpenSTA session on the final database of top-final-25, with sign-off's SPEF and
+OpenSTA session on the final database of top-final-27, with sign-off's SPEF and
 the functional constraints of each corner (``report_checks -from`` each
 slice's ``clk``). The session is not kept in the repository. Figures
 include the 5% derate.
@@ -108,10 +112,10 @@ include the 5% derate.
 ================  ===============  ===============  ================
 Slice             Slow, max (ns)   Fast, min (ns)   Slow slew (ns)
 ================  ===============  ===============  ================
-``u_slice_nw``    1.999            0.729            0.575
-``u_slice_ne``    1.895            0.650            0.547
-``u_slice_sw``    1.972            0.708            0.560
-``u_slice_se``    1.898            0.653            0.549
+``u_slice_nw``    2.262            0.877            0.571
+``u_slice_ne``    1.991            0.690            0.553
+``u_slice_sw``    2.249            0.867            0.565
+``u_slice_se``    1.995            0.693            0.555
 ================  ===============  ===============  ================
 
 The chip does not balance against these figures. The port budgets below
@@ -190,7 +194,7 @@ Scan
 The block has 30 scan chains, each on its own pair of ports: slice ``s`` (feed
 order NW, NE, SW, SE) uses ``scan_in[6s+5:6s]`` and ``scan_out[6s+5:6s]``, and
 the top's own six chains use ``[29:24]``. The gate-level shift simulation of
-the final netlists (slice-final-17, top-final-25) traced 478 flops in each slice
+the final netlists (slice-release-1.0, top-final-27) traced 478 flops in each slice
 chain and 396 in each of the top's, three of which also hold a lockup
 latch.
 
@@ -210,32 +214,35 @@ checksum list of the whole hand-off. It ships only slice views whose
 checksums match both the list that the view step wrote and the top's
 synthesis stamp, so the top's final run is known to have read exactly these
 views. It writes every view and then fails when the EM report or the IR
-budget fails. It was run on slice-final-17 and top-final-25 with their
-recorded sign-off runs, and wrote everything below. It failed at the end,
-on the top's EM report only (the two slice straps below the north VSS
-taps, on sign-off's currents, see Supply).
+budget fails. The release run's ``make handoff`` wrote everything below
+from its own databases. The hand-off described here was written the same
+way from the release run's slice and top-final-27, with their sign-off
+runs (top-final-27's recorded), and its checksums of the views agree with
+the synthesis stamp of the release top, which top-final-27 shares. Both
+failed at the end, on the top's EM report only (the two slice straps below
+the north VSS taps, on sign-off's currents, see Supply).
 
 =================================  =====================  =====================  ===============================================
 View                               Made by                Run                    Checked against
 =================================  =====================  =====================  ===============================================
-``pfb_slice.gds``                  slice flow             slice-final-17         sign-off DRC (with the kit's extra rules) and
-                                                                                 LVS of slice-final-17
-``pfb_slice.lef``                  view step, slow        slice-final-17         checksum in the top's synthesis stamp of
-                                   session                                       top-final-25
-``pfb_slice_{slow,typ,fast}.lib``  view step, one         slice-final-17         the same stamp; the slice's sign-off extraction
+``pfb_slice.gds``                  slice flow             slice-release-1.0      sign-off DRC (with the kit's extra rules) and
+                                                                                 LVS of slice-release-1.0
+``pfb_slice.lef``                  view step, slow        slice-release-1.0      checksum in the top's synthesis stamp of
+                                   session                                       the release run, which top-final-27 shares
+``pfb_slice_{slow,typ,fast}.lib``  view step, one         slice-release-1.0      the same stamp; the slice's sign-off extraction
                                    session a corner                              of the corner, a copy of the functional SDC
                                                                                  without the clock's driving cell, the clk
                                                                                  transition of the corner (below)
-``pfb_slice.v``                    hand-off, from the     slice-final-17         sign-off's gate-level bench and equivalence
+``pfb_slice.v``                    hand-off, from the     slice-release-1.0      sign-off's gate-level bench and equivalence
                                    final database                                (run on the flow's netlist)
-``pfb_slice_<corner>.spef``        sign-off extraction    slice-final-17         sign-off timing of slice-final-17
-``pfb_slice_<mode>_<corner>.sdc``  sign-off, resolved     slice-final-17         sign-off timing of slice-final-17
-``pfb_top.gds``                    top flow               top-final-25           sign-off DRC (without the kit's extra rules)
-                                                                                 and LVS of top-final-25
-``pfb_top.v``                      hand-off, from the     top-final-25           sign-off's gate-level bench and equivalence
+``pfb_slice_<corner>.spef``        sign-off extraction    slice-release-1.0      sign-off timing of slice-release-1.0
+``pfb_slice_<mode>_<corner>.sdc``  sign-off, resolved     slice-release-1.0      sign-off timing of slice-release-1.0
+``pfb_top.gds``                    top flow and last      top-final-27           sign-off DRC (without the kit's extra rules)
+                                   repair                                        and LVS of top-final-27
+``pfb_top.v``                      hand-off, from the     top-final-27           sign-off's gate-level bench and equivalence
                                    final database                                (run on the flow's netlist)
-``pfb_top_<corner>.spef``          sign-off extraction    top-final-25           sign-off timing of top-final-25
-``pfb_top_<mode>_<corner>.sdc``    sign-off, resolved     top-final-25           sign-off timing of top-final-25
+``pfb_top_<corner>.spef``          sign-off extraction    top-final-27           sign-off timing of top-final-27
+``pfb_top_<mode>_<corner>.sdc``    sign-off, resolved     top-final-27           sign-off timing of top-final-27
 ``ir/`` of each level              sign-off IR run        both                   the locked limits of each level
 ``em.txt`` of each level           ``check_em.py``        both                   half the LEF's DC limits at 1.25 times
 ``ir_budget.txt``                  ``check_em.py``        both                   2% at 1.25 times and each level's share
@@ -251,15 +258,17 @@ written with it would count that driver's delay in every arc. Make
 therefore writes a copy of the SDC without it for the views. In its place
 each session sets the transition that the top's clock branch brings to the
 slice's ``clk`` pin, since the view's arcs are tables over the output load
-alone and would otherwise assume an ideal edge:
+alone and would otherwise assume an ideal edge. The transitions are the
+means of top-final-25's four pins; top-final-27's means differ from them
+by at most 3 ps:
 
 =======  ===========================  ==========================================
 Corner   ``clk`` transition (ns)      Range over the four slice pins (ns),
-                                      top-final-25, sign-off's extraction
+                                      top-final-27, sign-off's extraction
 =======  ===========================  ==========================================
-slow     0.558                        0.547 to 0.575
-typ      0.347                        0.336 to 0.366
-fast     0.224                        0.213 to 0.248
+slow     0.558                        0.553 to 0.571
+typ      0.347                        0.340 to 0.356
+fast     0.224                        0.215 to 0.231
 =======  ===========================  ==========================================
 
 Views written on the flow's nominal SPEF with an ideal edge gave the slow
@@ -286,27 +295,27 @@ not these copies.
 Not signed off
 --------------
 
-Both levels pass sign-off: slice-final-17 and top-final-25 are SIGNOFF
-PASS. The block is not released, because two of the project's own checks of
-what sign-off does not measure still fail at top-final-25, and the release
-run of a clean checkout has not finished (its slice passes sign-off with
-slice-final-17's figures; runs/release-1.0.rst):
+The release run (``make signoff`` on a clean checkout of commit 1d79da5,
+runs/release-1.0.rst) signed off the slice (SIGNOFF PASS) and not the
+top: its top failed sign-off on one pin over its capacitance limit
+(``hold5925/X``, a hold delay cell of the first repair round, 316.6 fF
+against 300 fF at slow) and on the record check. Top-final-27 is the
+release top after the flow's new last repair stage, which changed that one
+net, and is SIGNOFF PASS; it was made from the release database, not by a
+release run of a clean checkout. The block is not released. Two of the
+project's own checks of what sign-off does not measure fail:
 
 * the EM of the slices' two VSS straps below the north VSS taps on
   sign-off's currents (see Supply), for which our own model with the slices
   flattened in stands in;
 * the placement of the redundant domains in their regions at the top
-  (1,384 cells in a channel or outside their region) and of 132 antenna
-  diodes in the slice.
+  (1,450 cells of top-final-27 in a channel or outside their region) and of
+  132 antenna diodes in the slice.
 
 Flat timing across both levels, on each level's sign-off extraction, and
-the trunk rule on every trunk net pass at top-final-25. Also not signed
-off: the top's DRC with the kit's extra rules, which ran out of
-time and memory at the top; the density rules at either level, since the
-block carries no fill (a trial on slice-final-17 fails every layer's global
-minimum, so fill is the chip's); and scan capture, which no mode times.
-Top-final-25 was built on views written with top-final-23's clock
-transitions (0.542 / 0.371 / 0.272 ns); its own branches, on the trunk
-rule, bring the ones in the table above, which the views now take. Flat
-timing, which reads the real edges, passes at top-final-25 with the margins
-above.
+the trunk rule on every trunk net pass at top-final-27. Also not signed
+off: the top's DRC with the kit's extra rules, which ran out of time and
+memory at the top and which sign-off leaves out of a release of over
+10,000 cells; the density rules at either level, since the block carries
+no fill (a trial on slice-final-17 fails every layer's global minimum, so
+fill is the chip's); and scan capture, which no mode times.

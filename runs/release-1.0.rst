@@ -10,8 +10,9 @@ project's own checks (README, section Sign-off). The stage times below
 are printed by ``scripts/stage_times.py`` from the run's logs (the wall time
 of a step runs from the end of the step before it).
 
-Status: RUNNING. This record is written while the run goes on and is
-completed when it ends.
+Status: ENDED. The run ended on 2026-12-26 at 22:28 UTC, over two
+working sessions: pfb_slice SIGNOFF PASS, pfb_top SIGNOFF FAIL (one
+capacitance pin and the record check).
 
 Slice
 -----
@@ -42,6 +43,16 @@ Power (mW)                                  65.58               65.58
 IR drop VSS (%)                             0.15                0.15
 Synthesised / placed cells                  51,809 / 55,932     51,809 / 55,932
 ==========================================  ==================  ==================
+
+The same database under the release bars (``signoff run
+signoff/pfb_slice.toml --release``, ``--out`` of its own, 20:20 to 20:29
+UTC, 6 cores): **SIGNOFF PASS**, 29 checks passed, with every figure as
+above. At a release of over 10,000 cells sign-off leaves the kit's extra
+DRC rules out, so its DRC took 8.5 minutes. In the clone, which has no
+copy of the locked limits beside it, the lock check has nothing to compare
+(not applicable), as in CI; ``signoff lock`` in the project's own
+checkout, whose locked files are those of commit 1d79da5, passes (0 of 2
+locked files missing or changed).
 
 The release slice repeats slice-final-17: the same synthesised and placed
 cell counts and the same repair (47 cells, 159 nets); the routes differ a
@@ -84,34 +95,220 @@ ns). Global route, with the hook's repair, took 10 minutes and has no
 overflow; its slack after repair is -0.480 ns, where top run 25 read
 -0.122 ns (-2.111 and -0.986 ns before the repair). With placement
 parasitics both databases pass every path at slow, so the difference lies
-in the global route's wires; it was not traced further. Its hold stage
+in the global route's wires. Traced afterwards: the placed databases of the
+two runs are byte for byte the same, and after the clock tree stage's
+repair one cell differs (``u_domain_c/u_merge/_0509_`` a ``nand2_1`` in
+the release, a ``nand2_2`` in run 25, and a neighbour legalised one site
+over), because the slice views' clk transitions of commit 1d79da5 change
+the repair's timing a little. From that one cell on, the global routes and
+the repairs made on them go apart: 999 of the 35,771 cells of the release's
+global-route database stand elsewhere or at another size. A fresh global
+route of each run's global-route database in a scratch session (the
+flow's layers and capacities, placement unchanged) reads -3.852 ns on the
+release's and -0.856 ns on run 25's; in the release's, the worst path starts at
+``u_domain_c/u_coef_store/capture_q[8]``, whose net reads 1.28 pF there
+although its driver and loads stand at the same places in both runs, 430
+um apart (run 25's fresh route has no path from it among its 40 worst). The top's global route is so sensitive to the router's detours of
+single nets that one cell's size moves its slack by tenths of a
+nanosecond; the repair stages on the routed database take up the
+difference. Its hold stage
 left +0.049 ns. Detailed routing took 1 h 18 min on 6 threads (18:03 to 19:22; top run
 25: about 55 minutes) and left 12 violations, which the repair stage's
-rounds route again. The first repair round read -0.700 ns on the routed
-top's extraction at its start (19:31).
+rounds route again.
 
-The run was stopped there, in the top's first repair round, at the end of
-the working session. It goes on with the rest of the ``signoff`` recipe
-on the same clone and build folder: ``make top-final``, the top's
-sign-off, the hand-off and the own checks. The slice's part is complete
-and its stages are not run again.
+The run was stopped by the end of the working session at 19:31, in the
+top's first repair round, and went on at 19:47 on the same clone and build
+folder with the rest of the ``signoff`` recipe: ``make top-final`` and the
+top's sign-off inputs, then ``make -k signoff-top handoff`` and the own
+checks. The slice's stages were not run again. ``make top-final`` ran its
+rule from the start (``do-finish``, which wrote the same unrepaired final
+database again, then the two repair rounds).
 
-Stage times of the top so far (the first row includes the slice views):
+* Repair round 1 (19:47 to 20:56): the routed top's extraction read
+  -0.700 ns (TNS -3.039 ns). The setup repair reached +0.101 ns in its
+  session; 719 nets were routed again (20 minutes). The hold stage, at the
+  fast corner alone, then put 31 delay cells on hold paths. One of them,
+  ``hold6006`` (``dlygate4sd3_1``, 0.717 ns at slow), went between
+  ``u_domain_c/u_registers/address_q[1]`` and the repeater that feeds the
+  register map of all three copies, and another, ``hold5925``, drives the
+  ``coef_b_data[9]`` net of the two western slices (1.6 mm).
+* Repair round 2 (20:58 to 21:30): the extraction of round 1's result read
+  -0.499 ns (TNS -3.515 ns), the worst path through ``hold6006`` and a
+  ``nor2_2`` that drives 285 fF at 1.84 ns of slew; ``hold5925/X`` read
+  320 fF against 300 fF. The setup repair reached +0.007 ns in its session
+  and routed 270 nets again; the hold stage added one delay cell. The
+  upsizing after the design repair found ``hold5925`` over its limit but
+  could not size it (the kit has one size of that delay cell) and left it.
+* Final report and GDS at 21:32.
 
-=======  ======================  =========  ==========  ================
-Level    Step                    End (UTC)  Wall (min)  Flow's own (min)
-=======  ======================  =========  ==========  ================
-pfb_top  views and 1_2_yosys     17:49      1.3         0.4
-pfb_top  2_1 to 2_4 floorplan    17:49      0.1         0.1
-pfb_top  3_3_place_gp            17:50      0.4         0.4
-pfb_top  3_4_place_resized       17:52      1.6         1.6
-pfb_top  3_5_place_dp            17:52      0.2         0.2
-pfb_top  4_1_cts                 17:53      1.0         1.0
-pfb_top  5_1_grt                 18:03      10.1        10.1
-pfb_top  5_1_hold                18:03      0.2
-pfb_top  5_2_route               19:22      78.5        78.5
-pfb_top  repair round 1          (stopped)
-=======  ======================  =========  ==========  ================
+Sign-off of the top (``signoff run signoff/pfb_top.toml``, 21:35 to 21:49
+UTC): **SIGNOFF FAIL**, 28 checks passed, two failed:
+
+* ``electrical``: one pin over its capacitance limit at slow in both
+  modes, ``hold5925/X`` at 316.6 fF against 300 fF (the delay cell of
+  round 1 above).
+* ``record``: ``excepted_endpoints`` 1,032 against 1,016 recorded for
+  top-final-25, where the check wants the same count (``timed_endpoints``
+  moved by the same 16: 11,186 against 11,170). Every other recorded
+  figure lies within its 2%. The record is of another database; the
+  check asks for a run with ``--record`` after a change that moves a
+  figure.
+
+Every other check passes, DRC (main rules), LVS, routing, antennas and
+timing among them:
+
+==========================================  ==================  ==================
+Figure (sign-off)                           top release run     top-final-25
+==========================================  ==================  ==================
+Setup func slow / typ / fast (ns)           +0.087 / +1.567 /   +0.097 / +1.581 /
+                                            +2.311              +2.311
+Setup shift slow (ns)                       +1.363              +1.342
+Hold fast / typ / slow, func (ns)           +0.152 / +0.262 /   +0.152 / +0.270 /
+                                            +0.452              +0.446
+Pins over slew / capacitance (slow)         0 / 1               0 / 0
+Clock slew at typ (ps)                      72.9                62.5
+Power (mW)                                  307.03              306.87
+IR drop VDD / VSS (%)                       0.634 / 0.634       0.64 / 0.71
+Wire length (m)                             4.045               4.028
+==========================================  ==================  ==================
+
+The worst setup path at slow starts at ``u_domain_c/u_registers/
+address_q[1]``, through ``hold6006``: the repair rounds took the 0.72 ns
+of that delay cell back by sizing elsewhere on the path.
+
+The hand-off (``make handoff``, 21:49 to 21:53) wrote every view: both
+GDS, the netlists, the SPEF of each corner, the resolved SDC of each mode
+and corner, the IR reports, the slice's abstract and timing views (their
+checksums agree with the top's synthesis stamp) and the EM reports. It
+fails at its end on the top's EM report alone, as in top-final-25:
+
+* EM, slice: every one of its items passes (as slice-final-17).
+* EM, top: 2 of 139,025 items fail on sign-off's currents, the slices' 4
+  um VSS straps on TopMetal1 below the north VSS taps, 33.63 and 30.49 mA
+  against 30 mA (own model with the slices' grids flattened: 2.05 and 1.76
+  mA). This is the third sign-off run on another top database that draws
+  the same currents there; the pending row keeps its ``tool:`` reason.
+  The taps carry at most 136.26 mA of 160 mA (least margin 14.8%).
+* IR budget of both levels at 1.25 times the power: VDD 0.890%, VSS
+  0.983% against 2% (slice 0.078% / 0.152%, top 0.634% / 0.634% at 1
+  times), met on every rail.
+
+The own checks of the recipe's last line (``make -k ... check-tmr-final-slice
+check-tmr-final-top check-domains check-utilisation check-em check-trunk
+flat-timing netlist-sim`` and the self-tests, 21:53 to 22:28 UTC):
+
+=================================  ======  ==============================================
+Check                              Result  Figures
+=================================  ======  ==============================================
+Flat TMR netlist, slice and top    pass    three domains apart in both flat netlists
+TMR regions, slice                 fail    132 antenna diodes (4 in a channel, 128
+                                           outside their copy's region), as slice-final-17
+TMR regions, top                   fail    1,449 cells (556 in a channel, 876 outside
+                                           their copy's region, 17 outside the region
+                                           they serve); top-final-25: 1,384
+Domains, slice and top             pass    1,260 and 1,473 nets traced
+Utilisation, slice                 pass    55.51% (56 +/- 2)
+EM, slice                          pass    all 21,943 items, least margin 33.2% (a VSS
+                                           Metal1 rail)
+EM, top                            fail    2 of 139,025 items on sign-off's currents
+                                           (``tool:`` row); own model passes
+IR budget, both levels             pass    VDD 0.890%, VSS 0.983% at 1.25 x (2%)
+Trunk rule, slice and top          pass    1 and 8 trunk nets
+Flat timing, both levels           pass    setup +0.058 ns at slow (inside a slice),
+                                           hold +0.069 ns at fast, func and shift
+Scan shift, netlists               pass    6 chains in the slice, 30 through the top
+Four-state reset, both levels      pass
+Upset injection, netlists          pass    14 cases, the output stream and register
+                                           copies equal the run without upsets
+Self-tests of the own checks       pass    every bad input fails as it must
+=================================  ======  ==============================================
+
+The run ended at 22:28 UTC with make's status 2, for the failed targets
+``signoff-top``, ``handoff`` (the top's EM report), ``check-tmr-final-slice``,
+``check-tmr-final-top`` and ``check-em-top``.
+
+Stage times of the top (the first row includes the slice views; the
+repair rounds rewrite the same logs, so their times are read from the
+run's own log and the files' times):
+
+=======  ==================================  =========  ==========
+Level    Step                                End (UTC)  Wall (min)
+=======  ==================================  =========  ==========
+pfb_top  views and 1_2_yosys                 17:49      1.3
+pfb_top  2_1 to 2_4 floorplan                17:49      0.1
+pfb_top  3_3_place_gp                        17:50      0.4
+pfb_top  3_4_place_resized                   17:52      1.6
+pfb_top  3_5_place_dp                        17:52      0.2
+pfb_top  4_1_cts                             17:53      1.0
+pfb_top  5_1_grt                             18:03      10.1
+pfb_top  5_1_hold                            18:03      0.2
+pfb_top  5_2_route (6 threads)               19:22      78.5
+(stop)   end of the working session          19:31
+pfb_top  do-finish again                     19:47      0.3
+pfb_top  repair round 1 and final report     20:56      69
+pfb_top  repair round 2                      21:30      32
+pfb_top  final report and GDS                21:32      2
+sign-off pfb_top                             21:49      14
+         hand-off                            21:53      3.5
+         own checks and self-tests           22:28      35.5
+=======  ==================================  =========  ==========
+
+Of repair round 1's 69 minutes, routing the 719 changed nets took 25 and
+the hold stage with its routing 10.
+
+After the run: the last repair stage, top runs 26 and 27
+---------------------------------------------------------
+
+The release top's one electrical miss has its cause in the repair rounds'
+order: each round ends with the hold stage, which runs at the fast corner
+alone and times its new delay cells on nets without parasitics, so a delay
+cell on a long net is first measured by the next round's extraction. In
+round 2, ``pfb::upsize_overloaded_drivers`` found ``hold5925`` over its
+limit and could not size it, since the kit has one size of
+``dlygate4sd3``. Commit 576ca44 changes two things:
+
+* ``pfb::upsize_overloaded_drivers`` puts a ``buf_8`` beside a driver that
+  has no larger cell, which takes the net's loads and its wire;
+* a last repair stage after the two rounds (``flow/pfb_top/eco_last.sh``
+  and ``eco_last.tcl``, in the Makefile's ``top-final`` rule): on the
+  extraction of the finished database as sign-off reads it, the driver of
+  each net over a slew or capacitance limit at slow is sized or buffered
+  as above, only the changed cells are legalised (the others locked), and
+  only the changed nets are routed again.
+
+Top run 26 (trial, driver script ``top26.sh`` outside the repository):
+the release top's second round run again on round 1's database with the
+first change alone. It buffered ``hold5925`` and a ``nor2_2``, read +0.111
+ns in its session (the release's round 2: +0.007 ns) and routed 289 nets
+again; sign-off, stopped once its first checks had failed, read two new
+slew misses (``u_domain_b/u_registers/_3986_/Y``, 2.916 ns against 2.507
+ns) and -0.093 ns of setup on one endpoint. A full round routes a few
+hundred nets again, and the router's detours on them move the slack by
+tenths of a nanosecond either way, which is why the last stage changes only
+what is over a limit.
+
+Top run 27 (driver script ``top27.sh``, ``eco_last.sh`` then the final
+report and GDS, 22:53 to 23:06 UTC): the last stage on the release run's
+final top database. Its session read +0.087 ns, as sign-off had, and one
+pin over a limit (``hold5925/X``); it put ``eco_load_buffer_1`` (``buf_8``)
+beside the delay cell, legalised that one cell and routed the two nets.
+Sign-off (``signoff run signoff/pfb_top.toml --record``, with the release
+slice's views and sign-off run in place, 23:06 to 23:21 UTC): **SIGNOFF
+PASS**, 30 checks (the lock among them), recorded in ``runs/signoff.csv``.
+Setup +0.087 ns at slow (typ +1.567, fast +2.311; shift +1.363), hold
++0.152 ns at fast (typ +0.262, slow +0.452), no pin over a slew or
+capacitance limit, clock slew 72.9 ps, power 307.03 mW, IR 0.634% on each
+rail. Own checks on it with the release slice: flat timing passes (setup
++0.058 ns, hold +0.069 ns), trunk and domains pass, TMR regions fail 1,450
+cells (the new buffer among them), the hand-off (``make handoff`` with the
+release slice) writes every view and fails on the top's EM report alone,
+with the release run's figures (33.63 and 30.49 mA on sign-off's currents,
+taps at most 136.26 mA, IR budget VDD 0.890%, VSS 0.983%).
+
+Top-final-27 is the top of the hand-off that the integration notes
+describe. It is a repair of the release database by the committed stage,
+run through a driver script; a release run of a clean checkout at or after
+commit 576ca44 has not been made.
 
 Checks made beside the run
 --------------------------

@@ -107,4 +107,7 @@ top-final-24,pfb_top,e97fa5a,final,0.098,0,0.074,,0,31143,503055,,"two repair ro
 top-groute-25,pfb_top,c4e301b,groute,-0.122,-0.43,0.05,0,,31143,,,"make top-groute from empty on the views of the committed view step (slice-final-17, sign-off extraction per corner, clk transition, clk pin opening); trunk rule on all 8 trunk nets; placed +0.003 ns; see top-route-24.rst"
 top-final-25,pfb_top,c4e301b,final,0.097,0,0.152,,0,31143,498612,,"make top-final from empty, the Makefile's two repair rounds; signoff run --record: SIGNOFF PASS, 30 checks (setup +0.097 ns, hold +0.152 ns, clock slew 62.5 ps, IR 0.64% / 0.71%, power 306.9 mW); flat timing passes (+0.058 / +0.069 ns), trunk check passes, TMR regions 1,384 cells, EM 2 items on sign-off's currents (tool:); see top-route-24.rst"
 slice-release-1.0,pfb_slice,1d79da5,final,0.058,0,0.062,,0,51809,,,"release run: make signoff on a clean clone, build/ empty; make slice-final 3 h 17 min (detailed route 2 h 15 min on 8 threads), the same netlist, global route and repair as slice-final-17; signoff run (not recorded in signoff.csv): SIGNOFF PASS, 29 checks; setup +0.058 / hold +0.062 ns, power 65.58 mW, IR 0.15%; see release-1.0.rst"
-top-groute-release-1.0,pfb_top,1d79da5,groute,-0.480,,0.049,0,,,,,"release run: make top-views / top-groute on the release slice, views with the clk transitions of 1d79da5; placed +0.003 ns as run 25; global route -2.111 ns before the hook repair, -0.480 after (run 25: -0.986 / -0.122), not traced; detailed route 1 h 18 min, 12 violations left, -0.700 ns at the first repair round's start, stopped there at the session's end; see release-1.0.rst"
+top-groute-release-1.0,pfb_top,1d79da5,groute,-0.480,,0.049,0,,,,,"release run: make top-views / top-groute on the release slice, views with the clk transitions of 1d79da5; placed +0.003 ns as run 25 (the same placed database byte for byte); global route -2.111 ns before the hook repair, -0.480 after (run 25: -0.986 / -0.122): one cell sized otherwise after the clock tree stage (nand2_1 for nand2_2), and the global routes went apart from there; detailed route 1 h 18 min, 12 violations left; see release-1.0.rst"
+top-final-release-1.0,pfb_top,1d79da5,final,0.087,0,0.152,,0,31143,500890,,"release run: make top-final (the two repair rounds: -0.700 ns at round 1's start, -0.499 at round 2's) and signoff run: SIGNOFF FAIL, 28 checks passed; electrical fails 1 pin (hold5925/X, a hold delay cell of round 1 on a 1.6 mm slice input net, 316.6 fF of 300); record fails (excepted_endpoints 1032 against 1016 recorded); setup +0.087 ns, hold +0.152 ns, power 307.0 mW, IR 0.634% / 0.634%; hand-off written, top EM 2 items on sign-off's currents (tool:); see release-1.0.rst"
+top-final-26,pfb_top,576ca44,final,-0.093,,,,,31143,,,"trial: the release top's second repair round run again on its first round's database with the repair's new buf_8 beside a driver that has no larger cell (hold5925 and one nor2_2 buffered, session +0.111 ns where the release read +0.007; 289 nets routed again); signoff run stopped after its first checks: electrical fails 2 slew pins (u_domain_b/u_registers/_3986_/Y 2.916 ns of 2.507), setup -0.093 ns on 1 endpoint; not used; see release-1.0.rst"
+top-final-27,pfb_top,576ca44,final,0.087,0,0.152,,0,31143,500909,,"the last repair stage (flow/pfb_top/eco_last.sh) on the release run's final top database: hold5925 over its capacitance limit gets a buf_8 beside it, 1 net routed again (session +0.087 ns as sign-off); signoff run --record: SIGNOFF PASS, 30 checks (setup +0.087 ns, hold +0.152 ns, 0 slew / 0 capacitance pins, clock slew 72.9 ps, IR 0.634% / 0.634%, power 307.0 mW); flat timing passes (+0.058 / +0.069 ns), trunk and domains pass, TMR regions 1,450 cells, EM 2 items on sign-off's currents (tool:); hand-off written with the release slice; see release-1.0.rst"
