@@ -39,14 +39,15 @@ part of it has run, and ``open`` where it has not run yet.
        regions: holding them on the present floorplan cost over 6 ns of
        setup at global route (top runs 10) and was reverted, and the routed
        top of run 9 fails 1,569 cells, before and after its repair on the
-       routed database (top-final-9e); top-final-25 fails 1,384 (549 in a
-       channel, and the buffers at the slice output pins, which stand at
+       routed database (top-final-9e); top-final-25 fails 1,384 and the
+       release run's top 1,449 (556 in a channel, and the buffers at the slice output pins, which stand at
        the slice edge; placing those in their copy's region cost about
        0.8 ns at global route for 98 fewer failures, in a trial recorded
        with top runs 24 and 25). Upset injection on the final netlists passes: slice-final-6
        with top-final-8 (one upset in each domain of each level, counted
        once, output stream unchanged; a double upset fails it), and
-       top-final-23 with slice-final-17 (14 cases)
+       top-final-23 with slice-final-17 and the release run's netlists (14
+       cases)
 
    * - R2
      - With the readout in the same half as the next frame's branch writes,
@@ -150,9 +151,10 @@ part of it has run, and ``open`` where it has not run yet.
      - Top IR run and EM check at the peak workload, with drop and current
        per tap.
      - closed for the taps and the drop: sign-off's IR drop at the peak
-       window is 0.64% on VDD and 0.71% on VSS at 306.9 mW (top-final-25),
-       and every tap is within its EM limit at 1.25 times in both models
-       (least margin 14.9%, the north VSS tap at x 867 um). Up to top-final-8
+       window is 0.634% on each rail at 307.0 mW (the release run's top and
+       top-final-27; top-final-25: 0.64% and 0.71%), and every tap is within
+       its EM limit at 1.25 times in both models (least margin 14.8%, the
+       north VSS tap at x 867 um). Up to top-final-8
        the three north VDD taps were pin stubs with no node in sign-off's
        solve (1.27% on VDD); they are now 20 um of TopMetal2 over their bars
        with 90 TopVia2 cuts, and TopMetal2 covers the bars
@@ -165,7 +167,7 @@ part of it has run, and ``open`` where it has not run yet.
      - Top global route with the channel congestion.
      - partly: the final top's global route has no overflow (top-groute-25;
        top-groute-20 kept 11, which the detailed router cleared), and
-       top-final-25 routes and passes sign-off. The west margin's Metal2 was last measured at 71%
+       top-final-25 and top-final-27 route and pass sign-off. The west margin's Metal2 was last measured at 71%
        (top-place-1), above the 60% aimed for
    * - R12
      - 56% of the core outside the macros reads about 68% as sign-off's
@@ -176,8 +178,8 @@ part of it has run, and ``open`` where it has not run yet.
        sign-off's.
      - Utilisation check on the placed and final slice.
      - closed: the final slice reads 55.51% by the specification's
-       definition (slice-final-17, the own check passes on the final
-       database). The slice of the earlier RTL read 55.75% (slice-final-6),
+       definition (slice-final-17 and the release run's slice, the own check
+       passes on the final database). The slice of the earlier RTL read 55.75% (slice-final-6),
        and the global route of slice-groute-8 had reached 60.7% before the
        outline was set again
 

@@ -291,7 +291,9 @@ Top run 27 (driver script ``top27.sh``, ``eco_last.sh`` then the final
 report and GDS, 22:53 to 23:06 UTC): the last stage on the release run's
 final top database. Its session read +0.087 ns, as sign-off had, and one
 pin over a limit (``hold5925/X``); it put ``eco_load_buffer_1`` (``buf_8``)
-beside the delay cell, legalised that one cell and routed the two nets.
+beside the delay cell, legalised that one cell and routed the two nets;
+the open-net check after it routed 3 nets again that the extraction found
+open, as it did after each of the release run's rounds (3 and 4 nets).
 Sign-off (``signoff run signoff/pfb_top.toml --record``, with the release
 slice's views and sign-off run in place, 23:06 to 23:21 UTC): **SIGNOFF
 PASS**, 30 checks (the lock among them), recorded in ``runs/signoff.csv``.
@@ -304,6 +306,11 @@ cells (the new buffer among them), the hand-off (``make handoff`` with the
 release slice) writes every view and fails on the top's EM report alone,
 with the release run's figures (33.63 and 30.49 mA on sign-off's currents,
 taps at most 136.26 mA, IR budget VDD 0.890%, VSS 0.983%).
+
+The routing, antenna and filler steps that ``eco.tcl``, ``eco_hold.tcl``
+and ``eco_last.tcl`` shared are one procedure since (``pfb::route_and_fill``);
+``top27.sh`` run again with it on a fresh copy of the release database
+wrote a final DEF byte for byte that of top-final-27.
 
 Top-final-27 is the top of the hand-off that the integration notes
 describe. It is a repair of the release database by the committed stage,

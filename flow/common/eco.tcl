@@ -239,3 +239,23 @@ proc pfb::buffer_weak_drivers {slack_max single_load} {
   }
   return $count
 }
+
+# Routing of a repair's changed nets, an antenna round and the fillers
+# With ROUTE set, the router connects the nets that the repair changed, and
+# routes again once more after an antenna repair if a net is over the
+# ratio. The antenna report is written and the fillers go back in either
+# way.
+proc pfb::route_and_fill {route drc_report antenna_report} {
+  if {$route} {
+    set route_args [list -output_drc $drc_report -verbose 1 \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1]
+    detailed_route {*}$route_args
+    if {[check_antennas] && [repair_antennas -allow_congestion]} {
+      detailed_route {*}$route_args
+    }
+  }
+  check_antennas -report_file $antenna_report
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}

@@ -163,17 +163,7 @@ global_route -end_incremental
 # Route the changed and new nets
 # and the nets over the antenna ratio after it: on top-final-15 the new
 # repeaters' inputs on 8 long nets broke the rule at sign-off
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1]
-detailed_route {*}$route_args
-if {[check_antennas] && [repair_antennas -allow_congestion]} {
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+pfb::route_and_fill 1 $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(REPORTS_DIR)/drt_antennas_eco.log
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
 utl::info FLW 91 "repaired top written to 6_eco.odb"

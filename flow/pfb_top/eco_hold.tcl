@@ -45,19 +45,8 @@ global_route -end_incremental
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-if {$changed > 0} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_hold_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1]
-  detailed_route {*}$route_args
-  if {[check_antennas] && [repair_antennas -allow_congestion]} {
-    detailed_route {*}$route_args
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco_hold.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+pfb::route_and_fill [expr {$changed > 0}] $::env(REPORTS_DIR)/6_eco_hold_drc.rpt \
+  $::env(REPORTS_DIR)/drt_antennas_eco_hold.log
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
 utl::info FLW 131 "hold-repaired top written to 6_eco.odb"

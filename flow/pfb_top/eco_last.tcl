@@ -44,19 +44,8 @@ set changed [pfb::clear_changed_nets $block $before]
 utl::info FLW 145 "$changed routed nets changed by the last repair"
 global_route -end_incremental
 
-if {$changed > 0} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_last_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1]
-  detailed_route {*}$route_args
-  if {[check_antennas] && [repair_antennas -allow_congestion]} {
-    detailed_route {*}$route_args
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco_last.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+pfb::route_and_fill [expr {$changed > 0}] $::env(REPORTS_DIR)/6_eco_last_drc.rpt \
+  $::env(REPORTS_DIR)/drt_antennas_eco_last.log
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
 utl::info FLW 146 "last repair written to 6_eco.odb"
