@@ -661,8 +661,8 @@ The EM and IR figures use the currents of top-final-23's sign-off IR run.
 Routed top of run 25
 --------------------
 
-The own checks on the top of run 25 (top-final-25, recorded), built from
-empty on the views of slice-final-17 that the present view step writes;
+The own checks on the top of run 25 (top-final-25, recorded before
+top-final-27), built from empty on the views of slice-final-17 that the present view step writes;
 flat timing and the netlist runs pair it with slice-final-17's database and
 netlist:
 

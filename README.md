@@ -36,11 +36,11 @@ has no larger cell, and a last repair (`flow/pfb_top/eco_last.sh`) changes
 and routes only the nets still over a slew or capacitance limit (commit
 576ca44). Top-final-27 is that last repair run on the release top's
 database (one `buf_8` beside `hold5925` and its two nets routed, then 3
-nets that the extraction found open routed again): **SIGNOFF
-PASS**, 30 checks (setup +0.087 ns, hold +0.152 ns, no pin over a slew or
-capacitance limit), recorded in `runs/signoff.csv`. It repairs the release database with the committed
-stage; it is not a release run from a clean checkout, which is still to
-be made.
+nets that the extraction found open routed again): **SIGNOFF PASS**, 30
+checks (setup +0.087 ns, hold +0.152 ns, no pin over a slew or
+capacitance limit), recorded in `runs/signoff.csv`. It repairs the release
+database with the committed stage; it is not a release run from a clean
+checkout, which is still to be made.
 
 Two of the project's own checks of what sign-off does not measure fail,
 each on the pending list (`signoff/pending`) with its best figure:
