@@ -8,11 +8,16 @@ coefficient store SRAMs and the top's own logic, and needs from the chip a
 port and ten supply taps from the core ring. The block's behaviour is in the
 specification and the interface document. These notes cover what the chip
 needs around the block. Figures name the run that made them. The
-hand-off described here pairs the release run's slice (slice-release-1.0,
-SIGNOFF PASS) with top-final-27, the release run's top after the last
-repair stage (SIGNOFF PASS); the release run's own top missed sign-off on
-one capacitance pin (see Not signed off). The power, IR and EM figures are
-at the peak workload.
+hand-off described here is that of release 1.0, the second release run
+of ``make signoff`` on a clean clone of commit 0e11041: its slice
+(slice-release-1.0b, SIGNOFF PASS) and its top (top-final-release-1.0b,
+SIGNOFF PASS on the run that recorded its figures). The power, IR and EM
+figures are at the peak workload. Some figures below were measured on
+top-final-27, the first release run's top after the last repair stage,
+which differs from the release top in two buffers and the nets that its
+second repair round routed again. The release top's ``check_em`` gives the
+same strap and tap currents to the last digit and its IR drop is 0.635%
+(VDD) and 0.634% (VSS); the clock latencies were not measured on it.
 
 Outline and pins
 ----------------
@@ -223,31 +228,31 @@ the synthesis stamp of the release top, which top-final-27 shares. Both
 failed at the end, on the top's EM report only (the two slice straps below
 the north VSS taps, on sign-off's currents, see Supply).
 
-=================================  =====================  =====================  ===============================================
-View                               Made by                Run                    Checked against
-=================================  =====================  =====================  ===============================================
-``pfb_slice.gds``                  slice flow             slice-release-1.0      sign-off DRC (with the kit's extra rules) and
-                                                                                 LVS of slice-release-1.0
-``pfb_slice.lef``                  view step, slow        slice-release-1.0      checksum in the top's synthesis stamp of
-                                   session                                       the release run, which top-final-27 shares
-``pfb_slice_{slow,typ,fast}.lib``  view step, one         slice-release-1.0      the same stamp; the slice's sign-off extraction
-                                   session a corner                              of the corner, a copy of the functional SDC
-                                                                                 without the clock's driving cell, the clk
-                                                                                 transition of the corner (below)
-``pfb_slice.v``                    hand-off, from the     slice-release-1.0      sign-off's gate-level bench and equivalence
-                                   final database                                (run on the flow's netlist)
-``pfb_slice_<corner>.spef``        sign-off extraction    slice-release-1.0      sign-off timing of slice-release-1.0
-``pfb_slice_<mode>_<corner>.sdc``  sign-off, resolved     slice-release-1.0      sign-off timing of slice-release-1.0
-``pfb_top.gds``                    top flow and last      top-final-27           sign-off DRC (without the kit's extra rules)
-                                   repair                                        and LVS of top-final-27
-``pfb_top.v``                      hand-off, from the     top-final-27           sign-off's gate-level bench and equivalence
-                                   final database                                (run on the flow's netlist)
-``pfb_top_<corner>.spef``          sign-off extraction    top-final-27           sign-off timing of top-final-27
-``pfb_top_<mode>_<corner>.sdc``    sign-off, resolved     top-final-27           sign-off timing of top-final-27
-``ir/`` of each level              sign-off IR run        both                   the locked limits of each level
-``em.txt`` of each level           ``check_em.py``        both                   half the LEF's DC limits at 1.25 times
-``ir_budget.txt``                  ``check_em.py``        both                   2% at 1.25 times and each level's share
-=================================  =====================  =====================  ===============================================
+=================================  =====================  ======================  ===============================================
+View                               Made by                Run                     Checked against
+=================================  =====================  ======================  ===============================================
+``pfb_slice.gds``                  slice flow             slice-release-1.0b      sign-off DRC (with the kit's extra rules) and
+                                                                                  LVS of slice-release-1.0b
+``pfb_slice.lef``                  view step, slow        slice-release-1.0b      checksum in the top's synthesis stamp of
+                                   session                                        the release run
+``pfb_slice_{slow,typ,fast}.lib``  view step, one         slice-release-1.0b      the same stamp; the slice's sign-off extraction
+                                   session a corner                               of the corner, a copy of the functional SDC
+                                                                                  without the clock's driving cell, the clk
+                                                                                  transition of the corner (below)
+``pfb_slice.v``                    hand-off, from the     slice-release-1.0b      sign-off's gate-level bench and equivalence
+                                   final database                                 (run on the flow's netlist)
+``pfb_slice_<corner>.spef``        sign-off extraction    slice-release-1.0b      sign-off timing of slice-release-1.0b
+``pfb_slice_<mode>_<corner>.sdc``  sign-off, resolved     slice-release-1.0b      sign-off timing of slice-release-1.0b
+``pfb_top.gds``                    top flow and last      top-final-release-1.0b  sign-off DRC (without the kit's extra rules)
+                                   repair                                         and LVS of the release top
+``pfb_top.v``                      hand-off, from the     top-final-release-1.0b  sign-off's gate-level bench and equivalence
+                                   final database                                 (run on the flow's netlist)
+``pfb_top_<corner>.spef``          sign-off extraction    top-final-release-1.0b  sign-off timing of the release top
+``pfb_top_<mode>_<corner>.sdc``    sign-off, resolved     top-final-release-1.0b  sign-off timing of the release top
+``ir/`` of each level              sign-off IR run        both                    the locked limits of each level
+``em.txt`` of each level           ``check_em.py``        both                    half the LEF's DC limits at 1.25 times
+``ir_budget.txt``                  ``check_em.py``        both                    2% at 1.25 times and each level's share
+=================================  =====================  ======================  ===============================================
 
 The view step writes the slice views from the slice's final database, each
 corner in its own session, because with several corners loaded every view

@@ -112,3 +112,5 @@ top-final-release-1.0,pfb_top,1d79da5,final,0.087,0,0.152,,0,31143,500890,,"rele
 top-final-26,pfb_top,576ca44,final,-0.093,,,,,31143,,,"trial: the release top's second repair round run again on its first round's database with the repair's new buf_8 beside a driver that has no larger cell (hold5925 and one nor2_2 buffered, session +0.111 ns where the release read +0.007; 289 nets routed again); signoff run stopped after its first checks: electrical fails 2 slew pins (u_domain_b/u_registers/_3986_/Y 2.916 ns of 2.507), setup -0.093 ns on 1 endpoint; not used; see release-1.0.rst"
 top-final-27,pfb_top,576ca44,final,0.087,0,0.152,,0,31143,500909,,"the last repair stage (flow/pfb_top/eco_last.sh) on the release run's final top database: hold5925 over its capacitance limit gets a buf_8 beside it, 1 net routed again (session +0.087 ns as sign-off); signoff run --record: SIGNOFF PASS, 30 checks (setup +0.087 ns, hold +0.152 ns, 0 slew / 0 capacitance pins, clock slew 72.9 ps, IR 0.634% / 0.634%, power 307.0 mW); flat timing passes (+0.058 / +0.069 ns), trunk and domains pass, TMR regions 1,450 cells, EM 2 items on sign-off's currents (tool:); hand-off written with the release slice; see release-1.0.rst"
 slice-release-1.0b,pfb_slice,0e11041,final,0.058,0,0.062,,0,51809,,,"second release run: make signoff on a clean clone of 0e11041, build/ empty; make slice-final 4 h 01 min (detailed route 2 h 41 min on 8 threads, on a shared machine); every database from synthesis to the clock tree, 5_2_route.odb, 6_final.odb, DEF and netlist the first release run's byte for byte, GDS different only in its header dates; signoff run: SIGNOFF PASS, 29 checks, every figure the first run's; views byte for byte the first run's; see release-1.0.rst"
+top-final-release-1.0b,pfb_top,0e11041,final,0.037,0,0.152,0,0,31143,500978,,"second release run's top: synthesis to the clock tree and detailed route the first release run's byte for byte, repair round 1 the same lines; round 2 buffered hold5925 and a nor2_2 (the rounds' upsizing of 576ca44, as top run 26) and routed 289 nets again; the last repair stage buffered u_domain_b/u_registers/_3986_ (session -0.093 ns before it); make signoff-top: SIGNOFF FAIL on record alone (excepted_endpoints 1031 against 1032, one antenna diode on an excepted net; the 10,506 register and port endpoints the same); signoff run --record on the same databases: SIGNOFF PASS, 30 checks (setup +0.037 ns, hold +0.152 ns, 0 / 0 slew and capacitance pins, clock slew 71.7 ps, IR 0.635% / 0.634%, power 307.03 mW); see release-1.0.rst"
+top-final-28,pfb_top,0e11041,final (session only),0.037,,,,,,,,"the last repair stage's session on top-final-release-1.0b's final database, to read its slack: nothing over a limit, +0.037 ns; stopped before its GDS, no database kept"

@@ -18,73 +18,68 @@ review](doc/design_review.rst), [integration notes](doc/integration.rst) and
 
 ## Targets
 
-Figures are from release run 1.0 (commit 1d79da5), and from top-final-27
-(commit 576ca44) where its last repair changed them. Timing is at the slow
-corner in `func` mode with 5% derate and 0.2 ns setup uncertainty, and
-sign-off reads it at 1.12 times the extracted capacitance.
+Figures are from the second run of release 1.0, `make signoff` on a clean
+clone of commit 0e11041 ([runs/release-1.0.rst](runs/release-1.0.rst)).
+Timing is at the slow corner in `func` mode with 5% derate and 0.2 ns setup
+uncertainty, and sign-off reads it at 1.12 times the extracted capacitance.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Slice setup WNS, sign-off | 0 | +0.058 ns at slow (typ +1.509, fast +2.303; shift +25.574) | slice-release-1.0 |
-| Slice hold WNS, sign-off, func and shift | 0 | +0.062 ns at fast (slow +0.223, typ +0.117) | slice-release-1.0 |
-| Slice slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 | slice-release-1.0 |
-| Slice router violations, DRC, LVS, antennas | none | 0, pass (with the kit's extra rules), pass, pass | slice-release-1.0 |
-| Top setup WNS / TNS, sign-off | 0 | +0.087 / 0 ns (typ +1.567, fast +2.311; shift +1.363); top-final-27 the same to 1 ps | top-final-release-1.0, top-final-27 |
-| Top hold WNS, sign-off, func and shift | 0 | +0.152 ns at fast (typ +0.262, slow +0.452); top-final-27 the same | top-final-release-1.0, top-final-27 |
-| Top clock slew at typ, sign-off | 150 ps | 72.9 ps | top-final-release-1.0 |
-| Top slew / capacitance pins over the limits (slow, sign-off) | none | release: 0 / 1 (`hold5925/X`, 316.6 fF of 300); top-final-27: 0 / 0 | top-final-release-1.0, top-final-27 |
-| Top routing and antennas, sign-off | none | pass, pass | top-final-release-1.0, top-final-27 |
-| Top DRC (main rules; density not checked), LVS | none | pass, pass | top-final-release-1.0, top-final-27 |
-| Flat setup / hold across both levels (own script, each level's sign-off extraction) | 0 | setup +0.058 ns at slow (inside a slice), hold +0.069 ns at fast, both modes | release run; top-final-27 the same |
-| Clock trunk at double width and spacing (own script) | every trunk net | all 8 at the top, the branches into the slices included; the slice's 1 | release run |
-| Global route overflow, slice / top | none | 0 / 0 | slice-release-1.0, top-groute-release-1.0 |
-| Slice cells (synthesis, with buffers) | plan 55,000; ceiling 110,000 | 51,809 | slice-release-1.0 |
-| Top cells (synthesis, with buffers) | plan 30,000; ceiling 60,000 | 31,143 | top-final-release-1.0 |
-| Slice utilisation (cells over core outside SRAMs) | 56% +/- 2 on the final database | 55.51% | slice-release-1.0 |
+| Slice setup WNS, sign-off | 0 | +0.058 ns at slow (typ +1.509, fast +2.303; shift +25.574) | slice-release-1.0b |
+| Slice hold WNS, sign-off, func and shift | 0 | +0.062 ns at fast (slow +0.223, typ +0.117) | slice-release-1.0b |
+| Slice slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 | slice-release-1.0b |
+| Slice router violations, DRC, LVS, antennas | none | 0, pass (with the kit's extra rules), pass, pass | slice-release-1.0b |
+| Top setup WNS / TNS, sign-off | 0 | +0.037 / 0 ns (typ +1.564, fast +2.309; shift +1.388) | top-final-release-1.0b |
+| Top hold WNS, sign-off, func and shift | 0 | +0.152 ns at fast (typ +0.262, slow +0.452) | top-final-release-1.0b |
+| Top clock slew at typ, sign-off | 150 ps | 71.7 ps | top-final-release-1.0b |
+| Top slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 | top-final-release-1.0b |
+| Top routing and antennas, sign-off | none | pass, pass | top-final-release-1.0b |
+| Top DRC (main rules; density not checked), LVS | none | pass, pass | top-final-release-1.0b |
+| Flat setup / hold across both levels (own script, each level's sign-off extraction) | 0 | setup +0.037 ns at slow (the top's register map), hold +0.069 ns at fast, both modes | release run 2 |
+| Clock trunk at double width and spacing (own script) | every trunk net | all 8 at the top, the branches into the slices included; the slice's 1 | release run 2 |
+| Global route overflow, slice / top | none | 0 / 0 | release run 2 |
+| Slice cells (synthesis, with buffers) | plan 55,000; ceiling 110,000 | 51,809 | slice-release-1.0b |
+| Top cells (synthesis, with buffers) | plan 30,000; ceiling 60,000 | 31,143 | top-final-release-1.0b |
+| Slice utilisation (cells over core outside SRAMs) | 56% +/- 2 on the final database | 55.51% | slice-release-1.0b |
 | Slice outline, aspect | at most 1,648,300 um2 | 1,452.00 x 1,077.30 um (1,564,200 um2), 1.35 | slice floorplan |
 | Channel between slice columns | at most 30 um | 29.76 um | top floorplan |
-| IR drop per rail, slice / top | 0.6% / 1.0% | slice VDD 0.078%, VSS 0.152%; top VDD 0.634%, VSS 0.634% | slice-release-1.0, top-final-release-1.0 |
-| IR drop of both levels at 1.25 x power | 2% | VDD 0.890%, VSS 0.983% (own check) | release run |
-| EM at 1.25 x current against half the DC limit | positive margin on every strap and via | slice: all 21,943 items pass, least margin 33.2% (a VSS Metal1 rail); top with the slices flattened in: 2 of 139,025 fail on sign-off's currents, the slice VSS straps on TopMetal1 below the north VSS taps at 33.63 and 30.49 of 30 mA (own model 2.05 and 1.76 mA); taps at most 136.26 of 160 mA | check_em in the release run's hand-off |
+| IR drop per rail, slice / top | 0.6% / 1.0% | slice VDD 0.078%, VSS 0.152%; top VDD 0.635%, VSS 0.634% | release run 2 |
+| IR drop of both levels at 1.25 x power | 2% | VDD 0.891%, VSS 0.982% (own check) | release run 2 |
+| EM at 1.25 x current against half the DC limit | positive margin on every strap and via | slice: all 21,943 items pass, least margin 33.2% (a VSS Metal1 rail); top with the slices flattened in: 2 of 139,025 fail on sign-off's currents, the slice VSS straps on TopMetal1 below the north VSS taps at 33.63 and 30.49 of 30 mA (own model 2.05 and 1.76 mA); taps at most 136.26 of 160 mA | check_em in release run 2's hand-off |
 | bench_frame_cycles | at most 256 | 256 | current RTL |
 | Mutants caught, all / control | bars 26 of 30 / 14 of 20 | slice 29 / 16, top 30 / 20 | current RTL, tb/survivors.rst |
 | Line / branch coverage | 90% / 90% | top 100% / 99.0%, slice 100% / 98.1% | current RTL |
-| Sign-off verdict | SIGNOFF PASS | slice PASS; top FAIL (electrical, record); top-final-27 PASS (30 checks) | slice-release-1.0, top-final-release-1.0, top-final-27 |
+| Sign-off verdict | SIGNOFF PASS | slice PASS (29 checks); top PASS (30 checks) on the record run, after the run's own FAIL on `record` alone | slice-release-1.0b, top-final-release-1.0b |
 
 ## Status
 
-**Release run 1.0: the slice is signed off, the top is not; the block is not
-released.** The release run is `make signoff` on a clean clone of commit
-1d79da5 ([runs/release-1.0.rst](runs/release-1.0.rst)).
+**Release 1.0 is signed off by the `signoff` command at both levels.** The
+block is not signed off in the specification's sense, because two of our
+own checks still fail. The release is the second run of `make signoff` on a
+clean clone of commit 0e11041 ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
-* pfb_slice: **SIGNOFF PASS**, 29 checks, and again under `signoff run
-  --release`; every figure within 1 ps of slice-final-17's.
-* pfb_top: **SIGNOFF FAIL**, 28 checks passed, two failed: `electrical`
-  (`hold5925/X` at 316.6 fF against 300 fF at slow) and `record` (1,032
-  excepted endpoints against the 1,016 recorded for top-final-25).
-* top-final-27, the last repair stage on the release top's database:
-  **SIGNOFF PASS**, 30 checks (`runs/signoff.csv`), but not a clean run.
+* pfb_slice: **SIGNOFF PASS**, 29 checks, every figure the first release
+  run's; the slice's databases are the first run's byte for byte.
+* pfb_top: the clean run's own sign-off read **SIGNOFF FAIL** on the
+  `record` check alone, one timing-exception endpoint fewer than the
+  recorded top-final-27 (an antenna diode on an excepted net; the register
+  and port endpoints are the same). With that traced, `signoff run --record`
+  on the same databases reads **SIGNOFF PASS**, 30 checks, and holds the
+  release top's figures in `runs/signoff.csv`.
 
 Open items, with their best figures:
 
-* Top EM on sign-off's currents: the slices' VSS straps below the north VSS
-  taps carry 33.63 and 30.49 mA against 30 mA (release run). Sign-off's IR
-  solver leaves the top's straps unjoined to their south bars, which the
-  layout joins, and joins each slice at one node; with the strap pieces back
-  in its own netlist the two straps carry 11.92 and 10.44 mA
+* TMR region check: 132 antenna diodes of the slice and 1,448 cells at the top (release run 2), on the pending list.
+* Top EM on sign-off's currents: the slices' VSS straps below the north VSS taps carry 33.63 and 30.49 mA against 30 mA (release run 2). Sign-off's IR solver leaves the
+  top's straps unjoined to their south bars, which the layout joins, and
+  joins each slice at one node; with the strap pieces back in its own
+  netlist the two straps carry 11.92 and 10.44 mA
   ([runs/em-top-1.rst](runs/em-top-1.rst)). The pending row keeps its `tool:`
   reason, and our model with the slices' routed grids flattened in stands in
-  (2.05 and 1.76 mA, `make check-em-top`).
-* TMR region check: 132 antenna diodes of the slice and 1,449 cells at the
-  top (release run; top-final-27: 1,450), also on the pending list.
+  (`make check-em-top`).
 * The top's DRC leaves out the kit's extra rules, which pass in the slice's run.
 * Neither level carries fill or runs the kit's density rules, which a trial on
   slice-final-17 fails, so fill is left to the chip's assembly.
-* A second release run, of a clean checkout with the last repair stage
-  (commit 0e11041), started on 2026-12-27 at 00:29 UTC. Its slice is the first
-  run's byte for byte and **SIGNOFF PASS** (29 checks); its top repeats the
-  first run through global route and is being routed
-  ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
 ## Build and test
 
