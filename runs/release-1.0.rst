@@ -438,7 +438,8 @@ last repair stage then read what top run 26's sign-off had read, -0.093 ns
 of setup and two slew misses on ``u_domain_b/u_registers/_3986_`` (2.92 ns
 against 2.51 ns). It put a ``buf_8`` beside that ``a221oi_1``, legalised the
 one cell and routed the net again. The finished top reads +0.037 ns at
-slow, so the setup miss was on the overloaded net and went with it. A
+slow, so the miss went with that net's repair (the failing path before it
+was not read). A
 session of the last stage on the finished database (top run 28, started
 only to check this) found nothing over a limit and read +0.037 ns. So the
 release top is not top-final-27: it is a sibling from the same round-1
