@@ -49,7 +49,7 @@ $(SLICE_STAMPS)/clock.sum: STAMP_FILES = $(SLICE_COMMON) flow/pfb_slice/tree.tcl
                                          flow/pfb_slice/clock.tcl flow/pfb_slice/regions.tcl flow/common/regions.tcl
 $(SLICE_STAMPS)/clock.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Clock tree)
 $(SLICE_STAMPS)/groute.sum: STAMP_FILES = $(SLICE_COMMON) flow/common/fastroute.tcl flow/pfb_slice/groute.tcl flow/pfb_slice/regions.tcl \
-                                          flow/pfb_slice/size.tcl \
+                                          flow/pfb_slice/size.tcl flow/pfb_slice/antennas.tcl \
                                           flow/common/congestion_policy.tcl \
                                           flow/common/regions.tcl
 $(SLICE_STAMPS)/groute.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Global route)
