@@ -2,8 +2,8 @@
 
 # A diode on a net stands for a strike on that net's copy. Beside the gate of
 # another domain's voter it puts two copies of one bit in reach of a single
-# strike, which the router's repair after detailed routing did on 128 diodes
-# of slice run 13 (its fences released). Here the fences still hold: each
+# strike, as 36 diodes of the router's repair after detailed routing did in
+# slice run 13, where the fences are released. Here they still hold: each
 # gate that the global route leaves over the antenna ratio in a region where
 # no diode of its net may stand is first moved behind a buffer of its own,
 # and the diodes that repair_antennas puts beside the gates then join the
