@@ -27,7 +27,8 @@ EM_TOP_ARGS   = --lef $(CHECKS_TECH_LEF) --power-mw $(TOP_POWER_MW) --macro-mw p
 .PHONY: check-domains check-domains-slice check-domains-top check-domains-selftest \
         check-utilisation check-utilisation-selftest \
         check-em check-em-slice check-em-top check-em-ir check-em-estimate check-em-selftest checks-selftest \
-        check-trunk check-trunk-slice check-trunk-top check-trunk-selftest spef-opens-selftest
+        check-trunk check-trunk-slice check-trunk-top check-trunk-selftest spef-opens-selftest \
+        antenna-report-selftest
 
 check-domains: check-domains-slice check-domains-top
 
@@ -88,7 +89,7 @@ define check_must_fail
 endef
 
 checks-selftest: check-domains-selftest check-utilisation-selftest check-em-selftest check-trunk-selftest \
-                 spef-opens-selftest
+                 spef-opens-selftest antenna-report-selftest
 
 check-domains-selftest: $(SLICE_RESULTS)/2_floorplan.odb
 	@mkdir -p $(CHECKS_SELFTEST)
@@ -198,3 +199,20 @@ spef-opens-selftest:
 	sed '/^\*I \*[45]:[XB] /d' tests/cases/checks/spef_closed.spef > $(CHECKS_SELFTEST)/spef_unordered.spef
 	$(call check_must_fail,spef_unordered,open: branch. its wires start from no pin,python3 flow/common/spef_opens.py $(CHECKS_SELFTEST)/spef_unordered.spef)
 	$(call check_must_fail,spef_missing,No such file,python3 flow/common/spef_opens.py $(CHECKS_SELFTEST)/missing.spef)
+
+# Antenna report as the slice's antenna repair reads it: a good report of
+# two nets, the same with its violations in lower case and with its last net
+# cut off, a count that disagrees with the checker's, and no report
+ANTENNA_PARSE = $(CHECKS_OPENROAD) tests/cases/antennas/parse.tcl
+
+antenna-report-selftest:
+	@mkdir -p $(CHECKS_SELFTEST)
+	sed 's/(VIOLATED)/(violated)/' tests/cases/antennas/report_good.rpt > $(CHECKS_SELFTEST)/antennas_lower.rpt
+	sed '/^Net: net1543/,$$d' tests/cases/antennas/report_good.rpt > $(CHECKS_SELFTEST)/antennas_cut.rpt
+	$(call check_must_pass,antennas_good,PFB_REPORT=tests/cases/antennas/report_good.rpt PFB_EXPECTED=2 $(ANTENNA_PARSE))
+	@grep -q '^antenna_gates: 2 nets over the ratio' $(CHECKS_SELFTEST)/antennas_good.log \
+	  || { echo "antennas_good: the parser did not find both nets"; exit 1; }
+	$(call check_must_fail,antennas_lower,FLW-0169.*line 23 .*not read,PFB_REPORT=$(CHECKS_SELFTEST)/antennas_lower.rpt PFB_EXPECTED=2 $(ANTENNA_PARSE))
+	$(call check_must_fail,antennas_cut,FLW-0170.*lists 1 nets,PFB_REPORT=$(CHECKS_SELFTEST)/antennas_cut.rpt PFB_EXPECTED=2 $(ANTENNA_PARSE))
+	$(call check_must_fail,antennas_count,FLW-0170.*where check_antennas found 3,PFB_REPORT=tests/cases/antennas/report_good.rpt PFB_EXPECTED=3 $(ANTENNA_PARSE))
+	$(call check_must_fail,antennas_missing,FLW-0168,PFB_REPORT=$(CHECKS_SELFTEST)/missing_antennas.log PFB_EXPECTED=0 $(ANTENNA_PARSE))

@@ -37,24 +37,57 @@ proc pfb_slice::find_named {kind name} {
 }
 
 # Gate pins over the ratio, from a check_antennas report: a list of nets,
-# each with its violating pins
-proc pfb_slice::antenna_gates {report} {
+# each with its violating pins. Every line must be one that the checker
+# writes, and the nets over the ratio must number what check_antennas
+# returned (EXPECTED), so that a report in another format stops the stage
+# instead of leaving gates unrepaired.
+proc pfb_slice::antenna_gates {report expected} {
+  if {![file exists $report]} {
+    utl::error FLW 168 "no antenna report at $report"
+  }
   set gates [dict create]
+  set listed 0
+  set net_name ""
+  set pin_name ""
+  set layer ""
+  set number 0
   set stream [open $report]
   while {[gets $stream line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+    incr number
+    if {[string trim $line] eq ""} {
       continue
     }
-    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    if {[regexp {^Net: (\S+)$} $line -> net_name]} {
+      incr listed
+      set pin_name ""
+      set layer ""
       continue
     }
-    if {[string match *VIOLATED* $line]} {
-      if {![dict exists $gates $net_name] || $pin_name ni [dict get $gates $net_name]} {
+    if {$net_name ne "" && [regexp {^  Pin:\s+(\S+) \(\S+\)$} $line -> pin_name]} {
+      set layer ""
+      continue
+    }
+    if {$pin_name ne "" && [regexp {^    Layer: (\S+)$} $line -> layer]} {
+      continue
+    }
+    if {$layer ne "" && [regexp {^      (?:Partial|Cumulative) area ratio:\s+[0-9]+\.[0-9]+$} $line]} {
+      continue
+    }
+    if {$layer ne "" && [regexp {^      Required ratio:\s+[0-9]+\.[0-9]+ \((?:Gate|Cumulative|Side|Cumulative side) area\) ?(\(VIOLATED\))?$} \
+                           $line -> violated]} {
+      if {$violated ne "" && (![dict exists $gates $net_name] || $pin_name ni [dict get $gates $net_name])} {
         dict lappend gates $net_name $pin_name
       }
+      continue
     }
+    close $stream
+    utl::error FLW 169 "line $number of $report not read: '$line'"
   }
   close $stream
+  if {$listed != $expected || [dict size $gates] != $expected} {
+    utl::error FLW 170 "$report lists $listed nets, [dict size $gates] of them over the ratio,\
+ where check_antennas found $expected"
+  }
   return $gates
 }
 
@@ -129,23 +162,21 @@ proc pfb_slice::diode_domains {net} {
 # buffer in the region of the net's copy, at the point nearest to those
 # loads. The new net serves one domain alone, so its diodes may stand beside
 # its gates, and the buffer's own input sits in the copy's region.
-proc pfb_slice::split_foreign_gates {report} {
+proc pfb_slice::split_foreign_gates {report violations} {
   set block [ord::get_db_block]
   set split 0
   set index 0
-  dict for {net_name pins} [pfb_slice::antenna_gates $report] {
+  dict for {net_name pins} [pfb_slice::antenna_gates $report $violations] {
     set net [pfb_slice::find_named Net $net_name]
     if {$net eq "NULL"} {
-      utl::warn FLW 161 "net $net_name of the antenna report not found"
-      continue
+      utl::error FLW 161 "net $net_name of the antenna report not found"
     }
     lassign [pfb_slice::diode_domains $net] carried allowed
     set foreign {}
     foreach pin_name $pins {
       set iterm [pfb_slice::pin_iterm $pin_name]
       if {$iterm eq "NULL"} {
-        utl::warn FLW 162 "pin $pin_name of the antenna report not found"
-        continue
+        utl::error FLW 162 "pin $pin_name of the antenna report not found"
       }
       lassign [$iterm getAvgXY] - x y
       set domain [pfb_slice::region_at $x $y]
@@ -244,7 +275,8 @@ proc pfb_slice::repair_antennas_in_regions {report_stem} {
   utl::info FLW 165 "$violations nets over the antenna ratio at global route"
   for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
     global_route -start_incremental
-    set split [pfb_slice::split_foreign_gates $::env(REPORTS_DIR)/${report_stem}_[expr {$round - 1}].log]
+    set split [pfb_slice::split_foreign_gates $::env(REPORTS_DIR)/${report_stem}_[expr {$round - 1}].log \
+                 $violations]
     detailed_placement
     global_route -end_incremental
     utl::info FLW 166 "round $round: $split sets of gates in a foreign region split off behind a buffer"
