@@ -158,14 +158,57 @@ proc pfb_slice::diode_domains {net} {
 }
 
 # Gates in a foreign region behind a buffer
-# Every load of the net that stands in the gate's region moves behind one
-# buffer in the region of the net's copy, at the point nearest to those
-# loads. The new net serves one domain alone, so its diodes may stand beside
-# its gates, and the buffer's own input sits in the copy's region.
-proc pfb_slice::split_foreign_gates {report violations} {
+# Every load of the net that stands in the region of DOMAIN moves behind one
+# buffer in the region of the net's copy (CARRIED), at the point nearest to
+# those loads, or with AT_DRIVER beside the net's driver. The new net serves
+# one domain alone, so its diodes may stand beside its gates, and the
+# buffer's own input sits in the copy's region.
+proc pfb_slice::split_loads {net domain carried {at_driver 0}} {
   set block [ord::get_db_block]
-  set split 0
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    if {[pfb_slice::region_at $x $y] eq $domain} {
+      lappend loads $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
   set index 0
+  while {[$block findInst antenna_split_[incr index]] ne "NULL"} {}
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] antenna_split_$index]
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  if {$at_driver} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] - x y
+        $buffer setLocation $x $y
+      }
+    }
+  }
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block antenna_split_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$block findGroup domain_$carried] addInst $buffer
+  pfb::pull_into_region $buffer
+  utl::info FLW 164 "[llength $loads] loads of [$net getName] in region $domain moved behind\
+ antenna_split_$index in region $carried"
+  return $buffer
+}
+
+# Gates over the ratio in a region where no diode of their net may stand
+proc pfb_slice::split_foreign_gates {report violations} {
+  set split 0
   dict for {net_name pins} [pfb_slice::antenna_gates $report $violations] {
     set net [pfb_slice::find_named Net $net_name]
     if {$net eq "NULL"} {
@@ -191,37 +234,8 @@ proc pfb_slice::split_foreign_gates {report violations} {
       utl::warn FLW 163 "$net_name carries no single copy, its gates in region $foreign stay"
       continue
     }
-    set group [$block findGroup domain_$carried]
     foreach domain $foreign {
-      set loads {}
-      set sum_x 0
-      set sum_y 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        lassign [$iterm getAvgXY] - x y
-        if {[pfb_slice::region_at $x $y] eq $domain} {
-          lappend loads $iterm
-          incr sum_x $x
-          incr sum_y $y
-        }
-      }
-      while {[$block findInst antenna_split_[incr index]] ne "NULL"} {}
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] antenna_split_$index]
-      $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-      $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block antenna_split_net_$index]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $branch
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $branch
-      }
-      $group addInst $buffer
-      pfb::pull_into_region $buffer
-      utl::info FLW 164 "[llength $loads] loads of $net_name in region $domain moved behind\
- antenna_split_$index in region $carried"
+      pfb_slice::split_loads $net $domain $carried
       incr split
     }
   }
@@ -292,4 +306,64 @@ proc pfb_slice::repair_antennas_in_regions {report_stem} {
  $violations nets over the antenna ratio"
   }
   return $violations
+}
+
+# Failures of the TMR region check, from its output with --all: a list of
+# {kind name master copy sinks served}, where copy is the one copy that the
+# cell carries (empty for voted copies or a shared input), sinks the
+# domains served as the check prints them for a cell in the wrong region,
+# and served the one domain of a cell that serves it alone. Every line after
+# the check's first must be read, the check must end with its verdict, and
+# the failures read must number what it counted.
+proc pfb_slice::region_failures {path} {
+  if {![file exists $path]} {
+    utl::error FLW 171 "no region check list at $path"
+  }
+  set stream [open $path]
+  set started 0
+  set verdict ""
+  set shown -1
+  set total -1
+  set failures {}
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    if {!$started} {
+      set started [string match "check_tmr_regions: *" $line]
+      if {!$started} {
+        continue
+      }
+    }
+    if {[regexp {^check_tmr_regions: (PASS|FAIL): } $line -> verdict]
+        || [regexp {^check_tmr_regions: first ([0-9]+) of ([0-9]+) failures:$} $line -> shown total]
+        || [regexp {^check_tmr_regions: \S+ from \S+, regions from } $line]
+        || [regexp {^check_tmr_regions: [0-9]+ cells checked } $line]
+        || [regexp {^(?:region [abc]|channel [abc]\|[abc]): [-0-9.]+ [-0-9.]+ [-0-9.]+ [-0-9.]+ um$} $line]} {
+      continue
+    }
+    set copy ""
+    set sinks ""
+    set served ""
+    set what {carries (?:copy ([abc])|voted copies|a shared input)}
+    if {[regexp {^  (unparsed|undecided) (\S+) \((\S+)\): .+$} $line -> kind name master]
+        || [regexp "^  (channel) (\\S+) \\((\\S+)\\) $what and stands in channel \[abc\]\\|\[abc\]\$" \
+              $line -> kind name master copy]
+        || [regexp "^  (region) (\\S+) \\((\\S+)\\) $what and stands .+ \\(sinks (\[^()\]*)\\)\$" \
+              $line -> kind name master copy sinks]
+        || [regexp "^  (serves) (\\S+) \\((\\S+)\\) $what to domain (\[abc\]) alone and stands .+\$" \
+              $line -> kind name master copy served]} {
+      lappend failures [list $kind $name $master $copy $sinks $served]
+      continue
+    }
+    close $stream
+    utl::error FLW 172 "line $number of the region check $path not read: '$line'"
+  }
+  close $stream
+  if {$verdict eq "" || ($verdict eq "FAIL" && $shown < 0) || $shown != $total} {
+    utl::error FLW 175 "the region check in $path did not end with its verdict and full list"
+  }
+  if {[llength $failures] != max($total, 0)} {
+    utl::error FLW 176 "$path lists $total failures, [llength $failures] read"
+  }
+  return $failures
 }

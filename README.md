@@ -299,8 +299,10 @@ Other targets: `make slice-place`, `slice-groute`, `slice-final`, `top-place`,
 inputs' content changes), `make upset`, `make ports`, `make xstate`,
 `make check-tmr`. `slice-final` includes the repair after the slice's
 router (`flow/pfb_slice/route_fix.tcl` and the open-net check,
-`flow/common/reroute_opens.sh`) and the two rounds of the repair on the
-routed slice (`flow/pfb_slice/eco.tcl`), and `top-final` two rounds of the
+`flow/common/reroute_opens.sh`), the two rounds of the repair on the
+routed slice (`flow/pfb_slice/eco.tcl`) and the replacement of every antenna
+diode that the TMR region check finds outside its region
+(`flow/pfb_slice/route_diodes.tcl`), and `top-final` two rounds of the
 repair on the routed top (`flow/pfb_top/eco.sh`: setup and design repair,
 then hold at the fast corner, then antennas) and the last repair of what is
 still over a slew or capacitance limit (`flow/pfb_top/eco_last.sh`), ahead
