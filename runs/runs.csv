@@ -115,3 +115,6 @@ slice-antenna-1-t0,pfb_slice,0e11041,groute,-0.184,-0.228,0.054,0,,,,,"baseline 
 slice-antenna-1-t1,pfb_slice,d5cefaa,groute,-0.078,-0.366,0.058,0,,,,,"trial: each SRAM tie cell at its pin, inside its own column, before the global route; 95 nets over the antenna ratio; wirelength 5,274,007 -> 4,934,923 um; TMR region check pass; stage 15 min 01 s; see slice-antenna-1.rst"
 slice-antenna-1-t2b,pfb_slice,8662d61,groute,-0.077,-0.364,0.058,0,,,,,"trial: t1 and the antenna repair with the fences held after the sizing round: 95 -> 0 nets over the ratio, 3 gate sets split off behind buf_4, 24 jumpers, 82 diodes, all in their regions (TMR region check pass on 5_1_grt.odb); not routed; stage 15 min 32 s; see slice-antenna-1.rst"
 slice-antenna-1-t3,pfb_slice,8662d61,groute,-0.176,-0.963,0.054,0,,,,,"trial, not kept: t2b with every other cell locked while the tie cells are legalised (uncommitted change): 86 -> 0 nets, 3 splits, 21 jumpers, 75 diodes, TMR region check pass; stage 15 min 29 s; see slice-antenna-1.rst"
+slice-antenna-2-t2,pfb_slice,bc3bac8,route (diode stage),0.060,0,0.224,,0,,,,"trial, variant of the diode stage that routes every changed net again with the split buffers at the region edge, on a copy of the release slice's 5_2_route.odb (4 threads): TMR region check 132 failures -> PASS, 0 nets over the antenna ratio, router DRC 0; 20 slew and 3 capacitance pins over (three voter nets routed again came back longer, state_b[133] 0.235 -> 0.523 pF); recipe 44 min; see slice-antenna-2.rst"
+slice-antenna-2-t3,pfb_slice,bc3bac8,route (diode stage),0.060,0,0.227,,0,,,,"trial, the committed diode stage (route_diodes.tcl) on a copy of the release slice's 5_2_route.odb (4 threads): 132 diodes removed, 28 new diodes, 15 load sets split off, 68 tie cells moved; TMR region check PASS; 1 net over the antenna ratio (state_a[109]); router DRC 0; 2 slew pins at the limit and 1 capacitance pin over (net3732 0.38 of 0.30 pF); recipe 33 min; see slice-antenna-2.rst"
+slice-antenna-2-t4,pfb_slice,bc3bac8,route (diode stage),,,,,0,,,,"trial, not kept: t3 with a second antenna round in the same session; repair_antennas crashed on its second call (signal 11 in RepairAntennas::setDiodeLoc) after 19 min 30 s; see slice-antenna-2.rst"
