@@ -146,8 +146,12 @@ Resets                     ``rst_n``,          none          5.0 ns from the pin
                            ``axi_rst_n``                     synchronisers, no hold check
 Scan chains, functional    ``scan_in``,        none          7.118 ns bound
 mode                       ``scan_out``
-Scan shift                 every data port     ``scan_clk``  29.8 ns bound; ``axi_phase``
-                                                             10 ns output delay
+Scan shift                 ``scan_in``,        ``scan_clk``  10 ns input and output delay
+                           ``scan_out``,
+                           ``axi_phase``
+Scan shift, other data     ``sample*``,        none          29.8 ns bound
+ports                      ``out_*``,
+                           ``s_axi_*``
 =========================  ==================  ============  =============================
 
 Every hold budget is 0 ns.
@@ -205,6 +209,16 @@ drives ``scan_in`` a quarter period after the ``scan_clk`` rising edge and
 samples ``scan_out`` a quarter period before it. A full load takes 429
 ``scan_clk`` cycles. Only the shift mode is timed, so capture with
 ``scan_en`` low is not signed off.
+
+The quarter period gives the chain ports 10 ns of input and output delay
+for setup, counted from the mean register arrival like the other budgets.
+The specification gives no figure for the tester's edge accuracy or for the
+chip's pads between tester and block, so the hold budget at these ports is
+0 ns, which leaves the whole quarter period to them. Sign-off's timing
+group on top-final-27 with these budgets misses hold at ten ``scan_in``
+ports at the fast corner, the worst by 0.123 ns, because the flow's hold
+repair reads only the functional constraints, where the chain ports have
+no hold check.
 
 Hand-off views
 --------------
