@@ -117,7 +117,7 @@ $(TOP_STAMPS)/clock.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/clock.tcl flow
 $(TOP_STAMPS)/groute.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/parasitics.tcl \
                                         flow/pfb_top/groute.tcl flow/common/util.tcl
 $(TOP_STAMPS)/route.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/common/parasitics.tcl
-$(TOP_STAMPS)/hold.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/hold.tcl flow/pfb_top/hold_mode.tcl \
+$(TOP_STAMPS)/hold.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/hold.tcl flow/pfb_top/hold_mode.tcl flow/pfb_top/hold_keep.tcl \
                                       flow/pfb_top/setup.tcl constraints/pfb_top_func.sdc constraints/pfb_top_shift.sdc $(TOP_SLICE_VIEWS)
 $(TOP_STAMPS)/%.sum: STAMP_CONFIG = true
 
@@ -133,11 +133,15 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.s
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/clock.sum
 	$(TOP_ORFS) do-cts
 
-# Hold is repaired in each mode at the fast corner (hold.tcl)
-TOP_HOLD = $(TOP_ORFS) run PFB_TOP_SHIFT_SDC=$(CURDIR)/constraints/pfb_top_shift.sdc
+# Hold is repaired in each mode at the fast corner (hold.tcl), and the nets on
+# setup paths at slow are kept from the repair (hold_keep.tcl)
+TOP_HOLD = $(TOP_ORFS) run PFB_TOP_SHIFT_SDC=$(CURDIR)/constraints/pfb_top_shift.sdc HOLD_KEEP=$(TOP_RESULTS)/5_1_hold_keep.txt
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/groute.sum $(TOP_STAMPS)/hold.sum
 	$(TOP_ORFS) do-5_1_grt
-	rm -f $(TOP_WORK)/logs/ihp-sg13g2/pfb_top/base/5_1_hold*.log
+	rm -f $(TOP_WORK)/logs/ihp-sg13g2/pfb_top/base/5_1_hold*.log $(TOP_RESULTS)/5_1_hold_keep.txt
+	$(TOP_HOLD) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/pfb_top/hold_keep.tcl RUN_LOG_NAME_STEM=5_1_hold_keep \
+	  HOLD_DB=5_1_grt.odb HOLD_DB_SDC=5_1_grt.sdc HOLD_SPEF=
+	@grep -q FLW-0160 $(TOP_WORK)/logs/ihp-sg13g2/pfb_top/base/5_1_hold_keep.log || { echo "no list of nets on setup paths"; exit 1; }
 	$(TOP_HOLD) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/pfb_top/hold.tcl RUN_LOG_NAME_STEM=5_1_hold HOLD_MODE=func
 	@grep -q FLW-0082 $(TOP_WORK)/logs/ihp-sg13g2/pfb_top/base/5_1_hold.log || { echo "hold repair wrote no database"; exit 1; }
 	$(TOP_HOLD) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/pfb_top/hold.tcl RUN_LOG_NAME_STEM=5_1_hold_shift HOLD_MODE=shift
@@ -156,7 +160,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
 # +0.075 ns in its session, -0.063 ns at sign-off).
 $(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/pfb_top/setup.tcl \
                                      flow/pfb_top/eco.sh flow/pfb_top/eco.tcl flow/pfb_top/eco_hold.tcl flow/pfb_top/eco_antenna.tcl \
-                                     flow/pfb_top/hold_mode.tcl constraints/pfb_top_shift.sdc \
+                                     flow/pfb_top/hold_mode.tcl flow/pfb_top/hold_keep.tcl constraints/pfb_top_shift.sdc \
                                      flow/pfb_top/eco_last.sh flow/pfb_top/eco_last.tcl $(ECO_COMMON) \
                                      flow/common/router_report.tcl \
                                      constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)

@@ -20,7 +20,8 @@
 # on the input path where sign-off read -0.060 ns.
 #
 # As at global route, the stage runs once for each mode (HOLD_MODE,
-# hold_mode.tcl), each on an extraction of its own.
+# hold_mode.tcl), each on an extraction of its own, and the repair leaves
+# alone the nets that hold_keep.tcl finds on setup paths at slow.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] hold_mode.tcl]
 pfb_top_load_mode 6_eco.odb 6_final.sdc
@@ -34,8 +35,10 @@ set before [pfb::net_signatures $block]
 
 remove_fillers
 pfb_top_limit_shift_pass
+set kept [pfb_top_keep_nets $::env(HOLD_KEEP)]
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.15 -verbose
+pfb_top_release_nets $kept
 detailed_placement
 check_placement -verbose
 global_connect

@@ -7,7 +7,9 @@
 # before detailed routing: an ECO on the routed top stopped in the router on
 # wires that the ECO had not touched (DRT-1010, non-orthogonal wire).
 #
-# The stage runs once for each mode (HOLD_MODE, hold_mode.tcl).
+# The stage runs once for each mode (HOLD_MODE, hold_mode.tcl), and the
+# repair leaves alone the nets that hold_keep.tcl finds on setup paths at
+# slow.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] hold_mode.tcl]
 
@@ -22,8 +24,10 @@ report_tns -min -digits 3
 
 # Hold repair
 pfb_top_limit_shift_pass
+set kept [pfb_top_keep_nets $::env(HOLD_KEEP)]
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05 -verbose
+pfb_top_release_nets $kept
 
 # Legalise the hold buffers
 detailed_placement

@@ -1,4 +1,4 @@
-# Constraints of the top's hold stages in each mode
+# Constraints and untouched nets of the top's hold stages
 
 # Constraints of the stage's mode
 # HOLD_MODE=func reads the functional constraints again over those written
@@ -36,5 +36,33 @@ proc pfb_top_load_mode {db sdc} {
 proc pfb_top_limit_shift_pass {} {
   if {$::env(HOLD_MODE) eq "shift"} {
     set_false_path -hold -from [all_registers -clock_pins] -to [all_registers -data_pins]
+  }
+}
+
+# Nets on setup paths at slow (hold_keep.tcl) are dont_touch during the
+# repair. Returns the nets marked, which were not dont_touch before.
+proc pfb_top_keep_nets {file} {
+  set block [ord::get_db_block]
+  set stream [open $file]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  set marked {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 162 "net $name of [file tail $file] is not in the database"
+    }
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend marked $net
+    }
+  }
+  utl::info FLW 163 "[llength $marked] nets on setup paths at slow kept from the hold repair"
+  return $marked
+}
+
+proc pfb_top_release_nets {marked} {
+  foreach net $marked {
+    $net setDoNotTouch 0
   }
 }
