@@ -17,7 +17,8 @@
 # chooses it over all corners (top run 18: u_domain_a/u_axi_divider/
 # axi_phase_q at 1.253 ns here, u_domain_b/u_sample_capture/
 # capture_data_q[60] at 1.153 ns at sign-off). The session read +0.040 ns
-# on the input path where sign-off read -0.060 ns.
+# on the input path where sign-off read -0.060 ns. The chain ports' shift
+# budgets count from such a pin too, so the shift pass takes the same margin.
 #
 # As at global route, the stage runs once for each mode (HOLD_MODE,
 # hold_mode.tcl), each on an extraction of its own, and the repair leaves

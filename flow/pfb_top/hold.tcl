@@ -23,6 +23,8 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
 # Hold repair
+# The 0.05 ns margin only has to carry hold through detailed routing: the
+# routed database is repaired again on its extraction (eco_hold.tcl).
 pfb_top_limit_shift_pass
 set kept [pfb_top_keep_nets $::env(HOLD_KEEP)]
 global_route -start_incremental

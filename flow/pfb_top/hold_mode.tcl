@@ -6,8 +6,8 @@
 # sign-off does, so that the chain ports get their hold budget against
 # scan_clk. The modes take a session each: deleting the functional clocks to
 # read the shift ones in place stopped OpenSTA on the budgets' reference pins
-# (ORD-2018), and read_sdc -mode crashed it (signal 11 in
-# Sdc::deleteClkPinMappings).
+# (ORD-2018), and with read_sdc -mode the AXI clocks lost their master
+# (STA-1062) or the session crashed in Sdc::deleteClkPinMappings.
 proc pfb_top_load_mode {db sdc} {
   set setup [file join [file dirname [info script]] setup.tcl]
   if {$::env(HOLD_MODE) eq "shift"} {
@@ -29,10 +29,12 @@ proc pfb_top_load_mode {db sdc} {
 }
 
 # Register-to-register hold in shift mode
-# The shift pass repairs the chain ports alone. Between registers shift mode
-# times the same scan data pins as the functional pass, which has repaired
-# them, and a delay cell there would be weighed against the 40 ns of
-# scan_clk, where the functional setup that it could break is not loaded.
+# The shift pass repairs the paths from scan_in and to scan_out alone, so
+# hold between registers and slices is cut in its session. Shift mode times
+# those paths through the same scan data pins as the functional pass, which
+# has repaired them, and a delay cell there would be weighed against the
+# 40 ns of scan_clk, where the functional setup that it could break is not
+# loaded.
 proc pfb_top_limit_shift_pass {} {
   if {$::env(HOLD_MODE) eq "shift"} {
     set_false_path -hold -from [all_registers -clock_pins] -to [all_registers -data_pins]
