@@ -217,8 +217,11 @@ chip's pads between tester and block, so the hold budget at these ports is
 0 ns, which leaves the whole quarter period to them. Sign-off's timing
 group on top-final-27 with these budgets misses hold at ten ``scan_in``
 ports at the fast corner, the worst by 0.123 ns, because the flow's hold
-repair reads only the functional constraints, where the chain ports have
-no hold check.
+repair read only the functional constraints, where the chain ports have
+no hold check. The hold stages now repair the chain ports in shift mode
+as well. On a copy of top-final-27 repaired so (top hold run 1), the
+timing group passes with the chain ports' hold at +0.158 ns at fast. No
+clean build with that repair has been signed off yet.
 
 Hand-off views
 --------------

@@ -147,8 +147,10 @@ with 1.12 times the extracted capacitance.
 * Repair on parasitics fitted to sign-off's extraction, with 20% slew and
   capacitance margins and 0.1 ns setup margin, on both levels, and a sizing
   round after the slice's last legalisation at global route; hold repaired
-  at the top in a session with the fast corner alone, after global route
-  and again on the repaired routed database (top hold passes, +0.072 ns).
+  at the top in a session with the fast corner alone, in each mode, after
+  global route and again on the repaired routed database, with the nets
+  that have less than 0.85 ns of setup slack at slow kept out of the
+  repair (top hold passes, +0.072 ns; runs/top-hold-1.rst).
 * The top's flow: top-final-25 (runs/top-route-24.rst) and top-final-27
   are SIGNOFF PASS; the release run's top misses one capacitance pin
   (above). Top-final-25 was built from empty by the Makefile's targets:
