@@ -202,16 +202,18 @@ top-final-27 are on the list (``state_c[443]`` and ``net6005``). Its path
 reads +0.087 ns at slow with the cell, which takes 0.691 ns there, so
 without it the path would have about 0.78 ns, under the 0.85 ns of the
 list, and the pass would not have put the cell there. The release run's
-first round was not run again to show it. A trial that took ``hold6006`` out of a copy
-stopped in ``remove_buffers`` on the routed database (``[ERROR GRT-0703]
-No segment was found in the routing that connects to the pin position.``).
+first round was not run again to show it. A trial that took ``hold6006``
+out of a copy stopped in ``remove_buffers`` on the routed database
+(``[ERROR GRT-0703] No segment was found in the routing that connects to
+the pin position.``).
 
 Unchecked and open
 ------------------
 
-* Only sign-off's timing group ran on the routed result. Its GDS was not
-  written again, so DRC, LVS, antennas and the routing check did not run
-  on it; the router reported 0 violations and the antenna check 0 nets.
+* On the routed result only sign-off's timing group and its ``routing``
+  and ``antenna`` checks ran (``--only routing,antenna``: both pass, wire
+  length 4.045 m). Its GDS was not written again, so DRC and LVS did not
+  run on it.
 * No clean ``make top-final`` with both changes has run. Its first repair
   round will take about 40 minutes more for the shift pass and the
   open-net check after it.
