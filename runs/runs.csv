@@ -119,3 +119,5 @@ slice-antenna-1-t3,pfb_slice,8662d61,groute,-0.176,-0.963,0.054,0,,,,,"trial, no
 slice-antenna-2-t2,pfb_slice,bc3bac8,route (diode stage),0.060,0,0.224,,0,,,,"trial, variant of the diode stage that routes every changed net again with the split buffers at the region edge, on a copy of the release slice's 5_2_route.odb (4 threads): TMR region check 132 failures -> PASS, 0 nets over the antenna ratio, router DRC 0; 20 slew and 3 capacitance pins over (three voter nets routed again came back longer, state_b[133] 0.235 -> 0.523 pF); recipe 44 min; see slice-antenna-2.rst"
 slice-antenna-2-t3,pfb_slice,bc3bac8,route (diode stage),0.060,0,0.227,,0,,,,"trial, the committed diode stage (route_diodes.tcl) on a copy of the release slice's 5_2_route.odb (4 threads): 132 diodes removed, 28 new diodes, 15 load sets split off, 68 tie cells moved; TMR region check PASS; 1 net over the antenna ratio (state_a[109]); router DRC 0; 2 slew pins at the limit and 1 capacitance pin over (net3732 0.38 of 0.30 pF); recipe 33 min; see slice-antenna-2.rst"
 slice-antenna-2-t4,pfb_slice,bc3bac8,route (diode stage),,,,,0,,,,"trial, not kept: t3 with a second antenna round in the same session; repair_antennas crashed on its second call (signal 11 in RepairAntennas::setDiodeLoc) after 19 min 30 s; see slice-antenna-2.rst"
+top-groute-hold-1,pfb_top,9a2f843,groute,-0.480,-1.863,0.049,,,,,,"make top-groute on the release slice's views, global route as the release run's; hold stage in both modes with the nets under 0.85 ns of setup slack at slow kept out: func hold +0.049 ns as before (82 cells), shift hold at fast -0.190 ns (4 endpoints) before the shift pass and +0.051 ns after it (8 cells on scan_in paths); see top-hold-1.rst"
+top-final-27h,pfb_top,9a2f843,final,0.087,0,0.152,,,,,,"trial: the hold part of eco.sh in both modes on a copy of top-final-27 (func pass: nothing to repair; shift pass: 19 cells, 60 nets routed again, 41 min in all); signoff run --only timing: all 8 checks pass, shift hold +0.152 ns at fast where top-final-27 read -0.123 ns with the shift budgets, setup +0.087 ns; routing and antenna checks pass; DRC and LVS not run (GDS not written again); see top-hold-1.rst"
