@@ -121,3 +121,4 @@ slice-antenna-2-t3,pfb_slice,bc3bac8,route (diode stage),0.060,0,0.227,,0,,,,"tr
 slice-antenna-2-t4,pfb_slice,bc3bac8,route (diode stage),,,,,0,,,,"trial, not kept: t3 with a second antenna round in the same session; repair_antennas crashed on its second call (signal 11 in RepairAntennas::setDiodeLoc) after 19 min 30 s; see slice-antenna-2.rst"
 top-groute-hold-1,pfb_top,9a2f843,groute,-0.480,-1.863,0.049,,,,,,"make top-groute on the release slice's views, global route as the release run's; hold stage in both modes with the nets under 0.85 ns of setup slack at slow kept out: func hold +0.049 ns as before (82 cells), shift hold at fast -0.190 ns (4 endpoints) before the shift pass and +0.051 ns after it (8 cells on scan_in paths); see top-hold-1.rst"
 top-final-27h,pfb_top,9a2f843,final,0.087,0,0.152,,,,,,"trial: the hold part of eco.sh in both modes on a copy of top-final-27 (func pass: nothing to repair; shift pass: 19 cells, 60 nets routed again, 41 min in all); signoff run --only timing: all 8 checks pass, shift hold +0.152 ns at fast where top-final-27 read -0.123 ns with the shift budgets, setup +0.087 ns; routing and antenna checks pass; DRC and LVS not run (GDS not written again); see top-hold-1.rst"
+top-pdn-1,pfb_top,a1dc3ac,floorplan,,,,,,,,,"top grid for sign-off's IR solver: 21 um straps, 21.4 um taps flush with their strap's east side, arrays into the south bars as sub-arrays of at most 5 x 5 cuts, covers 2.5 um from the other rail, 0.1 um via margin; PDNSim's netlist of the floorplan has 0 VSS / 0 VDD straps cut at the south (37 / 38 on dbcb159), TopVia2 cuts +150 VDD / +170 VSS, own-model drop at the 152 mW estimate 7.115 / 3.646 mV (7.504 / 4.202); floorplan only, not placed or signed off; see top-pdn-1.rst"
