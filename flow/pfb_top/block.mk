@@ -107,17 +107,17 @@ $(SLICE_VIEWS)/views.sha256: $(TOP_SLICE_VIEWS) $(SLICE_VIEWS)/pfb_slice.gds
 # Every stamp holds the whole config.mk, since its sections share variables
 $(TOP_STAMPS)/synth.sum: STAMP_FILES = $(TOP_CONFIG) $(TOP_RTL) constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
 $(TOP_STAMPS)/synth.sum: $(TOP_SLICE_VIEWS)
-$(TOP_STAMPS)/floorplan.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/util.tcl \
+$(TOP_STAMPS)/floorplan.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/regions.tcl flow/common/regions.tcl flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/util.tcl \
                                            flow/pfb_top/floorplan.tcl flow/pfb_top/pdn.tcl flow/common/parasitics.tcl
-$(TOP_STAMPS)/place.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/scan.tcl flow/pfb_top/resize.tcl \
+$(TOP_STAMPS)/place.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/regions.tcl flow/common/regions.tcl flow/pfb_top/scan.tcl flow/pfb_top/resize.tcl \
                                        flow/pfb_top/place.tcl flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/util.tcl \
                                        flow/common/parasitics.tcl
-$(TOP_STAMPS)/clock.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/clock.tcl flow/pfb_top/trunk.tcl \
+$(TOP_STAMPS)/clock.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/regions.tcl flow/common/regions.tcl flow/pfb_top/clock.tcl flow/pfb_top/trunk.tcl \
                                        flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/util.tcl flow/common/parasitics.tcl
-$(TOP_STAMPS)/groute.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/parasitics.tcl \
+$(TOP_STAMPS)/groute.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/regions.tcl flow/common/regions.tcl flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/parasitics.tcl \
                                         flow/pfb_top/groute.tcl flow/common/util.tcl
 $(TOP_STAMPS)/route.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/common/parasitics.tcl
-$(TOP_STAMPS)/hold.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/hold.tcl \
+$(TOP_STAMPS)/hold.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/regions.tcl flow/common/regions.tcl flow/pfb_top/hold.tcl \
                                       flow/pfb_top/setup.tcl constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
 $(TOP_STAMPS)/%.sum: STAMP_CONFIG = true
 
@@ -150,7 +150,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
 # detours leave some nets far longer than their global routes, and the
 # second round reads the extraction of the first one's routes (top run 20:
 # +0.075 ns in its session, -0.063 ns at sign-off).
-$(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/pfb_top/setup.tcl \
+$(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/regions.tcl flow/common/regions.tcl flow/pfb_top/route.mk flow/pfb_top/setup.tcl \
                                      flow/pfb_top/eco.sh flow/pfb_top/eco.tcl flow/pfb_top/eco_hold.tcl flow/pfb_top/eco_antenna.tcl \
                                      flow/pfb_top/eco_last.sh flow/pfb_top/eco_last.tcl $(ECO_COMMON) \
                                      flow/common/router_report.tcl \
