@@ -507,6 +507,91 @@ Metal3 and Metal5.
 Slice signals use Metal1 to Metal5 and the slice grid Metal5 and TopMetal1.
 Top signals go up to TopMetal1; TopMetal2 carries power only.
 
+Domain regions at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice has 87 pins of each copy on its port edge, all within that copy's
+stretch of the edge, as the slice abstract gives them:
+
+=======  ================================  =====================================
+Copy     Stretch (um along the port edge)  Pins
+=======  ================================  =====================================
+``a``    19.54 to 490.70                   39 outputs (``chan_a_*``), 25 sample,
+                                           16 coefficient and 1 frame-start
+                                           inputs, ready, reset, 2 scan inputs
+                                           and 2 scan outputs
+``b``    535.06 to 916.94                  the same for ``b``
+``c``    960.82 to 1,432.46                the same for ``c``
+=======  ================================  =====================================
+
+Each output of copy ``x`` feeds the merge voters of all three domains at the
+east end of the spine; the samples of copy ``x`` come from domain ``x``'s
+capture at the west end, its coefficients from domain ``x``'s store in the
+middle. Neither end of a copy's nets is therefore near its pins, and a
+copy's first cell should stand at its pins and in its own region.
+
+The three bands carry the top's voter fabric. In the synthesised netlist
+1,980 nets of one domain load a voter of another (1,092 of them in the
+register maps). Between bands they run north to south: on the placed trial
+database about 3,100 nets span each lane between two bands, spread over
+2,900 um of spine that gives about 8,900 usable vertical tracks (Metal2 at
+50%, Metal4 and TopMetal1 at 80% of their tracks), so about 35%. Along the
+spine, at most 1,218 nets span one cut across it (x 900 um), against 1,957
+usable horizontal tracks on Metal3 (65%) and Metal5 (80%) over the 567 um
+spine, about 62%. With the domains as columns, every one of the voter nets
+would cross a column boundary east to west on top of that, about 3,900
+nets on the 1,957 tracks. That is the arrangement that overflowed Metal3
+and Metal5 by 71,000 at the router's fifth pass on a spine of 110 rows
+(about 1,430 tracks), and columns under the slice columns (``a``, ``b``,
+``c`` twice across the die) would meet the same limit at five boundaries.
+The bands therefore stay.
+
+What a copy needs in addition is its own way between its pins and its
+band. On the north edge band ``a`` lies against the ``a`` pins; copy ``b``
+must cross band ``a``, and copy ``c`` bands ``a`` and ``b``. On the south
+edge the same holds for ``a`` and ``b`` across band ``c``. Each band is so
+crossed by 348 slice nets (two copies of two slices), and each crossing is
+87 nets on a stretch of 382 to 472 um, which has 1,170 to 1,440 usable
+vertical tracks (6 to 7%).
+
+A strip of four rows (15.12 um) along each slice port edge, under each
+copy's stretch and 10 um beyond its outer pins, belongs to that copy's
+domain; band ``a`` reaches up to the ``a`` pins of the north slices and band
+``c`` down to the ``c`` pins of the south slices. A lane of at least 20 um
+(24 um between two strips) separates each strip from the next region. The
+buffer that takes each slice output's loads (``buf_8``) and the last cell
+of each input stand in the strip, at the pin. From the strip a copy crosses
+at most two foreign bands as wire alone, 367 um for ``c`` on the north edge
+and ``a`` on the south edge: on Metal4 that is 74 fF and 161 ohm, about
+6 ps of wire delay, which one ``buf_8`` drives without a repeater, where
+the slice's ``buf_1`` would spend about 0.33 ns more on the same load (its
+timing view's 4.4 ps/fF). A wire is not upset by a strike, so no cell of
+one copy stands in another copy's region between the pins and the band.
+Corridors through the foreign bands would let a repeater stand on the
+crossing too, but would cut each band at four places and are not needed
+for 367 um.
+
+A store SRAM blocks Metal1 to Metal4 over its 236.8 um, so a crossing
+should not run over one. Only SRAM ``b`` does: it stands in the middle of
+band ``b`` from x 1,109 to 1,346 um, under the north-west slice's ``c``
+crossing (x 996 to 1,467 um), and the global route is hottest there (top
+TMR trial 1). Band ``b`` has no place of 237 um clear of its four
+crossings and the clk columns, and moving all three SRAMs clear of their
+crossings put them into the west half of the spine, where the global
+router did not converge (trial 2). The SRAMs therefore keep their places.
+
+The fences hold through every legalisation, as in the slice. Every cell
+takes the region of the copy that it carries, or of the one domain whose
+cells it alone drives, so that a copy's branch to another domain's voter
+may stand in that domain's region. A cell of a level input or of the
+clock, shared by all domains, takes the nearest region of any domain,
+without passing that domain on to the cells behind it. Only filler stands
+in a lane. The region check then passes on the placed and tree databases
+and leaves at most 4 cells at global route, where run 25 left 1,062. The
+cost is setup at global route: the spine's congestion rises (5,228 gcells
+over 90% against 3,698), and the best trial read -0.904 ns where run 25
+read -0.122 ns (top TMR trials 1 to 5, trial 4).
+
 Power grid
 ----------
 

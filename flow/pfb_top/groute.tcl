@@ -79,8 +79,10 @@ proc pfb_top_far_repeaters {limit} {
 # The flow's own repairs leave the repeaters that legalisation moved, and
 # the diodes, unrepaired; the repair here takes them too. On trial 1's tree
 # database the stage so ended at -0.904 ns instead of -3.253 ns (trial 4).
-# A fresh route is not stable: the same repair on trial 5's placement read
-# -0.714 ns on its first fresh route and -9.008 ns on the second.
+# A fresh route is not stable: on trial 5's placement, with the critical
+# tenth of the nets routed first, the first fresh route read -0.714 ns and
+# the second, after the repair and 35 cells pulled into their regions by up
+# to 1,164 um, -9.008 ns.
 set route_arguments [concat [lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -verbose] \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_fresh.rpt]
 estimate_parasitics -global_routing

@@ -1,0 +1,249 @@
+top TMR trials 1 to 5: domain regions held at the top
+=====================================================
+
+The top released its domain fences before legalisation. The region check
+failed 1,450 cells of top-final-27, and 1,062 of run 25's global route
+database (520 in a channel, 527 outside the region of their copy, 15
+outside the region they serve). These trials hold the fences through
+legalisation, the tree and global route, as the slice does. They use the
+floorplan that the specification derives (Floorplan, Domain regions at the
+top): the three bands stay, and each copy gets a strip of four rows along
+every slice port edge under its own stretch of pins. The ``buf_8`` at each
+slice output and the last cell of each input stand in that strip.
+
+All trials ran on the release run's slice views (commit 1d79da5, copied)
+with 4 threads, on branch ``tmr-top``. They stop after global route and its
+hold stage. The comparison is top run 25 (``make top-groute`` of commit
+c4e301b), with its recorded figures and our own reads of its global-route
+database.
+
+Trials
+------
+
+* Trial 1 starts from the floorplan. The port strips are recorded by the
+  floorplan and become fences ahead of the first legalisation
+  (``flow/pfb_top/regions.tcl``). Every ``detailed_placement`` first
+  assigns new cells (``pfb::hold_regions``), and cells of no domain (port
+  buffers, the clock mux and trunk) join the nearest region of any domain.
+  A first attempt stopped in global placement, which diverges on a fence
+  that holds no cell (``GPL-0304``). The strips therefore become fences
+  only once the slice output buffers are in.
+* Trial 2 is trial 1 with each store SRAM moved clear of the other
+  copies' crossings through its band and of the clk columns, again from
+  the floorplan. It was stopped in global route.
+* Trial 3 starts from trial 1's tree database and runs global route only.
+  The die margins and the channel between the south slices are closed to
+  the global router, so that no net can go round a slice.
+* Trial 4 also starts from trial 1's tree database. The stage's hook
+  routes the design afresh, repairs on that route and routes it afresh
+  again (``groute.tcl``).
+* Trial 5 is trial 4's flow from the floorplan, with the fix for cells of
+  no domain (below), and with ``-critical_nets_percentage 10`` on the
+  hook's routes. The option was taken out again afterwards.
+
+What the tools said
+-------------------
+
+Trial 1, placement and tree::
+
+    [INFO FLW-0149] 12 port strips made fences
+    [INFO FLW-0073] 667 cells pulled into their regions, the farthest by 1093.4 um
+    [INFO FLW-0071] 3442 cells assigned to regions (273 of no domain to the nearest), 0 without a region
+    final | 2 | 56 | 1 | 0 | 16 | +0.0% | -0.028 | -235.1 | -0.0 | 3 | u_domain_b/u_registers/response_data_q\[12\]...
+
+The far pulls are port buffers that ``pfb_top_port_buffers_home`` has
+moved to the spine point nearest their pin, such as the eastern slices'
+scan ports, whose pins are on the west edge, and tie cells in the die
+margins. The tree stage's repair ends at -0.028 ns (run 25: -0.145 ns).
+The region check passes on the placed database.
+
+Trial 1, global route. The first route needed two rounds of 30 extra
+passes and dropped the non-default rule of ``clock_root_b_out``
+(``GRT-0273``), then ended with no overflow::
+
+    Metal2      252533     93066    36.85%    0 / 0 / 0
+    Metal3      444031    184182    41.48%    0 / 0 / 0
+    Metal4      429693    117387    27.32%    0 / 0 / 0
+    Metal5      538083    151979    28.24%    0 / 0 / 0
+    TopMetal1    65997      6893    10.44%    0 / 0 / 0
+    0*    | ... | -2.665 | -328.3 | -123.6 | 360 | u_domain_b/u_registers/counter_q\[16\]\[3\]...
+    final | ... | -0.217 | -235.6 |   -0.3 |   9 | u_domain_b/u_registers/...
+    [INFO FLW-0060] 234 repeaters over 100 um off their nets
+    worst slack max -3.524
+    [INFO FLW-0061] 270 repeaters over 100 um off their nets after repair
+    worst slack max -3.253
+    tns max -41.643
+
+The flow's repair reached -0.217 ns. Its last legalisation and
+incremental route then took the design to -3.524 ns. A fresh global route
+of the final database in a scratch session (the flow's layers and
+capacities) read -1.105 ns (TNS -6.23 ns). Its worst paths run through
+domain ``b``'s register-map read mux. ``u_domain_b/u_registers/_3709_``
+(``inv_1``) drives 296 fF at 1.52 ns of slew, and ``_3934_`` (``nor2_1``)
+drives 225 fF at 2.86 ns. Their pins lie within 740 um along band ``b``,
+but their routes go 250 um south into band ``c`` and back (net ``_1529_``
+is routed from y 1,145 um, with its pins at y 1,401 to 1,431 um). The
+region check leaves 4 cells: leaf buffers of tree ``c`` that stand in band
+``b``.
+
+Trial 2 put the SRAMs at x 315.28 um (``a``), 792.88 um (``b``, 34 um
+under the north-west ``c`` stretch, the least that band allows) and
+1,281.52 um (``c``). Placement read -0.175 ns after its repair (trial 1:
++0.007 ns). The first global route ran 140 extra passes in five rounds
+and dropped the rule of four clock nets. At its last report it still held
+96 gcells over capacity (169 in all), at the east edge of SRAM ``a`` (x 500
+to 560 um, y 1,483 to 1,519 um) and at the west edge of SRAM ``b``. It was
+stopped there. With all three SRAMs in the west half, the capture, the
+west end of the store and three blockages share 1.3 mm of spine.
+
+Trial 3::
+
+    [INFO FLW-0152] 14 margin and channel areas closed to the global router
+    Metal3      387142    200415    51.77%    2 / 0 /  9
+    Metal4      369480    117723    31.86%    1 / 1 /  2
+    Metal5      470298    154150    32.78%    2 / 0 / 11
+    TopMetal1    61012      3153     5.17%    0 / 1 /  1
+    Total                                     5 / 2 / 23
+    0*    | ... | -7.353 | -331.2 | -230.9 | 507 | u_domain_b/u_registers/counter_q\[16\]\[3\]...
+    worst slack max -3.041
+    tns max -471.753
+
+Without the loops, the router kept 23 overflows after 30 passes and the
+total wire grew from 4.70 to 4.84 m. The nets that went round a slice now
+detour inside the spine, through the other bands. The change was taken
+out again.
+
+Trial 4::
+
+    worst slack max -3.524      (the flow's last incremental route, as in trial 1)
+    [INFO FLW-0062] fresh route
+    worst slack max -1.108
+    tns max -30.102
+    0*    | ... | -0.121 | -233.5 | -0.4 | 26 | u_domain_b/upset_flag_q$_DFF_P_/D
+    final | ... | -0.067 | -233.5 | -0.1 |  5 | u_domain_b/u_merge/merge_data_q\[8\]...
+    worst slack max -0.904
+    tns max -7.779
+
+After the repair on the fresh route (63 buffers, 28 cells resized, then
+the setup repair), the session read -0.067 ns. The second fresh route,
+after legalisation, read -0.904 ns. Each fresh route detours other nets.
+
+Trial 5: the first route ended with 7 overflows (Metal3 1, Metal5 6)
+after 59 extra passes. The flow's repair went from -11.100 to -0.963 ns,
+and its last incremental route read -4.056 ns. The hook's fresh route read
+-0.714 ns (TNS -6.81 ns), and its repair reached -0.158 ns in the session.
+Legalisation then pulled 35 cells into their regions, the farthest by
+1,164.2 um, and the second fresh route read -9.008 ns (TNS -143.5 ns). The
+paths of that route were not read. The region check leaves two leaf
+buffers of tree ``c`` in band ``b``.
+
+Those leaf buffers, and trial 1's four, came from the assignment of cells
+of no domain. The clock mux joins band ``b``'s capture section, and the
+trunk buffers, assigned in the same pass, traced their copy back to it
+and took domain ``b``. A cell of no domain now counts as such from the
+moment it joins a region (block property ``pfb_shared``). The tree stage
+run again on trial 5's placement with that fix passes the region check (0
+failures of 35,461 cells). Global route was not run again after it.
+
+Congestion and detours
+----------------------
+
+The congestion map (``flow/common/congestion.tcl``) now lets the route end
+congested, because the map is wanted most where it does. Outside the
+slices it gives the figures below. Inside the slices every gcell reads
+full, since the abstract blocks every layer.
+
+====================================  ==========  ==========
+Spine gcells of 7.2 um                run 25      trial 1
+====================================  ==========  ==========
+over 90%                              3,698       5,228
+over 100%                             0           26
+mean, band ``b``                      58.3%       64.0%
+mean, lanes between bands             53 to 58%   60 to 63%
+====================================  ==========  ==========
+
+Both maps are hottest where a store SRAM blocks Metal1 to Metal4 under
+vertical traffic. In run 25, 100 um windows over 90% lie along the north
+edge at x 400 to 1,000 um, in bands ``b`` and ``c`` at x 1,000 to
+1,300 um, and along the south edge at x 900 to 1,300 and 1,800 to
+2,000 um. In trial 1 they lie along the north edge at x 400 to 700 and
+1,300 um, and from x 1,000 to 1,400 um in every band and along both
+edges. SRAM ``a`` (x 441 to 678 um) lies under the north-west ``a`` and
+``b`` stretches, and SRAM ``b`` (x 1,109 to 1,346 um) sits in the middle of
+band ``b`` under the north-west ``c`` crossing. Trial 1 adds the strips,
+which make the bands 147 um high instead of 171 um. It also keeps inside
+the bands the 520 cells that run 25 had in the lanes.
+
+The global router detours single nets for the same reason. In the route
+guides of run 25, 84 nets run more than 1 mm beyond their pins' half
+perimeter; in trial 1, 93 do. Most of them go round a slice, either from
+the spine up the channel between the north slices, along the north die
+margin and down the west margin, or round a south slice. For example,
+``u_domain_a/u_coef_store/u_vote/net5137`` of run 25 has its pins within
+x 266 to 633 um, but its route spans x 0 to 1,519 um and reaches y
+2,786 um. ``chan_data_a[71]`` of trial 1 has pins 46 um apart and is
+routed over 5.8 mm. The margins are empty, so once the gcells on the
+direct path are at capacity such a loop is the router's cheapest way,
+whatever its length. The release run's
+``u_domain_c/u_coef_store/capture_q[8]`` reads 1.28 pF between cells
+430 um apart. That is about 6 mm of wire, the length of such a loop, but
+that database was not read here. Closing the loops (trial 3) does not
+make room, because the same nets then detour inside the spine. The
+incremental routes after each repair are where the detours cost most:
+-3.524 ns against -1.105 ns for a fresh route of the same database.
+
+Results
+-------
+
+At global route, slow corner, the flow's report after the stage's hook,
+and hold in the fast-corner session:
+
+=============================  ===========  ===========  ==========  ===========  ===========  ===========
+Figure                         run 25       trial 1      trial 2     trial 3      trial 4      trial 5
+=============================  ===========  ===========  ==========  ===========  ===========  ===========
+Region check failures          1,062        4            not run     4            4            2
+Setup WNS / TNS (ns)           -0.122 /     -3.253 /     stopped     -3.041 /     -0.904 /     -9.008 /
+                               -0.43        -41.64                   -471.75      -7.78        -143.50
+Before the hook (ns)           -0.986       -3.524                   -2.655       -3.524       -4.056
+Hold (ns)                      +0.050       +0.045                   +0.044       +0.042       +0.077
+First-route overflow           0            0            169         23           0            7
+Repeaters over 100 um off      not kept     234, 270                 301, 344     234, 272     327, 365
+Placed setup, after repair     +0.003       +0.007       -0.175      trial 1's    trial 1's    +0.007
+=============================  ===========  ===========  ==========  ===========  ===========  ===========
+
+Run 25's timing and overflow rows are from its record (top-groute-25) and
+the release run's record (its figure before the hook); its region check is
+our own read of its database. Repeaters are counted before and after the
+hook.
+
+Holding the regions works at placement and the tree: the check passes
+there, and the placed and tree slack are as good as run 25's. The cost
+lies in global route. The spine is fuller (5,228 gcells over 90% against
+3,698), and the router's detours move the slack by several nanoseconds
+from one route to the next. The best figure, -0.904 ns (trial 4), is
+0.78 ns short of run 25's.
+
+What is unchecked
+-----------------
+
+* Nothing past global route was run: no detailed route, repair stage,
+  sign-off or own check on a routed database of these trials.
+* The fix for cells of no domain was checked at the tree stage only. No
+  trial ran global route with it and without the option that trial 5
+  added.
+* Trial 5's -9.008 ns was not traced beyond the legalisation line above.
+* The slice flow was not run again with the changes to
+  ``flow/common/regions.tcl`` (the domain of a slice pin, and cells of no
+  domain). The slice has no cell of no domain, and its only block drivers
+  are its SRAMs, which take their domain from their name, so nothing
+  should change there.
+* The congestion maps were made with ``setup.tcl`` sourced into the map
+  session, which moves a few port buffers. The horizontal and vertical
+  dumps came out identical, so each map shows both directions together.
+* The trunk rule was not checked after ``GRT-0273`` dropped the
+  non-default rules of domain clock roots (run 25's map session does the
+  same). The scan port buffers that stand at the west edge, with 2 mm nets
+  to the eastern slices, were not looked at further.
+* ``regions.tcl`` was changed while trial 5's global route stage was
+  running. That stage had already read the old file; only its hold stage
+  read the new one.
