@@ -312,7 +312,12 @@ with the change.
        0 at global route with the fences on and the region check at zero.
      - Top global route at slow with the fences and the region check, then
        sign-off setup and hold on the routed top.
-     - open
+     - open: trial 4 read by group (top TMR trials 1 to 5). The coefficient
+       broadcast alone sets -0.904 ns (3 endpoints), through one net routed
+       round the north-west slice; the voter fabric in SRAM ``b``'s column
+       reads -0.417 ns (29) and the AXI write ports -0.262 ns (6); slice
+       inputs, slice outputs and store reads pass. Closure plan not yet in
+       the specification; nothing routed
    * - T2
      - Separation is checked only among the top's regions, not across the
        slice port edge. The slice's channel may lie anywhere in the 44.36 um

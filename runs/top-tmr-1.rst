@@ -223,6 +223,81 @@ lies in global route. The spine is fuller (5,228 gcells over 90% against
 from one route to the next. The best figure, -0.904 ns (trial 4), is
 0.78 ns short of run 25's.
 
+Failing paths of trial 4
+------------------------
+
+We read trial 4's saved global-route database, after its hold stage, at the
+slow corner with the flow's layer values (``flow/common/parasitics.tcl``)
+and the global routes stored in the database. The session reads the same
+-0.904 ns and -7.779 ns of TNS as the stage's report. Every endpoint within
+0.5 ns was put into a group by its start and end point, and the worst path
+of each group was also looked for directly:
+
+=========================  ==========  =========  ========  ============================================
+Group                      Worst       Failing    TNS       Where the worst paths run
+                           slack (ns)  endpoints  (ns)
+=========================  ==========  =========  ========  ============================================
+Coefficient broadcast      -0.904      3          -2.37     One net, ``coef_data_b[13]``, routed round
+                                                            the north-west slice; its repeater stands in
+                                                            that slice's ``b`` strip, 1.3 mm from the
+                                                            slice pins it drives. Not at SRAM ``b``.
+Voter fabric               -0.417      29         -4.56     Register maps (21 counters, 4 response
+                                                            data, 3 AXI read data, 1 upset flag); 28
+                                                            paths run through the column of SRAM ``b``
+                                                            under the north-west ``c`` crossing.
+Slice outputs to the       +0.049      0          0         North-west ``chan_b_data[30]`` to domain
+merge voters                                                ``b``'s upset flag; into a merge register
+                                                            +0.066 ns.
+Slice inputs               +0.282      0          0         ``rst_b_n`` of the north-east slice.
+Store read capture         +1.337      0          0         SRAM ``c``; SRAM ``b`` +1.889 ns.
+AXI ports (no group)       -0.262      6          -0.84     ``s_axi_wvalid`` to domain ``b``'s write
+                                                            data and strobe registers; not traced.
+All                        -0.904      38         -7.78
+=========================  ==========  =========  ========  ============================================
+
+The coefficient broadcast alone sets the -0.904 ns, through a single net.
+``u_domain_b/u_coef_store/broadcast_q[13]`` stands at the south edge of band
+``b`` (x 714, y 1,333 um), and every load of its net lies within x 706 to
+983 um: the ``b`` pins of the two west slices at x 769 um, the store voters
+of the three domains, a scan input and the repeater ``wire4844``. The global
+route of the net runs 5.9 mm. It goes west along band ``b`` to the die
+margin, up the west margin, east along the north margin, down the channel
+between the north slices and back west along the north strips (2.9 mm in
+the margins), so the register drives 1.3 pF::
+
+    9    1.302    3.978    2.468    5.742 ^ u_domain_b/u_coef_store/broadcast_q[13]$_SDFF_PP0_/Q (sg13g2_sdfrbpq_2)
+    3    0.490    0.388    2.863    8.605 ^ wire4844/X (sg13g2_buf_8)
+                   0.596    0.231    8.836 ^ u_slice_se/coef_b_data[13] (pfb_slice)
+                                    -0.904   slack (VIOLATED)
+
+``wire4844`` stands in the ``b`` strip of the north-west slice (x 952.6,
+y 1,676.4 um) and drives the ``b`` pins of both east slices at x 2,251 um,
+across all three bands. The same net ends the group's third failing path,
+into domain ``a``'s upset flag (-0.587 ns). Where repair first put the
+repeater, and why the router took the net round the slice, was not traced.
+
+Without that net the top would stand at the voter fabric's -0.417 ns. Of
+its 29 failing paths, 28 pass through cells at x 1,050 to 1,400 um, where
+the placer put the register maps of all three domains. That is the column
+of SRAM ``b`` (x 1,109 to 1,346 um), under the north-west ``c``
+crossing. The SRAM blocks Metal2 and Metal4, so a voter net between bands
+``a`` and ``c`` crosses band ``b`` only west of x 1,087 um or east of x
+1,505 um. ``net4490`` (a ``buf_1`` repeating ``state_c[235]``, loads in all
+three bands within x 1,079 to 1,202 um) is routed over 2.95 mm, and its
+buffer takes 2.79 ns; it is on 13 of the failing paths. ``state_a[258]``
+(loads within x 989 to 1,171 um, 2.59 mm of route) is on 8. Domain ``b``'s
+own voter nets cross over the SRAM on Metal5, about 300 um each, on the
+group's worst path::
+
+    7    0.524    3.288    2.399    5.871 ^ u_domain_b/u_registers/counter_q[11][1]$_SDFF_PP0_/Q (sg13g2_sdfrbpq_1)
+    1    0.083    1.074    1.055    7.535 ^ u_domain_b/u_registers/u_vote/_3953_/Y (sg13g2_nor2_1)
+    1    0.079    0.519    0.444    8.578 ^ u_domain_b/u_registers/u_vote/_3975_/Y (sg13g2_nor2_2)
+                                    -0.417   slack (VIOLATED)
+
+The slice inputs and outputs and the store reads pass. The AXI write
+ports are outside the five groups, and their paths were not traced
+against the strips.
+
 What is unchecked
 -----------------
 
@@ -231,6 +306,10 @@ What is unchecked
 * The fix for cells of no domain was checked at the tree stage only. No
   trial ran global route with it and without the option that trial 5
   added.
+* In trial 4, where repair first put ``wire4844`` and why the router took
+  ``coef_data_b[13]`` round the north-west slice were not traced, nor were
+  the AXI write port paths. Trial 4's paths were read after its hold
+  stage, which gives the stage's own -0.904 ns and -7.779 ns.
 * Trial 5's -9.008 ns was not traced beyond the legalisation line above.
 * The slice flow was not run again with the changes to
   ``flow/common/regions.tcl`` (the domain of a slice pin, and cells of no
