@@ -111,3 +111,4 @@ top-groute-release-1.0,pfb_top,1d79da5,groute,-0.480,,0.049,0,,,,,"release run: 
 top-final-release-1.0,pfb_top,1d79da5,final,0.087,0,0.152,,0,31143,500890,,"release run: make top-final (the two repair rounds: -0.700 ns at round 1's start, -0.499 at round 2's) and signoff run: SIGNOFF FAIL, 28 checks passed; electrical fails 1 pin (hold5925/X, a hold delay cell of round 1 on a 1.6 mm slice input net, 316.6 fF of 300); record fails (excepted_endpoints 1032 against 1016 recorded); setup +0.087 ns, hold +0.152 ns, power 307.0 mW, IR 0.634% / 0.634%; hand-off written, top EM 2 items on sign-off's currents (tool:); see release-1.0.rst"
 top-final-26,pfb_top,576ca44,final,-0.093,,,,,31143,,,"trial: the release top's second repair round run again on its first round's database with the repair's new buf_8 beside a driver that has no larger cell (hold5925 and one nor2_2 buffered, session +0.111 ns where the release read +0.007; 289 nets routed again); signoff run stopped after its first checks: electrical fails 2 slew pins (u_domain_b/u_registers/_3986_/Y 2.916 ns of 2.507), setup -0.093 ns on 1 endpoint; not used; see release-1.0.rst"
 top-final-27,pfb_top,576ca44,final,0.087,0,0.152,,0,31143,500909,,"the last repair stage (flow/pfb_top/eco_last.sh) on the release run's final top database: hold5925 over its capacitance limit gets a buf_8 beside it, 1 net routed again (session +0.087 ns as sign-off); signoff run --record: SIGNOFF PASS, 30 checks (setup +0.087 ns, hold +0.152 ns, 0 slew / 0 capacitance pins, clock slew 72.9 ps, IR 0.634% / 0.634%, power 307.0 mW); flat timing passes (+0.058 / +0.069 ns), trunk and domains pass, TMR regions 1,450 cells, EM 2 items on sign-off's currents (tool:); hand-off written with the release slice; see release-1.0.rst"
+top-tmr-6,pfb_top,69dc570,groute,-0.034,-0.034,0.057,0,,,,,"trial, not in the flow: SRAM b centred between the north-west c and south-east a crossings (x 1,383.36 to 1,620.16 um), from the floorplan with the domain fences held; 22 extra passes in the first route; TMR region check 0 failures of 35,698 cells; top TMR trial 4 on the same checks -0.904 / -7.78 ns, region check 4; see top-tmr-1.rst"

@@ -1,4 +1,4 @@
-top TMR trials 1 to 5: domain regions held at the top
+top TMR trials 1 to 6: domain regions held at the top
 =====================================================
 
 The top released its domain fences before legalisation. The region check
@@ -40,6 +40,13 @@ Trials
 * Trial 5 is trial 4's flow from the floorplan, with the fix for cells of
   no domain (below), and with ``-critical_nets_percentage 10`` on the
   hook's routes. The option was taken out again afterwards.
+* Trial 6 is the flow of commit 69dc570 from the floorplan, the fix for
+  cells of no domain included, with SRAM ``b`` centred across the 69 um
+  gap between the north-west slice's ``c`` stretch (to x 1,467.50 um) and
+  the south-east slice's ``a`` stretch (from x 1,536.34 um). It stands at
+  x 1,383.36 to 1,620.16 um, at the same height in band ``b``. The change
+  was made in a copy of ``floorplan.tcl`` for the trial and is not in the
+  flow.
 
 What the tools said
 -------------------
@@ -220,8 +227,10 @@ Holding the regions works at placement and the tree: the check passes
 there, and the placed and tree slack are as good as run 25's. The cost
 lies in global route. The spine is fuller (5,228 gcells over 90% against
 3,698), and the router's detours move the slack by several nanoseconds
-from one route to the next. The best figure, -0.904 ns (trial 4), is
-0.78 ns short of run 25's.
+from one route to the next. The best of trials 1 to 5, -0.904 ns (trial
+4), is 0.78 ns short of run 25's. Trial 6, with SRAM ``b`` moved between
+the crossings, read -0.034 ns with the region check at zero, 0.09 ns
+better than run 25 (below).
 
 Failing paths of trial 4
 ------------------------
@@ -275,6 +284,7 @@ y 1,676.4 um) and drives the ``b`` pins of both east slices at x 2,251 um,
 across all three bands. The same net ends the group's third failing path,
 into domain ``a``'s upset flag (-0.587 ns). Where repair first put the
 repeater, and why the router took the net round the slice, was not traced.
+In trial 6 the same net is routed over 1.5 mm.
 
 Without that net the top would stand at the voter fabric's -0.417 ns. Of
 its 29 failing paths, 28 pass through cells at x 1,050 to 1,400 um, where
@@ -298,18 +308,90 @@ The slice inputs and outputs and the store reads pass. The AXI write
 ports are outside the five groups, and their paths were not traced
 against the strips.
 
+Trial 6: SRAM ``b`` between the crossings
+-----------------------------------------
+
+In trial 4, SRAM ``b`` lay under 237 um of the north-west ``c`` crossing,
+where only Metal5 and TopMetal1 pass over it. In trial 6 it lies under the
+last 84 um of that crossing and the first 84 um of the south-east ``a``
+crossing, with the 69 um gap between them in its middle. Trial 6
+figures are from its own logs and from the same reads as trial 4's (path
+groups, region check, congestion map):
+
+====================================  =================  =================
+Figure                                trial 4            trial 6
+====================================  =================  =================
+SRAM ``b`` (x, um)                    1,108.8 to         1,383.36 to
+                                      1,345.6            1,620.16
+Placed setup, after repair (ns)       +0.007 (trial 1)   +0.037
+Tree stage, after repair (ns)         -0.028 (trial 1)   +0.100
+First route: extra passes, overflow   48, 0              22, 0
+First route: wire length              4.70 m             4.46 m
+Clock nets losing their rule          2                  0
+Before the hook (ns)                  -3.524             -2.991
+Hook's first fresh route (ns)         -1.108 / -30.10    -0.789 / -3.73
+Setup WNS / TNS (ns)                  -0.904 / -7.78     -0.034 / -0.034
+Failing endpoints                     38                 1
+Hook's last route, gcells over        not kept           19 (each by 1),
+capacity                                                 11 within 50 um of
+                                                         SRAM ``b``
+Map: spine gcells over 90%            3,828              2,559
+Map: gcells over 90% across the       1,514 of 3,713     669 of 3,713
+spine within 50 um of SRAM ``b``
+Map: margin and channel gcells over   426                0
+70%
+SRAM ``b`` read to capture (ns)       +1.889             +1.643
+Hold (ns)                             +0.042             +0.057
+Region check failures                 4                  0 of 35,698 cells
+Repeaters over 100 um off             234, 272           202, 218
+====================================  =================  =================
+
+The maps are the congestion map's own route of each saved database (trial
+1's map of the same procedure read 5,228 spine gcells over 90%, run 25's
+3,698). Trial 6's single failing path runs from domain ``a``'s AXI slave
+voters to its upset flag along band ``a`` (x 364 to 1,294 um). By group,
+trial 6 reads +1.174 ns for the coefficient broadcast, -0.034 ns for the
+voter fabric, +0.030 ns for the slice outputs into a merge register,
++0.372 ns for the slice inputs, +1.129 ns for the store reads (SRAM ``a``)
+and +0.094 ns at the ports.
+
+The voters of those nets again stand at x 1,070 to 1,135 um, where band
+``b`` now has no SRAM, so the voter nets cross it directly.
+``state_a[258]`` is routed over 418 um instead of 2,585 um and
+``state_b[266]`` over 288 um instead of 2,542 um. The router needed less
+than half the extra passes and kept every clock rule (``GRT-0273`` never
+appears), and the map shows no margin or channel gcell over 70%. SRAM
+``b``'s read to capture, now 275 um further east, loses 0.25 ns and keeps
+1.6 ns.
+
+Trial 6 differs from trial 4 in more than SRAM ``b``. It was placed afresh
+and carries the fix for cells of no domain, while trial 4 reused trial 1's
+tree database. The flow from the floorplan with SRAM ``b`` in its old place
+and that fix was not run (trial 5, with the option, read -9.008 ns), so the
+gain cannot be put on the SRAM alone. A fresh route can also move the slack
+by several nanoseconds (trial 5), and trial 6 is a single route. The other
+place that the review named, SRAM ``b`` between the south-west ``a`` and
+north-west ``c`` crossings, was not tried.
+
 What is unchecked
 -----------------
 
 * Nothing past global route was run: no detailed route, repair stage,
   sign-off or own check on a routed database of these trials.
-* The fix for cells of no domain was checked at the tree stage only. No
-  trial ran global route with it and without the option that trial 5
-  added.
+* The fix for cells of no domain reached global route only in trial 6,
+  together with the moved SRAM ``b``. With SRAM ``b`` in its old place it
+  was checked at the tree stage only.
+* Trial 6's SRAM place is in a copy of the floorplan script, not in the
+  flow, and the specification (Floorplan, Domain regions at the top) still
+  keeps the SRAMs where they were. The review's second place for SRAM
+  ``b`` was not tried.
 * In trial 4, where repair first put ``wire4844`` and why the router took
   ``coef_data_b[13]`` round the north-west slice were not traced, nor were
   the AXI write port paths. Trial 4's paths were read after its hold
   stage, which gives the stage's own -0.904 ns and -7.779 ns.
+* The hook's last route of trial 4 left no congestion report, so its
+  overflow is not known. The maps of trials 4 and 6 come from the map's
+  own route of each database, not from the stage's routes.
 * Trial 5's -9.008 ns was not traced beyond the legalisation line above.
 * The slice flow was not run again with the changes to
   ``flow/common/regions.tcl`` (the domain of a slice pin, and cells of no
