@@ -312,7 +312,7 @@ with the change.
        0 at global route with the fences on and the region check at zero.
      - Top global route at slow with the fences and the region check, then
        sign-off setup and hold on the routed top.
-     - open: trial 4 read by group (top TMR trials 1 to 6). The coefficient
+     - open: trial 4 read by group (top TMR trials 1 to 7). The coefficient
        broadcast alone sets -0.904 ns (3 endpoints), through one net routed
        round the north-west slice; the voter fabric in SRAM ``b``'s column
        reads -0.417 ns (29) and the AXI write ports -0.262 ns (6); slice
@@ -341,12 +341,15 @@ with the change.
        between the south-west ``a`` and north-west ``c`` crossings.
      - Global route of each against trial 4: overflow and gcells over 90%
        near SRAM ``b``, its read-to-capture slack, the top's WNS.
-     - open: the first place run (top TMR trial 6, from the floorplan):
-       -0.034 / -0.034 ns against -0.904 / -7.78 ns, region check 0,
-       overflow 0 after 22 extra passes, 669 gcells over 90% within 50 um
-       of SRAM ``b`` against 1,514, read to capture +1.643 ns against
-       +1.889 ns. Not in the flow; the new placement and the fix for cells
-       of no domain are not separated from the move. Second place not run
+     - open: the first place (top TMR trials 1 to 7, trial 6) read
+       -0.034 / -0.034 ns from the floorplan, and the same flow with SRAM
+       ``b`` in its old place (trial 7) -3.059 / -89.22 ns, both with the
+       region check at 0. The move alone gains 3.03 ns on one route of
+       each, and trial 7 reads worse than trial 4 (-0.904 ns), so trial 6's
+       gain over trial 4 is the move's. First route 22 extra passes
+       against 46, 669 gcells over 90% within 50 um of SRAM ``b`` against
+       2,195, read to capture +1.643 ns against +1.996 ns. Not in the flow;
+       second place not run
    * - T4
      - Up to 4 cells remain out of region at global route, and later stages
        add diodes, hold and repair buffers. A diode on a crossing net in a

@@ -590,7 +590,7 @@ in a lane. The region check then passes on the placed and tree databases
 and leaves at most 4 cells at global route, where run 25 left 1,062. The
 cost is setup at global route: the spine's congestion rises (5,228 gcells
 over 90% against 3,698), and the best trial read -0.904 ns where run 25
-read -0.122 ns (top TMR trials 1 to 6, trial 4).
+read -0.122 ns (top TMR trials 1 to 7, trial 4).
 
 Power grid
 ----------

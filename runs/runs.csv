@@ -112,3 +112,4 @@ top-final-release-1.0,pfb_top,1d79da5,final,0.087,0,0.152,,0,31143,500890,,"rele
 top-final-26,pfb_top,576ca44,final,-0.093,,,,,31143,,,"trial: the release top's second repair round run again on its first round's database with the repair's new buf_8 beside a driver that has no larger cell (hold5925 and one nor2_2 buffered, session +0.111 ns where the release read +0.007; 289 nets routed again); signoff run stopped after its first checks: electrical fails 2 slew pins (u_domain_b/u_registers/_3986_/Y 2.916 ns of 2.507), setup -0.093 ns on 1 endpoint; not used; see release-1.0.rst"
 top-final-27,pfb_top,576ca44,final,0.087,0,0.152,,0,31143,500909,,"the last repair stage (flow/pfb_top/eco_last.sh) on the release run's final top database: hold5925 over its capacitance limit gets a buf_8 beside it, 1 net routed again (session +0.087 ns as sign-off); signoff run --record: SIGNOFF PASS, 30 checks (setup +0.087 ns, hold +0.152 ns, 0 slew / 0 capacitance pins, clock slew 72.9 ps, IR 0.634% / 0.634%, power 307.0 mW); flat timing passes (+0.058 / +0.069 ns), trunk and domains pass, TMR regions 1,450 cells, EM 2 items on sign-off's currents (tool:); hand-off written with the release slice; see release-1.0.rst"
 top-tmr-6,pfb_top,69dc570,groute,-0.034,-0.034,0.057,0,,,,,"trial, not in the flow: SRAM b centred between the north-west c and south-east a crossings (x 1,383.36 to 1,620.16 um), from the floorplan with the domain fences held; 22 extra passes in the first route; TMR region check 0 failures of 35,698 cells; top TMR trial 4 on the same checks -0.904 / -7.78 ns, region check 4; see top-tmr-1.rst"
+top-tmr-7,pfb_top,5c82f58,groute,-3.059,-89.218,0.056,0,,,,,"trial, the control for top-tmr-6: the same flow from the floorplan with SRAM b in its place in the flow (x 1,108.8 to 1,345.6 um); 46 extra passes in the first route, clock_root_b_out rule dropped; -8.918 ns before the hook, -2.645 ns on its first fresh route; 192 failing endpoints (voter fabric -2.725 ns on 178, AXI s_axi_awaddr[7] -3.059 ns); TMR region check 0 failures of 35,820 cells; the SRAM move alone gives top-tmr-6's -0.034 ns; see top-tmr-1.rst"

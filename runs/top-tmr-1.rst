@@ -1,4 +1,4 @@
-top TMR trials 1 to 6: domain regions held at the top
+top TMR trials 1 to 7: domain regions held at the top
 =====================================================
 
 The top released its domain fences before legalisation. The region check
@@ -47,6 +47,9 @@ Trials
   x 1,383.36 to 1,620.16 um, at the same height in band ``b``. The change
   was made in a copy of ``floorplan.tcl`` for the trial and is not in the
   flow.
+* Trial 7 is the control for trial 6: the same flow, commands and thread
+  count from the floorplan (commit 5c82f58), with SRAM ``b`` in its place
+  in the flow's ``floorplan.tcl`` (x 1,108.8 to 1,345.6 um).
 
 What the tools said
 -------------------
@@ -230,7 +233,8 @@ lies in global route. The spine is fuller (5,228 gcells over 90% against
 from one route to the next. The best of trials 1 to 5, -0.904 ns (trial
 4), is 0.78 ns short of run 25's. Trial 6, with SRAM ``b`` moved between
 the crossings, read -0.034 ns with the region check at zero, 0.09 ns
-better than run 25 (below).
+better than run 25 (below). Trial 7, the same flow with SRAM ``b`` in its
+old place, read -3.059 ns.
 
 Failing paths of trial 4
 ------------------------
@@ -308,43 +312,45 @@ The slice inputs and outputs and the store reads pass. The AXI write
 ports are outside the five groups, and their paths were not traced
 against the strips.
 
-Trial 6: SRAM ``b`` between the crossings
------------------------------------------
+Trials 6 and 7: SRAM ``b`` between the crossings
+------------------------------------------------
 
 In trial 4, SRAM ``b`` lay under 237 um of the north-west ``c`` crossing,
 where only Metal5 and TopMetal1 pass over it. In trial 6 it lies under the
 last 84 um of that crossing and the first 84 um of the south-east ``a``
-crossing, with the 69 um gap between them in its middle. Trial 6
-figures are from its own logs and from the same reads as trial 4's (path
-groups, region check, congestion map):
+crossing, with the 69 um gap between them in its middle. Trial 7 runs
+trial 6's flow with SRAM ``b`` where trial 4 had it, so the two differ in
+that place alone. The figures of trials 6 and 7 are from their own logs
+and from the same reads as trial 4's (path groups, region check,
+congestion map):
 
-====================================  =================  =================
-Figure                                trial 4            trial 6
-====================================  =================  =================
-SRAM ``b`` (x, um)                    1,108.8 to         1,383.36 to
-                                      1,345.6            1,620.16
-Placed setup, after repair (ns)       +0.007 (trial 1)   +0.037
-Tree stage, after repair (ns)         -0.028 (trial 1)   +0.100
-First route: extra passes, overflow   48, 0              22, 0
-First route: wire length              4.70 m             4.46 m
-Clock nets losing their rule          2                  0
-Before the hook (ns)                  -3.524             -2.991
-Hook's first fresh route (ns)         -1.108 / -30.10    -0.789 / -3.73
-Setup WNS / TNS (ns)                  -0.904 / -7.78     -0.034 / -0.034
-Failing endpoints                     38                 1
-Hook's last route, gcells over        not kept           19 (each by 1),
-capacity                                                 11 within 50 um of
-                                                         SRAM ``b``
-Map: spine gcells over 90%            3,828              2,559
-Map: gcells over 90% across the       1,514 of 3,713     669 of 3,713
+====================================  ===================  ===================  ===================
+Figure                                trial 4              trial 6              trial 7
+====================================  ===================  ===================  ===================
+SRAM ``b`` (x, um)                    1,108.8 to           1,383.36 to          1,108.8 to
+                                      1,345.6              1,620.16             1,345.6
+Placed setup, after repair (ns)       +0.007 (trial 1)     +0.037               +0.007
+Tree stage, after repair (ns)         -0.028 (trial 1)     +0.100               +0.044
+First route: extra passes, overflow   48, 0                22, 0                46, 0
+First route: wire length              4.70 m               4.46 m               4.71 m
+Clock nets losing their rule          2                    0                    2
+Before the hook (ns)                  -3.524               -2.991               -8.918
+Hook's first fresh route (ns)         -1.108 / -30.10      -0.789 / -3.73       -2.645 / -35.02
+Setup WNS / TNS (ns)                  -0.904 / -7.78       -0.034 / -0.034      -3.059 / -89.22
+Failing endpoints                     38                   1                    192
+Hook's last route, gcells over        not kept             19 (each by 1),      34 (each by 1),
+capacity                                                   11 within 50 um of   17 within 50 um of
+                                                           SRAM ``b``           SRAM ``b``
+Map: spine gcells over 90%            3,828                2,559                5,227 (39 over 100%)
+Map: gcells over 90% across the       1,514 of 3,713       669 of 3,713         2,195 of 3,713
 spine within 50 um of SRAM ``b``
-Map: margin and channel gcells over   426                0
+Map: margin and channel gcells over   426                  0                    1,050
 70%
-SRAM ``b`` read to capture (ns)       +1.889             +1.643
-Hold (ns)                             +0.042             +0.057
-Region check failures                 4                  0 of 35,698 cells
-Repeaters over 100 um off             234, 272           202, 218
-====================================  =================  =================
+SRAM ``b`` read to capture (ns)       +1.889               +1.643               +1.996
+Hold (ns)                             +0.042               +0.057               +0.056
+Region check failures                 4                    0 of 35,698 cells    0 of 35,820 cells
+Repeaters over 100 um off             234, 272             202, 218             273, 322
+====================================  ===================  ===================  ===================
 
 The maps are the congestion map's own route of each saved database (trial
 1's map of the same procedure read 5,228 spine gcells over 90%, run 25's
@@ -366,21 +372,74 @@ appears), and the map shows no margin or channel gcell over 70%. SRAM
 
 Trial 6 differs from trial 4 in more than SRAM ``b``. It was placed afresh
 and carries the fix for cells of no domain, while trial 4 reused trial 1's
-tree database. The flow from the floorplan with SRAM ``b`` in its old place
-and that fix was not run (trial 5, with the option, read -9.008 ns), so the
-gain cannot be put on the SRAM alone. A fresh route can also move the slack
-by several nanoseconds (trial 5), and trial 6 is a single route. The other
-place that the review named, SRAM ``b`` between the south-west ``a`` and
-north-west ``c`` crossings, was not tried.
+tree database. Trial 7 is that flow with SRAM ``b`` in its old place. It
+placed the design as trial 1 did (+0.007 ns, the same 667 cells pulled
+into their regions by up to 1,093.4 um), passes the region check at
+global route (0 failures of 35,820 cells), and read -3.059 ns (TNS -89.22 ns, 192 endpoints) at the stage's
+end. The first route needed 46 extra passes in two rounds and dropped the
+rule of ``clock_root_b_out``, as trial 1's did. Before the hook the flow
+read -8.918 ns, and the hook's first fresh route -2.645 ns. The hook's
+repair reached -0.135 ns in the session, after which legalisation pulled
+55 cells into their regions, the farthest by 1,289.0 um, and the second
+fresh route read -3.059 ns. Trial 5 failed the same way (35 cells, up to
+1,164.2 um), while trial 6 pulled 11 cells by at most 79.4 um there.
+
+We read trial 7's global-route database after its hold stage, as trial
+4's (the session reads the same -3.059 ns and -89.218 ns):
+
+=========================  ==========  =========  ========  ============================================
+Group                      Worst       Failing    TNS       Where the worst paths run
+                           slack (ns)  endpoints  (ns)
+=========================  ==========  =========  ========  ============================================
+Coefficient broadcast      -0.332      6          -1.13     Domain ``c``'s ``broadcast_q[12]``, ``[5]``
+                                                            and ``[1]`` to the east slices' ``c`` pins
+                                                            (x 812 to 2,708 um).
+Voter fabric               -2.725      178        -75.82    Register maps and resets: domain ``b``'s
+                                                            reset register ``core_delay_q`` into
+                                                            registers of every domain (97), domain
+                                                            ``c``'s counters (31); 112 paths pass
+                                                            through x 1,050 to 1,400 um.
+Slice outputs to the       -1.210      3          -2.54     South-west ``chan_b_data[24]`` to the upset
+merge voters                                                flags of ``c`` and ``a`` (x 853 to
+                                                            2,399 um); into a merge register -0.141 ns.
+Slice inputs               -1.081      2          -2.16     ``rst_c_n`` of both east slices, from x
+                                                            286 um.
+Store read capture         +1.355      0          0         SRAM ``c``; SRAM ``b`` +1.996 ns.
+AXI ports (no group)       -3.059      3          -7.57     ``s_axi_awaddr[7]`` to the write address
+                                                            registers; not traced.
+All                        -3.059      192        -89.22
+=========================  ==========  =========  ========  ============================================
+
+The worst voter path starts at domain ``b``'s ``address_q[1]`` (x 583 um)
+and crosses into domain ``c``'s read mux, where one repeated net,
+``u_domain_c/u_registers/net5494``, runs from x 801 to 1,645 um along
+band ``c`` and takes 2.95 ns in its two stages. Why the port path and
+that net are so slow was not traced further.
+
+So the move of SRAM ``b`` alone takes the top from -3.059 ns to
+-0.034 ns on the same flow, and trial 7 is worse than trial 4 (-0.904 ns),
+which had SRAM ``b`` in the same place on trial 1's tree. Trial 7 places
+the design as trial 1 did, so against trial 4 it adds only the fix for
+cells of no domain and its own routes. On these routes the fix gained
+nothing without the move, and trial 6's 0.87 ns over trial 4 comes from
+the SRAM. The size of the gain rests on one route of each place. The
+figures that do not depend on the repairs point the same way: with SRAM
+``b`` under the crossing the first route needs twice the extra passes,
+drops clock rules, and leaves more overflow in the hook's last route
+near the SRAM. The map's own route of trial 7 ended congested
+(``GRT-0115``), with 2,195 gcells over 90% within 50 um of SRAM ``b``
+where trial 6 had 669, and 1,050 margin and channel gcells over 70%
+where trial 6 had none, so nets again go round the slices. The other place that the review named, SRAM ``b`` between
+the south-west ``a`` and north-west ``c`` crossings, was not tried.
 
 What is unchecked
 -----------------
 
 * Nothing past global route was run: no detailed route, repair stage,
   sign-off or own check on a routed database of these trials.
-* The fix for cells of no domain reached global route only in trial 6,
-  together with the moved SRAM ``b``. With SRAM ``b`` in its old place it
-  was checked at the tree stage only.
+* Trials 6 and 7 are one route each. The same flow can move the slack
+  by several nanoseconds from one route to the next (trials 4 and 5), so
+  the 3.03 ns between them is a single sample of the SRAM's effect.
 * Trial 6's SRAM place is in a copy of the floorplan script, not in the
   flow, and the specification (Floorplan, Domain regions at the top) still
   keeps the SRAMs where they were. The review's second place for SRAM
@@ -390,8 +449,13 @@ What is unchecked
   the AXI write port paths. Trial 4's paths were read after its hold
   stage, which gives the stage's own -0.904 ns and -7.779 ns.
 * The hook's last route of trial 4 left no congestion report, so its
-  overflow is not known. The maps of trials 4 and 6 come from the map's
+  overflow is not known. The maps of trials 4, 6 and 7 come from the map's
   own route of each database, not from the stage's routes.
+* In trial 7, the port path from ``s_axi_awaddr[7]``, the slow repeated
+  net of domain ``c``'s read mux and the far pulls of the last
+  legalisation were not traced. 31 of its 791 paths within 0.5 ns could
+  not be dumped point by point (``STA-2204``) and count in the groups by
+  start and end point only.
 * Trial 5's -9.008 ns was not traced beyond the legalisation line above.
 * The slice flow was not run again with the changes to
   ``flow/common/regions.tcl`` (the domain of a slice pin, and cells of no
