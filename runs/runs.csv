@@ -123,3 +123,4 @@ top-groute-hold-1,pfb_top,9a2f843,groute,-0.480,-1.863,0.049,,,,,,"make top-grou
 top-final-27h,pfb_top,9a2f843,final,0.087,0,0.152,,,,,,"trial: the hold part of eco.sh in both modes on a copy of top-final-27 (func pass: nothing to repair; shift pass: 19 cells, 60 nets routed again, 41 min in all); signoff run --only timing: all 8 checks pass, shift hold +0.152 ns at fast where top-final-27 read -0.123 ns with the shift budgets, setup +0.087 ns; routing and antenna checks pass; DRC and LVS not run (GDS not written again); see top-hold-1.rst"
 top-pdn-1,pfb_top,a1dc3ac,floorplan,,,,,,,,,"top grid for sign-off's IR solver: 21 um straps, 21.4 um taps flush with their strap's east side, arrays into the south bars as sub-arrays of at most 5 x 5 cuts, covers 2.5 um from the other rail, 0.1 um via margin; PDNSim's netlist of the floorplan has 0 VSS / 0 VDD straps cut at the south (37 / 38 on dbcb159), TopVia2 cuts +150 VDD / +170 VSS, own-model drop at the 152 mW estimate 7.115 / 3.646 mV (7.504 / 4.202); floorplan only, not placed or signed off; see top-pdn-1.rst"
 top-tmr-6,pfb_top,69dc570,groute,-0.034,-0.034,0.057,0,,,,,"trial, not in the flow: SRAM b centred between the north-west c and south-east a crossings (x 1,383.36 to 1,620.16 um), from the floorplan with the domain fences held; 22 extra passes in the first route; TMR region check 0 failures of 35,698 cells; top TMR trial 4 on the same checks -0.904 / -7.78 ns, region check 4; see top-tmr-1.rst"
+top-tmr-7,pfb_top,5c82f58,groute,-3.059,-89.218,0.056,0,,,,,"trial, the control for top-tmr-6: the same flow from the floorplan with SRAM b in its place in the flow (x 1,108.8 to 1,345.6 um); 46 extra passes in the first route, clock_root_b_out rule dropped; -8.918 ns before the hook, -2.645 ns on its first fresh route; 192 failing endpoints (voter fabric -2.725 ns on 178, AXI s_axi_awaddr[7] -3.059 ns); TMR region check 0 failures of 35,820 cells; the SRAM move alone gives top-tmr-6's -0.034 ns; see top-tmr-1.rst"
