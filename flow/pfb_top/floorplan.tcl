@@ -46,7 +46,7 @@ set column_pitch [expr {round(($slice_width + 30.0) / $strap_pitch) * $strap_pit
 # A slice of 1,452 um has 19 strap pitches of 78 um with the channel, 1,482
 # um, which is half a site off the 0.48 um grid. The east column then stands
 # one half site short of the whole pitches, so that its pins stay on the
-# tracks; the top's 16 um TopMetal2 straps still cover its 4 um straps.
+# tracks; the top's 21 um TopMetal2 straps still cover its 6 um straps.
 set column_pitch [expr {floor($column_pitch / 0.48 + 1e-6) * 0.48}]
 set channel [expr {$column_pitch - $slice_width}]
 if {abs($channel - 30.0) > 2.0} {
