@@ -137,15 +137,16 @@ SRAMs' pins, and at the top about 6,000 a layer on Metal2 to Metal4 along
 the rails at the via stacks. None carries more than 0.06 mA.
 
 The report gives, per rail, the worst item of each layer and kind with its
-current, limit and margin, the current of each feed with both models, and the
-count of items checked. Kinds are rails, straps, bars (straps outside the
-core, the collector bars and tap stubs at the top), via arrays, via arrays on
-macro pins (the stacks to the SRAMs) and macro pins. The SRAMs' pins are the
-kit's metal and are not judged. At the top the slices' TopMetal1 pins are
-judged with the grid (``--judge-macro pfb_slice``), since they are the
-slice's own straps. A feed at the die edge takes its limit across its length
-along the edge. In the slice the feeds are the TopMetal1 straps themselves,
-judged across their width.
+current, limit and margin, the current of each feed with both models, and
+the count of items checked. Kinds are rails, straps, bars (straps outside
+the core: the collector bars, their TopMetal2 covers and the taps at the
+top), via arrays, via arrays on macro pins (the stacks to the SRAMs) and
+macro pins. The SRAMs' pins are the kit's metal and are not judged. At the
+top the slices' TopMetal1 pins are judged with the grid
+(``--judge-macro pfb_slice``), since they are the slice's own straps. A feed
+at the die edge takes its limit across its length along the edge. In the
+slice the feeds are the TopMetal1 straps themselves, judged across their
+width.
 
 At the top the own network holds each slice as its routed grid
 (``--flatten pfb_slice=DATABASE,IR_DIR``): the slice database's rails, via
@@ -161,19 +162,26 @@ Sign-off's IR solve (PDNSim) draws the top otherwise, in two ways
 (runs/em-top-1.rst). It links the centre of every pin shape of a slice's
 supply terminal through 1 mOhm to one node at the slice's centre and draws
 the slice's whole current there, so a slice is a near short between the
-ends and middles of its straps. And it leaves each of the top's TopMetal2
-straps unjoined to its south collector bar, although the layout draws each
-strap as one shape with its TopVia2 array into the bar: the 37 VSS straps
-start 7 um above the bar at a node whose one resistor carries no current in
-sign-off's own current file, and the 38 VDD straps reach their bar only
-through the south slices' pin shapes. Its solve therefore feeds 81% of VSS
-and 89% of VDD from the north taps, against 37% and 63% in the own model,
-and puts 33.63 and 30.49 mA (at 1.25 times) into the slices' VSS straps
-below the north VSS taps, where the own model has 2.05 and 1.76 mA. Those
-currents still map onto the slices' straps and are still judged, so the
-check is as strict as it was without the flattening, and a note gives the
-own model's figure beside each such item. The two items are on the pending
-list with a ``tool:`` reason.
+ends and middles of its straps. And on the grid of top-final-27, with 16 um
+straps, it left each of the top's TopMetal2 straps unjoined to its south
+collector bar, although the layout draws each strap as one shape with its
+TopVia2 array into the bar: the 37 VSS straps start 7 um above the bar at a
+node whose one resistor carries no current in sign-off's own current file,
+and the 38 VDD straps reach their bar only through the south slices' pin
+shapes. Its solve of top-final-27 therefore feeds 81% of VSS and 89% of VDD
+from the north taps, against 37% and 63% in the own model, and puts 33.63
+and 30.49 mA (at 1.25 times) into the slices' 4 um VSS straps below the
+north VSS taps, where the own model has 2.05 and 1.76 mA. Those currents
+still map onto the slices' straps and are still judged, so the check is as
+strict as it was without the flattening, and a note gives the own model's
+figure beside each such item. The two items are on the pending list with a
+``tool:`` reason.
+
+The present grid is drawn so that PDNSim joins every strap to its south
+bar, and the slices' straps are 6 um wide, with a limit of 45 mA
+(specification, Power grid). On the top's floorplan PDNSim's netlist of that
+grid has no strap cut at the south end (runs/top-pdn-1.rst). Sign-off's IR
+run and this check have not seen it on a routed top yet.
 
 ``make em-probe`` shows this on the recorded top. It runs PDNSim on the
 sign-off database with sign-off's instance powers (``scripts/pdnsim_probe.tcl``),
@@ -207,7 +215,9 @@ says it is an estimate.
 The figures below come from sign-off's IR runs of slice-final-17 and
 top-final-25 at the peak window (65.6 mW a slice, 306.9 mW at the top with
 its slices), with the slices flattened into the top's own model. Currents
-are at 1.25 times that power.
+are at 1.25 times that power. Both runs had the earlier grid, so the limits
+are those of 4 um slice straps (30 mA), 16 um top straps (128 mA) and 20 um
+taps (160 mA), where the present grid's are 45, 168 and 171.2 mA.
 
 ==========  ====  ==================================  ==========  =========  =======  ======================================
 Level       Rail  Worst item                          Current mA  Limit mA   Margin   Where
@@ -275,7 +285,7 @@ utilisation           core cut to give 66%                                 pass 
                                                                            ``FAIL`` with ``PFB_FINAL=1``
 em                    slice and top floorplans as built                    pass
 em                    one VDD tap of the top and its TopMetal2 strap       ``FAIL`` on the tap
-                      drawn 2 um wide instead of 20 and 16 um
+                      drawn 2 um wide instead of 21.4 and 21 um
 em                    a copy of the technology LEF without                 ``FAIL``
                       ``DCCURRENTDENSITY``
 em                    a copy of the technology LEF without the             ``FAIL`` on the Metal5 straps of
@@ -294,10 +304,11 @@ The narrowed tap is drawn at the top, because at the estimated power no
 item of the slice grid uses more than 10% of its limit, while a top tap
 carries about a fifth of its rail. The strap below the tap is narrowed as
 well, but the tap's own via array into its bar takes most of the current,
-so the tap is the item that fails (29.2 mA against 16 mA). Up to the 16 um
-straps the case expected the strap to fail, and its generator narrowed
-only shapes exactly as wide as the tap, so from top run 18 it narrowed the
-tap alone and the self-test failed on the message. The IR folders of the
+so the tap is the item that fails (30.96 mA against 16 mA on the top's
+floorplan of runs/top-pdn-1.rst, at the estimated power). Up to the 16 um
+straps the case expected the strap to fail, and its generator narrowed only
+shapes exactly as wide as the tap, so from top run 18 it narrowed the tap
+alone and the self-test failed on the message. The IR folders of the
 budget cases are written by ``tests/cases/checks/em_ir_drop.py``.
 ``make check-em-selftest`` passed every EM case on the floorplans of
 slice-final-6 and top-final-8 (``CHECKS_WORK`` moved to a folder of its
