@@ -153,18 +153,23 @@ part of it has run, and ``open`` where it has not run yet.
        sub-budgets of 0.2% taps, 0.3% collector bars, 0.5% straps and spine.
      - Top IR run and EM check at the peak workload, with drop and current
        per tap.
-     - closed for the taps and the drop: sign-off's IR drop at the peak
-       window is 0.634% on each rail at 307.0 mW (the release run's top and
-       top-final-27; top-final-25: 0.64% and 0.71%), and every tap is within
-       its EM limit at 1.25 times in both models (least margin 14.8% on
-       sign-off's currents, the north VSS tap at x 867 um, and 55.0% on the
-       own model's, the north VDD tap at x 1,530 um). Sign-off's solve
-       feeds most of each rail from the north taps because its solver
-       leaves the straps unjoined to their south bars, which the layout
-       joins with a TopVia2 array at each strap (runs/em-top-1.rst). Up to top-final-8
-       the three north VDD taps were pin stubs with no node in sign-off's
-       solve (1.27% on VDD); they are now 20 um of TopMetal2 over their bars
-       with 90 TopVia2 cuts, and TopMetal2 covers the bars
+     - partly: on the grid of top-final-27 (20 um taps, 16 um straps)
+       sign-off's IR drop at the peak window is 0.634% on each rail at
+       307.0 mW (the release run's top and top-final-27; top-final-25: 0.64%
+       and 0.71%), and every tap is within its EM limit at 1.25 times in
+       both models (least margin 14.8% on sign-off's currents, the north VSS
+       tap at x 867 um, and 55.0% on the own model's, the north VDD tap at
+       x 1,530 um). Sign-off's solve feeds most of each rail from the north
+       taps because its solver leaves those straps unjoined to their south
+       bars, which the layout joins with a TopVia2 array at each strap
+       (runs/em-top-1.rst). Up to top-final-8 the three north VDD taps were
+       pin stubs with no node in sign-off's solve (1.27% on VDD); since then
+       each tap is TopMetal2 over its whole bar with 90 TopVia2 cuts, and
+       TopMetal2 covers the bars. The present grid, with 21.4 um taps and
+       21 um straps drawn so that the solver joins every strap to its south
+       bar, has been built to the floorplan only (runs/top-pdn-1.rst). There
+       the own model at the 152 mW estimate gives the worst tap 37.85 mA of
+       171.2 mA, an estimate; no IR or EM run on a routed top has seen it
 
    * - R11
      - 106 AXI signals and the AXI reset need 78% of a 30 um channel's tracks.
