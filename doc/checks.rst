@@ -530,19 +530,23 @@ Make target         Stages
 ==================  ===========================================================
 ``slice-groute``    synthesis, floorplan, placement with six scan chains
                     stitched by placement, a clock tree with one root per
-                    domain below ``clk`` (design review R7), and global route
-                    with a sizing round after its last legalisation
+                    domain below ``clk`` (design review R7), and global route,
+                    with each SRAM pin's tie cell moved to its pin before it
+                    and, after its last legalisation, a sizing round and an
+                    antenna repair with the fences held
 ``slice-final``     detailed route, the router's last violations routed again
                     (``flow/pfb_slice/route_fix.tcl``), the open-net check, two
                     rounds of repair on the routed slice
-                    (``flow/pfb_slice/eco.tcl``), fill, report and GDS
+                    (``flow/pfb_slice/eco.tcl``), the diode stage
+                    (``flow/pfb_slice/route_diodes.tcl``), fill, report and
+                    GDS
 ``top-views``       the slice's abstract and one timing view per corner
                     (Integration notes, section Hand-off views)
 ``top-groute``      synthesis, floorplan, placement with the top's own six
                     scan chains and a ``buf_8`` at the pin of each slice
                     output net longer than 100 um, one clock tree per domain
                     below the trunk, and global route with a hold repair at
-                    the fast corner alone
+                    the fast corner alone in each mode
 ``top-final``       detailed route, two repair rounds on the routed top
                     (``flow/pfb_top/eco.sh``), the last repair
                     (``flow/pfb_top/eco_last.sh``), report and GDS
@@ -561,21 +565,76 @@ and upsizes flops over their capacitance limit. Its one kind of new cell is
 a ``buf_4`` beside a slow driver on a failing path that has no larger size
 (runs/slice-route-15.rst).
 
+Every antenna round after detailed routing places its diodes with the
+fences released, so a diode can stand beside a gate of another domain,
+where one strike reaches two copies of a bit. The diode stage follows the
+last repair round, because each round's own antenna repair can place new
+diodes anywhere, and comes before the fillers take the free sites. The
+recipe runs the TMR region check on ``5_2_route.odb`` and hands its list to
+the stage, which removes every diode that the check fails and protects its
+gate from inside a region where the net's diodes may stand:
+
+* A gate in such a region gets a new diode beside it.
+* A gate in another domain's region moves, with the net's other loads in
+  that region, behind a ``buf_4`` that stands beside the net's driver, as
+  at global route.
+* A gate outside every region, such as a tied SRAM pin above the fences,
+  gets its tie cell at the nearest point of the tie cell's own region where
+  the tie cell drives it alone, and otherwise a new diode there.
+
+Only the split nets and the tie nets are routed again. Every other net keeps
+its wires and the router connects the new diode, because a voter net routed
+again once the fabric is full comes back much longer. One antenna round
+follows, and each of its diodes that stands where its net's diodes may not
+is moved into a region where they may. After the open-net check the recipe
+runs the region check again and fails if it still lists a diode. On a copy
+of the release slice's routed database the stage replaced all 132 failing
+diodes and left one voter net (``state_a[109]``) over the antenna ratio and
+one (``net3732``) over its capacitance limit, 0.38 pF against 0.30 pF
+(runs/slice-antenna-2.rst, trial t3). That database had neither the tie
+cells at their pins nor the antenna repair at global route.
+
 At the top, each round of ``eco.sh`` extracts as sign-off does and repairs
 slew, capacitance and setup with the antenna diodes off their nets. The
 drivers of overloaded nets are upsized once the diodes are back, and an
 overloaded driver with no larger size gets a ``buf_8`` beside it. New
 repeaters are ``buf_4`` or larger. The changed nets and the router's last
-violations are routed again, followed by an antenna round, a hold repair at
-the fast corner alone, the open-net check and a second antenna round. Clock
-leaf buffers far from their flops are moved to them (runs/top-route-15.rst,
-runs/top-route-18.rst, runs/top-route-20.rst). The clock tree stage gives a
-leaf whose sinks lie on both sides of a store SRAM a second buffer on the
-far side, and the rows are cut 4 um from the sides of the store SRAMs and
-over their shadows. After the two rounds, ``eco_last.sh`` sizes or buffers
-the driver of every net still over a slew or capacitance limit on the
-extraction of the finished database, legalises only the changed cells and
-routes only those nets (runs/release-1.0.rst).
+violations are routed again with an antenna round, and the open-net check
+follows. Hold is then repaired in each mode, each pass on its own fast
+extraction and followed by the open-net check, and a last antenna round and
+the open-net check end the round. Clock leaf buffers far from their flops
+are moved to them (runs/top-route-15.rst, runs/top-route-18.rst,
+runs/top-route-20.rst). The clock tree stage gives a leaf whose sinks lie on
+both sides of a store SRAM a second buffer on the far side, and the rows
+are cut 4 um from the sides of the store SRAMs and over their shadows.
+After the two rounds, ``eco_last.sh`` sizes or buffers the driver of every
+net still over a slew or capacitance limit on the extraction of the
+finished database, legalises only the changed cells and routes only those
+nets (runs/release-1.0.rst).
+
+The top's hold repair, after global route and in each round on the routed
+database, runs in sessions with the fast corner alone. With both corners
+loaded the AXI clocks carry the slow latency up to their gates, and the
+repair chases hold misses of up to 1.5 ns that sign-off, one corner at a
+time, does not see. There is one pass for each mode (``hold_mode.tcl``).
+The functional pass reads the functional constraints. The shift pass reads
+the shift constraints alone, so that ``scan_in`` and ``scan_out`` get their
+hold budgets against ``scan_clk``, and it leaves hold between registers and
+slices to the functional pass, since those paths run through the same scan
+data pins.
+
+A session at the fast corner alone cannot weigh a delay cell against setup
+at slow. On the release run's first repair round a ``dlygate4sd3_1`` went on
+a path with no setup slack at slow and took 0.717 ns there. So a session at
+the slow corner first lists every net whose driver has less than 0.85 ns of
+functional setup slack (``hold_keep.tcl``), which covers such a cell and the
+setup repair's 0.1 ns margin. Both passes mark the listed nets dont_touch
+for the repair and free them before the database is written, so a delay
+cell goes on a branch nearer the hold endpoint or not at all. At global
+route the list comes from the global-route estimate, and on the routed
+database from the open-net check's extraction. The list cannot name the net
+that a first delay cell makes, so a second cell on the same path is not
+covered (runs/top-hold-1.rst).
 
 ``make signoff`` builds the slice to GDS and runs ``signoff run`` on it,
 writes the slice views from that run's extraction, then builds the top on
