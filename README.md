@@ -75,6 +75,7 @@ Open items, with their best figures:
   ([runs/em-top-1.rst](runs/em-top-1.rst)). The pending row keeps its `tool:`
   reason, and our model with the slices' routed grids flattened in stands in
   (2.05 and 1.76 mA, `make check-em-top`).
+  The flow now draws 6 um slice straps (45 mA) and a top grid that the solver joins to its south bars ([runs/top-pdn-1.rst](runs/top-pdn-1.rst)); no routed top has them yet.
 * TMR region check: 132 antenna diodes of the slice and 1,449 cells at the
   top (release run; top-final-27: 1,450), also on the pending list.
 * The top's DRC leaves out the kit's extra rules, which pass in the slice's run.
