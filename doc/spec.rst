@@ -655,14 +655,13 @@ The slice straps are 6 um wide for the same solver. It joins all pin shapes
 of a slice's supply pin at one node and draws the slice's whole current
 there, so in its solve the slice's VSS straps below the north VSS taps carry
 33.63 and 30.49 mA at 1.25 times the peak (top-final-27 and the release
-run's top), over the 30 mA
-that a 4 um strap is allowed. Our own EM check, with the slice's routed grid
-in the model and its cells drawing their own current, gives the same straps
-2.05 and 1.76 mA. Wider top straps did not relieve them (32.19 mA with 10 um
-top straps on top-final-15, 33.59 mA with 16 um on top-final-18), so the
-slice straps were widened from 4 to 6 um, which allows 45 mA. No top has
-been routed on 6 um slice straps yet, so sign-off's current in them is not
-known.
+run's top), over the 30 mA that a 4 um strap is allowed. Our own EM check,
+with the slice's routed grid in the model and its cells drawing their own
+current, gives the same straps 2.05 and 1.76 mA. Wider top straps did not
+relieve them (32.19 mA with 10 um top straps on top-final-15, 33.59 mA with
+16 um on top-final-18), so the slice straps were widened from 4 to 6 um,
+which allows 45 mA. No top has been routed on 6 um slice straps yet, so
+sign-off's current in them is not known.
 
 Static IR drop is limited to 1.0% at the top and 0.6% in the slice at the peak
 workload's power, which is 2.0% in all at 1.25 times that power. Within the
