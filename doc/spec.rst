@@ -603,10 +603,10 @@ In the slice, TopMetal1 straps 6 um wide run north to south over the whole
 slice, one VDD and one VSS strap in each 78 um step, and feed the Metal1
 rails through stacked vias. Their offset puts a VDD strap over each of the
 two supply bands (``VDD!`` and ``VDDARRAY!``) of both upright SRAMs, whose
-turned Metal4 pins the straps reach directly. SRAM ``b``'s upright Metal4 pins are
-crossed by three pairs of Metal5 straps, 2 um wide and 45 um apart. No
-Metal5 strap runs over the logic, because the voter fabric needs that
-layer.
+turned Metal4 pins the straps reach directly. SRAM ``b``'s upright Metal4
+pins are crossed by three pairs of Metal5 straps, 2 um wide and 45 um
+apart. No Metal5 strap runs over the logic, because the voter fabric needs
+that layer.
 
 At the top, TopMetal2 straps 21 um wide run north to south directly above
 the slice straps of the same net and join them through TopVia2 along the
@@ -626,16 +626,15 @@ the whole tap is the pin. Each tap must be at least 5 um of TopMetal2 over
 at least 30 TopVia2 cuts, because a cut is 2.2 ohm and seven cuts alone
 would drop 0.8%.
 
-Three details of the top grid are drawn for sign-off's IR solver (PDNSim)
-rather than for the current. PDNSim slices a rail's TopMetal2 into
-rectangles, puts a node every 10 um on each rectangle's centre line, merges
-the nodes within 5 um into them, and joins the nodes in order of x and then
-y, each to the nearest one not yet joined. With 16 um straps the outer
-columns of a strap's TopVia2 array into its south bar (6.86 um off the
-line) and the cover abutting its east side (8 um off) took the join of the
-strap's last node, so in PDNSim's solve every strap reached its south bar
-only through its north end (runs/em-top-1.rst). The grid therefore differs
-from a plain one in three ways (runs/top-pdn-1.rst):
+Three details of the top grid serve sign-off's IR solver (PDNSim) rather
+than the current. PDNSim slices a rail's TopMetal2 into rectangles, puts a
+node every 10 um on each rectangle's centre line, merges the nodes within
+5 um into them, and joins the nodes in order of x and then y, each to the
+nearest one not yet joined. With 16 um straps the outer columns of a strap's
+TopVia2 array into its south bar (6.86 um off the line) and the cover
+abutting its east side (8 um off) took the join of the strap's last node, so
+in PDNSim's solve every strap reached its south bar only through its north
+end (runs/em-top-1.rst). The details are (runs/top-pdn-1.rst):
 
 * The straps are 21 um wide, so that an abutting cover stands 10.5 um from
   the centre line.
@@ -651,7 +650,7 @@ On the top's floorplan PDNSim's netlist of this grid leaves no strap cut at
 its south end, where the 16 um grid left all 75 (top-pdn-1). No top has been
 routed on this grid yet.
 
-The slice straps are 6 um wide for the same solver. It joins all pin shapes
+The slice straps are 6 um wide because of the same solver. It joins all pin shapes
 of a slice's supply pin at one node and draws the slice's whole current
 there, so in its solve the slice's VSS straps below the north VSS taps carry
 33.63 and 30.49 mA at 1.25 times the peak (top-final-27 and the release
