@@ -169,7 +169,7 @@ part of it has run, and ``open`` where it has not run yet.
        21 um straps drawn so that the solver joins every strap to its south
        bar, has been built to the floorplan only (runs/top-pdn-1.rst). There
        the own model at the 152 mW estimate gives the worst tap 37.85 mA of
-       171.2 mA, an estimate; no IR or EM run on a routed top has seen it
+       171.2 mA, an estimate. No IR or EM run on a routed top has seen it
 
    * - R11
      - 106 AXI signals and the AXI reset need 78% of a 30 um channel's tracks.

@@ -47,16 +47,15 @@ The hand-off of top-final-27 was built on the earlier grid, whose taps are
 20 um wide and lie inside the present ones, 0.9 um in from their west edge
 and 0.5 um in from their east edge.
 
-The table gives each tap's place in the present grid, as the top's
-floorplan reports it, and, for top-final-27, its current at 1.25 times the
-power of that run over the peak window (307.0 mW; the four slices draw
-273.3 mA of the 319.8 mA a rail at 1.25 times, at the 65.6 mW each of the
-release slice's sign-off run). The
-currents come from check_em with the currents of the top's sign-off IR run
-(the hand-off's ``em.txt``). Two figures are given, because sign-off's IR
-run and our own grid model share out the rail differently. The
-electromigration limit of a tap is 171.2 mA at 1.25 times the peak current
-(160 mA for the 20 um taps of top-final-27).
+The table gives each tap's place in the present grid, as the top's floorplan
+reports it, and, for top-final-27, its current at 1.25 times the power of
+that run over the peak window (307.0 mW; the four slices draw 273.3 mA of
+the 319.8 mA a rail at 1.25 times, at the 65.6 mW each of the release
+slice's sign-off run). The currents come from check_em with the currents of
+the top's sign-off IR run (the hand-off's ``em.txt``). Two figures are
+given, because sign-off's IR run and our own grid model share out the rail
+differently. The electromigration limit of a tap is 171.2 mA at 1.25 times
+the peak current (160 mA for the 20 um taps of top-final-27).
 
 =====  ====  ================  ================  ==================  ==================
 Edge   Net   x (um), present   x (um),           Sign-off's IR (mA)  Own model (mA)
@@ -95,9 +94,9 @@ The present grid is drawn so that PDNSim joins every strap to its south bar
 (specification, section Power grid). On the top's floorplan its netlist,
 with each slice drawing 65.6 mW at one node and nothing else drawing
 current, feeds 71.4% of VDD and 48.0% of VSS from the north taps, where the
-earlier grid fed 88.9% and 78.5% (runs/top-pdn-1.rst). The slice straps are now 6 um wide, with a limit of
-45 mA. Neither change has been through a routed top or sign-off's IR run
-yet.
+earlier grid fed 88.9% and 78.5% (runs/top-pdn-1.rst). The slice straps are
+now 6 um wide, with a limit of 45 mA. Neither change has been through a
+routed top or sign-off's IR run yet.
 
 Static IR drop is shared between the levels: 0.6% in each slice and 1.0% at
 the top at 1 times the power, which is 2.0% in all at 1.25 times. The budget
