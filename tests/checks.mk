@@ -262,7 +262,8 @@ spef-opens-selftest:
 # the TMR region check's list as the diode stage after routing reads it: a
 # good list of five failures, the same with one line reworded, without its
 # verdict and with one failure left out, the check's own failure to run,
-# and no list.
+# and no list. Last, the check's own list of the moved-buffer case of the
+# TMR self-test, so that a change of the check's wording fails here first.
 ANTENNA_PARSE = $(CHECKS_OPENROAD) tests/cases/antennas/parse.tcl
 REGION_PARSE  = $(CHECKS_OPENROAD) tests/cases/antennas/regions.tcl
 
@@ -290,3 +291,10 @@ antenna-report-selftest:
 	$(call check_must_fail,regions_short,FLW-0176.*lists 5 failures. 4 read,PFB_LIST=$(CHECKS_SELFTEST)/regions_short.txt $(REGION_PARSE))
 	$(call check_must_fail,regions_not_run,FLW-0175,PFB_LIST=$(CHECKS_SELFTEST)/regions_not_run.txt $(REGION_PARSE))
 	$(call check_must_fail,regions_missing,FLW-0171,PFB_LIST=$(CHECKS_SELFTEST)/missing_regions.txt $(REGION_PARSE))
+	rm -rf $(CHECKS_SELFTEST)/region_cases
+	$(TMR_PYTHON) tests/cases/tmr/regions_case.py $(CHECKS_SELFTEST)/region_cases > $(CHECKS_SELFTEST)/region_cases.log 2>&1
+	! $(TMR_PYTHON) scripts/check_tmr_regions.py --all --db $(CHECKS_SELFTEST)/region_cases/regions_moved_buffer.odb \
+	  > $(CHECKS_SELFTEST)/regions_live.txt 2>&1
+	$(call check_must_pass,regions_live,PFB_LIST=$(CHECKS_SELFTEST)/regions_live.txt $(REGION_PARSE))
+	@grep -q '^region_failures: 1 failures read' $(CHECKS_SELFTEST)/regions_live.log \
+	  || { echo "regions_live: the parser did not read the check's one failure"; exit 1; }
