@@ -260,9 +260,9 @@ spef-opens-selftest:
 # two nets, the same with its violations in lower case and with its last net
 # cut off, a count that disagrees with the checker's, and no report. Then
 # the TMR region check's list as the diode stage after routing reads it: a
-# good list of five failures, the same with one line reworded, without its
-# verdict and with one failure left out, the check's own failure to run,
-# and no list.
+# good list of five failures, the same with one line reworded, with a
+# region line in the check's earlier format, without its verdict and with
+# one failure left out, the check's own failure to run, and no list.
 ANTENNA_PARSE = $(CHECKS_OPENROAD) tests/cases/antennas/parse.tcl
 REGION_PARSE  = $(CHECKS_OPENROAD) tests/cases/antennas/regions.tcl
 
@@ -279,6 +279,8 @@ antenna-report-selftest:
 	$(call check_must_fail,antennas_missing,FLW-0168,PFB_REPORT=$(CHECKS_SELFTEST)/missing_antennas.log PFB_EXPECTED=0 $(ANTENNA_PARSE))
 	sed 's/stands in channel b|c/stands beside channel b|c/' tests/cases/antennas/regions_good.txt \
 	  > $(CHECKS_SELFTEST)/regions_reworded.txt
+	sed 's/^region a (domain_a):/region a:/' tests/cases/antennas/regions_good.txt \
+	  > $(CHECKS_SELFTEST)/regions_old_format.txt
 	sed '$$d' tests/cases/antennas/regions_good.txt > $(CHECKS_SELFTEST)/regions_no_verdict.txt
 	sed '/ANTENNA_114/d' tests/cases/antennas/regions_good.txt > $(CHECKS_SELFTEST)/regions_short.txt
 	echo 'check_tmr_regions: FAIL: database 5_2_route.odb not found' > $(CHECKS_SELFTEST)/regions_not_run.txt
@@ -286,6 +288,7 @@ antenna-report-selftest:
 	@grep -q '^region_failures: 5 failures read' $(CHECKS_SELFTEST)/regions_good.log \
 	  || { echo "regions_good: the parser did not read all five failures"; exit 1; }
 	$(call check_must_fail,regions_reworded,FLW-0172.*line 12 ,PFB_LIST=$(CHECKS_SELFTEST)/regions_reworded.txt $(REGION_PARSE))
+	$(call check_must_fail,regions_old_format,FLW-0172.*line 5 ,PFB_LIST=$(CHECKS_SELFTEST)/regions_old_format.txt $(REGION_PARSE))
 	$(call check_must_fail,regions_no_verdict,FLW-0175,PFB_LIST=$(CHECKS_SELFTEST)/regions_no_verdict.txt $(REGION_PARSE))
 	$(call check_must_fail,regions_short,FLW-0176.*lists 5 failures. 4 read,PFB_LIST=$(CHECKS_SELFTEST)/regions_short.txt $(REGION_PARSE))
 	$(call check_must_fail,regions_not_run,FLW-0175,PFB_LIST=$(CHECKS_SELFTEST)/regions_not_run.txt $(REGION_PARSE))

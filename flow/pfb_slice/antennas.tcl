@@ -338,7 +338,7 @@ proc pfb_slice::region_failures {path} {
         || [regexp {^check_tmr_regions: first ([0-9]+) of ([0-9]+) failures:$} $line -> shown total]
         || [regexp {^check_tmr_regions: \S+ from \S+, regions from } $line]
         || [regexp {^check_tmr_regions: [0-9]+ cells checked } $line]
-        || [regexp {^(?:region [abc]|channel [abc]\|[abc]): [-0-9.]+ [-0-9.]+ [-0-9.]+ [-0-9.]+ um$} $line]} {
+        || [regexp {^(?:region ([abc]) \(domain_\1\)|channel [abc]\|[abc]): [-0-9.]+ [-0-9.]+ [-0-9.]+ [-0-9.]+ um$} $line]} {
       continue
     }
     set copy ""
