@@ -206,6 +206,22 @@ proc pfb_slice::split_loads {net domain carried {at_driver 0}} {
   return $buffer
 }
 
+# Regions that hold gates of a net, diodes left out
+proc pfb_slice::load_regions {net} {
+  set domains {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set domain [pfb_slice::region_at $x $y]
+    if {$domain ne "" && $domain ni $domains} {
+      lappend domains $domain
+    }
+  }
+  return $domains
+}
+
 # Gates over the ratio in a region where no diode of their net may stand
 proc pfb_slice::split_foreign_gates {report violations} {
   set split 0

@@ -255,6 +255,24 @@ foreach entry $foreign {
     lappend moved [place_diode $net $gate $allowed]
   }
 }
+
+# Every far region of a split net
+# A net split towards one region keeps its loads in the others on the flop.
+# In trial t3 net3732 (copy a) lost its loads in region b to a buffer but
+# kept those in region c, 740 um from the flop, and the router brought it
+# back at 0.38 pF on an sdfrbpq_1. Each far region's loads therefore go
+# behind a buffer of their own beside the driver, and the flop drives only
+# its own region's loads and the buffers.
+set diode_splits [dict size $splits]
+dict for {key split} $splits {
+  lassign $split net domain carried
+  foreach far [pfb_slice::load_regions $net] {
+    if {$far ne $carried && ![dict exists $splits "[$net getName] $far"]} {
+      dict set splits "[$net getName] $far" [list $net $far $carried]
+    }
+  }
+}
+
 set split_count 0
 set rerouted {}
 dict for {key split} $splits {
@@ -281,7 +299,8 @@ foreach net $rerouted {
 }
 global_route -end_incremental
 utl::info FLW 181 "[llength $foreign] diodes removed, [dict size $beside] new diodes in their regions,\
- $split_count sets of loads split off, [llength $ties] tie cells moved; [llength $rerouted] routed nets cleared"
+ $split_count sets of loads split off ([expr {$split_count - $diode_splits}] of them in far regions without a\
+ diode), [llength $ties] tie cells moved; [llength $rerouted] routed nets cleared"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_diodes_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1 -drc_report_iter_step 5]
