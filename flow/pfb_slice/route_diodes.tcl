@@ -174,14 +174,10 @@ if {$others > 0} {
   utl::warn FLW 178 "$others cells other than diodes fail the region check; this stage leaves them"
 }
 
-# With no diode to replace the routes stay as they are, since the router
-# takes the clk net off its pin on this slice whenever it runs (slice run
-# 17 and trials t2 and t3 of this stage), and the open-net check then spends
-# about 10 minutes routing it again.
-if {[llength $foreign] == 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-  exit
-}
+# Router settings of both steps below
+set round $::env(DIODE_ROUND)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_diodes_${round}_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1 -drc_report_iter_step 5]
 
 # Replacement
 # Each diode goes. Its gate, the nearest on its net, is protected in one of
@@ -201,120 +197,132 @@ if {[llength $foreign] == 0} {
 # net3792 went from 0.25 to 0.47 pF for a diode moved out of a channel. For
 # the same reason the split buffer stands beside the net's driver, so that
 # the new long wire hangs on a buf_4 and not on the copy's flop.
-restore_fences
-global_route -start_incremental
+if {[llength $foreign] > 0} {
+  restore_fences
+  global_route -start_incremental
 
-set moved {}
-set ties {}
-set splits [dict create]
-set beside [dict create]
-foreach entry $foreign {
-  lassign $entry inst net allowed
-  lassign [$inst getLocation] x y
-  set gate [nearest_gate $net $x $y]
-  if {$gate eq "NULL"} {
-    utl::error FLW 179 "diode [$inst getName] on [$net getName] protects no gate"
-  }
-  odb::dbInst_destroy $inst
-  lassign [$gate getAvgXY] - gate_x gate_y
-  set gate_region [region_of_box $gate_x $gate_y $gate_x $gate_y]
-  set key "[$net getName] [[$gate getInst] getName]"
-  if {$gate_region ne "" && $gate_region ni $allowed} {
-    set carried [lindex [pfb_slice::diode_domains $net] 0]
-    if {$carried ni $allowed} {
-      utl::error FLW 180 "[$net getName] carries copy '$carried', the region check says $allowed"
+  set moved {}
+  set ties {}
+  set splits [dict create]
+  set beside [dict create]
+  foreach entry $foreign {
+    lassign $entry inst net allowed
+    lassign [$inst getLocation] x y
+    set gate [nearest_gate $net $x $y]
+    if {$gate eq "NULL"} {
+      utl::error FLW 179 "diode [$inst getName] on [$net getName] protects no gate"
     }
-    dict set splits "[$net getName] $gate_region" [list $net $gate_region $carried]
-    continue
-  }
-  if {$gate_region eq ""} {
-    set driver ""
-    set gates 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-        incr gates
+    odb::dbInst_destroy $inst
+    lassign [$gate getAvgXY] - gate_x gate_y
+    set gate_region [region_of_box $gate_x $gate_y $gate_x $gate_y]
+    set key "[$net getName] [[$gate getInst] getName]"
+    if {$gate_region ne "" && $gate_region ni $allowed} {
+      set carried [lindex [pfb_slice::diode_domains $net] 0]
+      if {$carried ni $allowed} {
+        utl::error FLW 180 "[$net getName] carries copy '$carried', the region check says $allowed"
+      }
+      dict set splits "[$net getName] $gate_region" [list $net $gate_region $carried]
+      continue
+    }
+    if {$gate_region eq ""} {
+      set driver ""
+      set gates 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+          incr gates
+        }
+      }
+      if {$driver ne "" && $gates == 1 && [string match sg13g2_tie* [[$driver getMaster] getName]]
+          && [lsearch -exact $moved $driver] < 0} {
+        set domain [pfb::domain_of_cell $driver pfb_slice::cell_domain pfb_slice::group_domain]
+        if {$domain in $allowed} {
+          $driver setLocation $gate_x $gate_y
+          [$block findGroup domain_$domain] addInst $driver
+          pfb::pull_into_region $driver
+          lappend moved $driver
+          lappend ties $driver
+          continue
+        }
       }
     }
-    if {$driver ne "" && $gates == 1 && [string match sg13g2_tie* [[$driver getMaster] getName]]
-        && [lsearch -exact $moved $driver] < 0} {
-      set domain [pfb::domain_of_cell $driver pfb_slice::cell_domain pfb_slice::group_domain]
-      if {$domain in $allowed} {
-        $driver setLocation $gate_x $gate_y
-        [$block findGroup domain_$domain] addInst $driver
-        pfb::pull_into_region $driver
-        lappend moved $driver
-        lappend ties $driver
-        continue
+    if {![dict exists $beside $key]} {
+      dict set beside $key 1
+      lappend moved [place_diode $net $gate $allowed]
+    }
+  }
+
+  # Every far region of a split net
+  # A net split towards one region keeps its loads in the others on the flop.
+  # In trial t3 net3732 (copy a) lost its loads in region b to a buffer but
+  # kept those in region c, 740 um from the flop, and the router brought it
+  # back at 0.38 pF on an sdfrbpq_1. Each far region's loads therefore go
+  # behind a buffer of their own beside the driver, and the flop drives only
+  # its own region's loads and the buffers.
+  set diode_splits [dict size $splits]
+  dict for {key split} $splits {
+    lassign $split net domain carried
+    foreach far [pfb_slice::load_regions $net] {
+      if {$far ne $carried && ![dict exists $splits "[$net getName] $far"]} {
+        dict set splits "[$net getName] $far" [list $net $far $carried]
       }
     }
   }
-  if {![dict exists $beside $key]} {
-    dict set beside $key 1
-    lappend moved [place_diode $net $gate $allowed]
-  }
-}
 
-# Every far region of a split net
-# A net split towards one region keeps its loads in the others on the flop.
-# In trial t3 net3732 (copy a) lost its loads in region b to a buffer but
-# kept those in region c, 740 um from the flop, and the router brought it
-# back at 0.38 pF on an sdfrbpq_1. Each far region's loads therefore go
-# behind a buffer of their own beside the driver, and the flop drives only
-# its own region's loads and the buffers.
-set diode_splits [dict size $splits]
-dict for {key split} $splits {
-  lassign $split net domain carried
-  foreach far [pfb_slice::load_regions $net] {
-    if {$far ne $carried && ![dict exists $splits "[$net getName] $far"]} {
-      dict set splits "[$net getName] $far" [list $net $far $carried]
+  set split_count 0
+  set rerouted {}
+  dict for {key split} $splits {
+    lassign $split net domain carried
+    lappend moved [pfb_slice::split_loads $net $domain $carried 1]
+    lappend rerouted $net
+    incr split_count
+  }
+  foreach tie $ties {
+    foreach output [pfb::signal_iterms $tie OUTPUT] {
+      lappend rerouted [$output getNet]
     }
   }
-}
-
-set split_count 0
-set rerouted {}
-dict for {key split} $splits {
-  lassign $split net domain carried
-  lappend moved [pfb_slice::split_loads $net $domain $carried 1]
-  lappend rerouted $net
-  incr split_count
-}
-foreach tie $ties {
-  foreach output [pfb::signal_iterms $tie OUTPUT] {
-    lappend rerouted [$output getNet]
+  global_connect
+  legalise_only $moved
+  pfb::remove_fences
+  check_placement -verbose
+  set rerouted [lsort -unique $rerouted]
+  foreach net $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-global_connect
-legalise_only $moved
-pfb::remove_fences
-check_placement -verbose
-set rerouted [lsort -unique $rerouted]
-foreach net $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-utl::info FLW 181 "[llength $foreign] diodes removed, [dict size $beside] new diodes in their regions,\
- $split_count sets of loads split off ([expr {$split_count - $diode_splits}] of them in far regions without a\
- diode), [llength $ties] tie cells moved; [llength $rerouted] routed nets cleared"
+  global_route -end_incremental
+  utl::info FLW 181 "[llength $foreign] diodes removed, [dict size $beside] new diodes in their regions,\
+   $split_count sets of loads split off ([expr {$split_count - $diode_splits}] of them in far regions without a\
+   diode), [llength $ties] tie cells moved; [llength $rerouted] routed nets cleared"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_diodes_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
+  detailed_route {*}$route_args
+}
 
 # Antenna round with the diodes kept in their regions
 # The router's own repair places the diodes that the new routes need with
 # the fences released; each of them that stands where its net's diodes may
 # not is replaced by one beside its gate in a region where they may, and
-# the router connects it. There is one round only: in trial t4 a second
-# repair_antennas in the same session crashed (signal 11 in
-# RepairAntennas::setDiodeLoc).
+# the router connects it. The router's passes after the repair can leave
+# another net over the ratio (state_a[109] in trial t3), but a second
+# repair_antennas in one session crashes (signal 11 in
+# RepairAntennas::setDiodeLoc, trial t4). The recipe therefore runs this
+# stage twice, each time in a session of its own, and the second run gets
+# the region check of the first one's result.
+#
+# With nothing to replace and no net over the ratio the routes stay as they
+# are, since the router takes the clk net off its pin on this slice
+# whenever it runs (slice run 17 and trials t2 and t3 of this stage), and
+# the open-net check then spends about 10 minutes routing it again.
 set violations [check_antennas]
-utl::info FLW 182 "$violations nets over the antenna ratio after routing"
+utl::info FLW 182 "round $round: $violations nets over the antenna ratio before the antenna repair"
+if {$violations == 0 && [llength $foreign] == 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
 if {$violations > 0} {
   set before [pfb::instance_masters $block]
   repair_antennas -allow_congestion
@@ -341,9 +349,9 @@ if {$violations > 0} {
   pfb::remove_fences
   check_placement -verbose
   global_route -end_incremental
-  utl::info FLW 183 "[llength $replaced] of the router's new diodes replaced in their regions"
+  utl::info FLW 183 "round $round: [llength $replaced] of the router's new diodes replaced in their regions"
   detailed_route {*}$route_args
 }
-set violations [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_diodes.log]
-utl::info FLW 184 "$violations nets over the antenna ratio at the end"
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_diodes_$round.log]
+utl::info FLW 184 "round $round: $violations nets over the antenna ratio at the end"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
