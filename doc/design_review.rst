@@ -287,7 +287,11 @@ fixes built for them.
        handled the same way after detailed routing.
      - Region check on the global route and on the routed slice.
      - open: every diode in its region at global route (slice antenna
-       trial t2b); not routed
+       trial t2b); after routing, the diode stage on the release slice
+       passes the region check with no net over the antenna ratio (slice
+       antenna trial t6), but the second antenna round leaves the flop of
+       ``state_a[109]`` at 0.358 pF against 0.30 pF; the present flow's
+       routed slice not checked
 
 Review of the top's domain regions
 ----------------------------------

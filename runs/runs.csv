@@ -124,3 +124,5 @@ top-final-27h,pfb_top,9a2f843,final,0.087,0,0.152,,,,,,"trial: the hold part of 
 top-pdn-1,pfb_top,a1dc3ac,floorplan,,,,,,,,,"top grid for sign-off's IR solver: 21 um straps, 21.4 um taps flush with their strap's east side, arrays into the south bars as sub-arrays of at most 5 x 5 cuts, covers 2.5 um from the other rail, 0.1 um via margin; PDNSim's netlist of the floorplan has 0 VSS / 0 VDD straps cut at the south (37 / 38 on dbcb159), TopVia2 cuts +150 VDD / +170 VSS, own-model drop at the 152 mW estimate 7.115 / 3.646 mV (7.504 / 4.202); floorplan only, not placed or signed off; see top-pdn-1.rst"
 top-tmr-6,pfb_top,69dc570,groute,-0.034,-0.034,0.057,0,,,,,"trial, not in the flow: SRAM b centred between the north-west c and south-east a crossings (x 1,383.36 to 1,620.16 um), from the floorplan with the domain fences held; 22 extra passes in the first route; TMR region check 0 failures of 35,698 cells; top TMR trial 4 on the same checks -0.904 / -7.78 ns, region check 4; see top-tmr-1.rst"
 top-tmr-7,pfb_top,5c82f58,groute,-3.059,-89.218,0.056,0,,,,,"trial, the control for top-tmr-6: the same flow from the floorplan with SRAM b in its place in the flow (x 1,108.8 to 1,345.6 um); 46 extra passes in the first route, clock_root_b_out rule dropped; -8.918 ns before the hook, -2.645 ns on its first fresh route; 192 failing endpoints (voter fabric -2.725 ns on 178, AXI s_axi_awaddr[7] -3.059 ns); TMR region check 0 failures of 35,820 cells; the SRAM move alone gives top-tmr-6's -0.034 ns; see top-tmr-1.rst"
+slice-antenna-3-t5,pfb_slice,61a1203,route (diode stage),,,,,0,,,,"trial, stopped: the diode stage with every far region of a split net behind its own buf_4 at the driver (21 splits, net3732 split towards b and c) and a second run in a session of its own, on a copy of the release slice's 5_2_route.odb (1 thread); first run: TMR region check PASS, router DRC 0, state_a[109] over the antenna ratio again; the second run's router stopped on the clk net that the first run had left off its pin (DRT-0206); see slice-antenna-3.rst"
+slice-antenna-3-t6,pfb_slice,d3f2861,route (diode stage),0.060,0,0.225,,0,,,,"trial: t5's first-run database and the rest of the recipe of d3f2861 (open-net check after each run; 1 thread before 10:30 UTC, 4 after): TMR region check PASS, 0 nets over the antenna ratio, router DRC 0, 0 slew pins; net3732 0.380 -> 0.063 pF; 1 capacitance pin over: the second antenna round rerouted state_a[109] and its flop drives 0.358 of 0.30 pF; hold slow corner (fast +0.061 ns on the slow extraction); 138 min in all with mixed threads; see slice-antenna-3.rst"
