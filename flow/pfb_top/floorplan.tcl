@@ -160,17 +160,22 @@ dict for {position inst} $slices {
 }
 
 # Coefficient store
-# One SRAM per domain, flat in its own band, pins facing south, at a sixth,
-# a half and five sixths of the store section for a, b and c, so that no two
-# block Metal1 to Metal4 at the same place along the spine. SRAMs a and c
-# sit at the inner edges of their bands. Centred in band a, SRAM a left
-# 32 um to the north-west slice's port edge, and the slice's port nets on
-# their way east overflowed the global routes there by 35 (top-groute-6);
-# at the inner edge the strip is 59 um. The global placer
-# does not count a macro inside a fence unless the macro belongs to the
-# fence's group, so each SRAM joins its store fence below; without that, the
-# placer put the capture logic on top of the SRAMs and legalisation moved
-# 4,900 cells by 40 to 120 um.
+# One SRAM per domain, flat in its own band, pins facing south, and no two
+# blocking Metal1 to Metal4 at the same place along the spine. SRAMs a and
+# c stand at a sixth and five sixths of the store section, at the inner
+# edges of their bands. Centred in band a, SRAM a left 32 um to the
+# north-west slice's port edge, and the slice's port nets on their way east
+# overflowed the global routes there by 35 (top-groute-6); at the inner edge
+# the strip is 59 um.
+# SRAM b is centred on the gap between the north-west slice's c crossing and
+# the south-east slice's a crossing, which both cross band b. In the middle
+# of the section it lay under 237 um of the c crossing, where only Metal5
+# and TopMetal1 pass over it, and the router took voter nets between bands
+# a and c round it (top TMR trials 6 and 7).
+# The global placer does not count a macro inside a fence unless the macro
+# belongs to the fence's group, so each SRAM joins its store fence below;
+# without that, the placer put the capture logic on top of the SRAMs and
+# legalisation moved 4,900 cells by 40 to 120 um.
 set srams [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK" &&
@@ -189,15 +194,26 @@ if {$sram_height > $band_height} {
   utl::error FLW 9 "an SRAM of [format %.2f $sram_height] um does not fit a band of\
  [format %.2f $band_height] um"
 }
+set gap_west [lindex $stretch(nw,c) 1]
+set gap_east [lindex $stretch(se,a) 0]
 foreach domain {a b c} index {1 3 5} {
   set center [expr {$store_west + ($store_east - $store_west) * $index / 6.0}]
+  if {$domain eq "b"} {
+    set center [expr {($gap_west + $gap_east) / 2}]
+  }
+  set sram_x($domain) [snap [expr {$center - $sram_width / 2}] 0.48]
   switch $domain {
     a {set sram_y [snap [expr {$band_low(a) + 0.42}] 0.42]}
     b {set sram_y [snap [expr {$band_low(b) + ($band_height - $sram_height) / 2}] 0.42]}
     c {set sram_y [snap [expr {$band_high(c) - $sram_height - 0.42}] 0.42]}
   }
-  pfb::put_macro [dict get $srams $domain] [snap [expr {$center - $sram_width / 2}] 0.48] $sram_y R0
+  pfb::put_macro [dict get $srams $domain] $sram_x($domain) $sram_y R0
 }
+if {$sram_x(b) < $sram_x(a) + $sram_width || $sram_x(c) < $sram_x(b) + $sram_width} {
+  utl::error FLW 185 "store SRAM b at x [format %.2f $sram_x(b)] um overlaps SRAM a or c along the spine"
+}
+utl::info FLW 186 "store SRAM b at x [format %.2f $sram_x(b)] um, centred on the\
+ [format %.2f [expr {$gap_east - $gap_west}]] um gap between the nw c and se a crossings"
 
 # Store SRAM shadows
 # The strip between an SRAM's top edge and its band's edge is reached only
