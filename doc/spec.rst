@@ -572,13 +572,25 @@ crossing too, but would cut each band at four places and are not needed
 for 367 um.
 
 A store SRAM blocks Metal1 to Metal4 over its 236.8 um, so a crossing
-should not run over one. Only SRAM ``b`` does: it stands in the middle of
-band ``b`` from x 1,109 to 1,346 um, under the north-west slice's ``c``
-crossing (x 996 to 1,467 um), and the global route is hottest there (top
-TMR trial 1). Band ``b`` has no place of 237 um clear of its four
-crossings and the clk columns, and moving all three SRAMs clear of their
-crossings put them into the west half of the spine, where the global
-router did not converge (trial 2). The SRAMs therefore keep their places.
+should run over as little of one as possible. SRAMs ``a`` and ``c`` lie
+clear of the crossings of their bands. Band ``b`` is crossed by four
+stretches and has no place of 237 um clear of them and the clk columns, and
+moving all three SRAMs clear of their crossings put them into the west half
+of the spine, where the global router did not converge (top TMR trial 2).
+SRAM ``b`` is therefore centred on the 69 um gap between the north-west
+slice's ``c`` crossing and the south-east slice's ``a`` crossing, so that it
+lies under no more than 84 um of either. The
+north-west slice stands at x 35.04 um, so its ``c`` stretch ends at
+35.04 + 1,432.46 = 1,467.50 um. The south-east slice stands at 1,516.80 um,
+so its ``a`` stretch begins at 1,516.80 + 19.54 = 1,536.34 um. The gap is
+68.84 um wide with its middle at 1,501.92 um, and on the 0.48 um grid SRAM
+``b`` stands from 1,383.36 to 1,620.16 um, 157 um west of SRAM ``c``. The
+floorplan takes the place from the slices' pins, and the floorplan check
+holds its centre to within 0.25 um of the gap's middle. In the middle of
+the store section, under 237 um of the north-west ``c`` crossing, the voter
+nets between bands ``a`` and ``c`` went round the SRAM and the top read
+-3.059 ns at global route (top TMR trial 7), against -0.034 ns with SRAM
+``b`` in the gap (trial 6).
 
 The fences hold through every legalisation, as in the slice. Every cell
 takes the region of the copy that it carries, or of the one domain whose

@@ -193,6 +193,28 @@ $(TOP_WORK)/report/%/summary.txt: $(TOP_RESULTS)/%.odb flow/pfb_top/report.tcl f
 $(TOP_WORK)/report/5_1_grt/routes.png: $(TOP_WORK)/report/5_1_grt/summary.txt flow/pfb_top/routes.py
 	klayout -zz -r flow/pfb_top/routes.py -rd boxes=$(<D)/routes.boxes -rd image=$@
 
+# Floorplan check of the top (routing layers and store SRAM places), and its
+# self-test on a copy with SRAM b moved back to the middle of the store
+TOP_CHECK_DB ?= $(TOP_RESULTS)/2_floorplan.odb
+TOP_SELFTEST := $(TOP_WORK)/selftest
+TOP_CHECK = PFB_CONFIG=$(TOP_CONFIG) openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: top-check top-check-selftest
+top-check: $(TOP_CHECK_DB)
+	PFB_DB=$< $(TOP_CHECK)
+
+top-check-selftest: $(TOP_CHECK_DB)
+	@mkdir -p $(TOP_SELFTEST)
+	@PFB_DB=$< $(TOP_CHECK) > $(TOP_SELFTEST)/good.log 2>&1 \
+	  || { echo "the check fails the good database, see $(TOP_SELFTEST)/good.log"; exit 1; }
+	@PFB_BREAK=store PFB_DB=$< PFB_OUT=$(TOP_SELFTEST)/store.odb \
+	  openroad -threads 1 -no_init -exit tests/cases/floorplan/break.tcl > $(TOP_SELFTEST)/store.break.log 2>&1
+	@if PFB_DB=$(TOP_SELFTEST)/store.odb $(TOP_CHECK) > $(TOP_SELFTEST)/store.log 2>&1; then \
+	  echo "selftest store: the check passed a broken database"; exit 1; fi
+	@grep -q '^check_floorplan: ' $(TOP_SELFTEST)/store.log || { echo "selftest store: the check did not finish"; exit 1; }
+	@grep -q '^FAIL: SRAM b centre' $(TOP_SELFTEST)/store.log || { echo "selftest store: failed for another reason"; exit 1; }
+	@echo "selftest store: caught"
+
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-groute top-route top-final top-report top-clean
 top-views: $(TOP_SLICE_VIEWS) $(SLICE_VIEWS)/pfb_slice.gds $(SLICE_VIEWS)/views.sha256
 top-synth: $(TOP_RESULTS)/1_synth.odb
