@@ -272,9 +272,9 @@ fixes built for them.
        Domain regions at the top).
      - Region check at placement, clock tree, global route and on the
        routed and repaired top; upset injection on the final netlist.
-     - open: the check leaves 4 cells at global route where run 25 left
-       1,062, at -0.904 ns of setup against -0.122 ns (top TMR trial 4);
-       nothing routed
+     - open: the check passes at global route (0 of 35,757 cells) where
+       run 25 left 1,062, at +0.086 ns of setup against -0.122 ns (top TMR
+       trial 11); nothing routed
    * - D2
      - Slice: an antenna diode on copy ``a``'s register net stands at
        domain ``b``'s voter input for that bit, in column ``b``, beside the
@@ -319,12 +319,14 @@ with the change.
        0 at global route with the fences on and the region check at zero.
      - Top global route at slow with the fences and the region check, then
        sign-off setup and hold on the routed top.
-     - open: trial 4 read by group (top TMR trials 1 to 7). The coefficient
-       broadcast alone sets -0.904 ns (3 endpoints), through one net routed
-       round the north-west slice; the voter fabric in SRAM ``b``'s column
-       reads -0.417 ns (29) and the AXI write ports -0.262 ns (6); slice
-       inputs, slice outputs and store reads pass. Closure plan not yet in
-       the specification; nothing routed
+     - partly: +0.086 ns and no failing endpoint at global route with the
+       fences held and the region check at 0 (top TMR trials 8 to 12, trial
+       11), from SRAM ``b`` in the gap between crossings and a repair that
+       keeps the routes it timed; closure plan in the specification. The
+       broadcast net that set trial 4's -0.904 ns now runs 1.3 mm inside the
+       spine and the broadcast group has no endpoint within 0.5 ns. Hold at
+       fast reads -0.048 ns on one reset voter path after the hold stage;
+       nothing routed or signed off
    * - T2
      - Separation is checked only among the top's regions, not across the
        slice port edge. The slice's channel may lie anywhere in the 44.36 um
@@ -348,15 +350,14 @@ with the change.
        between the south-west ``a`` and north-west ``c`` crossings.
      - Global route of each against trial 4: overflow and gcells over 90%
        near SRAM ``b``, its read-to-capture slack, the top's WNS.
-     - open: the first place (top TMR trials 1 to 7, trial 6) read
-       -0.034 / -0.034 ns from the floorplan, and the same flow with SRAM
-       ``b`` in its old place (trial 7) -3.059 / -89.22 ns, both with the
-       region check at 0. The move alone gains 3.03 ns on one route of
-       each, and trial 7 reads worse than trial 4 (-0.904 ns), so trial 6's
-       gain over trial 4 is the move's. First route 22 extra passes
-       against 46, 669 gcells over 90% within 50 um of SRAM ``b`` against
-       2,195, read to capture +1.643 ns against +1.996 ns. Not in the flow;
-       second place not run
+     - partly: the first place is in the flow, taken from the slice pins
+       and held by the floorplan check (specification, Domain regions at
+       the top). From the floorplan it repeats trial 6's routes exactly
+       (-0.034 ns, top TMR trials 8 to 12, trial 8) against -3.059 ns in the
+       old place (trial 7); with the repair change +0.086 ns (trial 11), 22
+       extra passes in the first route against 46, 678 gcells over 90%
+       within 50 um of SRAM ``b`` against 2,195, read to capture
+       +1.681 ns. Second place not run
    * - T4
      - Up to 4 cells remain out of region at global route, and later stages
        add diodes, hold and repair buffers. A diode on a crossing net in a

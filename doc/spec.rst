@@ -598,11 +598,20 @@ cells it alone drives, so that a copy's branch to another domain's voter
 may stand in that domain's region. A cell of a level input or of the
 clock, shared by all domains, takes the nearest region of any domain,
 without passing that domain on to the cells behind it. Only filler stands
-in a lane. The region check then passes on the placed and tree databases
-and leaves at most 4 cells at global route, where run 25 left 1,062. The
-cost is setup at global route: the spine's congestion rises (5,228 gcells
-over 90% against 3,698), and the best trial read -0.904 ns where run 25
-read -0.122 ns (top TMR trials 1 to 7, trial 4).
+in a lane. The region check then passes on the placed, tree and
+global-route databases (0 of 35,757 cells in top TMR trial 11), where run
+25 left 1,062 at global route.
+
+Held fences leave the global router less room in the spine, and the top
+reaches its period at global route only with SRAM ``b`` in the gap between
+crossings and with a repair that keeps the routes it has timed. The repair
+works on a fresh route of the whole design. After it only the nets that it
+and the legaliser changed are routed again, and it runs once more on those
+routes while an endpoint fails, because a second fresh route moved
+near-critical endpoints by up to 0.26 ns. The top then reads +0.086 ns of
+setup at global route with no failing endpoint, where run 25 read
+-0.122 ns (top TMR trials 8 to 12, trial 11). Closure still needs the
+routed top's repairs and sign-off's setup and hold.
 
 Power grid
 ----------

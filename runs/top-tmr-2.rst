@@ -1,0 +1,211 @@
+top TMR trials 8 to 12: SRAM b in the flow, repair that keeps its routes
+=========================================================================
+
+Top TMR trial 6 placed store SRAM ``b`` centred on the gap between the
+north-west slice's ``c`` crossing and the south-east slice's ``a`` crossing,
+through a copy of the floorplan script, and read -0.034 ns at global route
+with the fences held. The flow now places SRAM ``b`` there itself, from the
+slice pins (specification, Domain regions at the top), and the floorplan
+check holds the place (``make top-check``). These trials run the top from
+that floorplan through global route and both hold stages, with the flow of
+branch ``top-r11``, and then change the repair at global route until no
+endpoint fails.
+
+Every trial ran on the release run's slice views that top TMR trials 1 to 7
+used, and on their synthesis, with one thread (the machine was full). Each
+runs the commands of ``block.mk`` for the stages from the floorplan (trial
+8) or from trial 8's tree database (trials 9 to 12) up to global route,
+then the hold stages in both modes.
+
+Trials
+------
+
+* Trial 8 is the flow of commit 673a130 from the floorplan. It differs
+  from trial 6 only in that the SRAM place is in the flow, and in the top
+  grid and the hold stages of ``release-1.1``.
+* Trial 9 is trial 8's global route stage with the hook's repair working on
+  every endpoint inside the 0.1 ns setup margin instead of the worst tenth.
+  The hook still routes the whole design afresh after the repair.
+* Trial 10 is trial 9 with only the nets that the repair and the legaliser
+  changed routed again after the repair, as the flow does after its own
+  repairs.
+* Trial 11 is trial 10 with the repair repeated on the new routes while an
+  endpoint fails, up to three rounds (commit cb65ebe).
+* Trial 12 is trial 11 with the repair back at the worst tenth of the
+  endpoints, from a copy of ``groute.tcl``, to see whether the wider repair
+  is needed.
+
+What the tools said
+-------------------
+
+Trial 8 repeats trial 6 exactly up to global route. The placed and tree
+stages print the same figures, and the route guides and the congestion
+reports of the stage are byte for byte trial 6's::
+
+    [INFO FLW-0186] store SRAM b at x 1383.36 um, centred on the 68.84 um gap between the nw c and se a crossings
+    worst slack max -2.991      (before the hook)
+    [INFO FLW-0062] fresh route
+    worst slack max -0.789
+    tns max -3.732
+    [INFO RSZ-0099] Repairing 7 out of 78 (10.00%) violating endpoints...
+        final | ... |    0.003 | ... |     27 | u_domain_b/u_merge/merge_data_q\[3\]...
+    worst slack max -0.034      (second fresh route)
+    tns max -0.034
+
+Its one failing path is trial 6's, domain ``a``'s AXI slave voters into its
+upset flag. Three weak cells each drive a long wire in band ``a``::
+
+    7    0.237    1.488    1.346    4.823 ^ u_domain_a/u_axi_slave/read_address_q[9]$_SDFF_PP0_/Q (sg13g2_sdfrbpq_1)
+    1    0.098    1.169    1.511    6.333 v u_domain_a/u_axi_slave/u_vote/_0996_/Y (sg13g2_a21oi_1)
+    1    0.108    1.461    1.229    8.393 v u_domain_a/u_axi_slave/u_vote/_1026_/Y (sg13g2_nand3_1)
+    1    0.123    0.943    1.201    9.594 ^ u_domain_a/_21_/Y (sg13g2_nor2_2)
+                                    -0.034   slack (VIOLATED)
+
+The hook's repair had reached +0.003 ns on the fresh route, but it worked
+on 7 of the 78 endpoints inside its margin and left 27 there. Trial 9
+repairs all of them::
+
+    [INFO RSZ-0099] Repairing 78 out of 78 (100.00%) violating endpoints...
+        final | 2 | 26 | 8 | 0 | 16 | +0.0% |    0.079 | ... |      1 | u_domain_b/u_merge/merge_data_q\[13\]...
+    [INFO FLW-0073] 11 cells pulled into their regions, the farthest by 79.4 um
+    worst slack max -0.180      (second fresh route)
+    tns max -0.383
+
+So the second fresh route, not the repair, loses the slack: it moved the
+near-critical endpoints by 0.04 ns in trial 8 and 0.26 ns in trial 9, and
+by far more in trial 5 (-9.008 ns). Trial 10 keeps the routes that the
+repair timed and routes only the changed nets again. It read -0.107 ns
+(TNS -0.301 ns, 4 endpoints). The legaliser had pulled the repair's new
+cells into their regions by up to 79 um after the repair had timed them,
+and the worst path now ran through domain ``b``'s register map, where a
+``buf_1`` and an ``a21oi_1`` drive 0.247 and 0.116 pF across SRAM ``b``.
+Trial 11 therefore repeats the repair on the new routes::
+
+    [INFO FLW-0187] repair round 1: worst setup slack -0.107 ns
+    [INFO FLW-0073] 3 cells pulled into their regions, the farthest by 18.9 um
+    [INFO FLW-0187] repair round 2: worst setup slack 0.086 ns
+    worst slack max 0.086
+    tns max 0.000
+
+The second round's cells moved by at most 19 um, and its routes kept the
+slack. The hold stages then left setup at +0.086 ns.
+
+Trial 12 shows that the wider repair is worth keeping. With the worst
+tenth of the endpoints, each round's legalisation again costs slack, and
+the third and last round only just passes::
+
+    [INFO FLW-0187] repair round 1: worst setup slack -0.135 ns
+    [INFO FLW-0187] repair round 2: worst setup slack -0.069 ns
+    [INFO FLW-0187] repair round 3: worst setup slack 0.040 ns
+
+Its hold stages read exactly as trial 11's.
+
+The coefficient broadcast net of trial 4
+----------------------------------------
+
+In trial 4, ``coef_data_b[13]`` went round the north-west slice (5.9 mm of
+gcells, 2.9 mm of them in the die margins) and set the top's -0.904 ns. In
+trials 8 and 11 its guide covers 1,534 and 1,332 um of gcells within x 655
+to 1,267 um, inside the spine, and reaches no margin or channel. Its
+register stands at x 768.5 um in band ``b`` beside the ``b`` pins of the
+west slices (x 769.4 um), and its repeater for the east slices
+(``wire4853``) stands in band ``b`` at x 1,265 um, not in a port strip. No
+path of the broadcast group lies within 0.5 ns of failing (the worst into a
+slice pin is +1.553 ns). The congestion map shows why the router no longer
+needs the loop: no margin or channel gcell is over 70% (trial 4: 426), and
+678 gcells within 50 um of SRAM ``b`` are over 90% (trial 4: 1,514).
+Over the whole design, 9 nets in trial 8 and 7 in trial 11 are routed more
+than 1 mm beyond their pins' half perimeter, where trial 1 had 93. The
+detour does not remain, so the flow was not changed for it. Why trial 4's
+router took that loop, and where repair first put ``wire4844``, were not
+traced, since trial 4's route cannot be made again on the present flow.
+
+Results
+-------
+
+At global route, slow corner, after the hold stages, read as trial 4 was
+read (``estimate_parasitics -global_routing`` on the saved database). Hold
+is at fast after each mode's hold stage. The congestion maps are the map's
+own route of each saved database.
+
+====================================  ===========  ===========  ===========  ===========  ===========  ===========
+Figure                                trial 4      trial 6      trial 7      trial 8      trial 10     trial 11
+====================================  ===========  ===========  ===========  ===========  ===========  ===========
+SRAM ``b`` (x, um)                    1,108.8      1,383.36     1,108.8      1,383.36     1,383.36     1,383.36
+Route after the hook's repair         fresh        fresh        fresh        fresh        changed      changed
+                                                                                          nets         nets, 2
+                                                                                                       rounds
+Setup WNS / TNS (ns)                  -0.904 /     -0.034 /     -3.059 /     -0.034 /     -0.107 /     +0.086 /
+                                      -7.78        -0.034       -89.22       -0.034       -0.301       0
+Failing endpoints                     38           1            192          1            4            0
+First route: extra passes, overflow   48, 0        22, 0        46, 0        22, 0        22, 0        22, 0
+Hook's fresh route, gcells over       not kept     19           34           19           14           15
+capacity (each by 1)
+Map: spine gcells over 90%            3,828        2,559        5,227        2,626        not read     2,613
+Map: gcells over 90% within 50 um     1,514        669          2,195        718          not read     678
+of SRAM ``b`` (of 3,713)
+Map: margin and channel gcells        426          0            1,050        0            not read     0
+over 70%
+SRAM ``b`` read to capture (ns)       +1.889       +1.643       +1.996       +1.643       +1.681       +1.681
+Hold, func / shift (ns)               +0.042 /     +0.057 /     +0.056 /     +0.057 /     -0.048 /     -0.048 /
+                                      not run      not run      not run      +0.054       +0.059       +0.059
+Region check failures                 4            0            0            0 of 35,702  not run      0 of 35,757
+Repeaters over 100 um off             234, 272     202, 218     273, 322     202, 218     202, 216     202, 220
+====================================  ===========  ===========  ===========  ===========  ===========  ===========
+
+Trial 9 read -0.180 / -0.383 ns with hold +0.056 / +0.038 ns and was not
+read further. Trials 6 and 8 map the same routes: trial 8's database also
+holds the shift hold stage's cells, and its map was routed with one thread
+where trial 6's had four.
+
+Trial 11's endpoints by group:
+
+=========================  ==========  ============================================
+Group                      Worst       Where
+                           slack (ns)
+=========================  ==========  ============================================
+Coefficient broadcast      +1.553      None within 0.5 ns; the worst into a slice
+                                       pin is ``broadcast_q[2]`` of domain ``b``
+                                       to the south-east slice.
+Voter fabric               +0.101
+Slice outputs to the       +0.086      South-east ``chan_a_valid`` into domain
+merge voters                           ``b``'s ``merge_data_q[19]``.
+Slice inputs               +0.371      ``rst_b_n`` of the north-east slice.
+Store read capture         +0.817      SRAM ``a`` (trial 8: +1.129 ns); SRAM ``b``
+                                       +1.681 ns.
+Ports                      +0.104
+=========================  ==========  ============================================
+
+What failed or is unchecked
+---------------------------
+
+* Hold at fast in functional mode fails after trial 11's hold stage, by
+  -0.048 ns on one endpoint: domain ``c``'s ``core_request_q`` through
+  domain ``a``'s reset voter into ``u_domain_a/u_reset/core_delay_q[0]``,
+  with 0.52 ns more clock latency at the capture register. The repair
+  stopped at -0.049 ns (``RSZ-0064``), because all three nets of the path
+  are on the hold stage's list of nets kept from it (setup slack under
+  0.85 ns at slow), so it could add no delay there. The same nets were
+  kept in trial 8, whose routes gave the path enough delay (its hold stage
+  ended at +0.057 ns). Trials 10 to 12 read the same hold figures, so the
+  miss comes with the routes that the repair keeps, not with the wider
+  repair. The routed database's hold repair has not been run on these
+  trials.
+* The second round's incremental route in trial 11, and every round's in
+  trial 12, ended with congestion (``GRT-0115``) and wrote no congestion
+  report, so the overflow that the stage leaves is not known. Trial 10's
+  single round ended without the warning. The fresh route before it had 14 (trial 10) and 15 (trial 11)
+  gcells over capacity, each by 1, from the same input, so the router's
+  report is not exactly repeatable either. In trials 6 and 8 the row gives
+  the second fresh route.
+* Nothing past global route was run: no detailed route, no repair on a
+  routed database, no sign-off.
+* Every figure rests on one route of each flow. Trials 8 to 12 start from
+  one tree database, so they say nothing of the placement's spread.
+* Trial 10's map, region check and paths by group were not read beyond the
+  worst paths; trial 9's paths were not read.
+* 89 of the 514 paths within 0.5 ns of trial 11 could not be dumped point
+  by point (``STA-2204``) and count in the groups by start and end point
+  only.
+* The second place that the design review proposed for SRAM ``b``, between
+  the south-west ``a`` and north-west ``c`` crossings, was not tried.
