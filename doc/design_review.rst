@@ -320,7 +320,7 @@ with the change.
      - Top global route at slow with the fences and the region check, then
        sign-off setup and hold on the routed top.
      - partly: +0.086 ns and no failing endpoint at global route with the
-       fences held and the region check at 0 (top TMR trials 8 to 12, trial
+       fences held and the region check at 0 (top TMR trials 8 to 13, trial
        11), from SRAM ``b`` in the gap between crossings and a repair that
        keeps the routes it timed; closure plan in the specification. The
        broadcast net that set trial 4's -0.904 ns now runs 1.3 mm inside the
@@ -353,7 +353,7 @@ with the change.
      - partly: the first place is in the flow, taken from the slice pins
        and held by the floorplan check (specification, Domain regions at
        the top). From the floorplan it repeats trial 6's routes exactly
-       (-0.034 ns, top TMR trials 8 to 12, trial 8) against -3.059 ns in the
+       (-0.034 ns, top TMR trials 8 to 13, trial 8) against -3.059 ns in the
        old place (trial 7); with the repair change +0.086 ns (trial 11), 22
        extra passes in the first route against 46, 678 gcells over 90%
        within 50 um of SRAM ``b`` against 2,195, read to capture

@@ -610,7 +610,7 @@ and the legaliser changed are routed again, and it runs once more on those
 routes while an endpoint fails, because a second fresh route moved
 near-critical endpoints by up to 0.26 ns. The top then reads +0.086 ns of
 setup at global route with no failing endpoint, where run 25 read
--0.122 ns (top TMR trials 8 to 12, trial 11). Closure still needs the
+-0.122 ns (top TMR trials 8 to 13, trial 11). Closure still needs the
 routed top's repairs and sign-off's setup and hold.
 
 Power grid

@@ -129,3 +129,4 @@ top-tmr-9,pfb_top,1bae8ea,groute,-0.180,-0.383,0.038,0,,,,,"trial, uncommitted h
 top-tmr-10,pfb_top,1bae8ea,groute,-0.107,-0.301,-0.048,0,,,,,"trial, uncommitted hook change: top-tmr-9 with only the nets changed by the repair and the legaliser routed again; 4 failing endpoints (domain b's register map across SRAM b); hold -0.048 func (reset voter path, all nets kept from the hold repair), +0.059 shift; 1 thread; see top-tmr-2.rst"
 top-tmr-11,pfb_top,cb65ebe,groute,0.086,0,-0.048,0,,,,,"the committed hook: repair of every endpoint inside the margin, changed nets routed again, repair rounds until no endpoint fails (round 1 -0.107, round 2 +0.086 ns); from top-tmr-8's tree database; no failing endpoint; TMR region check 0 failures of 35,757 cells; 678 gcells over 90% within 50 um of SRAM b; hold -0.048 func, +0.059 shift; last incremental route congested (GRT-0115), overflow not reported; 1 thread; see top-tmr-2.rst"
 top-tmr-12,pfb_top,cb65ebe,groute,0.040,0,-0.048,0,,,,,"trial, control for top-tmr-11 from a copy of groute.tcl with the repair at the worst tenth of the endpoints: rounds -0.135, -0.069, +0.040 ns (the third and last); hold as top-tmr-11; 1 thread; see top-tmr-2.rst"
+top-tmr-13,pfb_top,f2eeaee,groute,0.086,0,-0.048,0,,,,,"the committed flow from the floorplan (1 thread): tree database identical to top-tmr-8's and route guide to top-tmr-11's, same figures as top-tmr-11 (repair rounds -0.107, +0.086 ns; hold -0.048 func, +0.059 shift; TMR region check pass); see top-tmr-2.rst"

@@ -1,4 +1,4 @@
-top TMR trials 8 to 12: SRAM b in the flow, repair that keeps its routes
+top TMR trials 8 to 13: SRAM b in the flow, repair that keeps its routes
 =========================================================================
 
 Top TMR trial 6 placed store SRAM ``b`` centred on the gap between the
@@ -13,9 +13,9 @@ endpoint fails.
 
 Every trial ran on the release run's slice views that top TMR trials 1 to 7
 used, and on their synthesis, with one thread (the machine was full). Each
-runs the commands of ``block.mk`` for the stages from the floorplan (trial
-8) or from trial 8's tree database (trials 9 to 12) up to global route,
-then the hold stages in both modes.
+runs the commands of ``block.mk`` for the stages from the floorplan
+(trials 8 and 13) or from trial 8's tree database (trials 9 to 12) up to
+global route, then the hold stages in both modes.
 
 Trials
 ------
@@ -34,6 +34,7 @@ Trials
 * Trial 12 is trial 11 with the repair back at the worst tenth of the
   endpoints, from a copy of ``groute.tcl``, to see whether the wider repair
   is needed.
+* Trial 13 is the committed flow from the floorplan.
 
 What the tools said
 -------------------
@@ -99,6 +100,12 @@ the third and last round only just passes::
     [INFO FLW-0187] repair round 3: worst setup slack 0.040 ns
 
 Its hold stages read exactly as trial 11's.
+
+Trial 13 is the committed flow (commit f2eeaee) from the floorplan, with
+one thread. Its tree database is trial 8's byte for byte, its route guide
+trial 11's, and it prints trial 11's figures: repair rounds at -0.107 and
++0.086 ns, hold at fast -0.048 ns (func) and +0.059 ns (shift), and the
+region check passes.
 
 The coefficient broadcast net of trial 4
 ----------------------------------------
@@ -200,8 +207,9 @@ What failed or is unchecked
   the second fresh route.
 * Nothing past global route was run: no detailed route, no repair on a
   routed database, no sign-off.
-* Every figure rests on one route of each flow. Trials 8 to 12 start from
-  one tree database, so they say nothing of the placement's spread.
+* Every figure rests on one route of each flow. Trials 8 to 13 share one
+  tree database, so they say nothing of the placement's spread, and no run
+  was made with four threads.
 * Trial 10's map, region check and paths by group were not read beyond the
   worst paths; trial 9's paths were not read.
 * 89 of the 514 paths within 0.5 ns of trial 11 could not be dumped point
