@@ -22,7 +22,8 @@
 #
 # As at global route, the stage runs once for each mode (HOLD_MODE,
 # hold_mode.tcl), each on an extraction of its own, and the repair leaves
-# alone the nets that hold_keep.tcl finds on setup paths at slow.
+# alone the nets whose loads on setup paths at slow (hold_keep.tcl) are
+# near a hold miss.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] hold_mode.tcl]
 pfb_top_load_mode 6_eco.odb 6_final.sdc
@@ -36,10 +37,12 @@ set before [pfb::net_signatures $block]
 
 remove_fillers
 pfb_top_limit_shift_pass
-set kept [pfb_top_keep_nets $::env(HOLD_KEEP)]
+set margin 0.15
+lassign [pfb_top_keep_nets $::env(HOLD_KEEP) $margin] kept free
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.15 -verbose
+repair_timing -hold -hold_margin $margin -verbose
 pfb_top_release_nets $kept
+pfb_top_moved_loads $free
 detailed_placement
 check_placement -verbose
 global_connect

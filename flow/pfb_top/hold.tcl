@@ -8,8 +8,8 @@
 # wires that the ECO had not touched (DRT-1010, non-orthogonal wire).
 #
 # The stage runs once for each mode (HOLD_MODE, hold_mode.tcl), and the
-# repair leaves alone the nets that hold_keep.tcl finds on setup paths at
-# slow.
+# repair leaves alone the nets whose loads on setup paths at slow
+# (hold_keep.tcl) are near a hold miss.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] hold_mode.tcl]
 
@@ -26,10 +26,12 @@ report_tns -min -digits 3
 # The 0.05 ns margin only has to carry hold through detailed routing: the
 # routed database is repaired again on its extraction (eco_hold.tcl).
 pfb_top_limit_shift_pass
-set kept [pfb_top_keep_nets $::env(HOLD_KEEP)]
+set margin 0.05
+lassign [pfb_top_keep_nets $::env(HOLD_KEEP) $margin] kept free
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin $margin -verbose
 pfb_top_release_nets $kept
+pfb_top_moved_loads $free
 
 # Legalise the hold buffers
 detailed_placement

@@ -1,4 +1,4 @@
-# Nets that the top's hold repair leaves alone, from the slow corner
+# Loads on setup paths at slow, which the top's hold repair must not delay
 
 # The hold stages load the fast corner alone (hold.tcl), so repair_timing
 # weighs each delay cell against the fast corner's setup slack. On the
@@ -6,11 +6,15 @@
 # (hold6006, 0.717 ns at slow) between u_domain_c/u_registers/address_q[1]
 # and the repeater that feeds the register map, on a path with no setup
 # slack at slow, and the setup repair of the next round had to win it back.
-# This session times the functional mode at slow and lists every net whose
-# driver has less setup slack than such a delay cell takes, plus the setup
-# repair's 0.1 ns margin. The hold stages mark those nets dont_touch for
-# their repair, so a delay cell goes on a branch nearer the hold endpoint
-# or not at all.
+# This session times the functional mode at slow and lists, net by net,
+# every load pin with less setup slack than such a delay cell takes, plus
+# the setup repair's 0.1 ns margin.
+#
+# The list is per load, because repair_timing moves only the loads that miss
+# hold behind its delay cell. Judged by its driver, the reset voter net into
+# u_domain_a/u_reset/core_delay_q[0] was kept whole for another load on a
+# register map path, and that flop kept a hold miss of -0.048 ns at fast
+# with 5.9 ns of setup slack at slow (top TMR trial 13).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HOLD_DB) $::env(HOLD_DB_SDC)
 source [file join [file dirname [info script]] setup.tcl]
@@ -25,24 +29,31 @@ if {$::env(HOLD_SPEF) ne ""} {
 }
 report_worst_slack -max -digits 3
 
+# Input ports count through their loads. A port's own slack is not used:
+# ports with no timed load read -10.856 ns (unused AXI bits such as
+# s_axi_awaddr[1:0]) and ports under case analysis 0.
 set limit 0.85
-set kept {}
+set loads [dict create]
 foreach net [get_nets *] {
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set slack [get_property $driver slack_max]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slack [get_property $load slack_max]
     if {[string is double -strict $slack] && $slack < $limit} {
-      lappend kept [[sta::sta_to_db_net $net] getName]
-      break
+      dict lappend loads [[sta::sta_to_db_net $net] getName] [get_full_name $load]
     }
   }
 }
-foreach port [all_inputs] {
+foreach port [all_outputs] {
   set slack [get_property $port slack_max]
   if {[string is double -strict $slack] && $slack < $limit} {
-    lappend kept [[[[ord::get_db_block] findBTerm [get_name $port]] getNet] getName]
+    set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
+    dict lappend loads [$net getName] [get_full_name $port]
   }
 }
 set stream [open $::env(HOLD_KEEP) w]
-puts $stream [join [lsort -unique $kept] "\n"]
+set pins 0
+foreach name [lsort [dict keys $loads]] {
+  puts $stream [list $name {*}[lsort -unique [dict get $loads $name]]]
+  incr pins [llength [dict get $loads $name]]
+}
 close $stream
-utl::info FLW 160 "[llength [lsort -unique $kept]] nets with less than $limit ns of setup slack at slow listed in [file tail $::env(HOLD_KEEP)]"
+utl::info FLW 160 "[dict size $loads] nets with $pins loads under $limit ns of setup slack at slow listed in [file tail $::env(HOLD_KEEP)]"

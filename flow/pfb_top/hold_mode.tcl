@@ -41,26 +41,85 @@ proc pfb_top_limit_shift_pass {} {
   }
 }
 
-# Nets on setup paths at slow (hold_keep.tcl) are dont_touch during the
-# repair. Returns the nets marked, which were not dont_touch before.
-proc pfb_top_keep_nets {file} {
-  set block [ord::get_db_block]
+# Nets with loads on setup paths at slow (hold_keep.tcl) are dont_touch
+# during the repair while one of those loads is within the repair's hold
+# margin, since repair_timing would then move it behind a delay cell. The
+# other nets stay free: a delay cell there drives only loads that miss hold,
+# and those have setup slack to spare. A listed load that the repair moves
+# all the same (its hold slack can only fall by the few picoseconds that a
+# delay cell on another branch takes off its driver's load) is reported
+# after the repair. Returns the nets marked and the listed load pins of the
+# nets left free.
+proc pfb_top_keep_nets {file margin} {
   set stream [open $file]
-  set names [split [string trim [read $stream]] "\n"]
+  set listed [dict create]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    dict set listed [lindex $line 0] [lrange $line 1 end]
+  }
   close $stream
+
+  set ports [dict create]
+  foreach port [all_outputs] {
+    dict set ports [get_full_name $port] $port
+  }
+
   set marked {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 162 "net $name of [file tail $file] is not in the database"
+  set free {}
+  set found 0
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    set name [$db_net getName]
+    if {![dict exists $listed $name]} {
+      continue
     }
-    if {![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend marked $net
+    incr found
+    set loads [dict get $listed $name]
+    set objects {}
+    set near 0
+    foreach load [get_pins -quiet -of_objects $net] {
+      if {[lsearch -exact $loads [get_full_name $load]] >= 0} {
+        lappend objects $load
+        set near [expr {$near || [pfb_top_near_hold $load $margin]}]
+      }
+    }
+    foreach load $loads {
+      if {[dict exists $ports $load]} {
+        set near [expr {$near || [pfb_top_near_hold [dict get $ports $load] $margin]}]
+      }
+    }
+    if {$near && ![$db_net isDoNotTouch]} {
+      $db_net setDoNotTouch 1
+      lappend marked $db_net
+    } elseif {!$near} {
+      lappend free [list $db_net $objects]
     }
   }
-  utl::info FLW 163 "[llength $marked] nets on setup paths at slow kept from the hold repair"
-  return $marked
+  if {$found != [dict size $listed]} {
+    utl::error FLW 162 "[expr {[dict size $listed] - $found}] nets of [file tail $file] are not in the database"
+  }
+  utl::info FLW 163 "[llength $marked] of [dict size $listed] nets with loads on setup paths at slow kept from the hold repair"
+  return [list $marked $free]
+}
+
+proc pfb_top_near_hold {load margin} {
+  set slack [get_property $load slack_min]
+  return [expr {[string is double -strict $slack] && $slack < $margin}]
+}
+
+# Listed loads of the free nets that the repair moved behind a delay cell
+proc pfb_top_moved_loads {free} {
+  set moved 0
+  foreach entry $free {
+    lassign $entry db_net objects
+    foreach load $objects {
+      set net [get_nets -quiet -of_objects $load]
+      if {$net eq "" || [sta::sta_to_db_net $net] ne $db_net} {
+        utl::warn FLW 164 "[get_full_name $load] on a setup path at slow is no longer on [$db_net getName]"
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 165 "$moved loads on setup paths at slow moved by the hold repair"
 }
 
 proc pfb_top_release_nets {marked} {
