@@ -325,8 +325,10 @@ with the change.
        keeps the routes it timed; closure plan in the specification. The
        broadcast net that set trial 4's -0.904 ns now runs 1.3 mm inside the
        spine and the broadcast group has no endpoint within 0.5 ns. Hold at
-       fast reads -0.048 ns on one reset voter path after the hold stage;
-       nothing routed or signed off
+       fast reads +0.057 ns (functional) and +0.059 ns (shift) after the
+       hold stages, which now keep a net from the repair per load (trial
+       15; -0.048 ns on one reset voter path before); nothing routed or
+       signed off
    * - T2
      - Separation is checked only among the top's regions, not across the
        slice port edge. The slice's channel may lie anywhere in the 44.36 um

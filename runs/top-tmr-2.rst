@@ -217,3 +217,88 @@ What failed or is unchecked
   only.
 * The second place that the design review proposed for SRAM ``b``, between
   the south-west ``a`` and north-west ``c`` crossings, was not tried.
+
+Trial 15: hold repair judged per load
+-------------------------------------
+
+Trials 10 to 13 left one hold miss at fast in functional mode, -0.048 ns
+from domain ``c``'s ``core_request_q`` through domain ``a``'s reset voter
+into ``u_domain_a/u_reset/core_delay_q[0]``. The path is short (0.36 ns from
+the launching clock pin to the D pin, through two voter gates), and the
+capture flop is clocked 0.52 ns after the launching flop at fast. The hold stage
+could not add delay anywhere on it, because ``hold_keep.tcl`` judged each
+net by its driver's setup slack at slow, and each of the three nets has
+another load on a setup path under 0.85 ns:
+
+======================================  =====================  ===========================
+Net                                     Load on the path       Load that kept the net
+                                        (setup at slow)        (setup at slow)
+======================================  =====================  ===========================
+``state_c[5]``                          voter ``_49_/A2``      the same pin
+                                        (+0.339 ns)
+``u_domain_a/u_reset/u_vote/_13_``      ``_50_/B``             the same pin
+                                        (+0.154 ns)
+``u_domain_a/u_reset/core_request``     ``core_delay_q[0]/D``  ``_14_/A`` (+0.137 ns),
+                                        (+5.889 ns)            towards the register map
+                                                               counters
+======================================  =====================  ===========================
+
+``repair_timing -hold`` moves only the loads of a driver that miss hold
+behind its delay cell, so a delay cell on ``core_request`` would have
+driven the D pin alone and left the register map path as it was. The list
+is now kept per load (commit 3ec149a): ``hold_keep.tcl`` writes, for each
+net, the loads with less than 0.85 ns of setup slack at slow, and the hold
+stage marks a net ``dont_touch`` only while one of those loads is within
+the repair's hold margin at fast. After the repair the stage reports any
+listed load that the repair moved all the same. The same procedure serves
+the hold stage on the routed database (``eco_hold.tcl``, margin 0.15 ns).
+
+The old rule also kept 24 input port nets on the ports' own slack, which
+OpenSTA gives as -10.856 ns for ports with no timed load (``s_axi_awaddr[1:0]``,
+``s_axi_araddr[1:0]``, ``s_axi_wdata[31:16]``, ``s_axi_wstrb[3:2]``) and as
+0 for ``scan_en`` and ``test_mode`` under case analysis. Ports now count
+through their loads.
+
+Trial 15 ran the global route stage of commit 74bd8b3 again on trial 13's
+tree database (one thread), which repeated trial 13 exactly: repair rounds
+at -0.107 and +0.086 ns, and the route guide byte for byte. On copies of
+that database, before the hold stages, it then ran the hold stages of
+``block.mk`` twice, with the scripts of commit 74bd8b3 and of commit
+3ec149a. The old scripts repeat trial 13::
+
+    [INFO FLW-0163] 6223 nets on setup paths at slow kept from the hold repair
+        final |       0 |     142 |            0 |    +0.0% |  -0.049 |  -0.049 | u_domain_a/u_reset/core_delay_q[0]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The new ones::
+
+    [INFO FLW-0160] 6199 nets with 9040 loads under 0.85 ns of setup slack at slow listed in 5_1_hold_keep.txt
+    [INFO FLW-0163] 50 of 6199 nets with loads on setup paths at slow kept from the hold repair
+        final |       0 |     143 |            0 |    +0.0% |   0.051 |   0.000 | u_domain_a/u_sample_capture/extra_q[3]$_SDFF_PP0_/D
+    [INFO FLW-0165] 0 loads on setup paths at slow moved by the hold repair
+
+The repair put a ``dlygate4sd3_1`` (``hold5776``) between the voter and
+the D pin, which leaves that pin 5.241 ns of setup slack at slow; the
+register map path through ``_14_`` went from +0.137 to +0.164 ns, since
+the voter gate drives one load less. In shift mode no net is kept, because
+the pass cuts hold between registers, and the repair put in the same 6
+cells as before.
+
+=======================================  ================  ================
+Figure (global route, after both hold    Trial 15,         Trial 15,
+stages)                                  commit 74bd8b3    commit 3ec149a
+=======================================  ================  ================
+Nets listed (loads)                      6,223             6,199 (9,040)
+Nets kept, func / shift                  6,223 / 6,223     50 / 0
+Hold cells, func / shift                 142 / 6           143 / 6
+Hold at fast, func (ns)                  -0.048            +0.057
+Hold at fast, shift (ns)                 +0.059            +0.059
+Setup at slow, WNS / TNS (ns)            +0.086 / 0        +0.086 / 0
+Region check failures                    0 of 35,757       0 of 35,758
+=======================================  ================  ================
+
+Setup is read as for the earlier trials (``estimate_parasitics
+-global_routing`` on the saved database, functional constraints, slow
+corner). The worst hold endpoint in functional mode is now
+``u_domain_a/u_sample_capture/extra_q[2]`` at +0.057 ns, the second one
+in trial 13's list.
