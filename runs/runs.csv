@@ -126,3 +126,10 @@ top-tmr-6,pfb_top,69dc570,groute,-0.034,-0.034,0.057,0,,,,,"trial, not in the fl
 top-tmr-7,pfb_top,5c82f58,groute,-3.059,-89.218,0.056,0,,,,,"trial, the control for top-tmr-6: the same flow from the floorplan with SRAM b in its place in the flow (x 1,108.8 to 1,345.6 um); 46 extra passes in the first route, clock_root_b_out rule dropped; -8.918 ns before the hook, -2.645 ns on its first fresh route; 192 failing endpoints (voter fabric -2.725 ns on 178, AXI s_axi_awaddr[7] -3.059 ns); TMR region check 0 failures of 35,820 cells; the SRAM move alone gives top-tmr-6's -0.034 ns; see top-tmr-1.rst"
 slice-antenna-3-t5,pfb_slice,61a1203,route (diode stage),,,,,0,,,,"trial, stopped: the diode stage with every far region of a split net behind its own buf_4 at the driver (21 splits, net3732 split towards b and c) and a second run in a session of its own, on a copy of the release slice's 5_2_route.odb (1 thread); first run: TMR region check PASS, router DRC 0, state_a[109] over the antenna ratio again; the second run's router stopped on the clk net that the first run had left off its pin (DRT-0206); see slice-antenna-3.rst"
 slice-antenna-3-t6,pfb_slice,d3f2861,route (diode stage),0.060,0,0.225,,0,,,,"trial: t5's first-run database and the rest of the recipe of d3f2861 (open-net check after each run; 1 thread before 10:30 UTC, 4 after): TMR region check PASS, 0 nets over the antenna ratio, router DRC 0, 0 slew pins; net3732 0.380 -> 0.063 pF; 1 capacitance pin over: the second antenna round rerouted state_a[109] and its flop drives 0.358 of 0.30 pF; hold slow corner (fast +0.061 ns on the slow extraction); 138 min in all with mixed threads; see slice-antenna-3.rst"
+top-tmr-8,pfb_top,673a130,groute,-0.034,-0.034,0.054,0,,,,,"trial, the flow from the floorplan with SRAM b placed by floorplan.tcl in the gap between the north-west c and south-east a crossings (x 1,383.36 um); repeats top-tmr-6's stage outputs exactly (route guides and congestion reports byte for byte); 1 failing endpoint (domain a's upset flag); hold at fast +0.057 func, +0.054 shift; TMR region check 0 failures of 35,702 cells; 1 thread; see top-tmr-2.rst"
+top-tmr-9,pfb_top,1bae8ea,groute,-0.180,-0.383,0.038,0,,,,,"trial, uncommitted hook change: the repair on the fresh route takes all 78 endpoints inside the 0.1 ns margin (+0.079 ns in the session), then the whole design is routed afresh as before; from top-tmr-8's tree database; hold +0.056 func, +0.038 shift; 1 thread; see top-tmr-2.rst"
+top-tmr-10,pfb_top,1bae8ea,groute,-0.107,-0.301,-0.048,0,,,,,"trial, uncommitted hook change: top-tmr-9 with only the nets changed by the repair and the legaliser routed again; 4 failing endpoints (domain b's register map across SRAM b); hold -0.048 func (reset voter path, all nets kept from the hold repair), +0.059 shift; 1 thread; see top-tmr-2.rst"
+top-tmr-11,pfb_top,cb65ebe,groute,0.086,0,-0.048,0,,,,,"the committed hook: repair of every endpoint inside the margin, changed nets routed again, repair rounds until no endpoint fails (round 1 -0.107, round 2 +0.086 ns); from top-tmr-8's tree database; no failing endpoint; TMR region check 0 failures of 35,757 cells; 678 gcells over 90% within 50 um of SRAM b; hold -0.048 func, +0.059 shift; last incremental route congested (GRT-0115), overflow not reported; 1 thread; see top-tmr-2.rst"
+top-tmr-12,pfb_top,cb65ebe,groute,0.040,0,-0.048,0,,,,,"trial, control for top-tmr-11 from a copy of groute.tcl with the repair at the worst tenth of the endpoints: rounds -0.135, -0.069, +0.040 ns (the third and last); hold as top-tmr-11; 1 thread; see top-tmr-2.rst"
+top-tmr-13,pfb_top,f2eeaee,groute,0.086,0,-0.048,0,,,,,"the committed flow from the floorplan (1 thread): tree database identical to top-tmr-8's and route guide to top-tmr-11's, same figures as top-tmr-11 (repair rounds -0.107, +0.086 ns; hold -0.048 func, +0.059 shift; TMR region check pass); see top-tmr-2.rst"
+top-tmr-15,pfb_top,3ec149a,groute,0.086,0,0.057,0,,,,,"the hold stages judged per load (commit 3ec149a) on a copy of the global route before its hold stages, made again from top-tmr-13's tree database (route guide byte for byte); func hold at fast +0.057 ns where commit 74bd8b3 on the same copy reads -0.048 ns as top-tmr-13 (a dlygate4sd3_1 before u_domain_a/u_reset/core_delay_q[0], 5.241 ns of setup left there at slow); shift +0.059 ns; setup +0.086 ns, TNS 0 as before; 50 of 6,199 nets kept; TMR region check 0 failures of 35,758 cells; 1 thread; see top-tmr-2.rst"
