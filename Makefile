@@ -129,26 +129,18 @@ $(SLICE_WORK)/route_eco.done: $(SLICE_WORK)/route_fix.done $(SLICE_STAMPS)/eco.s
 
 # Antenna diodes that the router's rounds left outside their regions, from
 # the TMR region check's list (route_diodes.tcl), then the check for open
-# nets. The stage runs twice, each time in a session of its own, since a
-# second antenna repair in one session crashes; the second run reads the
-# region check of the first one's result. The open-net check follows each
-# run, because the router leaves the clk net off its pin in the database
-# and the next session's router then stops on it (DRT-0206). The region
-# check runs again on the result, and the stage fails if it still lists a
-# diode.
+# nets. The stage protects every gate over the antenna ratio after its own
+# route by its region rule, in up to DIODE_ROUNDS rounds, and fails on a net
+# still over the ratio. The region check runs again on the result, and the
+# recipe fails if it still lists a diode.
 SLICE_DIODES_BEFORE = $(SLICE_REPORTS)/tmr_regions_route.txt
-SLICE_DIODES_FIRST  = $(SLICE_REPORTS)/tmr_regions_diodes_1.txt
 SLICE_DIODES_AFTER  = $(SLICE_REPORTS)/tmr_regions_diodes.txt
 
 $(SLICE_WORK)/route_diodes.done: $(SLICE_WORK)/route_eco.done $(SLICE_STAMPS)/diodes.sum
 	@mkdir -p $(SLICE_REPORTS)
 	-$(TMR_PYTHON) scripts/check_tmr_regions.py --db $(SLICE_RESULTS)/5_2_route.odb --all > $(SLICE_DIODES_BEFORE) 2>&1
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/pfb_slice/route_diodes.tcl \
-	  RUN_LOG_NAME_STEM=5_2_route_diodes_1 DIODE_ROUND=1 DIODE_REGION_LIST=$(SLICE_DIODES_BEFORE)
-	flow/common/reroute_opens.sh "$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES)" $(SLICE_RESULTS) 5_2_route.odb 5_1_grt.sdc
-	-$(TMR_PYTHON) scripts/check_tmr_regions.py --db $(SLICE_RESULTS)/5_2_route.odb --all > $(SLICE_DIODES_FIRST) 2>&1
-	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/pfb_slice/route_diodes.tcl \
-	  RUN_LOG_NAME_STEM=5_2_route_diodes_2 DIODE_ROUND=2 DIODE_REGION_LIST=$(SLICE_DIODES_FIRST)
+	  RUN_LOG_NAME_STEM=5_2_route_diodes DIODE_ROUNDS=3 DIODE_REGION_LIST=$(SLICE_DIODES_BEFORE)
 	flow/common/reroute_opens.sh "$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES)" $(SLICE_RESULTS) 5_2_route.odb 5_1_grt.sdc
 	-$(TMR_PYTHON) scripts/check_tmr_regions.py --db $(SLICE_RESULTS)/5_2_route.odb --all > $(SLICE_DIODES_AFTER) 2>&1
 	@grep -Eq '^check_tmr_regions: (PASS: |FAIL: [0-9]+ )' $(SLICE_DIODES_AFTER) \

@@ -174,45 +174,40 @@ if {$others > 0} {
   utl::warn FLW 178 "$others cells other than diodes fail the region check; this stage leaves them"
 }
 
-# Router settings of both steps below
-set round $::env(DIODE_ROUND)
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_diodes_${round}_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1 -drc_report_iter_step 5]
-
-# Replacement
-# Each diode goes. Its gate, the nearest on its net, is protected in one of
-# three ways. A gate in a region where the net's diodes may stand gets a new
-# diode beside it, in that region. A gate in another domain's region (the
-# voter inputs of slice run 13) moves with every load of its net in that
-# region behind a buffer in the region of the net's copy, as at global route,
-# and the router's diodes for the new net may then stand beside it. A gate
-# outside every region, such as a tied SRAM pin above the fences, gets its
-# tie cell, when one drives it alone, at the nearest point of the tie cell's
-# own region, and otherwise a new diode there.
+# Protection of gates
+# Each entry of ENTRIES is {net gate allowed}: a gate that lost its diode or
+# is over the antenna ratio, and the regions where its net's diodes may
+# stand. The gate is protected in one of three ways. A gate in a region
+# where the net's diodes may stand gets a new diode beside it, in that
+# region. A gate in another domain's region (the voter inputs of slice run
+# 13) moves with every load of its net in that region behind a buffer in the
+# region of the net's copy, as at global route, and a later diode on the new
+# net may then stand beside it. A gate outside every region, such as
+# a tied SRAM pin above the fences, gets its tie cell, when one drives it
+# alone, at the nearest point of the tie cell's own region, and otherwise a
+# new diode there. The diodes in REMOVED go first.
 #
 # Only the nets whose loads moved and the tie nets lose their wires. A net
-# that only loses a diode and gains another keeps its wires, and the router
+# that only loses a diode or gains one keeps its wires, and the router
 # connects the new diode, because a voter net routed again after the
 # fabric is full comes back much longer: in the first trial of this stage
 # net3792 went from 0.25 to 0.47 pF for a diode moved out of a channel. For
 # the same reason the split buffer stands beside the net's driver, so that
 # the new long wire hangs on a buf_4 and not on the copy's flop.
-if {[llength $foreign] > 0} {
+proc protect_gates {removed entries} {
+  set block [ord::get_db_block]
   restore_fences
   global_route -start_incremental
+  foreach inst $removed {
+    odb::dbInst_destroy $inst
+  }
 
   set moved {}
   set ties {}
   set splits [dict create]
   set beside [dict create]
-  foreach entry $foreign {
-    lassign $entry inst net allowed
-    lassign [$inst getLocation] x y
-    set gate [nearest_gate $net $x $y]
-    if {$gate eq "NULL"} {
-      utl::error FLW 179 "diode [$inst getName] on [$net getName] protects no gate"
-    }
-    odb::dbInst_destroy $inst
+  foreach entry $entries {
+    lassign $entry net gate allowed
     lassign [$gate getAvgXY] - gate_x gate_y
     set gate_region [region_of_box $gate_x $gate_y $gate_x $gate_y]
     set key "[$net getName] [[$gate getInst] getName]"
@@ -270,13 +265,11 @@ if {[llength $foreign] > 0} {
     }
   }
 
-  set split_count 0
   set rerouted {}
   dict for {key split} $splits {
     lassign $split net domain carried
     lappend moved [pfb_slice::split_loads $net $domain $carried 1]
     lappend rerouted $net
-    incr split_count
   }
   foreach tie $ties {
     foreach output [pfb::signal_iterms $tie OUTPUT] {
@@ -295,63 +288,89 @@ if {[llength $foreign] > 0} {
     }
   }
   global_route -end_incremental
-  utl::info FLW 181 "[llength $foreign] diodes removed, [dict size $beside] new diodes in their regions,\
-   $split_count sets of loads split off ([expr {$split_count - $diode_splits}] of them in far regions without a\
-   diode), [llength $ties] tie cells moved; [llength $rerouted] routed nets cleared"
+  return "[dict size $beside] new diodes in their regions, [dict size $splits] sets of loads split off\
+ ([expr {[dict size $splits] - $diode_splits}] of them in far regions), [llength $ties] tie cells moved;\
+ [llength $rerouted] routed nets cleared"
+}
 
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_diodes_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1 -drc_report_iter_step 5]
+
+# Replacement of the listed diodes
+# The check's failing diodes go, and their gates are protected as above.
+if {[llength $foreign] > 0} {
+  set removed {}
+  set entries {}
+  foreach entry $foreign {
+    lassign $entry inst net allowed
+    lassign [$inst getLocation] x y
+    set gate [nearest_gate $net $x $y]
+    if {$gate eq "NULL"} {
+      utl::error FLW 179 "diode [$inst getName] on [$net getName] protects no gate"
+    }
+    lappend removed $inst
+    lappend entries [list $net $gate $allowed]
+  }
+  set summary [protect_gates $removed $entries]
+  utl::info FLW 181 "[llength $foreign] diodes removed, $summary"
   detailed_route {*}$route_args
 }
 
-# Antenna round with the diodes kept in their regions
-# The router's own repair places the diodes that the new routes need with
-# the fences released; each of them that stands where its net's diodes may
-# not is replaced by one beside its gate in a region where they may, and
-# the router connects it. The router's passes after the repair can leave
-# another net over the ratio (state_a[109] in trial t3), but a second
-# repair_antennas in one session crashes (signal 11 in
-# RepairAntennas::setDiodeLoc, trial t4). The recipe therefore runs this
-# stage twice, each time in a session of its own, and the second run gets
-# the region check of the first one's result.
+# Antenna rounds
+# Each gate that check_antennas finds over the ratio after the route is
+# protected by the same rule, and the router connects the new cells. The
+# router's own repair_antennas is not used here: on a database from which
+# this session has removed instances it crashed in its first call on the
+# slice of release-1.1 (signal 11 in RepairAntennas::setDiodeLoc), and in
+# its second call in trial t4. A gate that one diode does not protect gets
+# another in the next round. A net still over the ratio after the last
+# round stops the stage.
 #
 # With nothing to replace and no net over the ratio the routes stay as they
 # are, since the router takes the clk net off its pin on this slice
 # whenever it runs (slice run 17 and trials t2 and t3 of this stage), and
 # the open-net check then spends about 10 minutes routing it again.
-set violations [check_antennas]
-utl::info FLW 182 "round $round: $violations nets over the antenna ratio before the antenna repair"
-if {$violations == 0 && [llength $foreign] == 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-  exit
-}
-if {$violations > 0} {
-  set before [pfb::instance_masters $block]
-  repair_antennas -allow_congestion
-  restore_fences
-  global_route -start_incremental
-  set replaced {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] || [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
-      continue
-    }
-    set net [[lindex [pfb::signal_iterms $inst INPUT] 0] getNet]
-    lassign [pfb_slice::diode_domains $net] carried allowed
-    set here [region_of_inst $inst]
-    if {[llength $allowed] == 0 || $here in $allowed} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set gate [nearest_gate $net $x $y]
-    odb::dbInst_destroy $inst
-    lappend replaced [place_diode $net $gate $allowed]
+set rounds $::env(DIODE_ROUNDS)
+for {set round 0} {1} {incr round} {
+  set report $::env(REPORTS_DIR)/drt_antennas_diodes_$round.log
+  set violations [check_antennas -report_file $report]
+  utl::info FLW 182 "round $round: $violations nets over the antenna ratio"
+  if {$violations == 0 || $round == $rounds} {
+    break
   }
-  global_connect
-  legalise_only $replaced
-  pfb::remove_fences
-  check_placement -verbose
-  global_route -end_incremental
-  utl::info FLW 183 "round $round: [llength $replaced] of the router's new diodes replaced in their regions"
+  set entries {}
+  dict for {net_name pins} [pfb_slice::antenna_gates $report $violations] {
+    set net [pfb_slice::find_named Net $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 185 "net $net_name of the antenna report not found"
+    }
+    lassign [pfb_slice::diode_domains $net] carried allowed
+    foreach pin_name $pins {
+      set gate [pfb_slice::pin_iterm $pin_name]
+      if {$gate eq "NULL"} {
+        utl::error FLW 186 "pin $pin_name of the antenna report not found"
+      }
+      # A net that every domain shares may have its diode in any region,
+      # as group_diodes allows at global route
+      set gate_allowed $allowed
+      if {[llength $gate_allowed] == 0} {
+        lassign [$gate getAvgXY] - x y
+        set here [region_of_box $x $y $x $y]
+        set gate_allowed [expr {$here ne "" ? $here : $pfb_slice::domains}]
+      }
+      lappend entries [list $net $gate $gate_allowed]
+    }
+  }
+  set summary [protect_gates {} $entries]
+  utl::info FLW 183 "round [expr {$round + 1}]: [llength $entries] gates over the ratio, $summary"
   detailed_route {*}$route_args
 }
-set violations [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_diodes_$round.log]
-utl::info FLW 184 "round $round: $violations nets over the antenna ratio at the end"
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+if {$violations > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_diodes_failed.odb
+  utl::error FLW 184 "$violations nets over the antenna ratio after $rounds rounds, see $report;\
+ the database is in 5_2_route_diodes_failed.odb"
+}
+if {$round > 0 || [llength $foreign] > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+}
