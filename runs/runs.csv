@@ -126,6 +126,8 @@ top-tmr-6,pfb_top,69dc570,groute,-0.034,-0.034,0.057,0,,,,,"trial, not in the fl
 top-tmr-7,pfb_top,5c82f58,groute,-3.059,-89.218,0.056,0,,,,,"trial, the control for top-tmr-6: the same flow from the floorplan with SRAM b in its place in the flow (x 1,108.8 to 1,345.6 um); 46 extra passes in the first route, clock_root_b_out rule dropped; -8.918 ns before the hook, -2.645 ns on its first fresh route; 192 failing endpoints (voter fabric -2.725 ns on 178, AXI s_axi_awaddr[7] -3.059 ns); TMR region check 0 failures of 35,820 cells; the SRAM move alone gives top-tmr-6's -0.034 ns; see top-tmr-1.rst"
 slice-antenna-3-t5,pfb_slice,61a1203,route (diode stage),,,,,0,,,,"trial, stopped: the diode stage with every far region of a split net behind its own buf_4 at the driver (21 splits, net3732 split towards b and c) and a second run in a session of its own, on a copy of the release slice's 5_2_route.odb (1 thread); first run: TMR region check PASS, router DRC 0, state_a[109] over the antenna ratio again; the second run's router stopped on the clk net that the first run had left off its pin (DRT-0206); see slice-antenna-3.rst"
 slice-antenna-3-t6,pfb_slice,d3f2861,route (diode stage),0.060,0,0.225,,0,,,,"trial: t5's first-run database and the rest of the recipe of d3f2861 (open-net check after each run; 1 thread before 10:30 UTC, 4 after): TMR region check PASS, 0 nets over the antenna ratio, router DRC 0, 0 slew pins; net3732 0.380 -> 0.063 pF; 1 capacitance pin over: the second antenna round rerouted state_a[109] and its flop drives 0.358 of 0.30 pF; hold slow corner (fast +0.061 ns on the slow extraction); 138 min in all with mixed threads; see slice-antenna-3.rst"
+slice-antenna-4-t7,pfb_slice,834e766,route (diode stage),-0.186,-8.711,0.270,,0,,,,"trial: the diode stage without repair_antennas (its own region rule on every gate over the ratio, up to 3 rounds, one session) on a copy of the release-1.1 slice's 5_2_route.odb, where the stage of 1d93a11 crashed in repair_antennas (4 threads, 25 min 22 s): 28 diodes removed, 18 load sets split off, 1 diode on clk beside clock_root_a; TMR region check 28 diodes / 5 other cells -> 0 / 5; 0 nets over the antenna ratio; router DRC 0; 0 slew / 0 capacitance pins; setup -0.018 -> -0.186 ns (110 endpoints) because the antenna round routed the clk trunk again (0.243 -> 0.400 pF, 0.71 -> 1.19 ns to the roots); hold slow corner; see slice-antenna-4.rst"
+slice-antenna-4-t8,pfb_slice,834e766,route (diode stage),,,,,0,,,,"trial of the failure branch: the stage alone with DIODE_ROUNDS=0 on a copy of the same input; same antenna report as t7 after its first route (clk over the ratio, 0.240 pF), FLW-0184 and exit code 2, input database unchanged; 12 min 44 s on 4 threads; see slice-antenna-4.rst"
 top-tmr-8,pfb_top,673a130,groute,-0.034,-0.034,0.054,0,,,,,"trial, the flow from the floorplan with SRAM b placed by floorplan.tcl in the gap between the north-west c and south-east a crossings (x 1,383.36 um); repeats top-tmr-6's stage outputs exactly (route guides and congestion reports byte for byte); 1 failing endpoint (domain a's upset flag); hold at fast +0.057 func, +0.054 shift; TMR region check 0 failures of 35,702 cells; 1 thread; see top-tmr-2.rst"
 top-tmr-9,pfb_top,1bae8ea,groute,-0.180,-0.383,0.038,0,,,,,"trial, uncommitted hook change: the repair on the fresh route takes all 78 endpoints inside the 0.1 ns margin (+0.079 ns in the session), then the whole design is routed afresh as before; from top-tmr-8's tree database; hold +0.056 func, +0.038 shift; 1 thread; see top-tmr-2.rst"
 top-tmr-10,pfb_top,1bae8ea,groute,-0.107,-0.301,-0.048,0,,,,,"trial, uncommitted hook change: top-tmr-9 with only the nets changed by the repair and the legaliser routed again; 4 failing endpoints (domain b's register map across SRAM b); hold -0.048 func (reset voter path, all nets kept from the hold repair), +0.059 shift; 1 thread; see top-tmr-2.rst"
