@@ -582,17 +582,26 @@ gate from inside a region where the net's diodes may stand:
   gets its tie cell at the nearest point of the tie cell's own region where
   the tie cell drives it alone, and otherwise a new diode there.
 
-Only the split nets and the tie nets are routed again. Every other net keeps
-its wires and the router connects the new diode, because a voter net routed
-again once the fabric is full comes back much longer. One antenna round
-follows, and each of its diodes that stands where its net's diodes may not
-is moved into a region where they may. After the open-net check the recipe
-runs the region check again and fails if it still lists a diode. On a copy
-of the release slice's routed database the stage replaced all 132 failing
-diodes and left one voter net (``state_a[109]``) over the antenna ratio and
-one (``net3732``) over its capacitance limit, 0.38 pF against 0.30 pF
-(runs/slice-antenna-2.rst, trial t3). That database had neither the tie
-cells at their pins nor the antenna repair at global route.
+Every far region of a split net gets its own ``buf_4`` beside the driver,
+so that the copy's flop drives a short net. Only the split nets and the tie
+nets are routed again. Every other net keeps its wires and the router
+connects the new diode, because a voter net routed again once the fabric is
+full comes back much longer. The stage then runs ``check_antennas`` and
+protects each gate that is still over the ratio by the same rule, for at
+most three rounds, and stops with an error if a net is still over the ratio
+after them. It does not call the router's antenna repair, which crashed on
+a database from which the same session had removed diodes (slice run 18).
+After the open-net check the recipe runs the region check again and fails
+if it still lists a diode.
+
+On a copy of slice run 18's routed database, the first slice of this flow,
+the stage replaced all 28 failing diodes, and one antenna round put a diode
+on ``clk`` (runs/slice-antenna-4.rst, trial t7). That diode made global
+route drop the clock trunk's wide rule, and the router routed the trunk
+again at 0.400 pF instead of 0.240 pF, so setup fell from -0.018 to -0.186
+ns. This is open. Five cells of domain ``c``'s FFT that the repair rounds
+legalised outside every region also remain, since the stage judges only
+diodes.
 
 At the top, each round of ``eco.sh`` extracts as sign-off does and repairs
 slew, capacitance and setup with the antenna diodes off their nets. The

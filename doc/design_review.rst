@@ -292,11 +292,12 @@ fixes built for them.
        handled the same way after detailed routing.
      - Region check on the global route and on the routed slice.
      - open: every diode in its region at global route (slice antenna
-       trial t2b); after routing, the diode stage on the release slice
-       passes the region check with no net over the antenna ratio (slice
-       antenna trial t6), but the second antenna round leaves the flop of
-       ``state_a[109]`` at 0.358 pF against 0.30 pF; the present flow's
-       routed slice not checked
+       trial t2b). Slice run 18, the first routed slice of this flow, has
+       28 router diodes and 5 repair cells out of region after its repair
+       rounds (release slice: 132 diodes). The diode stage without the
+       router's antenna repair clears the 28 diodes on a copy (slice
+       antenna trial t7), but its diode on ``clk`` costs 0.17 ns of setup,
+       and the 5 repair cells stay
 
 Review of the top's domain regions
 ----------------------------------

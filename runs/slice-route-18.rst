@@ -107,7 +107,10 @@ in one session, here on the first call in a session that had removed
 instances. Running the antenna round in a session of its own
 (slice-antenna-3) does not avoid it, since the crash comes in the first
 session. The stage now protects the remaining gates itself without the
-router's antenna repair (slice-antenna-4, on a copy of this database).
+router's antenna repair. On a copy of this database it cleared the 28
+diodes with no net over the ratio, but its one diode on ``clk`` led the
+router to route the clock trunk again, and setup fell from -0.018 to
+-0.186 ns (runs/slice-antenna-4.rst, trial t7).
 
 Results
 -------
