@@ -327,8 +327,10 @@ with the change.
        spine and the broadcast group has no endpoint within 0.5 ns. Hold at
        fast reads +0.057 ns (functional) and +0.059 ns (shift) after the
        hold stages, which now keep a net from the repair per load (trial
-       15; -0.048 ns on one reset voter path before); nothing routed or
-       signed off
+       15; -0.048 ns on one reset voter path before). Routed without
+       repair (trial 14): 0 router violations, setup -0.296 ns on 5
+       endpoints and hold +0.043 ns (functional) and -0.061 ns (shift) on
+       the repair stage's extraction; repair rounds and sign-off not run
    * - T2
      - Separation is checked only among the top's regions, not across the
        slice port edge. The slice's channel may lie anywhere in the 44.36 um
@@ -371,7 +373,10 @@ with the change.
        diodes on crossing nets.
      - The region check on the final routed and every repair database,
        diodes counted.
-     - open
+     - open: on the routed top (top TMR trial 14) every cell but the
+       router's 263 antenna diodes passes (35,757); 128 diodes fail, 67 in
+       a channel and 61 outside their copy's region (28 of copy ``a`` in
+       region ``c``), and the top has no step yet that moves them
    * - T5
      - A shared cell ahead of the per-domain split of ``scan_en`` upsets
        every copy: a one-cycle pulse there in functional mode makes every

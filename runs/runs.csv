@@ -130,4 +130,5 @@ top-tmr-10,pfb_top,1bae8ea,groute,-0.107,-0.301,-0.048,0,,,,,"trial, uncommitted
 top-tmr-11,pfb_top,cb65ebe,groute,0.086,0,-0.048,0,,,,,"the committed hook: repair of every endpoint inside the margin, changed nets routed again, repair rounds until no endpoint fails (round 1 -0.107, round 2 +0.086 ns); from top-tmr-8's tree database; no failing endpoint; TMR region check 0 failures of 35,757 cells; 678 gcells over 90% within 50 um of SRAM b; hold -0.048 func, +0.059 shift; last incremental route congested (GRT-0115), overflow not reported; 1 thread; see top-tmr-2.rst"
 top-tmr-12,pfb_top,cb65ebe,groute,0.040,0,-0.048,0,,,,,"trial, control for top-tmr-11 from a copy of groute.tcl with the repair at the worst tenth of the endpoints: rounds -0.135, -0.069, +0.040 ns (the third and last); hold as top-tmr-11; 1 thread; see top-tmr-2.rst"
 top-tmr-13,pfb_top,f2eeaee,groute,0.086,0,-0.048,0,,,,,"the committed flow from the floorplan (1 thread): tree database identical to top-tmr-8's and route guide to top-tmr-11's, same figures as top-tmr-11 (repair rounds -0.107, +0.086 ns; hold -0.048 func, +0.059 shift; TMR region check pass); see top-tmr-2.rst"
+top-tmr-14,pfb_top,74bd8b3,route,-0.296,-0.541,-0.061,,0,36020,,,"detailed route of top-tmr-13's database (route.mk settings, 4 threads, 1 h 51 min): 16,071 violations at the first pass, 0 at pass 19, 263 antenna diodes in three rounds (259, 3, 1), antenna check 0; on the repair stage's extraction (1.12 / 0.88 times the capacitance) setup -0.296 ns on 5 endpoints (domain b merge and register maps), hold at fast +0.043 ns func (the reset voter path of top-tmr-13), -0.061 ns shift (north-west slice scan_in); 71 slew pins, all on the test_mode port net (38 diodes), 1 capacitance pin; TMR region check 128 failures of 36,020 cells, all antenna diodes (67 in a channel, 61 outside their copy's region); repair rounds not run; see top-tmr-2.rst"
 top-tmr-15,pfb_top,3ec149a,groute,0.086,0,0.057,0,,,,,"the hold stages judged per load (commit 3ec149a) on a copy of the global route before its hold stages, made again from top-tmr-13's tree database (route guide byte for byte); func hold at fast +0.057 ns where commit 74bd8b3 on the same copy reads -0.048 ns as top-tmr-13 (a dlygate4sd3_1 before u_domain_a/u_reset/core_delay_q[0], 5.241 ns of setup left there at slow); shift +0.059 ns; setup +0.086 ns, TNS 0 as before; 50 of 6,199 nets kept; TMR region check 0 failures of 35,758 cells; 1 thread; see top-tmr-2.rst"

@@ -1,5 +1,5 @@
-top TMR trials 8 to 13: SRAM b in the flow, repair that keeps its routes
-=========================================================================
+top TMR trials 8 to 15: SRAM b in the flow, repair that keeps its routes, routing
+=================================================================================
 
 Top TMR trial 6 placed store SRAM ``b`` centred on the gap between the
 north-west slice's ``c`` crossing and the south-east slice's ``a`` crossing,
@@ -218,6 +218,101 @@ What failed or is unchecked
 * The second place that the design review proposed for SRAM ``b``, between
   the south-west ``a`` and north-west ``c`` crossings, was not tried.
 
+Trial 14: detailed route of trial 13
+------------------------------------
+
+Trial 14 is the top's detailed route stage of ``block.mk`` (``do-5_2_route``
+to ``do-5_route.sdc``, the settings of ``route.mk``) on trial 13's database
+after both hold stages, with 4 threads instead of the file's 6. It ran from
+10:15 to 12:06 UTC, 1 h 51 min for the route (271% of CPU on 4 cores, on a full
+machine), where the release run's top took 1 h 18 min on 6 threads. The
+repair rounds were not run after it.
+
+The router's violations per pass, and the antenna rounds behind it::
+
+    first route     16071  6629  6228  508  320  231  218  188  163  115
+                       73    17    11    5    5    5    2    2    2    0
+    [INFO GRT-0012] Found 131 antenna violations.
+    [INFO GRT-0015] Inserted 259 diodes.
+    second route     5762   678   524   84    0
+    [INFO GRT-0015] Inserted 3 diodes.
+    third route       347    31    27   16   16    0
+    [INFO GRT-0015] Inserted 1 diodes.
+    fourth route       49     9     2    2    0
+    [INFO ANT-0002] Found 0 net violations.
+
+The route ends with no violation and no antenna violation, with 263
+diodes, 3,848 mm of wire and 258,564 vias. Top run 25 left 19 violations
+beside store SRAM ``b`` (18,752 at its first pass) and the release run's
+top 12, which the repair rounds route again. The second release run's
+route log shows 235, 27, 3, 1 and 1 diodes in five antenna rounds.
+
+Timing and regions of the routed top
+------------------------------------
+
+We extracted the routed database as the repair stage does
+(``eco_extract.tcl``: the kit's rules, 1.12 times the capacitance at slow
+and 0.88 at fast) and timed it one corner and mode a session. Shift mode
+is read with every path, as sign-off reads it, without the hold stage's
+cut between registers.
+
+==================================  ==============================  ====================
+Figure                              Trial 14 (routed, unrepaired)   Trial 13 (global
+                                                                    route)
+==================================  ==============================  ====================
+Setup at slow, WNS / TNS (ns)       -0.296 / -0.541, 5 endpoints    +0.086 / 0
+Hold at fast, func (ns)             +0.043                          -0.048
+Hold at fast, shift (ns)            -0.061 / -0.097, 4 endpoints    +0.059
+Hold at slow, func (ns)             +0.374                          not read
+Slew / capacitance pins at slow     71 / 1                          not read
+Router violations at the end        0                               not routed
+Antenna diodes                      263 (259, 3, 1)                 0
+Region check failures               128 of 36,020, all diodes       0 of 35,757
+==================================  ==============================  ====================
+
+The five setup misses are domain ``b``'s ``merge_data_q[8]`` (-0.296 ns)
+and ``skid_data_q[8]`` (-0.095 ns) and the register map read data of
+domains ``b`` and ``c`` (-0.104 to -0.020 ns). On the worst path the south-west
+slice's ``chan_a_valid`` leaves the slice 2.96 ns after its clock, and one
+``a221oi_1`` in the merge drives 92 fF at a 1.83 ns slew::
+
+     2    0.092    1.826    1.213    9.857 ^ u_domain_b/u_merge/_0889_/Y (sg13g2_a221oi_1)
+     1    0.006    0.326    0.462   10.319 v u_domain_b/u_merge/_0892_/Y (sg13g2_a21oi_1)
+                                    -0.296   slack (VIOLATED)
+
+This is the kind of miss that the repair rounds take up: the release top's
+first round read -0.700 ns at its start. The reset voter path of trials 10
+to 13 passes hold on the routes (+0.043 ns, still the worst functional
+endpoint at fast). In shift mode ``u_slice_nw/scan_in[2]`` and
+``scan_in[1]`` read -0.061 and -0.021 ns and two AXI read data scan inputs
+-0.009 and -0.005 ns, which the repair stage's shift pass at 0.15 ns is
+there for. All 71 slew pins are loads of the ``test_mode`` port net, which
+has 61 loads and 38 of the diodes (4.90 ns against 2.51 ns); the one
+capacitance pin is SRAM ``a``'s ``A_DOUT[13]`` (0.09 pF against 0.06).
+
+The region check (``check_tmr_regions.py --all``) passes every cell of the
+routed top but the router's diodes, which no step of the top moves yet.
+128 of the 263 diodes fail:
+
+==========================================  =====
+Diode                                       Count
+==========================================  =====
+copy ``a`` in region ``c``                  28
+copy ``b`` in region ``a``                  15
+copy ``a`` in region ``b``                  9
+copy ``b`` in region ``c``                  6
+copy ``c`` in region ``a``                  1
+copy ``b`` outside the regions              2
+in a channel, on one copy's net             38
+in a channel, on a voted net                1
+in a channel, on a shared input             28
+==========================================  =====
+
+A diode of copy ``a`` in region ``c`` is the case of design review finding
+T4: a crossing net that is wire alone in a foreign band gets a cell there
+after all. The slice moves its router's diodes into their regions
+(``route_diodes.tcl``); the top has no such step.
+
 Trial 15: hold repair judged per load
 -------------------------------------
 
@@ -302,3 +397,23 @@ Setup is read as for the earlier trials (``estimate_parasitics
 corner). The worst hold endpoint in functional mode is now
 ``u_domain_a/u_sample_capture/extra_q[2]`` at +0.057 ns, the second one
 in trial 13's list.
+
+What failed or is unchecked in trials 14 and 15
+-----------------------------------------------
+
+* The repair rounds on the routed top were not run, because the route
+  ended (12:06 UTC) too late in the working session for a round to finish, so neither the setup and
+  shift hold misses above nor the 71 slew pins were repaired, and the
+  per-load rule of commit 3ec149a was not run in the routed database's hold
+  stage (``eco_hold.tcl``, margin 0.15 ns).
+* Trial 14 routed trial 13's database, whose hold stages had the old rule.
+  Trial 15's database, with the new rule, was not routed.
+* No sign-off check was run: the router's count is not a DRC or LVS
+  result, and the timing above is the repair stage's extraction, not
+  sign-off's.
+* The 128 diodes out of their regions fail the region check, and nothing
+  in the top's flow handles them yet.
+* One route with 4 threads; whether the route repeats was not tried.
+* The per-load rule leans on ``repair_timing`` moving only the loads that
+  miss hold behind a delay cell. The stage reports a listed load that moved
+  (``FLW-0164``, none in trial 15), but does not stop on it.
