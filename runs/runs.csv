@@ -114,3 +114,27 @@ top-final-27,pfb_top,576ca44,final,0.087,0,0.152,,0,31143,500909,,"the last repa
 slice-release-1.0b,pfb_slice,0e11041,final,0.058,0,0.062,,0,51809,,,"second release run: make signoff on a clean clone of 0e11041, build/ empty; make slice-final 4 h 01 min (detailed route 2 h 41 min on 8 threads, on a shared machine); every database from synthesis to the clock tree, 5_2_route.odb, 6_final.odb, DEF and netlist the first release run's byte for byte, GDS different only in its header dates; signoff run: SIGNOFF PASS, 29 checks, every figure the first run's; views byte for byte the first run's; see release-1.0.rst"
 top-final-release-1.0b,pfb_top,0e11041,final,0.037,0,0.152,0,0,31143,500978,,"second release run's top: synthesis to the clock tree and detailed route the first release run's byte for byte, repair round 1 the same lines; round 2 buffered hold5925 and a nor2_2 (the rounds' upsizing of 576ca44, as top run 26) and routed 289 nets again; the last repair stage buffered u_domain_b/u_registers/_3986_ (session -0.093 ns before it); make signoff-top: SIGNOFF FAIL on record alone (excepted_endpoints 1031 against 1032, one antenna diode on an excepted net; the 10,506 register and port endpoints the same); signoff run --record on the same databases: SIGNOFF PASS, 30 checks (setup +0.037 ns, hold +0.152 ns, 0 / 0 slew and capacitance pins, clock slew 71.7 ps, IR 0.635% / 0.634%, power 307.03 mW); see release-1.0.rst"
 top-final-28,pfb_top,0e11041,final (session only),0.037,,,,,,,,"the last repair stage's session on top-final-release-1.0b's final database, to read its slack: nothing over a limit, +0.037 ns; stopped before its GDS, no database kept"
+slice-antenna-1-t0,pfb_slice,0e11041,groute,-0.184,-0.228,0.054,0,,,,,"baseline of the antenna trials: make slice-groute with NUM_CORES=3 (tree database byte for byte the release run's); 358 nets over the antenna ratio at global route (363 pins, 295 of them SRAM pins, 289 tied); TMR region check pass (no diodes); stage 14 min 09 s; see slice-antenna-1.rst"
+slice-antenna-1-t1,pfb_slice,d5cefaa,groute,-0.078,-0.366,0.058,0,,,,,"trial: each SRAM tie cell at its pin, inside its own column, before the global route; 95 nets over the antenna ratio; wirelength 5,274,007 -> 4,934,923 um; TMR region check pass; stage 15 min 01 s; see slice-antenna-1.rst"
+slice-antenna-1-t2b,pfb_slice,8662d61,groute,-0.077,-0.364,0.058,0,,,,,"trial: t1 and the antenna repair with the fences held after the sizing round: 95 -> 0 nets over the ratio, 3 gate sets split off behind buf_4, 24 jumpers, 82 diodes, all in their regions (TMR region check pass on 5_1_grt.odb); not routed; stage 15 min 32 s; see slice-antenna-1.rst"
+slice-antenna-1-t3,pfb_slice,8662d61,groute,-0.176,-0.963,0.054,0,,,,,"trial, not kept: t2b with every other cell locked while the tie cells are legalised (uncommitted change): 86 -> 0 nets, 3 splits, 21 jumpers, 75 diodes, TMR region check pass; stage 15 min 29 s; see slice-antenna-1.rst"
+slice-antenna-2-t2,pfb_slice,bc3bac8,route (diode stage),0.060,0,0.224,,0,,,,"trial, variant of the diode stage that routes every changed net again with the split buffers at the region edge, on a copy of the release slice's 5_2_route.odb (4 threads): TMR region check 132 failures -> PASS, 0 nets over the antenna ratio, router DRC 0; 20 slew and 3 capacitance pins over (three voter nets routed again came back longer, state_b[133] 0.235 -> 0.523 pF); recipe 44 min; see slice-antenna-2.rst"
+slice-antenna-2-t3,pfb_slice,bc3bac8,route (diode stage),0.060,0,0.227,,0,,,,"trial, the committed diode stage (route_diodes.tcl) on a copy of the release slice's 5_2_route.odb (4 threads): 132 diodes removed, 28 new diodes, 15 load sets split off, 68 tie cells moved; TMR region check PASS; 1 net over the antenna ratio (state_a[109]); router DRC 0; 2 slew pins at the limit and 1 capacitance pin over (net3732 0.38 of 0.30 pF); recipe 33 min; see slice-antenna-2.rst"
+slice-antenna-2-t4,pfb_slice,bc3bac8,route (diode stage),,,,,0,,,,"trial, not kept: t3 with a second antenna round in the same session; repair_antennas crashed on its second call (signal 11 in RepairAntennas::setDiodeLoc) after 19 min 30 s; see slice-antenna-2.rst"
+top-groute-hold-1,pfb_top,9a2f843,groute,-0.480,-1.863,0.049,,,,,,"make top-groute on the release slice's views, global route as the release run's; hold stage in both modes with the nets under 0.85 ns of setup slack at slow kept out: func hold +0.049 ns as before (82 cells), shift hold at fast -0.190 ns (4 endpoints) before the shift pass and +0.051 ns after it (8 cells on scan_in paths); see top-hold-1.rst"
+top-final-27h,pfb_top,9a2f843,final,0.087,0,0.152,,,,,,"trial: the hold part of eco.sh in both modes on a copy of top-final-27 (func pass: nothing to repair; shift pass: 19 cells, 60 nets routed again, 41 min in all); signoff run --only timing: all 8 checks pass, shift hold +0.152 ns at fast where top-final-27 read -0.123 ns with the shift budgets, setup +0.087 ns; routing and antenna checks pass; DRC and LVS not run (GDS not written again); see top-hold-1.rst"
+top-pdn-1,pfb_top,a1dc3ac,floorplan,,,,,,,,,"top grid for sign-off's IR solver: 21 um straps, 21.4 um taps flush with their strap's east side, arrays into the south bars as sub-arrays of at most 5 x 5 cuts, covers 2.5 um from the other rail, 0.1 um via margin; PDNSim's netlist of the floorplan has 0 VSS / 0 VDD straps cut at the south (37 / 38 on dbcb159), TopVia2 cuts +150 VDD / +170 VSS, own-model drop at the 152 mW estimate 7.115 / 3.646 mV (7.504 / 4.202); floorplan only, not placed or signed off; see top-pdn-1.rst"
+top-tmr-6,pfb_top,69dc570,groute,-0.034,-0.034,0.057,0,,,,,"trial, not in the flow: SRAM b centred between the north-west c and south-east a crossings (x 1,383.36 to 1,620.16 um), from the floorplan with the domain fences held; 22 extra passes in the first route; TMR region check 0 failures of 35,698 cells; top TMR trial 4 on the same checks -0.904 / -7.78 ns, region check 4; see top-tmr-1.rst"
+top-tmr-7,pfb_top,5c82f58,groute,-3.059,-89.218,0.056,0,,,,,"trial, the control for top-tmr-6: the same flow from the floorplan with SRAM b in its place in the flow (x 1,108.8 to 1,345.6 um); 46 extra passes in the first route, clock_root_b_out rule dropped; -8.918 ns before the hook, -2.645 ns on its first fresh route; 192 failing endpoints (voter fabric -2.725 ns on 178, AXI s_axi_awaddr[7] -3.059 ns); TMR region check 0 failures of 35,820 cells; the SRAM move alone gives top-tmr-6's -0.034 ns; see top-tmr-1.rst"
+slice-antenna-3-t5,pfb_slice,61a1203,route (diode stage),,,,,0,,,,"trial, stopped: the diode stage with every far region of a split net behind its own buf_4 at the driver (21 splits, net3732 split towards b and c) and a second run in a session of its own, on a copy of the release slice's 5_2_route.odb (1 thread); first run: TMR region check PASS, router DRC 0, state_a[109] over the antenna ratio again; the second run's router stopped on the clk net that the first run had left off its pin (DRT-0206); see slice-antenna-3.rst"
+slice-antenna-3-t6,pfb_slice,d3f2861,route (diode stage),0.060,0,0.225,,0,,,,"trial: t5's first-run database and the rest of the recipe of d3f2861 (open-net check after each run; 1 thread before 10:30 UTC, 4 after): TMR region check PASS, 0 nets over the antenna ratio, router DRC 0, 0 slew pins; net3732 0.380 -> 0.063 pF; 1 capacitance pin over: the second antenna round rerouted state_a[109] and its flop drives 0.358 of 0.30 pF; hold slow corner (fast +0.061 ns on the slow extraction); 138 min in all with mixed threads; see slice-antenna-3.rst"
+slice-antenna-4-t7,pfb_slice,834e766,route (diode stage),-0.186,-8.711,0.270,,0,,,,"trial: the diode stage without repair_antennas (its own region rule on every gate over the ratio, up to 3 rounds, one session) on a copy of the release-1.1 slice's 5_2_route.odb, where the stage of 1d93a11 crashed in repair_antennas (4 threads, 25 min 22 s): 28 diodes removed, 18 load sets split off, 1 diode on clk beside clock_root_a; TMR region check 28 diodes / 5 other cells -> 0 / 5; 0 nets over the antenna ratio; router DRC 0; 0 slew / 0 capacitance pins; setup -0.018 -> -0.186 ns (110 endpoints) because the antenna round routed the clk trunk again (0.243 -> 0.400 pF, 0.71 -> 1.19 ns to the roots); hold slow corner; see slice-antenna-4.rst"
+slice-antenna-4-t8,pfb_slice,834e766,route (diode stage),,,,,0,,,,"trial of the failure branch: the stage alone with DIODE_ROUNDS=0 on a copy of the same input; same antenna report as t7 after its first route (clk over the ratio, 0.240 pF), FLW-0184 and exit code 2, input database unchanged; 12 min 44 s on 4 threads; see slice-antenna-4.rst"
+top-tmr-8,pfb_top,673a130,groute,-0.034,-0.034,0.054,0,,,,,"trial, the flow from the floorplan with SRAM b placed by floorplan.tcl in the gap between the north-west c and south-east a crossings (x 1,383.36 um); repeats top-tmr-6's stage outputs exactly (route guides and congestion reports byte for byte); 1 failing endpoint (domain a's upset flag); hold at fast +0.057 func, +0.054 shift; TMR region check 0 failures of 35,702 cells; 1 thread; see top-tmr-2.rst"
+top-tmr-9,pfb_top,1bae8ea,groute,-0.180,-0.383,0.038,0,,,,,"trial, uncommitted hook change: the repair on the fresh route takes all 78 endpoints inside the 0.1 ns margin (+0.079 ns in the session), then the whole design is routed afresh as before; from top-tmr-8's tree database; hold +0.056 func, +0.038 shift; 1 thread; see top-tmr-2.rst"
+top-tmr-10,pfb_top,1bae8ea,groute,-0.107,-0.301,-0.048,0,,,,,"trial, uncommitted hook change: top-tmr-9 with only the nets changed by the repair and the legaliser routed again; 4 failing endpoints (domain b's register map across SRAM b); hold -0.048 func (reset voter path, all nets kept from the hold repair), +0.059 shift; 1 thread; see top-tmr-2.rst"
+top-tmr-11,pfb_top,cb65ebe,groute,0.086,0,-0.048,0,,,,,"the committed hook: repair of every endpoint inside the margin, changed nets routed again, repair rounds until no endpoint fails (round 1 -0.107, round 2 +0.086 ns); from top-tmr-8's tree database; no failing endpoint; TMR region check 0 failures of 35,757 cells; 678 gcells over 90% within 50 um of SRAM b; hold -0.048 func, +0.059 shift; last incremental route congested (GRT-0115), overflow not reported; 1 thread; see top-tmr-2.rst"
+top-tmr-12,pfb_top,cb65ebe,groute,0.040,0,-0.048,0,,,,,"trial, control for top-tmr-11 from a copy of groute.tcl with the repair at the worst tenth of the endpoints: rounds -0.135, -0.069, +0.040 ns (the third and last); hold as top-tmr-11; 1 thread; see top-tmr-2.rst"
+top-tmr-13,pfb_top,f2eeaee,groute,0.086,0,-0.048,0,,,,,"the committed flow from the floorplan (1 thread): tree database identical to top-tmr-8's and route guide to top-tmr-11's, same figures as top-tmr-11 (repair rounds -0.107, +0.086 ns; hold -0.048 func, +0.059 shift; TMR region check pass); see top-tmr-2.rst"
+top-tmr-14,pfb_top,74bd8b3,route,-0.296,-0.541,-0.061,,0,36020,,,"detailed route of top-tmr-13's database (route.mk settings, 4 threads, 1 h 51 min): 16,071 violations at the first pass, 0 at pass 19, 263 antenna diodes in three rounds (259, 3, 1), antenna check 0; on the repair stage's extraction (1.12 / 0.88 times the capacitance) setup -0.296 ns on 5 endpoints (domain b merge and register maps), hold at fast +0.043 ns func (the reset voter path of top-tmr-13), -0.061 ns shift (north-west slice scan_in); 71 slew pins, all on the test_mode port net (38 diodes), 1 capacitance pin; TMR region check 128 failures of 36,020 cells, all antenna diodes (67 in a channel, 61 outside their copy's region); repair rounds not run; see top-tmr-2.rst"
+top-tmr-15,pfb_top,3ec149a,groute,0.086,0,0.057,0,,,,,"the hold stages judged per load (commit 3ec149a) on a copy of the global route before its hold stages, made again from top-tmr-13's tree database (route guide byte for byte); func hold at fast +0.057 ns where commit 74bd8b3 on the same copy reads -0.048 ns as top-tmr-13 (a dlygate4sd3_1 before u_domain_a/u_reset/core_delay_q[0], 5.241 ns of setup left there at slow); shift +0.059 ns; setup +0.086 ns, TNS 0 as before; 50 of 6,199 nets kept; TMR region check 0 failures of 35,758 cells; 1 thread; see top-tmr-2.rst"
