@@ -261,6 +261,21 @@ proc pfb_slice::split_foreign_gates {report violations} {
   return $split
 }
 
+# Group of the nearest region to a point, among DOMAINS
+proc pfb_slice::nearest_group {x y domains} {
+  set block [ord::get_db_block]
+  set best ""
+  foreach domain $domains {
+    set group [$block findGroup domain_$domain]
+    set distance [pfb::region_distance [$group getRegion] $x $y]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set chosen $group
+    }
+  }
+  return $chosen
+}
+
 # Diodes in their regions
 # repair_antennas puts each diode beside its gate and legalises it with no
 # group, so it may stand in a channel or in the region of a domain that it
@@ -283,15 +298,7 @@ proc pfb_slice::group_diodes {} {
       set here [pfb_slice::region_at $x $y]
       set allowed [expr {$here ne "" ? $here : $pfb_slice::domains}]
     }
-    set best ""
-    foreach domain $allowed {
-      set group [$block findGroup domain_$domain]
-      set distance [pfb::region_distance [$group getRegion] $x $y]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set chosen $group
-      }
-    }
+    set chosen [pfb_slice::nearest_group $x $y $allowed]
     $inst setPlacementStatus PLACED
     $chosen addInst $inst
     incr grouped

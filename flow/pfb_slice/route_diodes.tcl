@@ -23,15 +23,7 @@ set block [ord::get_db_block]
 # bounding box of d's fence rectangles, as recorded by the floorplan.
 set region_boxes [dict create]
 foreach domain $pfb_slice::domains {
-  set xs {}
-  set ys {}
-  foreach box [pfb::fence_boxes domain_$domain] {
-    lassign $box x0 y0 x1 y1
-    lappend xs $x0 $x1
-    lappend ys $y0 $y1
-  }
-  dict set region_boxes $domain [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-                                   [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  dict set region_boxes $domain [pfb::fence_extent domain_$domain]
 }
 
 proc region_of_box {x0 y0 x1 y1} {
@@ -110,15 +102,7 @@ proc nearest_gate {net x y} {
 proc place_diode {net gate domains} {
   set block [ord::get_db_block]
   lassign [$gate getAvgXY] - x y
-  set best ""
-  foreach domain $domains {
-    set group [$block findGroup domain_$domain]
-    set distance [pfb::region_distance [$group getRegion] $x $y]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set chosen $group
-    }
-  }
+  set chosen [pfb_slice::nearest_group $x $y $domains]
   set index 0
   while {[$block findInst antenna_region_[incr index]] ne "NULL"} {}
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] antenna_region_$index]
