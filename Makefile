@@ -24,7 +24,6 @@ endef
 SLICE_CONFIG  := flow/pfb_slice/config.mk
 SLICE_WORK    := $(CURDIR)/build/pfb_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/ihp-sg13g2/pfb_slice/base
-SLICE_REPORTS := $(SLICE_WORK)/reports/ihp-sg13g2/pfb_slice/base
 SLICE_STAMPS  := $(SLICE_WORK)/stamps
 SLICE_DESIGN  ?= designs/pfb_slice.json
 SLICE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLICE_DESIGN)"))["files"]))' 2>/dev/null)
@@ -50,7 +49,7 @@ $(SLICE_STAMPS)/clock.sum: STAMP_FILES = $(SLICE_COMMON) flow/pfb_slice/tree.tcl
                                          flow/pfb_slice/clock.tcl flow/pfb_slice/regions.tcl flow/common/regions.tcl
 $(SLICE_STAMPS)/clock.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Clock tree)
 $(SLICE_STAMPS)/groute.sum: STAMP_FILES = $(SLICE_COMMON) flow/common/fastroute.tcl flow/pfb_slice/groute.tcl flow/pfb_slice/regions.tcl \
-                                          flow/pfb_slice/size.tcl flow/pfb_slice/antennas.tcl \
+                                          flow/pfb_slice/size.tcl \
                                           flow/common/congestion_policy.tcl \
                                           flow/common/regions.tcl
 $(SLICE_STAMPS)/groute.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Global route)
@@ -61,11 +60,6 @@ $(SLICE_STAMPS)/routefix.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFI
 $(SLICE_STAMPS)/eco.sum: STAMP_FILES = $(SLICE_COMMON) flow/pfb_slice/eco.tcl flow/common/congestion_policy.tcl $(ECO_COMMON) \
                                        constraints/pfb_slice_func.sdc
 $(SLICE_STAMPS)/eco.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Detailed route)
-$(SLICE_STAMPS)/diodes.sum: STAMP_FILES = $(SLICE_COMMON) flow/pfb_slice/route_diodes.tcl flow/pfb_slice/antennas.tcl \
-                                          flow/pfb_slice/regions.tcl flow/common/regions.tcl \
-                                          flow/common/congestion_policy.tcl scripts/check_tmr_regions.py \
-                                          scripts/check_tmr.py $(ECO_COMMON)
-$(SLICE_STAMPS)/diodes.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Detailed route)
 $(SLICE_STAMPS)/names.sum: STAMP_FILES = flow/pfb_slice/names.tcl
 $(SLICE_STAMPS)/names.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Net names)
 
@@ -127,29 +121,7 @@ $(SLICE_WORK)/route_eco.done: $(SLICE_WORK)/route_fix.done $(SLICE_STAMPS)/eco.s
 	flow/common/reroute_opens.sh "$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES)" $(SLICE_RESULTS) 5_2_route.odb 5_1_grt.sdc
 	touch $@
 
-# Antenna diodes that the router's rounds left outside their regions, from
-# the TMR region check's list (route_diodes.tcl), then the check for open
-# nets. The stage protects every gate over the antenna ratio after its own
-# route by its region rule, in up to DIODE_ROUNDS rounds, and fails on a net
-# still over the ratio. The region check runs again on the result, and the
-# recipe fails if it still lists a diode.
-SLICE_DIODES_BEFORE = $(SLICE_REPORTS)/tmr_regions_route.txt
-SLICE_DIODES_AFTER  = $(SLICE_REPORTS)/tmr_regions_diodes.txt
-
-$(SLICE_WORK)/route_diodes.done: $(SLICE_WORK)/route_eco.done $(SLICE_STAMPS)/diodes.sum
-	@mkdir -p $(SLICE_REPORTS)
-	-$(TMR_PYTHON) scripts/check_tmr_regions.py --db $(SLICE_RESULTS)/5_2_route.odb --all > $(SLICE_DIODES_BEFORE) 2>&1
-	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/pfb_slice/route_diodes.tcl \
-	  RUN_LOG_NAME_STEM=5_2_route_diodes DIODE_ROUNDS=3 DIODE_REGION_LIST=$(SLICE_DIODES_BEFORE)
-	flow/common/reroute_opens.sh "$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES)" $(SLICE_RESULTS) 5_2_route.odb 5_1_grt.sdc
-	-$(TMR_PYTHON) scripts/check_tmr_regions.py --db $(SLICE_RESULTS)/5_2_route.odb --all > $(SLICE_DIODES_AFTER) 2>&1
-	@grep -Eq '^check_tmr_regions: (PASS: |FAIL: [0-9]+ )' $(SLICE_DIODES_AFTER) \
-	  || { echo "the region check did not finish on 5_2_route.odb, see $(SLICE_DIODES_AFTER)"; exit 1; }
-	@if grep -E '^  \S+ \S+ \(sg13g2_antenna[a-z]*\) ' $(SLICE_DIODES_AFTER); then \
-	  echo "diodes still outside their regions, see $(SLICE_DIODES_AFTER)"; exit 1; fi
-	touch $@
-
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_WORK)/route_diodes.done $(SLICE_STAMPS)/names.sum
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_WORK)/route_eco.done $(SLICE_STAMPS)/names.sum
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb

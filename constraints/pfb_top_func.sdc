@@ -77,8 +77,7 @@ set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 # cut, at one period less the uncertainty and 0.2 ns, counted from the
 # register's clock. The sample-port figures used before (4.318 and 3.918 ns)
 # left no room for a chain that ends deep in a slice on the far side of the
-# top (u_slice_ne/scan_out[0] to scan_out[6] missed by 1.15 ns). The tester
-# uses these ports in shift mode only, where they have input and output delays
-# against scan_clk, with a hold check.
+# top (u_slice_ne/scan_out[0] to scan_out[6] missed by 1.15 ns); shift mode
+# times these ports against the tester.
 set_max_delay -ignore_clock_latency 7.118 -from [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 7.118 -to [get_ports scan_out*]

@@ -137,16 +137,15 @@ SRAMs' pins, and at the top about 6,000 a layer on Metal2 to Metal4 along
 the rails at the via stacks. None carries more than 0.06 mA.
 
 The report gives, per rail, the worst item of each layer and kind with its
-current, limit and margin, the current of each feed with both models, and
-the count of items checked. Kinds are rails, straps, bars (straps outside
-the core: the collector bars, their TopMetal2 covers and the taps at the
-top), via arrays, via arrays on macro pins (the stacks to the SRAMs) and
-macro pins. The SRAMs' pins are the kit's metal and are not judged. At the
-top the slices' TopMetal1 pins are judged with the grid
-(``--judge-macro pfb_slice``), since they are the slice's own straps. A feed
-at the die edge takes its limit across its length along the edge. In the
-slice the feeds are the TopMetal1 straps themselves, judged across their
-width.
+current, limit and margin, the current of each feed with both models, and the
+count of items checked. Kinds are rails, straps, bars (straps outside the
+core, the collector bars and tap stubs at the top), via arrays, via arrays on
+macro pins (the stacks to the SRAMs) and macro pins. The SRAMs' pins are the
+kit's metal and are not judged. At the top the slices' TopMetal1 pins are
+judged with the grid (``--judge-macro pfb_slice``), since they are the
+slice's own straps. A feed at the die edge takes its limit across its length
+along the edge. In the slice the feeds are the TopMetal1 straps themselves,
+judged across their width.
 
 At the top the own network holds each slice as its routed grid
 (``--flatten pfb_slice=DATABASE,IR_DIR``): the slice database's rails, via
@@ -162,26 +161,19 @@ Sign-off's IR solve (PDNSim) draws the top otherwise, in two ways
 (runs/em-top-1.rst). It links the centre of every pin shape of a slice's
 supply terminal through 1 mOhm to one node at the slice's centre and draws
 the slice's whole current there, so a slice is a near short between the
-ends and middles of its straps. And on the grid of top-final-27, with 16 um
-straps, it left each of the top's TopMetal2 straps unjoined to its south
-collector bar, although the layout draws each strap as one shape with its
-TopVia2 array into the bar: the 37 VSS straps start 7 um above the bar at a
-node whose one resistor carries no current in sign-off's own current file,
-and the 38 VDD straps reach their bar only through the south slices' pin
-shapes. Its solve of top-final-27 therefore feeds 81% of VSS and 89% of VDD
-from the north taps, against 37% and 63% in the own model, and puts 33.63
-and 30.49 mA (at 1.25 times) into the slices' 4 um VSS straps below the
-north VSS taps, where the own model has 2.05 and 1.76 mA. Those currents
-still map onto the slices' straps and are still judged, so the check is as
-strict as it was without the flattening, and a note gives the own model's
-figure beside each such item. The two items are on the pending list with a
-``tool:`` reason.
-
-The present grid is drawn so that PDNSim joins every strap to its south
-bar, and the slices' straps are 6 um wide, with a limit of 45 mA
-(specification, Power grid). On the top's floorplan PDNSim's netlist of that
-grid has no strap cut at the south end (runs/top-pdn-1.rst). Sign-off's IR
-run and this check have not seen it on a routed top yet.
+ends and middles of its straps. And it leaves each of the top's TopMetal2
+straps unjoined to its south collector bar, although the layout draws each
+strap as one shape with its TopVia2 array into the bar: the 37 VSS straps
+start 7 um above the bar at a node whose one resistor carries no current in
+sign-off's own current file, and the 38 VDD straps reach their bar only
+through the south slices' pin shapes. Its solve therefore feeds 81% of VSS
+and 89% of VDD from the north taps, against 37% and 63% in the own model,
+and puts 33.63 and 30.49 mA (at 1.25 times) into the slices' VSS straps
+below the north VSS taps, where the own model has 2.05 and 1.76 mA. Those
+currents still map onto the slices' straps and are still judged, so the
+check is as strict as it was without the flattening, and a note gives the
+own model's figure beside each such item. The two items are on the pending
+list with a ``tool:`` reason.
 
 ``make em-probe`` shows this on the recorded top. It runs PDNSim on the
 sign-off database with sign-off's instance powers (``scripts/pdnsim_probe.tcl``),
@@ -215,9 +207,7 @@ says it is an estimate.
 The figures below come from sign-off's IR runs of slice-final-17 and
 top-final-25 at the peak window (65.6 mW a slice, 306.9 mW at the top with
 its slices), with the slices flattened into the top's own model. Currents
-are at 1.25 times that power. Both runs had the earlier grid, so the limits
-are those of 4 um slice straps (30 mA), 16 um top straps (128 mA) and 20 um
-taps (160 mA), where the present grid's are 45, 168 and 171.2 mA.
+are at 1.25 times that power.
 
 ==========  ====  ==================================  ==========  =========  =======  ======================================
 Level       Rail  Worst item                          Current mA  Limit mA   Margin   Where
@@ -285,7 +275,7 @@ utilisation           core cut to give 66%                                 pass 
                                                                            ``FAIL`` with ``PFB_FINAL=1``
 em                    slice and top floorplans as built                    pass
 em                    one VDD tap of the top and its TopMetal2 strap       ``FAIL`` on the tap
-                      drawn 2 um wide instead of 21.4 and 21 um
+                      drawn 2 um wide instead of 20 and 16 um
 em                    a copy of the technology LEF without                 ``FAIL``
                       ``DCCURRENTDENSITY``
 em                    a copy of the technology LEF without the             ``FAIL`` on the Metal5 straps of
@@ -304,11 +294,10 @@ The narrowed tap is drawn at the top, because at the estimated power no
 item of the slice grid uses more than 10% of its limit, while a top tap
 carries about a fifth of its rail. The strap below the tap is narrowed as
 well, but the tap's own via array into its bar takes most of the current,
-so the tap is the item that fails (30.96 mA against 16 mA on the top's
-floorplan of runs/top-pdn-1.rst, at the estimated power). Up to the 16 um
-straps the case expected the strap to fail, and its generator narrowed only
-shapes exactly as wide as the tap, so from top run 18 it narrowed the tap
-alone and the self-test failed on the message. The IR folders of the
+so the tap is the item that fails (29.2 mA against 16 mA). Up to the 16 um
+straps the case expected the strap to fail, and its generator narrowed
+only shapes exactly as wide as the tap, so from top run 18 it narrowed the
+tap alone and the self-test failed on the message. The IR folders of the
 budget cases are written by ``tests/cases/checks/em_ir_drop.py``.
 ``make check-em-selftest`` passed every EM case on the floorplans of
 slice-final-6 and top-final-8 (``CHECKS_WORK`` moved to a folder of its
@@ -530,23 +519,19 @@ Make target         Stages
 ==================  ===========================================================
 ``slice-groute``    synthesis, floorplan, placement with six scan chains
                     stitched by placement, a clock tree with one root per
-                    domain below ``clk`` (design review R7), and global route,
-                    with each SRAM pin's tie cell moved to its pin before it
-                    and, after its last legalisation, a sizing round and an
-                    antenna repair with the fences held
+                    domain below ``clk`` (design review R7), and global route
+                    with a sizing round after its last legalisation
 ``slice-final``     detailed route, the router's last violations routed again
                     (``flow/pfb_slice/route_fix.tcl``), the open-net check, two
                     rounds of repair on the routed slice
-                    (``flow/pfb_slice/eco.tcl``), the diode stage
-                    (``flow/pfb_slice/route_diodes.tcl``), fill, report and
-                    GDS
+                    (``flow/pfb_slice/eco.tcl``), fill, report and GDS
 ``top-views``       the slice's abstract and one timing view per corner
                     (Integration notes, section Hand-off views)
 ``top-groute``      synthesis, floorplan, placement with the top's own six
                     scan chains and a ``buf_8`` at the pin of each slice
                     output net longer than 100 um, one clock tree per domain
                     below the trunk, and global route with a hold repair at
-                    the fast corner alone in each mode
+                    the fast corner alone
 ``top-final``       detailed route, two repair rounds on the routed top
                     (``flow/pfb_top/eco.sh``), the last repair
                     (``flow/pfb_top/eco_last.sh``), report and GDS
@@ -565,85 +550,21 @@ and upsizes flops over their capacitance limit. Its one kind of new cell is
 a ``buf_4`` beside a slow driver on a failing path that has no larger size
 (runs/slice-route-15.rst).
 
-Every antenna round after detailed routing places its diodes with the
-fences released, so a diode can stand beside a gate of another domain,
-where one strike reaches two copies of a bit. The diode stage follows the
-last repair round, because each round's own antenna repair can place new
-diodes anywhere, and comes before the fillers take the free sites. The
-recipe runs the TMR region check on ``5_2_route.odb`` and hands its list to
-the stage, which removes every diode that the check fails and protects its
-gate from inside a region where the net's diodes may stand:
-
-* A gate in such a region gets a new diode beside it.
-* A gate in another domain's region moves, with the net's other loads in
-  that region, behind a ``buf_4`` that stands beside the net's driver, as
-  at global route.
-* A gate outside every region, such as a tied SRAM pin above the fences,
-  gets its tie cell at the nearest point of the tie cell's own region where
-  the tie cell drives it alone, and otherwise a new diode there.
-
-Every far region of a split net gets its own ``buf_4`` beside the driver,
-so that the copy's flop drives a short net. Only the split nets and the tie
-nets are routed again. Every other net keeps its wires and the router
-connects the new diode, because a voter net routed again once the fabric is
-full comes back much longer. The stage then runs ``check_antennas`` and
-protects each gate that is still over the ratio by the same rule, for at
-most three rounds, and stops with an error if a net is still over the ratio
-after them. It does not call the router's antenna repair, which crashed on
-a database from which the same session had removed diodes (slice run 18).
-After the open-net check the recipe runs the region check again and fails
-if it still lists a diode.
-
-On a copy of slice run 18's routed database, the first slice of this flow,
-the stage replaced all 28 failing diodes, and one antenna round put a diode
-on ``clk`` (runs/slice-antenna-4.rst, trial t7). That diode made global
-route drop the clock trunk's wide rule, and the router routed the trunk
-again at 0.400 pF instead of 0.240 pF, so setup fell from -0.018 to -0.186
-ns. This is open. Five cells of domain ``c``'s FFT that the repair rounds
-legalised outside every region also remain, since the stage judges only
-diodes.
-
 At the top, each round of ``eco.sh`` extracts as sign-off does and repairs
 slew, capacitance and setup with the antenna diodes off their nets. The
 drivers of overloaded nets are upsized once the diodes are back, and an
 overloaded driver with no larger size gets a ``buf_8`` beside it. New
 repeaters are ``buf_4`` or larger. The changed nets and the router's last
-violations are routed again with an antenna round, and the open-net check
-follows. Hold is then repaired in each mode, each pass on its own fast
-extraction and followed by the open-net check, and a last antenna round and
-the open-net check end the round. Clock leaf buffers far from their flops
-are moved to them (runs/top-route-15.rst, runs/top-route-18.rst,
-runs/top-route-20.rst). The clock tree stage gives a leaf whose sinks lie on
-both sides of a store SRAM a second buffer on the far side, and the rows
-are cut 4 um from the sides of the store SRAMs and over their shadows.
-After the two rounds, ``eco_last.sh`` sizes or buffers the driver of every
-net still over a slew or capacitance limit on the extraction of the
-finished database, legalises only the changed cells and routes only those
-nets (runs/release-1.0.rst).
-
-The top's hold repair, after global route and in each round on the routed
-database, runs in sessions with the fast corner alone. With both corners
-loaded the AXI clocks carry the slow latency up to their gates, and the
-repair chases hold misses of up to 1.5 ns that sign-off, one corner at a
-time, does not see. There is one pass for each mode (``hold_mode.tcl``).
-The functional pass reads the functional constraints. The shift pass reads
-the shift constraints alone, so that ``scan_in`` and ``scan_out`` get their
-hold budgets against ``scan_clk``, and it leaves hold between registers and
-slices to the functional pass, since those paths run through the same scan
-data pins.
-
-A session at the fast corner alone cannot weigh a delay cell against setup
-at slow. On the release run's first repair round a ``dlygate4sd3_1`` went on
-a path with no setup slack at slow and took 0.717 ns there. So a session at
-the slow corner first lists every net whose driver has less than 0.85 ns of
-functional setup slack (``hold_keep.tcl``), which covers such a cell and the
-setup repair's 0.1 ns margin. Both passes mark the listed nets dont_touch
-for the repair and free them before the database is written, so a delay
-cell goes on a branch nearer the hold endpoint or not at all. At global
-route the list comes from the global-route estimate, and on the routed
-database from the open-net check's extraction. The list cannot name the net
-that a first delay cell makes, so a second cell on the same path is not
-covered (runs/top-hold-1.rst).
+violations are routed again, followed by an antenna round, a hold repair at
+the fast corner alone, the open-net check and a second antenna round. Clock
+leaf buffers far from their flops are moved to them (runs/top-route-15.rst,
+runs/top-route-18.rst, runs/top-route-20.rst). The clock tree stage gives a
+leaf whose sinks lie on both sides of a store SRAM a second buffer on the
+far side, and the rows are cut 4 um from the sides of the store SRAMs and
+over their shadows. After the two rounds, ``eco_last.sh`` sizes or buffers
+the driver of every net still over a slew or capacitance limit on the
+extraction of the finished database, legalises only the changed cells and
+routes only those nets (runs/release-1.0.rst).
 
 ``make signoff`` builds the slice to GDS and runs ``signoff run`` on it,
 writes the slice views from that run's extraction, then builds the top on

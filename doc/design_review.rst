@@ -153,23 +153,18 @@ part of it has run, and ``open`` where it has not run yet.
        sub-budgets of 0.2% taps, 0.3% collector bars, 0.5% straps and spine.
      - Top IR run and EM check at the peak workload, with drop and current
        per tap.
-     - partly: on the grid of top-final-27 (20 um taps, 16 um straps)
-       sign-off's IR drop at the peak window is 0.634% on each rail at
-       307.0 mW (the release run's top and top-final-27; top-final-25: 0.64%
-       and 0.71%), and every tap is within its EM limit at 1.25 times in
-       both models (least margin 14.8% on sign-off's currents, the north VSS
-       tap at x 867 um, and 55.0% on the own model's, the north VDD tap at
-       x 1,530 um). Sign-off's solve feeds most of each rail from the north
-       taps because its solver leaves those straps unjoined to their south
-       bars, which the layout joins with a TopVia2 array at each strap
-       (runs/em-top-1.rst). Up to top-final-8 the three north VDD taps were
-       pin stubs with no node in sign-off's solve (1.27% on VDD); since then
-       each tap is TopMetal2 over its whole bar with 90 TopVia2 cuts, and
-       TopMetal2 covers the bars. The present grid, with 21.4 um taps and
-       21 um straps drawn so that the solver joins every strap to its south
-       bar, has been built to the floorplan only (runs/top-pdn-1.rst). There
-       the own model at the 152 mW estimate gives the worst tap 37.85 mA of
-       171.2 mA, an estimate. No IR or EM run on a routed top has seen it
+     - closed for the taps and the drop: sign-off's IR drop at the peak
+       window is 0.634% on each rail at 307.0 mW (the release run's top and
+       top-final-27; top-final-25: 0.64% and 0.71%), and every tap is within
+       its EM limit at 1.25 times in both models (least margin 14.8% on
+       sign-off's currents, the north VSS tap at x 867 um, and 55.0% on the
+       own model's, the north VDD tap at x 1,530 um). Sign-off's solve
+       feeds most of each rail from the north taps because its solver
+       leaves the straps unjoined to their south bars, which the layout
+       joins with a TopVia2 array at each strap (runs/em-top-1.rst). Up to top-final-8
+       the three north VDD taps were pin stubs with no node in sign-off's
+       solve (1.27% on VDD); they are now 20 um of TopMetal2 over their bars
+       with 90 TopVia2 cuts, and TopMetal2 covers the bars
 
    * - R11
      - 106 AXI signals and the AXI reset need 78% of a 30 um channel's tracks.
@@ -245,209 +240,3 @@ part of it has run, and ``open`` where it has not run yet.
      - Testbench: core reset asserted in each cycle of an AXI transfer, with
        no address accepted while the core is in reset.
      - closed: testbench core reset in each cycle of an AXI transfer
-
-Domain separation
------------------
-
-The region check of the routed levels showed two failing cases of the
-requirement that one strike upsets one copy. They are listed here with the
-fixes built for them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 30 7 28 22 8
-
-   * - ID
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-     - Status
-   * - D1
-     - Top: the three copies of one slice output bit leave the slice side by
-       side and run together across the spine's bands. Copy ``c``'s
-       repeater, standing in band ``a``, lands beside copy ``a``'s repeater
-       of the same bit, so one strike upsets two copies and every voter
-       takes the wrong value.
-     - high
-     - Bands kept, with a four-row strip per copy along each slice port
-       edge under that copy's pins; the first buffer of each copy stands in
-       its strip at the pin, the crossings of foreign bands are wire only,
-       and the fences hold through every legalisation (specification,
-       Domain regions at the top).
-     - Region check at placement, clock tree, global route and on the
-       routed and repaired top; upset injection on the final netlist.
-     - open: the check passes at global route (0 of 35,757 cells) where
-       run 25 left 1,062, at +0.086 ns of setup against -0.122 ns (top TMR
-       trial 11); nothing routed
-   * - D2
-     - Slice: an antenna diode on copy ``a``'s register net stands at
-       domain ``b``'s voter input for that bit, in column ``b``, beside the
-       cells of copy ``b`` of the same bit, so one strike puts a pulse on
-       two copies.
-     - high
-     - SRAM tie cells placed at their pins; antenna repair at global route
-       with the fences held, a far domain's loads split behind a buffer in
-       the net's own region; the router's diodes outside their region
-       handled the same way after detailed routing.
-     - Region check on the global route and on the routed slice.
-     - open: every diode in its region at global route (slice antenna
-       trial t2b). Slice run 18, the first routed slice of this flow, has
-       28 router diodes and 5 repair cells out of region after its repair
-       rounds (release slice: 132 diodes). The diode stage without the
-       router's antenna repair clears the 28 diodes on a copy (slice
-       antenna trial t7), but its diode on ``clk`` costs 0.17 ns of setup,
-       and the 5 repair cells stay
-
-Review of the top's domain regions
-----------------------------------
-
-The change to the plan for the top's domain regions had one design review by
-a reviewer with no part in it, who read only the requirements and the plan
-with the change.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 30 7 28 22 8
-
-   * - ID
-     - Finding
-     - Severity
-     - Proposal
-     - Test or run
-     - Status
-   * - T1
-     - The best trial loses 0.78 ns of setup at global route (-0.904
-       against -0.122 ns) and 5,228 gcells over 90% against 3,698, and no
-       failing path is named, so the top cannot close at 133 MHz on this
-       basis.
-     - high
-     - Report trial 4's worst paths by group (slice inputs, slice outputs to
-       the merge voters, coefficient broadcast, store read capture, voter
-       fabric) against the strips, crossings and SRAM ``b``; write the
-       closure plan into the specification; accept only at WNS of at least
-       0 at global route with the fences on and the region check at zero.
-     - Top global route at slow with the fences and the region check, then
-       sign-off setup and hold on the routed top.
-     - partly: +0.086 ns and no failing endpoint at global route with the
-       fences held and the region check at 0 (top TMR trials 8 to 13, trial
-       11), from SRAM ``b`` in the gap between crossings and a repair that
-       keeps the routes it timed; closure plan in the specification. The
-       broadcast net that set trial 4's -0.904 ns now runs 1.3 mm inside the
-       spine and the broadcast group has no endpoint within 0.5 ns. Hold at
-       fast reads +0.057 ns (functional) and +0.059 ns (shift) after the
-       hold stages, which now keep a net from the repair per load (trial
-       15; -0.048 ns on one reset voter path before). Routed without
-       repair (trial 14): 0 router violations, setup -0.296 ns on 5
-       endpoints and hold +0.043 ns (functional) and -0.061 ns (shift) on
-       the repair stage's extraction; repair rounds and sign-off not run
-   * - T2
-     - Separation is checked only among the top's regions, not across the
-       slice port edge. The slice's channel may lie anywhere in the 44.36 um
-       between the last ``a`` pin and the first ``b`` pin, so a top band
-       ``a`` cell and a slice column ``b`` cell can stand 5.4 um apart.
-     - high
-     - One minimum separation between cells and SRAMs of different domains
-       for both levels, with its basis; strip and band ends set from the
-       slice's column fence edges in its abstract, so that each top lane
-       lies under the slice's channel.
-     - A flat check of the assembled top that fails below the stated
-       distance, on the final routed databases.
-     - open
-   * - T3
-     - SRAM ``b`` stays under the north-west ``c`` crossing, where only
-       TopMetal1 is left for 237 of its 471 um, so most of its 87 nets jog
-       on horizontal tracks and the 367 um wire figures do not hold for them.
-     - medium
-     - Try SRAM ``b`` centred across the 69 um gap between the north-west
-       ``c`` and south-east ``a`` crossings, and SRAM ``b`` alone in the gap
-       between the south-west ``a`` and north-west ``c`` crossings.
-     - Global route of each against trial 4: overflow and gcells over 90%
-       near SRAM ``b``, its read-to-capture slack, the top's WNS.
-     - partly: the first place is in the flow, taken from the slice pins
-       and held by the floorplan check (specification, Domain regions at
-       the top). From the floorplan it repeats trial 6's routes exactly
-       (-0.034 ns, top TMR trials 8 to 13, trial 8) against -3.059 ns in the
-       old place (trial 7); with the repair change +0.086 ns (trial 11), 22
-       extra passes in the first route against 46, 678 gcells over 90%
-       within 50 um of SRAM ``b`` against 2,195, read to capture
-       +1.681 ns. Second place not run
-   * - T4
-     - Up to 4 cells remain out of region at global route, and later stages
-       add diodes, hold and repair buffers. A diode on a crossing net in a
-       foreign band is the one way a wire-only crossing becomes sensitive.
-     - medium
-     - Zero cells out of region or in a lane on every database up to the
-       final one; name the 4 cells and their step; diodes, hold, repair and
-       tie cells take the region of their net's copy, or jumpers replace
-       diodes on crossing nets.
-     - The region check on the final routed and every repair database,
-       diodes counted.
-     - open: on the routed top (top TMR trial 14) every cell but the
-       router's 263 antenna diodes passes (35,757); 128 diodes fail, 67 in
-       a channel and 61 outside their copy's region (28 of copy ``a`` in
-       region ``c``), and the top has no step yet that moves them
-   * - T5
-     - A shared cell ahead of the per-domain split of ``scan_en`` upsets
-       every copy: a one-cycle pulse there in functional mode makes every
-       flop behind it load its scan input, and the three domains agree on
-       the wrong data.
-     - medium
-     - Gate ``scan_en`` in every domain with that domain's own
-       ``test_mode`` through a two-edge filter, as the resets are; split the
-       other level inputs at their port nets into per-domain buffers.
-     - Upset injection of a one-cycle pulse at each shared ``scan_en`` and
-       ``test_mode`` cell in functional mode; the scan shift simulation.
-     - open
-   * - T6
-     - The lane figure (35%) spreads 3,100 nets over 2,900 um, but their
-       ends cluster at the capture, the store and register maps and the
-       merge; about 1,320 voter nets and 348 slice nets cross band ``b`` as
-       wire and are not counted.
-     - medium
-     - Demand per 100 um window in each lane and across band ``b`` from
-       trial 4's global route; place the register map and merge voters so
-       that no window exceeds its tracks.
-     - Top global route with zero overflow and the window table, then a
-       detailed route with no violation.
-     - open
-   * - T7
-     - Port logic of no copy (port voters and buffers of ``out_*``, AXI read
-       data, ``axi_phase``) and the repeaters of single-copy port nets in
-       the channel and the west margin have no place under the rule.
-     - medium
-     - A class for port logic that may stand in channels, margins and any
-       band, since an upset there acts as one at the port; the check lists
-       these cells by port and leaves none unclassified.
-     - Region check counts per class with none unclassified; sign-off slew,
-       capacitance and the port budgets on the routed top.
-     - open
-   * - T8
-     - Only the outputs' crossings have a fixed driver; each copy's 46
-       inputs are driven across 367 um by whatever repair leaves at the far
-       edge of the band.
-     - low
-     - A strong driver at the band end of every input crossing, kept from
-       repair; the longest input paths in the budget.
-     - Sign-off slew and capacitance on the 696 crossing nets; slack of the
-       slice input group at global route and after routing.
-     - open
-   * - T9
-     - Small figures off: the ``b``/``c`` strip gap is 23.88 um, the crossing
-       share 6.0 to 7.4%; band and lane heights are not given; the ``buf_8``
-       load is the crossing only.
-     - low
-     - A table of band, strip and lane heights; the ``buf_8`` load as the
-       crossing plus the segment to its first repeater.
-     - The floorplan check against that table.
-     - open
-   * - T10
-     - Checked and sound: the pin and crossing counts, the track figures,
-       the wire delay, that a metal wire collects no charge, that a copy's
-       branch may stand in the region of the voter it drives, and that
-       filler-only lanes keep the rails and so IR and EM.
-     - none
-     - Keep the bands, the strips, the fences through every legalisation
-       and the branch rule.
-     - Upset injection on the final top netlist, with T2 and T4.
-     - sound

@@ -36,72 +36,56 @@ east   Metal3     40     ``out_data``, ``out_chan``, ``out_valid``, ``out_ready`
 =====  =========  =====  ===================================================================
 
 Signals use Metal1 to TopMetal1 inside the block. TopMetal2 carries the
-block's supply straps, 21 um wide (16 um in the hand-off of top-final-27),
-north to south over the whole block at a pitch of 78 um for each net, so chip
-routing over the block on TopMetal2 must keep clear of them. We recommend
-that the chip routes nothing over the block.
+block's supply straps, 16 um wide, north to south over the whole block at a
+pitch of 78 um for each net, so chip routing over the block on TopMetal2 must
+keep clear of them. We recommend that the chip routes nothing over the block.
 
 Supply
 ------
 
 Five VDD and five VSS taps on TopMetal2 must each be joined to the chip's core
-ring over the full width of the tap. The taps are 21.4 um wide and stand on
+ring over the full width of the tap. The taps are 20 um wide and stand on
 TopMetal2 laid over their collector bars, with 90 TopVia2 cuts each. The
 south VDD and north VSS taps run 42.36 um into the block, the others 21 um.
-The hand-off of top-final-27 was built on the earlier grid, whose taps are
-20 um wide and lie inside the present ones, 0.9 um in from their west edge
-and 0.5 um in from their east edge.
 
-The table gives each tap's place in the present grid, as the top's floorplan
-reports it, and, for top-final-27, its current at 1.25 times the power of
-that run over the peak window (307.0 mW; the four slices draw 273.3 mA of
-the 319.8 mA a rail at 1.25 times, at the 65.6 mW each of the release
-slice's sign-off run). The currents come from check_em with the currents of
-the top's sign-off IR run (the hand-off's ``em.txt``). Two figures are
-given, because sign-off's IR run and our own grid model share out the rail
-differently. The electromigration limit of a tap is 171.2 mA at 1.25 times
-the peak current (160 mA for the 20 um taps of top-final-27).
+The table gives each tap's current at 1.25 times the power of
+top-final-27 over the peak window (307.0 mW; the four slices draw 273.3 mA
+of the 319.8 mA a rail at 1.25 times, at the 65.6 mW each of the release
+slice's sign-off run), from check_em with the currents of the top's
+sign-off IR run (the hand-off's ``em.txt``). Two figures are given, because sign-off's IR run and
+our own grid model share out the rail differently. The electromigration
+limit of a tap is 160 mA at 1.25 times the peak current.
 
-=====  ====  ================  ================  ==================  ==================
-Edge   Net   x (um), present   x (um),           Sign-off's IR (mA)  Own model (mA)
-                               top-final-27      top-final-27        top-final-27
-=====  ====  ================  ================  ==================  ==================
-north  VDD   281.1 to 302.5    282 to 302        106.0               70.1
-south  VDD   905.1 to 926.5    906 to 926        20.2                62.9
-north  VDD   1529.1 to 1550.5  1530 to 1550      94.2                71.9
-south  VDD   2075.1 to 2096.5  2076 to 2096      16.3                54.4
-north  VDD   2699.1 to 2720.5  2700 to 2720      83.1                60.5
-south  VSS   320.1 to 341.5    321 to 341        18.4                69.2
-north  VSS   866.1 to 887.5    867 to 887        136.3               62.6
-south  VSS   1490.1 to 1511.5  1491 to 1511      24.0                71.3
-north  VSS   2114.1 to 2135.5  2115 to 2135      123.5               55.3
-south  VSS   2660.1 to 2681.5  2661 to 2681      17.7                61.4
-=====  ====  ================  ================  ==================  ==================
+=====  ====  ============  ==================  ==================
+Edge   Net   x (um)        Sign-off's IR (mA)  Own model (mA)
+=====  ====  ============  ==================  ==================
+north  VDD   282 to 302    106.0               70.1
+south  VDD   906 to 926    20.2                62.9
+north  VDD   1530 to 1550  94.2                71.9
+south  VDD   2076 to 2096  16.3                54.4
+north  VDD   2700 to 2720  83.1                60.5
+south  VSS   321 to 341    18.4                69.2
+north  VSS   867 to 887    136.3               62.6
+south  VSS   1491 to 1511  24.0                71.3
+north  VSS   2115 to 2135  123.5               55.3
+south  VSS   2661 to 2681  17.7                61.4
+=====  ====  ============  ==================  ==================
 
-On top-final-27 every tap passes in both models. The north VSS tap at
-x 867 um has the least margin (14.8%) on sign-off's currents, and on our own
-model the least is 55.0% (the north VDD tap at x 1,530 um). In sign-off's
-solve the north taps carry most of each rail, because on that grid its
-solver (PDNSim) leaves each TopMetal2 strap unjoined to its south collector
-bar, which the layout joins, and it links every pin shape of a slice's
-supply terminal to one node (runs/em-top-1.rst). Our own model holds each
-slice as its routed grid, with its cells drawing their current where they
-stand. On sign-off's currents two of the 139,025 items fail: the slices'
-4 um VSS straps on TopMetal1 of ``u_slice_nw`` at x 877 um and
-``u_slice_ne`` at x 2,125 um, below the north VSS taps, carry 33.63 and
-30.49 mA against their 30 mA limit (top-final-27 and the release run;
-top-final-25: 33.60 and 30.49). Our own model gives the same straps 2.05
-and 1.76 mA, and PDNSim's own netlist with the strap pieces put back 11.92
-and 10.44 mA. The EM sign-off of these two straps therefore rests on our
-own model (see Not signed off).
-
-The present grid is drawn so that PDNSim joins every strap to its south bar
-(specification, section Power grid). On the top's floorplan its netlist,
-with each slice drawing 65.6 mW at one node and nothing else drawing
-current, feeds 71.4% of VDD and 48.0% of VSS from the north taps, where the
-earlier grid fed 88.9% and 78.5% (runs/top-pdn-1.rst). The slice straps are
-now 6 um wide, with a limit of 45 mA. Neither change has been through a
-routed top or sign-off's IR run yet.
+Every tap passes in both models; the north VSS tap at x 867 um has the
+least margin (14.8%) on sign-off's currents; on our own model the least is
+55.0% (the north VDD tap at x 1,530 um). In sign-off's solve the north taps
+carry most of each rail, because its solver (PDNSim) leaves each TopMetal2
+strap unjoined to its south collector bar, which the layout joins, and links
+every pin shape of a slice's supply terminal to one node (runs/em-top-1.rst).
+Our own model holds each slice as its routed grid, with its cells drawing
+their current where they stand. On sign-off's currents two of the 139,025
+items fail: the slices' 4 um VSS straps on TopMetal1 of ``u_slice_nw`` at
+x 877 um and ``u_slice_ne`` at x 2,125 um, below the north VSS taps, carry
+33.63 and 30.49 mA against their 30 mA limit (top-final-27 and the
+release run; top-final-25: 33.60 and 30.49). Our own model gives the same
+straps 2.05 and 1.76 mA, and PDNSim's own netlist with the strap pieces put
+back 11.92 and 10.44 mA. The EM sign-off of these two straps therefore
+rests on our own model (see Not signed off).
 
 Static IR drop is shared between the levels: 0.6% in each slice and 1.0% at
 the top at 1 times the power, which is 2.0% in all at 1.25 times. The budget
@@ -168,12 +152,8 @@ Resets                     ``rst_n``,          none          5.0 ns from the pin
                            ``axi_rst_n``                     synchronisers, no hold check
 Scan chains, functional    ``scan_in``,        none          7.118 ns bound
 mode                       ``scan_out``
-Scan shift                 ``scan_in``,        ``scan_clk``  10 ns input and output delay
-                           ``scan_out``,
-                           ``axi_phase``
-Scan shift, other data     ``sample*``,        none          29.8 ns bound
-ports                      ``out_*``,
-                           ``s_axi_*``
+Scan shift                 every data port     ``scan_clk``  29.8 ns bound; ``axi_phase``
+                                                             10 ns output delay
 =========================  ==================  ============  =============================
 
 Every hold budget is 0 ns.
@@ -231,19 +211,6 @@ drives ``scan_in`` a quarter period after the ``scan_clk`` rising edge and
 samples ``scan_out`` a quarter period before it. A full load takes 429
 ``scan_clk`` cycles. Only the shift mode is timed, so capture with
 ``scan_en`` low is not signed off.
-
-The quarter period gives the chain ports 10 ns of input and output delay
-for setup, counted from the mean register arrival like the other budgets.
-The specification gives no figure for the tester's edge accuracy or for the
-chip's pads between tester and block, so the hold budget at these ports is
-0 ns, which leaves the whole quarter period to them. Sign-off's timing
-group on top-final-27 with these budgets misses hold at ten ``scan_in``
-ports at the fast corner, the worst by 0.123 ns, because the flow's hold
-repair read only the functional constraints, where the chain ports have
-no hold check. The hold stages now repair the chain ports in shift mode
-as well. On a copy of top-final-27 repaired so (top hold run 1), the
-timing group passes with the chain ports' hold at +0.158 ns at fast. No
-clean build with that repair has been signed off yet.
 
 Hand-off views
 --------------

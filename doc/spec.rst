@@ -495,7 +495,7 @@ outline goal of 1,648,300 um2. The slice's width of
 1,452 um makes it and a 30 um channel 19 pitches of the 78 um TopMetal1
 straps. That step of 1,482 um is half a site off the 0.48 um grid, so the
 east column stands at 1,481.76 um (a channel of 29.76 um), its pins on the
-top's tracks and its 6 um straps under the top's 21 um TopMetal2 straps. The top core
+top's tracks and its 4 um straps under the top's 16 um TopMetal2 straps. The top core
 is two slices and the channel across, two slices and a spine of 150 rows
 (567 um) up, with margins of 35 um west and east for the AXI read channels
 and 45 um north and south for the collector bars. The spine's height is
@@ -507,209 +507,29 @@ Metal3 and Metal5.
 Slice signals use Metal1 to Metal5 and the slice grid Metal5 and TopMetal1.
 Top signals go up to TopMetal1; TopMetal2 carries power only.
 
-Domain regions at the top
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A slice has 87 pins of each copy on its port edge, all within that copy's
-stretch of the edge, as the slice abstract gives them:
-
-=======  ================================  =====================================
-Copy     Stretch (um along the port edge)  Pins
-=======  ================================  =====================================
-``a``    19.54 to 490.70                   39 outputs (``chan_a_*``), 25 sample,
-                                           16 coefficient and 1 frame-start
-                                           inputs, ready, reset, 2 scan inputs
-                                           and 2 scan outputs
-``b``    535.06 to 916.94                  the same for ``b``
-``c``    960.82 to 1,432.46                the same for ``c``
-=======  ================================  =====================================
-
-Each output of copy ``x`` feeds the merge voters of all three domains at the
-east end of the spine; the samples of copy ``x`` come from domain ``x``'s
-capture at the west end, its coefficients from domain ``x``'s store in the
-middle. Neither end of a copy's nets is therefore near its pins, and a
-copy's first cell should stand at its pins and in its own region.
-
-The three bands carry the top's voter fabric. In the synthesised netlist
-1,980 nets of one domain load a voter of another (1,092 of them in the
-register maps). Between bands they run north to south: on the placed trial
-database about 3,100 nets span each lane between two bands, spread over
-2,900 um of spine that gives about 8,900 usable vertical tracks (Metal2 at
-50%, Metal4 and TopMetal1 at 80% of their tracks), so about 35%. Along the
-spine, at most 1,218 nets span one cut across it (x 900 um), against 1,957
-usable horizontal tracks on Metal3 (65%) and Metal5 (80%) over the 567 um
-spine, about 62%. With the domains as columns, every one of the voter nets
-would cross a column boundary east to west on top of that, about 3,900
-nets on the 1,957 tracks. That is the arrangement that overflowed Metal3
-and Metal5 by 71,000 at the router's fifth pass on a spine of 110 rows
-(about 1,430 tracks), and columns under the slice columns (``a``, ``b``,
-``c`` twice across the die) would meet the same limit at five boundaries.
-The bands therefore stay.
-
-What a copy needs in addition is its own way between its pins and its
-band. On the north edge band ``a`` lies against the ``a`` pins; copy ``b``
-must cross band ``a``, and copy ``c`` bands ``a`` and ``b``. On the south
-edge the same holds for ``a`` and ``b`` across band ``c``. Each band is so
-crossed by 348 slice nets (two copies of two slices), and each crossing is
-87 nets on a stretch of 382 to 472 um, which has 1,170 to 1,440 usable
-vertical tracks (6 to 7%).
-
-A strip of four rows (15.12 um) along each slice port edge, under each
-copy's stretch and 10 um beyond its outer pins, belongs to that copy's
-domain; band ``a`` reaches up to the ``a`` pins of the north slices and band
-``c`` down to the ``c`` pins of the south slices. A lane of at least 20 um
-(24 um between two strips) separates each strip from the next region. The
-buffer that takes each slice output's loads (``buf_8``) and the last cell
-of each input stand in the strip, at the pin. From the strip a copy crosses
-at most two foreign bands as wire alone, 367 um for ``c`` on the north edge
-and ``a`` on the south edge: on Metal4 that is 74 fF and 161 ohm, about
-6 ps of wire delay, which one ``buf_8`` drives without a repeater, where
-the slice's ``buf_1`` would spend about 0.33 ns more on the same load (its
-timing view's 4.4 ps/fF). A wire is not upset by a strike, so no cell of
-one copy stands in another copy's region between the pins and the band.
-Corridors through the foreign bands would let a repeater stand on the
-crossing too, but would cut each band at four places and are not needed
-for 367 um.
-
-A store SRAM blocks Metal1 to Metal4 over its 236.8 um, so a crossing
-should run over as little of one as possible. SRAMs ``a`` and ``c`` lie
-clear of the crossings of their bands. Band ``b`` is crossed by four
-stretches and has no place of 237 um clear of them and the clk columns, and
-moving all three SRAMs clear of their crossings put them into the west half
-of the spine, where the global router did not converge (top TMR trial 2).
-SRAM ``b`` is therefore centred on the 69 um gap between the north-west
-slice's ``c`` crossing and the south-east slice's ``a`` crossing, so that it
-lies under no more than 84 um of either. The
-north-west slice stands at x 35.04 um, so its ``c`` stretch ends at
-35.04 + 1,432.46 = 1,467.50 um. The south-east slice stands at 1,516.80 um,
-so its ``a`` stretch begins at 1,516.80 + 19.54 = 1,536.34 um. The gap is
-68.84 um wide with its middle at 1,501.92 um, and on the 0.48 um grid SRAM
-``b`` stands from 1,383.36 to 1,620.16 um, 157 um west of SRAM ``c``. The
-floorplan takes the place from the slices' pins, and the floorplan check
-holds its centre to within 0.25 um of the gap's middle. In the middle of
-the store section, under 237 um of the north-west ``c`` crossing, the voter
-nets between bands ``a`` and ``c`` went round the SRAM and the top read
--3.059 ns at global route (top TMR trial 7), against -0.034 ns with SRAM
-``b`` in the gap (trial 6).
-
-The fences hold through every legalisation, as in the slice. Every cell
-takes the region of the copy that it carries, or of the one domain whose
-cells it alone drives, so that a copy's branch to another domain's voter
-may stand in that domain's region. A cell of a level input or of the
-clock, shared by all domains, takes the nearest region of any domain,
-without passing that domain on to the cells behind it. Only filler stands
-in a lane. The region check then passes on the placed, tree and
-global-route databases (0 of 35,757 cells in top TMR trial 11), where run
-25 left 1,062 at global route.
-
-Held fences leave the global router less room in the spine, and the top
-reaches its period at global route only with SRAM ``b`` in the gap between
-crossings and with a repair that keeps the routes it has timed. The repair
-works on a fresh route of the whole design. After it only the nets that it
-and the legaliser changed are routed again, and it runs once more on those
-routes while an endpoint fails, because a second fresh route moved
-near-critical endpoints by up to 0.26 ns. The top then reads +0.086 ns of
-setup at global route with no failing endpoint, where run 25 read
--0.122 ns (top TMR trials 8 to 13, trial 11). Closure still needs the
-routed top's repairs and sign-off's setup and hold.
-
 Power grid
 ----------
 
 Five VDD and five VSS taps on TopMetal2 enter from the chip's core ring, on
 the north edge VDD, VSS, VDD, VSS, VDD and on the south edge VSS, VDD, VSS,
-VDD, VSS.
-
-In the slice, TopMetal1 straps 6 um wide run north to south over the whole
-slice, one VDD and one VSS strap in each 78 um step, and feed the Metal1
-rails through stacked vias. Their offset puts a VDD strap over each of the
-two supply bands (``VDD!`` and ``VDDARRAY!``) of both upright SRAMs, whose
-turned Metal4 pins the straps reach directly. SRAM ``b``'s upright Metal4
-pins are crossed by three pairs of Metal5 straps, 2 um wide and 45 um
-apart. No Metal5 strap runs over the logic, because the voter fabric needs
-that layer.
-
-At the top, TopMetal2 straps 21 um wide run north to south directly above
-the slice straps of the same net and join them through TopVia2 along the
-whole overlap. In the spine, 6 um TopMetal1 straps under them feed the
-Metal1 rails, and the store SRAMs get Metal5 straps 3 um wide every 40 um.
-The north and south margins each hold two TopMetal1 collector bars 18 um
-wide, and the rail with three taps on that edge takes the outer bar. Every
-strap runs from its own bar in the south margin to its own bar in the north
-margin, with a TopVia2 array wherever it crosses TopMetal1 of its net.
-Where no TopMetal2 of the other rail crosses a bar, the bar is covered with
-TopMetal2 of its own net and stitched down, which takes its resistance to
-about 40%. The covers stand 2.5 um from the other rail's straps and taps.
-The taps stand at one, three, five, seven and nine tenths of the die width,
-each on the nearest strap of its rail. A tap is 21.4 um of TopMetal2 from the
-die edge over the whole of its bar, with 90 TopVia2 cuts into the bar, and
-the whole tap is the pin. Each tap must be at least 5 um of TopMetal2 over
-at least 30 TopVia2 cuts, because a cut is 2.2 ohm and seven cuts alone
-would drop 0.8%.
-
-Three details of the top grid serve sign-off's IR solver (PDNSim) rather
-than the current. PDNSim slices a rail's TopMetal2 into rectangles, puts a
-node every 10 um on each rectangle's centre line, merges the nodes within
-5 um into them, and joins the nodes in order of x and then y, each to the
-nearest one not yet joined. With 16 um straps the outer columns of a strap's
-TopVia2 array into its south bar (6.86 um off the line) and the cover
-abutting its east side (8 um off) took the join of the strap's last node, so
-in PDNSim's solve every strap reached its south bar only through its north
-end (runs/em-top-1.rst). The details are (runs/top-pdn-1.rst):
-
-* The straps are 21 um wide, so that an abutting cover stands 10.5 um from
-  the centre line.
-* The arrays of the straps and taps into the south bars are laid as
-  sub-arrays of at most 5 by 5 cuts on the same cut positions. PDNSim takes
-  each as one node at its centre, within 4.9 um of the line.
-* A tap is 0.4 um wider than its strap, with its east edge on the strap's
-  east edge, so that its pin's centre stands 0.2 um west of the line.
-  PDNSim puts a node at each pin's centre, and on the line that node
-  displaced the strap's own nodes.
-
-On the top's floorplan PDNSim's netlist of this grid leaves no strap cut at
-its south end, where the 16 um grid left all 75 (top-pdn-1). No top has been
-routed on this grid yet.
-
-The slice straps are 6 um wide because of the same solver. It joins all pin shapes
-of a slice's supply pin at one node and draws the slice's whole current
-there, so in its solve the slice's VSS straps below the north VSS taps carry
-33.63 and 30.49 mA at 1.25 times the peak (top-final-27 and the release
-run's top), over the 30 mA that a 4 um strap is allowed. Our own EM check,
-with the slice's routed grid in the model and its cells drawing their own
-current, gives the same straps 2.05 and 1.76 mA. Wider top straps did not
-relieve them (32.19 mA with 10 um top straps on top-final-15, 33.59 mA with
-16 um on top-final-18), so the slice straps were widened from 4 to 6 um,
-which allows 45 mA. No top has been routed on 6 um slice straps yet, so
-sign-off's current in them is not known.
+VDD, VSS. Over the slices the top's TopMetal2 straps run north to south above
+the slices' TopMetal1 straps of the same net and join them through TopVia2
+along their whole length. The top straps are 16 um wide (10 um up to top
+run 17). Sign-off's IR solver joins all pin shapes of a slice's supply pin at
+one node and draws the slice's whole current there, so in its solution the
+slice's 4 um TopMetal1 strap below each north VSS tap carries more than its
+30 mA limit at 1.25 times the peak (32.19 mA with 10 um top straps on
+top-final-15, 33.59 mA with 16 um on top-final-18). With the slice's routed
+grid in the model and its cells drawing their own current, the same strap
+carries about 2 mA (own EM check). Collector bars on TopMetal1 along the
+north and south margins join the straps to the taps. Each tap is at least 5 um of TopMetal2 over at least 30 TopVia2
+cuts, because a cut is 2.2 ohm and seven cuts alone would drop 0.8%.
 
 Static IR drop is limited to 1.0% at the top and 0.6% in the slice at the peak
 workload's power, which is 2.0% in all at 1.25 times that power. Within the
 top's 1.0%, the taps get 0.2%, the collector bars 0.3% and the straps and spine
-0.5%.
-
-Every supply strap and via must carry 1.25 times the workload's current
-within half the technology LEF's DC limit. The own EM check (Layout checks,
-section Supply electromigration) takes each layer's ``DCCURRENTDENSITY``
-from the LEF, halves it, and multiplies it by the width of a wire (the
-shorter side of its rectangle) or by the cuts of a via array. A tap takes
-its length along the die edge. For the items of the grid this gives:
-
-============================  =========  ==========  ==================  ========
-Item                          Layer      Size        Half the LEF limit  Limit
-============================  =========  ==========  ==================  ========
-Standard-cell rail            Metal1     0.44 um     0.5 mA/um           0.22 mA
-Via stack, each level         Via1-Via4  a cut       0.2 mA a cut        0.2 mA
-Slice strap over SRAM ``b``   Metal5     2 um        1 mA/um             2 mA
-Store strap                   Metal5     3 um        1 mA/um             3 mA
-Stack to TopMetal1            TopVia1    a cut       0.7 mA a cut        0.7 mA
-Slice strap                   TopMetal1  6 um        7.5 mA/um           45 mA
-Spine strap                   TopMetal1  6 um        7.5 mA/um           45 mA
-Collector bar                 TopMetal1  18 um       7.5 mA/um           135 mA
-Top strap                     TopMetal2  21 um       8 mA/um             168 mA
-Tap                           TopMetal2  21.4 um     8 mA/um             171.2 mA
-Tap array into its bar        TopVia2    90 cuts     5 mA a cut          450 mA
-============================  =========  ==========  ==================  ========
+0.5%. Every supply strap and via must carry 1.25 times the workload's current
+within half the technology LEF's DC limit.
 
 The first estimate of power at the peak workload is 35 mW a slice and 12 mW
 for the top, 150 mW and about 125 mA a rail in all. Each edge feeds about half

@@ -1,5 +1,4 @@
-# Floorplan and scan targets of pfb_slice, held against a placed database;
-# for pfb_top the routing layers and the store SRAMs' places
+# Floorplan and scan targets of pfb_slice, held against a placed database
 #
 #   PFB_DB=build/pfb_slice/placed.odb PFB_CONFIG=flow/pfb_slice/config.mk \
 #     openroad -no_init -exit scripts/check_floorplan.tcl
@@ -42,11 +41,7 @@ foreach line [split [read $config] "\n"] {
 }
 close $config
 
-set design pfb_slice
-if {[dict exists $settings DESIGN_NAME]} {
-  set design [dict get $settings DESIGN_NAME]
-}
-set limits_file [file join [file dirname [info script]] .. signoff $design.limits.toml]
+set limits_file [file join [file dirname [info script]] .. signoff pfb_slice.limits.toml]
 if {![file exists $limits_file]} {
   fail "limits file $limits_file is missing"
   finish
@@ -115,101 +110,6 @@ if {$high_pins == 0 && $high_grid == 0} {
   pass "signals up to $top_layer, supply up to $top_supply_layer"
 } else {
   fail "$high_pins pin shapes and $high_grid grid shapes above the allowed layers"
-}
-
-# Store SRAMs of the top
-# Each stands R0 in its own domain's band of the store section. SRAM b is
-# centred, to within half the 0.48 um placement step, on the gap between the
-# north-west slice's c pins and the south-east slice's a pins (specification,
-# Domain regions at the top), and no two SRAMs share a stretch of the spine.
-if {$design eq "pfb_top"} {
-  set slices [dict create]
-  set srams [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] eq "pfb_slice"} {
-      dict set slices [string range [$inst getName] end-1 end] $inst
-    } elseif {[$master isBlock] && [regexp {^u_domain_([abc])[./]} [$inst getName] -> domain]} {
-      dict set srams $domain $inst
-    }
-  }
-  if {![dict exists $slices nw] || ![dict exists $slices se] || [lsort [dict keys $srams]] ne {a b c}} {
-    fail "expected slices nw and se and one store SRAM in each domain,\
- found slices [dict keys $slices] and SRAMs [dict keys $srams]"
-    finish
-  }
-  foreach {position copy} {nw c se a} {
-    set low ""
-    foreach iterm [[dict get $slices $position] getITerms] {
-      set name [[$iterm getMTerm] getName]
-      set domain ""
-      if {[regexp {^(?:smp|coef|chan|rst)_([abc])_} $name -> domain]} {
-      } elseif {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> chain]} {
-        set domain [lindex {a b c} [expr {$chain / 2 % 3}]]
-      }
-      if {$domain ne $copy} {
-        continue
-      }
-      set box [$iterm getBBox]
-      if {$low eq ""} {
-        set low [$box xMin]
-        set high [$box xMax]
-      }
-      set low [expr {min($low, [$box xMin])}]
-      set high [expr {max($high, [$box xMax])}]
-    }
-    if {$low eq ""} {
-      fail "slice $position has no pins of copy $copy"
-      finish
-    }
-    set stretch($position) [list $low $high]
-  }
-  set gap_west [lindex $stretch(nw) 1]
-  set gap_east [lindex $stretch(se) 0]
-  # SRAMs a and c reach up to 1.7 um past their bands' row-aligned fences,
-  # so a band holds its SRAM's middle and no other band touches the SRAM.
-  foreach domain {a b c} {
-    set record [odb::dbStringProperty_find $block pfb_fence_domain_${domain}_store]
-    if {$record eq "NULL"} {
-      fail "no record of the fence domain_${domain}_store"
-      finish
-    }
-    set band($domain) [lindex [$record getValue] 0]
-  }
-  set spans {}
-  foreach domain {a b c} {
-    set inst [dict get $srams $domain]
-    set box [$inst getBBox]
-    lappend spans [list [$box xMin] [$box xMax] $domain]
-    lassign $band($domain) x0 y0 x1 y1
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    set others [lmap other {a b c} {expr {$other eq $domain ? [continue] : $band($other)}}]
-    if {[$inst getOrient] ne "R0"} {
-      fail "SRAM $domain is [$inst getOrient], should be R0"
-    } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-      fail "SRAM $domain is [$inst getPlacementStatus], should be locked"
-    } elseif {[$box xMin] < $x0 || [$box xMax] > $x1 || $middle < $y0 || $middle > $y1
-              || [overlaps_any $box $others]} {
-      fail "SRAM $domain is not in band $domain of the store section"
-    } else {
-      pass "SRAM $domain R0 in band $domain of the store section"
-    }
-  }
-  set box [[dict get $srams b] getBBox]
-  set offset [um [expr {([$box xMin] + [$box xMax]) / 2.0 - ($gap_west + $gap_east) / 2.0}]]
-  if {abs($offset) <= 0.25} {
-    pass [format "SRAM b centred on the %.2f um gap between the nw c and se a pins (%+.2f um)" \
-      [um [expr {$gap_east - $gap_west}]] $offset]
-  } else {
-    fail [format "SRAM b centre %.2f um from the middle of the gap between the nw c and se a pins" $offset]
-  }
-  set spans [lsort -integer -index 0 $spans]
-  foreach first [lrange $spans 0 end-1] second [lrange $spans 1 end] {
-    if {[lindex $first 1] > [lindex $second 0]} {
-      fail "SRAMs [lindex $first 2] and [lindex $second 2] share a stretch of the spine"
-    }
-  }
-  finish
 }
 
 # Macros

@@ -54,15 +54,12 @@ def top_port_domain(name):
 
 
 # Regions
-# The fences steer global placement, and at the top they are removed before
-# legalisation, so a final database may hold only the floorplan's record of
-# them (block properties pfb_fence_NAME). The regions themselves are read
-# when present. Each fence counts as its bounding box, so the SRAM keep-outs
-# inside a slice column are the column's own. A domain may have several
-# fences (the sections of a band and the port strips at the top), and the
-# gap between two of them that face each other with no other fence in
-# between, such as the lane between two sections of one band, counts as the
-# domain's own too.
+# The fences steer global placement and are removed before legalisation, so
+# a final database normally holds only the floorplan's record of them (block
+# properties pfb_fence_NAME). The regions themselves are read when present.
+# A domain's region is the bounding box of its fences: the SRAM keep-outs
+# inside a column, and the lanes between the sections of one band at the top,
+# count as the domain's own.
 def read_regions(block):
     boxes = defaultdict(list)
     source = "fence regions"
@@ -87,34 +84,27 @@ def read_regions(block):
     if not boxes:
         raise CheckError("the database has no domain fences and no record of them")
 
-    fences = []
+    domains = {}
     ports = []
     for name, rectangles in boxes.items():
         match = re.match(r"^domain_([abc])", name)
-        bounds = (min(box[0] for box in rectangles), min(box[1] for box in rectangles),
-                  max(box[2] for box in rectangles), max(box[3] for box in rectangles))
         if match:
-            fences.append((match.group(1), name, bounds))
+            domains.setdefault(match.group(1), []).extend(rectangles)
         else:
             ports.extend(rectangles)
-    missing = [letter for letter in LETTERS if letter not in {letter for letter, _, _ in fences}]
+    missing = [letter for letter in LETTERS if letter not in domains]
     if missing:
         raise CheckError(f"no fence of domain {', '.join(missing)} in {source}")
-    for index, (letter, name, box) in enumerate(fences):
-        for other_letter, other_name, other in fences[index + 1:]:
-            if overlap(box, other):
-                raise CheckError(f"regions {letter} and {other_letter} overlap: {name} {box} and {other_name} {other}")
-
-    regions = {letter: [box for owner, _, box in fences if owner == letter] for letter in LETTERS}
-    everything = [box for _, _, box in fences]
+    regions = {}
     for letter in LETTERS:
-        own = list(regions[letter])
-        for first in range(len(own)):
-            for second in range(first + 1, len(own)):
-                between = gap(own[first], own[second])
-                if between and not any(overlap(between, box) for box in everything + regions[letter]):
-                    regions[letter].append(between)
-    return regions, ports, source, fences
+        rectangles = domains[letter]
+        regions[letter] = (min(box[0] for box in rectangles), min(box[1] for box in rectangles),
+                           max(box[2] for box in rectangles), max(box[3] for box in rectangles))
+    for first in LETTERS:
+        for second in LETTERS:
+            if first < second and overlap(regions[first], regions[second]):
+                raise CheckError(f"regions {first} and {second} overlap: {regions[first]} and {regions[second]}")
+    return regions, ports, source
 
 
 def overlap(box, other):
@@ -125,47 +115,25 @@ def inside(box, outer):
     return box[0] >= outer[0] and box[1] >= outer[1] and box[2] <= outer[2] and box[3] <= outer[3]
 
 
-# A box inside the union of rectangles that do not overlap one another, such
-# as a cell across the edge between a fence and the lane to the next section
-def covered(box, rectangles):
-    area = 0
-    for other in rectangles:
-        width = min(box[2], other[2]) - max(box[0], other[0])
-        height = min(box[3], other[3]) - max(box[1], other[1])
-        if width > 0 and height > 0:
-            area += width * height
-    return area >= (box[2] - box[0]) * (box[3] - box[1])
-
-
-# The gap between two rectangles that face each other, over the length on
-# which they do, or None
-def gap(a, b):
-    x_low, x_high = max(a[0], b[0]), min(a[2], b[2])
-    y_low, y_high = max(a[1], b[1]), min(a[3], b[3])
-    if y_low < y_high and (a[2] <= b[0] or b[2] <= a[0]):
-        left, right = (a, b) if a[2] <= b[0] else (b, a)
-        return (left[2], y_low, right[0], y_high) if left[2] < right[0] else None
-    if x_low < x_high and (a[3] <= b[1] or b[3] <= a[1]):
-        low, high = (a, b) if a[3] <= b[1] else (b, a)
-        return (x_low, low[3], x_high, high[1]) if low[3] < high[1] else None
-    return None
-
-
-# A channel is the gap between two regions of different domains that face
-# each other, with no region in between.
+# A channel is the gap between two regions that face each other, over the
+# length on which they do, with no third region in between.
 def channels_between(regions):
     channels = []
-    everything = [box for letter in LETTERS for box in regions[letter]]
     for first in LETTERS:
         for second in LETTERS:
             if first >= second:
                 continue
-            for box in regions[first]:
-                for other in regions[second]:
-                    between = gap(box, other)
-                    if between and not any(overlap(between, region) for region in everything):
-                        channels.append((f"{first}|{second}", between))
-    return channels
+            a, b = regions[first], regions[second]
+            x_low, x_high = max(a[0], b[0]), min(a[2], b[2])
+            y_low, y_high = max(a[1], b[1]), min(a[3], b[3])
+            if y_low < y_high and (a[2] <= b[0] or b[2] <= a[0]):
+                left, right = (a, b) if a[2] <= b[0] else (b, a)
+                channels.append((f"{first}|{second}", (left[2], y_low, right[0], y_high)))
+            elif x_low < x_high and (a[3] <= b[1] or b[3] <= a[1]):
+                low, high = (a, b) if a[3] <= b[1] else (b, a)
+                channels.append((f"{first}|{second}", (x_low, low[3], x_high, high[1])))
+    return [(name, box) for name, box in channels
+            if not any(overlap(box, region) for region in regions.values())]
 
 
 def main():
@@ -205,7 +173,7 @@ def check(arguments):
     else:
         raise CheckError(f"block {level} is neither pfb_slice nor pfb_top")
 
-    regions, port_strips, source, fences = read_regions(block)
+    regions, port_strips, source = read_regions(block)
     channels = channels_between(regions)
 
     # Cell views
@@ -350,7 +318,7 @@ def check(arguments):
     # Position of a cell
     def where(box):
         for letter in LETTERS:
-            if covered(box, regions[letter]):
+            if inside(box, regions[letter]):
                 return f"in region {letter}"
         for name, channel in channels:
             if overlap(box, channel):
@@ -432,9 +400,9 @@ def check(arguments):
         raise CheckError(f"no standard cell in {arguments.db}")
 
     summary = [f"check_tmr_regions: {level} from {arguments.db}, regions from {source}"]
-    for letter, name, box in sorted(fences):
-        box = [value / block.getDbUnitsPerMicron() for value in box]
-        summary.append(f"region {letter} ({name}): {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f} um")
+    for letter in LETTERS:
+        box = [value / block.getDbUnitsPerMicron() for value in regions[letter]]
+        summary.append(f"region {letter}: {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f} um")
     for name, box in channels:
         box = [value / block.getDbUnitsPerMicron() for value in box]
         summary.append(f"channel {name}: {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f} um")

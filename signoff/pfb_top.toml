@@ -101,18 +101,6 @@ name = "axi_phase"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
-# Chain ports in shift mode: the tester drives and samples a quarter
-# scan_clk period from the edge (integration notes, section Scan)
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-
 [power]
 workload = "test=workload,seed=1"
 from_ns = "peak_start_ns"

@@ -27,8 +27,7 @@ EM_TOP_ARGS   = --lef $(CHECKS_TECH_LEF) --power-mw $(TOP_POWER_MW) --macro-mw p
 .PHONY: check-domains check-domains-slice check-domains-top check-domains-selftest \
         check-utilisation check-utilisation-selftest \
         check-em check-em-slice check-em-top check-em-ir check-em-estimate check-em-selftest check-em-hand em-probe checks-selftest \
-        check-trunk check-trunk-slice check-trunk-top check-trunk-selftest spef-opens-selftest \
-        antenna-report-selftest
+        check-trunk check-trunk-slice check-trunk-top check-trunk-selftest spef-opens-selftest
 
 check-domains: check-domains-slice check-domains-top
 
@@ -89,7 +88,7 @@ define check_must_fail
 endef
 
 checks-selftest: check-domains-selftest check-utilisation-selftest check-em-selftest check-trunk-selftest \
-                 spef-opens-selftest antenna-report-selftest
+                 spef-opens-selftest
 
 check-domains-selftest: $(SLICE_RESULTS)/2_floorplan.odb
 	@mkdir -p $(CHECKS_SELFTEST)
@@ -255,50 +254,3 @@ spef-opens-selftest:
 	sed '/^\*I \*[45]:[XB] /d' tests/cases/checks/spef_closed.spef > $(CHECKS_SELFTEST)/spef_unordered.spef
 	$(call check_must_fail,spef_unordered,open: branch. its wires start from no pin,python3 flow/common/spef_opens.py $(CHECKS_SELFTEST)/spef_unordered.spef)
 	$(call check_must_fail,spef_missing,No such file,python3 flow/common/spef_opens.py $(CHECKS_SELFTEST)/missing.spef)
-
-# Antenna report as the slice's antenna repair reads it: a good report of
-# two nets, the same with its violations in lower case and with its last net
-# cut off, a count that disagrees with the checker's, and no report. Then
-# the TMR region check's list as the diode stage after routing reads it: a
-# good list of five failures, the same with one line reworded, with a
-# region line in the check's earlier format, without its verdict and with
-# one failure left out, the check's own failure to run, and no list. Last,
-# the check's own list of the moved-buffer case of the TMR self-test, so
-# that a change of the check's wording fails here first.
-ANTENNA_PARSE = $(CHECKS_OPENROAD) tests/cases/antennas/parse.tcl
-REGION_PARSE  = $(CHECKS_OPENROAD) tests/cases/antennas/regions.tcl
-
-antenna-report-selftest:
-	@mkdir -p $(CHECKS_SELFTEST)
-	sed 's/(VIOLATED)/(violated)/' tests/cases/antennas/report_good.rpt > $(CHECKS_SELFTEST)/antennas_lower.rpt
-	sed '/^Net: net1543/,$$d' tests/cases/antennas/report_good.rpt > $(CHECKS_SELFTEST)/antennas_cut.rpt
-	$(call check_must_pass,antennas_good,PFB_REPORT=tests/cases/antennas/report_good.rpt PFB_EXPECTED=2 $(ANTENNA_PARSE))
-	@grep -q '^antenna_gates: 2 nets over the ratio' $(CHECKS_SELFTEST)/antennas_good.log \
-	  || { echo "antennas_good: the parser did not find both nets"; exit 1; }
-	$(call check_must_fail,antennas_lower,FLW-0169.*line 23 .*not read,PFB_REPORT=$(CHECKS_SELFTEST)/antennas_lower.rpt PFB_EXPECTED=2 $(ANTENNA_PARSE))
-	$(call check_must_fail,antennas_cut,FLW-0170.*lists 1 nets,PFB_REPORT=$(CHECKS_SELFTEST)/antennas_cut.rpt PFB_EXPECTED=2 $(ANTENNA_PARSE))
-	$(call check_must_fail,antennas_count,FLW-0170.*where check_antennas found 3,PFB_REPORT=tests/cases/antennas/report_good.rpt PFB_EXPECTED=3 $(ANTENNA_PARSE))
-	$(call check_must_fail,antennas_missing,FLW-0168,PFB_REPORT=$(CHECKS_SELFTEST)/missing_antennas.log PFB_EXPECTED=0 $(ANTENNA_PARSE))
-	sed 's/stands in channel b|c/stands beside channel b|c/' tests/cases/antennas/regions_good.txt \
-	  > $(CHECKS_SELFTEST)/regions_reworded.txt
-	sed 's/^region a (domain_a):/region a:/' tests/cases/antennas/regions_good.txt \
-	  > $(CHECKS_SELFTEST)/regions_old_format.txt
-	sed '$$d' tests/cases/antennas/regions_good.txt > $(CHECKS_SELFTEST)/regions_no_verdict.txt
-	sed '/ANTENNA_114/d' tests/cases/antennas/regions_good.txt > $(CHECKS_SELFTEST)/regions_short.txt
-	echo 'check_tmr_regions: FAIL: database 5_2_route.odb not found' > $(CHECKS_SELFTEST)/regions_not_run.txt
-	$(call check_must_pass,regions_good,PFB_LIST=tests/cases/antennas/regions_good.txt $(REGION_PARSE))
-	@grep -q '^region_failures: 5 failures read' $(CHECKS_SELFTEST)/regions_good.log \
-	  || { echo "regions_good: the parser did not read all five failures"; exit 1; }
-	$(call check_must_fail,regions_reworded,FLW-0172.*line 12 ,PFB_LIST=$(CHECKS_SELFTEST)/regions_reworded.txt $(REGION_PARSE))
-	$(call check_must_fail,regions_old_format,FLW-0172.*line 5 ,PFB_LIST=$(CHECKS_SELFTEST)/regions_old_format.txt $(REGION_PARSE))
-	$(call check_must_fail,regions_no_verdict,FLW-0175,PFB_LIST=$(CHECKS_SELFTEST)/regions_no_verdict.txt $(REGION_PARSE))
-	$(call check_must_fail,regions_short,FLW-0176.*lists 5 failures. 4 read,PFB_LIST=$(CHECKS_SELFTEST)/regions_short.txt $(REGION_PARSE))
-	$(call check_must_fail,regions_not_run,FLW-0175,PFB_LIST=$(CHECKS_SELFTEST)/regions_not_run.txt $(REGION_PARSE))
-	$(call check_must_fail,regions_missing,FLW-0171,PFB_LIST=$(CHECKS_SELFTEST)/missing_regions.txt $(REGION_PARSE))
-	rm -rf $(CHECKS_SELFTEST)/region_cases
-	$(TMR_PYTHON) tests/cases/tmr/regions_case.py $(CHECKS_SELFTEST)/region_cases > $(CHECKS_SELFTEST)/region_cases.log 2>&1
-	! $(TMR_PYTHON) scripts/check_tmr_regions.py --all --db $(CHECKS_SELFTEST)/region_cases/regions_moved_buffer.odb \
-	  > $(CHECKS_SELFTEST)/regions_live.txt 2>&1
-	$(call check_must_pass,regions_live,PFB_LIST=$(CHECKS_SELFTEST)/regions_live.txt $(REGION_PARSE))
-	@grep -q '^region_failures: 1 failures read' $(CHECKS_SELFTEST)/regions_live.log \
-	  || { echo "regions_live: the parser did not read the check's one failure"; exit 1; }

@@ -73,8 +73,7 @@ check-tmr-final-top:
 CHECK_TMR_LOGS ?= build/check_tmr
 TMR_FLAT_CASES := shared_buffer merged_voter copy_lost single_register undriven unvoted \
                   voter_lost mirror outside_logic foreign_cell unknown_cell unreadable
-TMR_REGION_CASES := good moved_buffer channel served undecided unplaced strip_channel strip_foreign \
-                    no_column_c no_fences unreadable
+TMR_REGION_CASES := good moved_buffer channel served undecided unplaced no_column_c no_fences unreadable
 
 check-tmr-selftest:
 	@mkdir -p $(CHECK_TMR_LOGS)/cases

@@ -40,49 +40,11 @@ proc pfb::signal_iterms {inst io_type} {
   return $found
 }
 
-# Cells of no domain that joined a region (assign_regions with shared set to
-# "nearest"), kept as the block property pfb_shared so that later stages
-# know them
-proc pfb::load_shared {} {
-  if {![info exists ::pfb::shared]} {
-    set ::pfb::shared [dict create]
-    set record [odb::dbStringProperty_find [pfb::block] pfb_shared]
-    if {$record ne "NULL"} {
-      foreach name [$record getValue] {
-        dict set ::pfb::shared $name 1
-      }
-    }
-  }
-}
-
-proc pfb::is_shared {inst} {
-  pfb::load_shared
-  return [dict exists $::pfb::shared [$inst getName]]
-}
-
-proc pfb::mark_shared {names} {
-  pfb::load_shared
-  foreach name $names {
-    dict set ::pfb::shared $name 1
-  }
-  set block [pfb::block]
-  set record [odb::dbStringProperty_find $block pfb_shared]
-  if {$record eq "NULL"} {
-    odb::dbStringProperty_create $block pfb_shared [dict keys $::pfb::shared]
-  } else {
-    $record setValue [dict keys $::pfb::shared]
-  }
-}
-
-# Domain of a cell by its name, else by the group that it already belongs to,
-# unless it joined that group as a cell of no domain
+# Domain of a cell by its name, else by the group that it already belongs to
 proc pfb::domain_of_cell {inst cell_domain group_domain} {
   set domain [{*}$cell_domain $inst]
   if {$domain ne ""} {
     return $domain
-  }
-  if {[pfb::is_shared $inst]} {
-    return ""
   }
   set group [$inst getGroup]
   if {$group ne "NULL" && $group ne ""} {
@@ -93,8 +55,7 @@ proc pfb::domain_of_cell {inst cell_domain group_domain} {
 
 # Domain that a net carries, traced back through repeaters to the first other
 # driver. A clock root is itself a repeater on a port of no domain, so where
-# the trace ends on such a port, or on a cell of no domain such as the top's
-# clock mux, the named repeater nearest to it decides.
+# the trace ends on such a port, the named repeater nearest to it decides.
 proc pfb::source_domain {net cell_domain port_domain group_domain} {
   set nearest ""
   for {set hops 0} {$hops < 100 && $net ne "NULL"} {incr hops} {
@@ -115,11 +76,8 @@ proc pfb::source_domain {net cell_domain port_domain group_domain} {
       return $nearest
     }
     set domain [pfb::domain_of_cell $driver $cell_domain $group_domain]
-    if {$domain eq "" && [[$driver getMaster] isBlock]} {
-      return [{*}$port_domain [[$iterm getMTerm] getName]]
-    }
     if {![pfb::is_repeater [$driver getMaster]]} {
-      return [expr {$domain ne "" ? $domain : $nearest}]
+      return $domain
     }
     if {$domain ne ""} {
       set nearest $domain
@@ -165,9 +123,6 @@ proc pfb::sink_domains {inst cell_domain port_domain group_domain} {
           continue
         }
         set domain [pfb::domain_of_cell $load $cell_domain $group_domain]
-        if {$domain eq "" && [[$load getMaster] isBlock]} {
-          set domain [{*}$port_domain [[$iterm getMTerm] getName]]
-        }
         if {$domain ni $domains} {
           lappend domains $domain
         }
@@ -276,11 +231,8 @@ proc pfb::pull_into_region {inst} {
 # stand, so that the legaliser keeps it there. The three lookups are command
 # prefixes that take an instance, a port name and a group name and return a
 # domain or an empty string. Where a domain has several groups, the cell
-# joins the one whose region lies nearest to it. A cell that may stand in no
-# domain's region, one of a level input or clock shared by all domains, stops
-# the procedure, or with shared set to "nearest" joins the nearest region of
-# any domain, so that no cell is left in a lane.
-proc pfb::assign_regions {cell_domain port_domain group_domain {shared error}} {
+# joins the one whose region lies nearest to it.
+proc pfb::assign_regions {cell_domain port_domain group_domain} {
   set block [pfb::block]
   set groups [dict create]
   foreach group [$block getGroups] {
@@ -295,7 +247,6 @@ proc pfb::assign_regions {cell_domain port_domain group_domain {shared error}} {
 
   set assigned [dict create]
   set homeless {}
-  set shared_names {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst getGroup] ne "NULL" || ![pfb::has_signal_pins $master]} {
@@ -306,12 +257,6 @@ proc pfb::assign_regions {cell_domain port_domain group_domain {shared error}} {
       if {[dict exists $groups $domain]} {
         lappend candidates {*}[dict get $groups $domain]
       }
-    }
-    if {[llength $candidates] == 0 && $shared eq "nearest"} {
-      set candidates [concat {*}[dict values $groups]]
-      lappend shared_names [$inst getName]
-      pfb::load_shared
-      dict set ::pfb::shared [$inst getName] 1
     }
     if {[llength $candidates] == 0} {
       lappend homeless [$inst getName]
@@ -328,10 +273,6 @@ proc pfb::assign_regions {cell_domain port_domain group_domain {shared error}} {
     }
     $chosen addInst $inst
     dict incr assigned [$chosen getName]
-  }
-
-  if {[llength $shared_names] > 0} {
-    pfb::mark_shared $shared_names
   }
 
   set pulled 0
@@ -354,8 +295,8 @@ proc pfb::assign_regions {cell_domain port_domain group_domain {shared error}} {
   foreach name [lsort [dict keys $assigned]] {
     utl::info FLW 70 "region $name: [dict get $assigned $name] cells assigned"
   }
-  utl::info FLW 71 "[tcl::mathop::+ 0 {*}[dict values $assigned]] cells assigned to regions\
- ([llength $shared_names] of no domain to the nearest), [llength $homeless] without a region"
+  utl::info FLW 71 "[tcl::mathop::+ 0 {*}[dict values $assigned]] cells assigned to regions,\
+ [llength $homeless] without a region"
   if {[llength $homeless] > 0} {
     utl::error FLW 72 "[llength $homeless] cells have no region, such as [lrange $homeless 0 4]"
   }

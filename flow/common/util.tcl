@@ -203,19 +203,6 @@ proc pfb::fence_boxes {name} {
   return [$property getValue]
 }
 
-# Bounding box of a fence's recorded rectangles, in database units
-proc pfb::fence_extent {name} {
-  set xs {}
-  set ys {}
-  foreach box [pfb::fence_boxes $name] {
-    lassign $box x0 y0 x1 y1
-    lappend xs $x0 $x1
-    lappend ys $y0 $y1
-  }
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-
 # Group of a placed cell, or an empty string
 proc pfb::group_name {inst} {
   set group [$inst getGroup]

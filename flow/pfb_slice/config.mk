@@ -99,10 +99,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # where repair put them, and the slice lost 0.56 ns of the repaired slack
 # that way (slice-groute-10b). Sizing and swapping pins move no cell far.
 export POST_GLOBAL_ROUTE_TCL = $(PFB_FLOW)/pfb_slice/size.tcl
-# The flow's own antenna round at global route stays off, since it leaves
-# its diodes in no group. size.tcl repairs antennas with the fences held
-# (antennas.tcl), once the tie cells stand at their SRAM pins: in run 10 the
-# reroute around 298 diodes had run over an hour in maze routing.
+# Antennas are repaired after detailed routing only. In run 10 the global
+# router's reroute of the nets around 298 new diodes ran over an hour in
+# maze routing (GlobalRouter::repairAntennas), where run 9 took minutes.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed route

@@ -186,7 +186,15 @@ proc eco_channel_blockages {} {
   set block [ord::get_db_block]
   set columns {}
   foreach domain $pfb_slice::domains {
-    lappend columns [pfb::fence_extent domain_$domain]
+    set xs {}
+    set ys {}
+    foreach box [pfb::fence_boxes domain_$domain] {
+      lassign $box x0 y0 x1 y1
+      lappend xs $x0 $x1
+      lappend ys $y0 $y1
+    }
+    lappend columns [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                       [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
   }
   set columns [lsort -integer -index 0 $columns]
   set blockages {}

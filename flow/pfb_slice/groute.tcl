@@ -15,42 +15,6 @@ set_global_routing_layer_adjustment Metal5 0.0
 
 source [file join [file dirname [info script]] regions.tcl]
 
-# Tie cells at their SRAM pins
-# repair_tie_fanout gives each tied SRAM pin its own tie cell, but it runs
-# before the SRAMs are placed, and the global placer left 443 of the 666 over
-# 300 um from their pins (slice run 13). Such a net climbs to Metal4 and
-# Metal5 with only the SRAM's gate at one end: 289 of the 363 pins over the
-# antenna ratio at global route were tied SRAM pins, and the router's diodes
-# for those above the column fences stood outside every region. Each tie cell
-# goes back to its pin, at the nearest point of its own column, so that a
-# short wire reaches the tie cell's diffusion on the lowest layers.
-set placed_ties 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst getGroup] eq "NULL"} {
-    continue
-  }
-  set loads {}
-  foreach output [pfb::signal_iterms $inst OUTPUT] {
-    foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-  }
-  if {[llength $loads] != 1 || ![[[lindex $loads 0] getInst] isBlock]} {
-    continue
-  }
-  lassign [[lindex $loads 0] getAvgXY] - x y
-  $inst setLocation $x $y
-  pfb::pull_into_region $inst
-  incr placed_ties
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
-utl::info FLW 160 "$placed_ties tie cells placed at their SRAM pins"
-
 # Overflow
 # With PIPE_STAGES 13 about 60 global-route cells in the middle of column b
 # stayed over by one track after 30 extra passes (slice-groute-8a). The

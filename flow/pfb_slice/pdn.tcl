@@ -39,11 +39,7 @@ foreach count [lsort -integer -increasing [list \
 if {$strap_pitch eq ""} {
   error "slice width plus channel ($neighbour_step um) has no whole number of 70 to 90 um steps on the 0.01 um grid"
 }
-# Strap width
-# Sign-off's IR solve of the top loads the VSS straps below the north VSS taps
-# with up to 33.6 mA at 1.25 times the power, over the 30 mA that a 4 um strap
-# carries, so the straps are 6 um wide (45 mA).
-set strap_width 6.0
+set strap_width 4.0
 
 # Strap offset
 # The upright SRAMs have their Metal4 supply pins turned horizontal, so only

@@ -107,19 +107,18 @@ $(SLICE_VIEWS)/views.sha256: $(TOP_SLICE_VIEWS) $(SLICE_VIEWS)/pfb_slice.gds
 # Every stamp holds the whole config.mk, since its sections share variables
 $(TOP_STAMPS)/synth.sum: STAMP_FILES = $(TOP_CONFIG) $(TOP_RTL) constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
 $(TOP_STAMPS)/synth.sum: $(TOP_SLICE_VIEWS)
-$(TOP_STAMPS)/floorplan.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/regions.tcl flow/common/regions.tcl flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/util.tcl \
+$(TOP_STAMPS)/floorplan.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/util.tcl \
                                            flow/pfb_top/floorplan.tcl flow/pfb_top/pdn.tcl flow/common/parasitics.tcl
-$(TOP_STAMPS)/place.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/regions.tcl flow/common/regions.tcl flow/pfb_top/scan.tcl flow/pfb_top/resize.tcl \
+$(TOP_STAMPS)/place.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/scan.tcl flow/pfb_top/resize.tcl \
                                        flow/pfb_top/place.tcl flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/util.tcl \
                                        flow/common/parasitics.tcl
-$(TOP_STAMPS)/clock.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/regions.tcl flow/common/regions.tcl flow/pfb_top/clock.tcl flow/pfb_top/trunk.tcl \
+$(TOP_STAMPS)/clock.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/clock.tcl flow/pfb_top/trunk.tcl \
                                        flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/util.tcl flow/common/parasitics.tcl
-$(TOP_STAMPS)/groute.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/regions.tcl flow/common/regions.tcl flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/parasitics.tcl \
+$(TOP_STAMPS)/groute.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/parasitics.tcl \
                                         flow/pfb_top/groute.tcl flow/common/util.tcl
 $(TOP_STAMPS)/route.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/common/parasitics.tcl
-$(TOP_STAMPS)/hold.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/regions.tcl flow/common/regions.tcl flow/pfb_top/hold.tcl \
-                                      flow/pfb_top/hold_mode.tcl flow/pfb_top/hold_keep.tcl flow/pfb_top/setup.tcl \
-                                      constraints/pfb_top_func.sdc constraints/pfb_top_shift.sdc $(TOP_SLICE_VIEWS)
+$(TOP_STAMPS)/hold.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/hold.tcl \
+                                      flow/pfb_top/setup.tcl constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
 $(TOP_STAMPS)/%.sum: STAMP_CONFIG = true
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sum
@@ -134,19 +133,11 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.s
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/clock.sum
 	$(TOP_ORFS) do-cts
 
-# Hold is repaired in each mode at the fast corner (hold.tcl), and the nets on
-# setup paths at slow are kept from the repair (hold_keep.tcl)
-TOP_HOLD = $(TOP_ORFS) run PFB_TOP_SHIFT_SDC=$(CURDIR)/constraints/pfb_top_shift.sdc HOLD_KEEP=$(TOP_RESULTS)/5_1_hold_keep.txt
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/groute.sum $(TOP_STAMPS)/hold.sum
 	$(TOP_ORFS) do-5_1_grt
-	rm -f $(TOP_WORK)/logs/ihp-sg13g2/pfb_top/base/5_1_hold*.log $(TOP_RESULTS)/5_1_hold_keep.txt
-	$(TOP_HOLD) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/pfb_top/hold_keep.tcl RUN_LOG_NAME_STEM=5_1_hold_keep \
-	  HOLD_DB=5_1_grt.odb HOLD_DB_SDC=5_1_grt.sdc HOLD_SPEF=
-	@grep -q FLW-0160 $(TOP_WORK)/logs/ihp-sg13g2/pfb_top/base/5_1_hold_keep.log || { echo "no list of nets on setup paths"; exit 1; }
-	$(TOP_HOLD) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/pfb_top/hold.tcl RUN_LOG_NAME_STEM=5_1_hold HOLD_MODE=func
+	rm -f $(TOP_WORK)/logs/ihp-sg13g2/pfb_top/base/5_1_hold.log
+	$(TOP_ORFS) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/pfb_top/hold.tcl RUN_LOG_NAME_STEM=5_1_hold
 	@grep -q FLW-0082 $(TOP_WORK)/logs/ihp-sg13g2/pfb_top/base/5_1_hold.log || { echo "hold repair wrote no database"; exit 1; }
-	$(TOP_HOLD) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/pfb_top/hold.tcl RUN_LOG_NAME_STEM=5_1_hold_shift HOLD_MODE=shift
-	@grep -q FLW-0082 $(TOP_WORK)/logs/ihp-sg13g2/pfb_top/base/5_1_hold_shift.log || { echo "shift hold repair wrote no database"; exit 1; }
 
 # Detailed route, the flow's final report and the GDS, with the settings of
 # route.mk; the GDS takes in the slice's GDS from the views folder
@@ -159,9 +150,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
 # detours leave some nets far longer than their global routes, and the
 # second round reads the extraction of the first one's routes (top run 20:
 # +0.075 ns in its session, -0.063 ns at sign-off).
-$(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/regions.tcl flow/common/regions.tcl flow/pfb_top/route.mk flow/pfb_top/setup.tcl \
+$(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/pfb_top/setup.tcl \
                                      flow/pfb_top/eco.sh flow/pfb_top/eco.tcl flow/pfb_top/eco_hold.tcl flow/pfb_top/eco_antenna.tcl \
-                                     flow/pfb_top/hold_mode.tcl flow/pfb_top/hold_keep.tcl constraints/pfb_top_shift.sdc \
                                      flow/pfb_top/eco_last.sh flow/pfb_top/eco_last.tcl $(ECO_COMMON) \
                                      flow/common/router_report.tcl \
                                      constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
@@ -192,28 +182,6 @@ $(TOP_WORK)/report/%/summary.txt: $(TOP_RESULTS)/%.odb flow/pfb_top/report.tcl f
 # Picture of the global route
 $(TOP_WORK)/report/5_1_grt/routes.png: $(TOP_WORK)/report/5_1_grt/summary.txt flow/pfb_top/routes.py
 	klayout -zz -r flow/pfb_top/routes.py -rd boxes=$(<D)/routes.boxes -rd image=$@
-
-# Floorplan check of the top (routing layers and store SRAM places), and its
-# self-test on a copy with SRAM b moved back to the middle of the store
-TOP_CHECK_DB ?= $(TOP_RESULTS)/2_floorplan.odb
-TOP_SELFTEST := $(TOP_WORK)/selftest
-TOP_CHECK = PFB_CONFIG=$(TOP_CONFIG) openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl
-
-.PHONY: top-check top-check-selftest
-top-check: $(TOP_CHECK_DB)
-	PFB_DB=$< $(TOP_CHECK)
-
-top-check-selftest: $(TOP_CHECK_DB)
-	@mkdir -p $(TOP_SELFTEST)
-	@PFB_DB=$< $(TOP_CHECK) > $(TOP_SELFTEST)/good.log 2>&1 \
-	  || { echo "the check fails the good database, see $(TOP_SELFTEST)/good.log"; exit 1; }
-	@PFB_BREAK=store PFB_DB=$< PFB_OUT=$(TOP_SELFTEST)/store.odb \
-	  openroad -threads 1 -no_init -exit tests/cases/floorplan/break.tcl > $(TOP_SELFTEST)/store.break.log 2>&1
-	@if PFB_DB=$(TOP_SELFTEST)/store.odb $(TOP_CHECK) > $(TOP_SELFTEST)/store.log 2>&1; then \
-	  echo "selftest store: the check passed a broken database"; exit 1; fi
-	@grep -q '^check_floorplan: ' $(TOP_SELFTEST)/store.log || { echo "selftest store: the check did not finish"; exit 1; }
-	@grep -q '^FAIL: SRAM b centre' $(TOP_SELFTEST)/store.log || { echo "selftest store: failed for another reason"; exit 1; }
-	@echo "selftest store: caught"
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-groute top-route top-final top-report top-clean
 top-views: $(TOP_SLICE_VIEWS) $(SLICE_VIEWS)/pfb_slice.gds $(SLICE_VIEWS)/views.sha256

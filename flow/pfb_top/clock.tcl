@@ -32,9 +32,6 @@ proc add_buffer {name master_name x y input_net} {
   return $output_net
 }
 
-# Domain regions held through the tree builder's legalisation
-source [file join [file dirname [info script]] regions.tcl]
-
 if {![info exists ::top_clock_trunk]} {
   # Root and sinks
   set root_pin [$block findITerm u_clock_mux/u_cell/X]

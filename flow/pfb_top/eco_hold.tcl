@@ -17,16 +17,14 @@
 # chooses it over all corners (top run 18: u_domain_a/u_axi_divider/
 # axi_phase_q at 1.253 ns here, u_domain_b/u_sample_capture/
 # capture_data_q[60] at 1.153 ns at sign-off). The session read +0.040 ns
-# on the input path where sign-off read -0.060 ns. The chain ports' shift
-# budgets count from such a pin too, so the shift pass takes the same margin.
-#
-# As at global route, the stage runs once for each mode (HOLD_MODE,
-# hold_mode.tcl), each on an extraction of its own, and the repair leaves
-# alone the nets whose loads on setup paths at slow (hold_keep.tcl) are
-# near a hold miss.
+# on the input path where sign-off read -0.060 ns.
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] hold_mode.tcl]
-pfb_top_load_mode 6_eco.odb 6_final.sdc
+load_design 6_eco.odb 6_final.sdc
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+read_sdc $::env(PFB_TOP_SDC)
+set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_eco_fast.spef
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
@@ -36,24 +34,19 @@ set block [ord::get_db_block]
 set before [pfb::net_signatures $block]
 
 remove_fillers
-pfb_top_limit_shift_pass
-set margin 0.15
-lassign [pfb_top_keep_nets $::env(HOLD_KEEP) $margin] kept free
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -verbose
-pfb_top_release_nets $kept
-pfb_top_moved_loads $free
+repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement
 check_placement -verbose
 global_connect
 set changed [pfb::clear_changed_nets $block $before]
-utl::info FLW 130 "$changed routed nets changed by the $::env(HOLD_MODE) hold repair"
+utl::info FLW 130 "$changed routed nets changed by the hold repair"
 global_route -end_incremental
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-pfb::route_and_fill [expr {$changed > 0}] $::env(REPORTS_DIR)/6_eco_hold_$::env(HOLD_MODE)_drc.rpt \
-  $::env(REPORTS_DIR)/drt_antennas_eco_hold_$::env(HOLD_MODE).log
+pfb::route_and_fill [expr {$changed > 0}] $::env(REPORTS_DIR)/6_eco_hold_drc.rpt \
+  $::env(REPORTS_DIR)/drt_antennas_eco_hold.log
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
-utl::info FLW 131 "$::env(HOLD_MODE) hold-repaired top written to 6_eco.odb"
+utl::info FLW 131 "hold-repaired top written to 6_eco.odb"

@@ -46,7 +46,7 @@ set column_pitch [expr {round(($slice_width + 30.0) / $strap_pitch) * $strap_pit
 # A slice of 1,452 um has 19 strap pitches of 78 um with the channel, 1,482
 # um, which is half a site off the 0.48 um grid. The east column then stands
 # one half site short of the whole pitches, so that its pins stay on the
-# tracks; the top's 21 um TopMetal2 straps still cover its 6 um straps.
+# tracks; the top's 16 um TopMetal2 straps still cover its 4 um straps.
 set column_pitch [expr {floor($column_pitch / 0.48 + 1e-6) * 0.48}]
 set channel [expr {$column_pitch - $slice_width}]
 if {abs($channel - 30.0) > 2.0} {
@@ -104,6 +104,7 @@ cut_rows
 # port strip) leave the store 2,160 um, and on a 567 um spine every fence is
 # near 25% at synthesis.
 set lane 20.0
+set edge_clearance 6.0
 set port_width 20.0
 set capture_width 170.0
 set merge_width 720.0
@@ -116,66 +117,28 @@ set store_east [expr {$core_east - $merge_width - $lane}]
 # band or two. With the store section in columns instead, about 1,270 voter
 # nets crossed each column boundary east-west, and at its fifth pass the
 # global router still overflowed the spine's Metal3 and Metal5 by 71,000.
-# The 20 um lanes between regions hold only filler.
-# Along each slice port edge a strip of four rows belongs, under each
-# domain's stretch of pins, to that domain, so that the first cell of every
-# copy stands at its pin in its own region; band a reaches up to the north
-# slices' a pins and band c down to the south slices' c pins. A lane
-# separates the strips from the band beyond them.
-set strip_height [expr {4 * 3.78}]
-set fence_low [expr {$spine_low + $strip_height + $lane}]
-set fence_high [expr {$spine_high - $strip_height - $lane}]
+# The 20 um lanes between bands stay free for clock, repair and transit
+# buffers.
+set fence_low [expr {$spine_low + $edge_clearance}]
+set fence_high [expr {$spine_high - $edge_clearance}]
 set band_height [expr {($fence_high - $fence_low - 2 * $lane) / 3}]
 foreach domain {a b c} index {0 1 2} {
   set band_high($domain) [expr {$fence_high - $index * ($band_height + $lane)}]
   set band_low($domain) [expr {$band_high($domain) - $band_height}]
 }
 
-# Pin stretches
-# Each copy's pins lie on its own stretch of a slice's port edge, the same in
-# all four slices.
-dict for {position inst} $slices {
-  foreach iterm [$inst getITerms] {
-    if {[regexp {^(?:smp|coef|chan|rst)_([abc])_} [[$iterm getMTerm] getName] -> domain]} {
-    } elseif {[regexp {^scan_(?:in|out)\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} {
-      set domain [lindex {a b c} [expr {$chain / 2 % 3}]]
-    } else {
-      continue
-    }
-    set box [$iterm getBBox]
-    set low [expr {[$box xMin] / double($dbu)}]
-    set high [expr {[$box xMax] / double($dbu)}]
-    if {[info exists stretch($position,$domain)]} {
-      lassign $stretch($position,$domain) old_low old_high
-      set low [expr {min($low, $old_low)}]
-      set high [expr {max($high, $old_high)}]
-    }
-    set stretch($position,$domain) [list $low $high]
-  }
-  foreach domain {a b c} {
-    if {![info exists stretch($position,$domain)]} {
-      utl::error FLW 147 "slice $position has no pins of domain $domain"
-    }
-  }
-}
-
 # Coefficient store
-# One SRAM per domain, flat in its own band, pins facing south, and no two
-# blocking Metal1 to Metal4 at the same place along the spine. SRAMs a and
-# c stand at a sixth and five sixths of the store section, at the inner
-# edges of their bands. Centred in band a, SRAM a left 32 um to the
-# north-west slice's port edge, and the slice's port nets on their way east
-# overflowed the global routes there by 35 (top-groute-6); at the inner edge
-# the strip is 59 um.
-# SRAM b is centred on the gap between the north-west slice's c crossing and
-# the south-east slice's a crossing, which both cross band b. In the middle
-# of the section it lay under 237 um of the c crossing, where only Metal5
-# and TopMetal1 pass over it, and the router took voter nets between bands
-# a and c round it (top TMR trials 6 and 7).
-# The global placer does not count a macro inside a fence unless the macro
-# belongs to the fence's group, so each SRAM joins its store fence below;
-# without that, the placer put the capture logic on top of the SRAMs and
-# legalisation moved 4,900 cells by 40 to 120 um.
+# One SRAM per domain, flat in its own band, pins facing south, at a sixth,
+# a half and five sixths of the store section for a, b and c, so that no two
+# block Metal1 to Metal4 at the same place along the spine. SRAMs a and c
+# sit at the inner edges of their bands. Centred in band a, SRAM a left
+# 32 um to the north-west slice's port edge, and the slice's port nets on
+# their way east overflowed the global routes there by 35 (top-groute-6);
+# at the inner edge the strip is 59 um. The global placer
+# does not count a macro inside a fence unless the macro belongs to the
+# fence's group, so each SRAM joins its store fence below; without that, the
+# placer put the capture logic on top of the SRAMs and legalisation moved
+# 4,900 cells by 40 to 120 um.
 set srams [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK" &&
@@ -194,26 +157,15 @@ if {$sram_height > $band_height} {
   utl::error FLW 9 "an SRAM of [format %.2f $sram_height] um does not fit a band of\
  [format %.2f $band_height] um"
 }
-set gap_west [lindex $stretch(nw,c) 1]
-set gap_east [lindex $stretch(se,a) 0]
 foreach domain {a b c} index {1 3 5} {
   set center [expr {$store_west + ($store_east - $store_west) * $index / 6.0}]
-  if {$domain eq "b"} {
-    set center [expr {($gap_west + $gap_east) / 2}]
-  }
-  set sram_x($domain) [snap [expr {$center - $sram_width / 2}] 0.48]
   switch $domain {
     a {set sram_y [snap [expr {$band_low(a) + 0.42}] 0.42]}
     b {set sram_y [snap [expr {$band_low(b) + ($band_height - $sram_height) / 2}] 0.42]}
     c {set sram_y [snap [expr {$band_high(c) - $sram_height - 0.42}] 0.42]}
   }
-  pfb::put_macro [dict get $srams $domain] $sram_x($domain) $sram_y R0
+  pfb::put_macro [dict get $srams $domain] [snap [expr {$center - $sram_width / 2}] 0.48] $sram_y R0
 }
-if {$sram_x(b) < $sram_x(a) + $sram_width || $sram_x(c) < $sram_x(b) + $sram_width} {
-  utl::error FLW 185 "store SRAM b at x [format %.2f $sram_x(b)] um overlaps SRAM a or c along the spine"
-}
-utl::info FLW 186 "store SRAM b at x [format %.2f $sram_x(b)] um, centred on the\
- [format %.2f [expr {$gap_east - $gap_west}]] um gap between the nw c and se a crossings"
 
 # Store SRAM shadows
 # The strip between an SRAM's top edge and its band's edge is reached only
@@ -258,41 +210,9 @@ foreach domain {a b c} {
 set fence(ports,east) [list [list [expr {$core_east - $port_width}] $fence_low $core_east $fence_high]]
 set fence(ports,west) [list [list $core_west $fence_low [expr {$core_west + $port_width}] $fence_high]]
 
-# Port strips
-# Each domain's stretch of a slice's port edge runs from its first to its
-# last pin, 10 um beyond both; the stretches of one slice are 44 um apart,
-# which leaves a lane of 24 um between two strips.
-set strip_margin 10.0
-dict for {position inst} $slices {
-  set north [string match n* $position]
-  foreach domain {a b c} {
-    lassign $stretch($position,$domain) low high
-    set low [expr {$low - $strip_margin}]
-    set high [expr {$high + $strip_margin}]
-    if {$north} {
-      set y_high $spine_high
-      set y_low [expr {$domain eq "a" ? $fence_high : $spine_high - $strip_height}]
-    } else {
-      set y_low $spine_low
-      set y_high [expr {$domain eq "c" ? $fence_low : $spine_low + $strip_height}]
-    }
-    set fence($domain,port_$position) [list [list $low $y_low $high $y_high]]
-  }
-  foreach {west east} {a b b c} {
-    set lane_width [expr {[lindex $fence($east,port_$position) 0 0] - [lindex $fence($west,port_$position) 0 2]}]
-    if {$lane_width < $lane} {
-      utl::error FLW 148 "port strips $west and $east of slice $position are only\
- [format %.2f $lane_width] um apart"
-    }
-  }
-}
-
 # Fence edges sit on the site and row grid. Each fence's rectangles are also
-# kept as a property of the block, from which the check of the domain regions
-# reads a database without them. The port strips are only recorded here and
-# become fences ahead of the first legalisation (regions.tcl): the global
-# placer diverges on a fence that holds no cell (GPL-0304), and the strips
-# hold none until the slice output buffers go in.
+# kept as a property of the block, because the fences are removed ahead of
+# legalisation.
 set row [lindex [$block getRows] 0]
 set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
 set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
@@ -304,6 +224,8 @@ proc on_grid {value origin pitch rounding} {
 foreach name [array names fence] {
   lassign [split $name ,] domain section
   set fence_name [expr {$domain eq "ports" ? "ports_$section" : "domain_${domain}_$section"}]
+  set region [odb::dbRegion_create $block $fence_name]
+  $region setRegionType EXCLUSIVE
   set record {}
   foreach box $fence($name) {
     lassign $box x_low y_low x_high y_high
@@ -311,17 +233,11 @@ foreach name [array names fence] {
     set x_high [on_grid $x_high $core_west $site_width floor]
     set y_low [on_grid $y_low $core_south $row_height ceil]
     set y_high [on_grid $y_high $core_south $row_height floor]
-    lappend record [lmap value [list $x_low $y_low $x_high $y_high] {expr {round($value * $dbu)}}]
+    set box [lmap value [list $x_low $y_low $x_high $y_high] {expr {round($value * $dbu)}}]
+    odb::dbBox_create $region {*}$box
+    lappend record $box
   }
   odb::dbStringProperty_create $block pfb_fence_$fence_name $record
-  if {[string match port_* $section]} {
-    continue
-  }
-  set region [odb::dbRegion_create $block $fence_name]
-  $region setRegionType EXCLUSIVE
-  foreach box $record {
-    odb::dbBox_create $region {*}$box
-  }
   set group($name) [odb::dbGroup_create $region $fence_name]
   set members($name) 0
 }
@@ -372,7 +288,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach name [lsort [array names members]] {
+foreach name [lsort [array names fence]] {
   lassign [split $name ,] domain section
   set fence_name [expr {$domain eq "ports" ? "ports_$section" : "domain_${domain}_$section"}]
   utl::info FLW 5 "fence $fence_name holds $members($name) cells"

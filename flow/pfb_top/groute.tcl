@@ -67,57 +67,29 @@ proc pfb_top_far_repeaters {limit} {
   return $far
 }
 
-# Repair on a fresh route
-# The flow repairs on its first route and then routes the changed nets
-# incrementally in a spine that is already full, and the router takes some
-# of them far out of their way, round a slice through the die margins or
-# through the other bands. On top trial 1 the flow's last incremental route
-# read -3.524 ns where a fresh route of the same database read -1.105 ns.
-# The design is therefore routed afresh here and repaired on that route
-# (slew and capacitance with the flow's margins, then setup). The flow's own
-# repairs leave the repeaters that legalisation moved, and the diodes,
-# unrepaired; the repair here takes them too. On trial 1's tree database
-# the stage so ended at -0.904 ns instead of -3.253 ns (trial 4).
-# After each repair only the nets that it and the legaliser changed are
-# routed again, and every other net keeps the route that the repair timed.
-# A second fresh route of the whole design, as the stage ran up to top TMR
-# trial 9, moved near-critical endpoints by up to 0.26 ns from the repair's
-# figures (+0.003 to -0.034 ns on trial 8, +0.079 to -0.180 ns on trial 9),
-# and on trial 5 to -9.008 ns. The legaliser still moves the repair's cells
-# into their regions, by up to 79 um on trial 10, and their nets then read
-# worse than the repair saw (+0.079 to -0.107 ns). So the repair runs again
-# on the new routes, up to three rounds, until no endpoint fails.
-set route_arguments [concat [lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -verbose] \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_fresh.rpt]
+# Repair after the last legalisation
+# The flow legalises after its last repair, and its antenna repair adds
+# diodes after that, so the wires to the displaced repeaters and the diodes'
+# load are never repaired. One more repair_design on the new routes, with the
+# flow's margins, takes the slew and capacitance misses that they leave. It
+# does not bring the repeaters back. A second round only buffered nets whose
+# antenna diodes count as fanout (48 buffers in 10 nets), which sign-off does
+# not count, and cost 0.25 ns of setup.
 estimate_parasitics -global_routing
 utl::info FLW 60 "[llength [pfb_top_far_repeaters 100.0]] repeaters over 100 um off their nets"
 report_worst_slack -max -digits 3
 
-global_route {*}$route_arguments
-estimate_parasitics -global_routing
-utl::info FLW 62 "fresh route"
-report_worst_slack -max -digits 3
-report_tns -digits 3
+# The repair runs ahead of the incremental session, in the flow's own order.
+# Inside it (-start_incremental first), the resizer rerouted every net it
+# touched with the router's congestion iterations: on the placement of top
+# runs 17 and 18, whose first route left 16 to 21 gcells over, the repair
+# took about 12 minutes and the route stopped on congestion (GRT-0232).
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
-# Every endpoint inside the setup margin is repaired here, not the worst
-# tenth as in the flow's own stages. On top TMR trials 6 and 8 this repair
-# worked on 7 of the 78 endpoints inside the 0.1 ns margin and left 27
-# there; on trial 9 it left 1.
-set ::env(TNS_END_PERCENT) 100
-for {set round 1} {$round <= 3} {incr round} {
-  repair_design_helper
-  repair_timing_helper
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
-  estimate_parasitics -global_routing
-  set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  utl::info FLW 187 [format "repair round %d: worst setup slack %.3f ns" $round $slack]
-  if {$slack >= 0.0} {
-    break
-  }
-}
-write_guides $::env(RESULTS_DIR)/route.guide
+estimate_parasitics -global_routing
 utl::info FLW 61 "[llength [pfb_top_far_repeaters 100.0]] repeaters over 100 um off their nets after repair"
 report_worst_slack -max -digits 3
 report_tns -digits 3

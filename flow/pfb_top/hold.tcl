@@ -6,32 +6,23 @@
 # 1.5 ns that sign-off, one corner at a time, does not see. The repair runs
 # before detailed routing: an ECO on the routed top stopped in the router on
 # wires that the ECO had not touched (DRT-1010, non-orthogonal wire).
-#
-# The stage runs once for each mode (HOLD_MODE, hold_mode.tcl), and the
-# repair leaves alone the nets whose loads on setup paths at slow
-# (hold_keep.tcl) are near a hold miss.
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] hold_mode.tcl]
+load_design 5_1_grt.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] setup.tcl]
 
 # Constraints
-# The committed SDC of the stage's mode is read again, as sign-off reads it,
-# so that the port budgets count from the mean clock arrival of the built
-# tree.
-pfb_top_load_mode 5_1_grt.odb 5_1_grt.sdc
+# The committed SDC is read again, as sign-off reads it, so that the port
+# budgets count from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(PFB_TOP_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
 # Hold repair
-# The 0.05 ns margin only has to carry hold through detailed routing: the
-# routed database is repaired again on its extraction (eco_hold.tcl).
-pfb_top_limit_shift_pass
-set margin 0.05
-lassign [pfb_top_keep_nets $::env(HOLD_KEEP) $margin] kept free
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -verbose
-pfb_top_release_nets $kept
-pfb_top_moved_loads $free
+repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalise the hold buffers
 detailed_placement
@@ -45,4 +36,4 @@ report_tns -min -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-utl::info FLW 82 "$::env(HOLD_MODE) hold repair written to 5_1_grt.odb"
+utl::info FLW 82 "hold repair written to 5_1_grt.odb"

@@ -79,9 +79,8 @@ set spine_strap 6.0
 # (top-final-15, check_em). The straps were widened to 16 um on the reading
 # that the two straps share the current by conductance; top-final-18 then
 # read 33.59 mA, so that reading was wrong and the slice's own straps are
-# the open item. They are 21 um now, for sign-off's IR solver (see the
-# south ends of the straps below).
-set top_strap 21.0
+# the open item. The 16 um straps stay, since top run 19 was built on them.
+set top_strap 16.0
 
 if {!$grid_built} {
   # Rows under the store
@@ -230,41 +229,6 @@ proc collector_via {block tech width height} {
   return [list $via [expr {$rows * $columns}]]
 }
 
-# An array over the box, whole or as sub-arrays of at most 5 x 5 cuts on
-# the same cut positions; returns the number of cuts
-proc collector_array {swire block tech x1 y1 x2 y2 split} {
-  lassign [collector_via $block $tech [expr {$x2 - $x1}] [expr {$y2 - $y1}]] via cuts
-  set x [expr {($x1 + $x2) / 2}]
-  set y [expr {($y1 + $y2) / 2}]
-  set params [$via getViaParams]
-  set columns [$params getNumCutCols]
-  set rows [$params getNumCutRows]
-  if {!$split || ($columns <= 5 && $rows <= 5)} {
-    odb::dbSBox_create $swire $via $x $y STRIPE
-    return $cuts
-  }
-  foreach axis {x y} count [list $columns $rows] {
-    set parts [expr {($count + 4) / 5}]
-    set groups($axis) {}
-    set first 0
-    for {set part 0} {$part < $parts} {incr part} {
-      set size [expr {$count / $parts + ($part < $count % $parts)}]
-      lappend groups($axis) $first $size
-      incr first $size
-    }
-  }
-  set half_pitch 980
-  foreach {column column_count} $groups(x) {
-    foreach {row row_count} $groups(y) {
-      lassign [collector_via $block $tech [expr {2 * $half_pitch * $column_count - 60}] \
-        [expr {2 * $half_pitch * $row_count - 60}]] part
-      odb::dbSBox_create $swire $part [expr {$x + (2 * $column + $column_count - $columns) * $half_pitch}] \
-        [expr {$y + (2 * $row + $row_count - $rows) * $half_pitch}] STRIPE
-    }
-  }
-  return $cuts
-}
-
 proc overlap {first second} {
   lassign $first x1 y1 x2 y2
   lassign $second u1 v1 u2 v2
@@ -274,17 +238,13 @@ proc overlap {first second} {
 
 # Strap and tap positions of both rails
 # Taps sit at a tenth, three tenths and so on of the die width, on the
-# nearest strap of their rail. A tap is 21.4 um of TopMetal2 from the die
-# edge over the whole of its own bar, with 90 TopVia2 cuts into the bar, and
-# all of it is the pin. A 10 um tap with a 3 um pin stub between the outer
-# bar and the die edge left the three north VDD pins unconnected in the IR
+# nearest strap of their rail. A tap is 20 um of TopMetal2 from the die edge
+# over the whole of its own bar, with 90 TopVia2 cuts into the bar, and all
+# of it is the pin. A 10 um tap with a 3 um pin stub between the outer bar
+# and the die edge left the three north VDD pins unconnected in the IR
 # solver (top-final-8), which fed the whole of VDD from the two south taps.
-# The tap's east edge is its strap's, so that the pin's centre stands 0.2 um
-# west of the strap's centre line: the IR solver puts a node at the centre of
-# each pin, and on the centre line that node displaced the strap's own nodes
-# and left the strap unjoined to its bar again.
 set half_strap [expr {round($top_strap * $dbu / 2)}]
-set tap_width [expr {round(21.4 * $dbu)}]
+set half_tap [expr {round(10.0 * $dbu)}]
 foreach net_name {VDD VSS} {
   set strap_centers($net_name) {}
   for {set center $first_center($net_name)} {$center + $half_strap <= [$core xMax]} {incr center $pitch} {
@@ -301,11 +261,10 @@ foreach edge {north south} {
       }
     }
     lassign $bar($edge,$net_name) bottom top
-    set east [expr {$best + $half_strap}]
     if {$edge eq "north"} {
-      set tap($edge,$net_name,$index) [list [expr {$east - $tap_width}] $bottom $east [$die yMax]]
+      set tap($edge,$net_name,$index) [list [expr {$best - $half_tap}] $bottom [expr {$best + $half_tap}] [$die yMax]]
     } else {
-      set tap($edge,$net_name,$index) [list [expr {$east - $tap_width}] [$die yMin] $east $top]
+      set tap($edge,$net_name,$index) [list [expr {$best - $half_tap}] [$die yMin] [expr {$best + $half_tap}] $top]
     }
   }
 }
@@ -323,12 +282,11 @@ foreach name [array names tap] {
 }
 
 set min_overlap [expr {round(1.9 * $dbu)}]
-set clearance [expr {round(2.5 * $dbu)}]
+set clearance [expr {round(5.0 * $dbu)}]
 set bar_inset [expr {round(1.0 * $dbu)}]
-# A cover's cuts stand 0.1 um further in than its own enclosure. With the
-# abutting array's enclosure they keep at least 1.1 um (TV2.b 1.06 um) from
-# the cuts of the straps and taps that it abuts.
-set via_margin [expr {round(0.1 * $dbu)}]
+# A cover's cuts stand 0.6 um further in, so that they keep TV2.b to the
+# arrays of the straps and taps that it abuts.
+set via_margin [expr {round(0.6 * $dbu)}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
@@ -367,23 +325,11 @@ foreach net_name {VDD VSS} {
 
   # Straps
   # A strap that ends in a tap reaches its bar through the tap's own array.
-  #
-  # Sign-off's IR solver (PDNSim) takes each strap with its tap as one
-  # rectangle, with a node every 10 um on its centre line into which it
-  # merges the nodes within 5 um, and joins the nodes in order of x, then y,
-  # each to the nearest one not yet joined. A node east of the line and
-  # within 10 um of the strap's last node over its south bar takes that
-  # node's join, and the strap then reached the bar only through its north
-  # end (runs/top-pdn-1.rst). The outer columns of the arrays (6.86 um off
-  # the line) and the cover abutting the east side (8 um) gave such nodes.
-  # So the arrays into the south bars are laid as sub-arrays under 10 um,
-  # each of which the solver takes as one node at its centre, and the straps
-  # are 21 um wide.
   set tapped_bars {}
   foreach name [array names tap *,$net_name,*] {
     lassign $tap($name) x1 y1 x2 y2
     set edge [lindex [split $name ,] 0]
-    lappend tapped_bars [expr {$x2 - $half_strap}],[lindex $bar($edge,$net_name) 0]
+    lappend tapped_bars [expr {($x1 + $x2) / 2}],[lindex $bar($edge,$net_name) 0]
   }
   set via_count 0
   foreach center $strap_centers($net_name) {
@@ -396,7 +342,9 @@ foreach net_name {VDD VSS} {
       }
       lassign [overlap $strap $shape] x1 y1 x2 y2
       if {$x2 - $x1 >= $min_overlap && $y2 - $y1 >= $min_overlap} {
-        incr via_count [collector_array $swire $block $tech $x1 $y1 $x2 $y2 [expr {$y2 <= [$core yMin]}]]
+        lassign [collector_via $block $tech [expr {$x2 - $x1}] [expr {$y2 - $y1}]] via cuts
+        odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+        incr via_count $cuts
       }
     }
   }
@@ -406,10 +354,8 @@ foreach net_name {VDD VSS} {
   # of the other rail crosses it, which takes the bar's resistance to about
   # 40% where it is covered. The covers stand 1 um in from the facing edges
   # of the two bars of a margin, so that the two rails' covers are 5.4 um
-  # apart along their whole run (TM2.bR), and 2.5 um from the other rail's
-  # straps and taps (TM2.b). A cover's end faces a strap over no more than
-  # the cover's 17 um, short of the 50 um run of TM2.bR, and at 2.5 um the
-  # ends stand where they stood beside the 16 um straps with 5 um.
+  # apart along their whole run (TM2.bR), and 5 um from the other rail's
+  # straps and taps.
   foreach edge {north south} {
     lassign $bar($edge,$net_name) bottom top
     set cover_bottom $bottom
@@ -472,7 +418,8 @@ foreach net_name {VDD VSS} {
       odb::dbBox_create $pin $top_metal2 $x1 $y1 $x2 $y2
       $pin setPlacementStatus FIRM
       lassign $bar($edge,$net_name) bottom top
-      set cuts [collector_array $swire $block $tech $x1 $bottom $x2 $top [expr {$edge eq "south"}]]
+      lassign [collector_via $block $tech [expr {$x2 - $x1}] [expr {$top - $bottom}]] via cuts
+      odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] [expr {($bottom + $top) / 2}] STRIPE
       utl::info FLW 15 "tap $net_name on the $edge edge at x [format %.2f [expr {($x1 + $x2) / 2.0 / $dbu}]] um,\
  [format %.1f [expr {($x2 - $x1) / double($dbu)}]] um wide, $cuts TopVia2 cuts into its bar"
     }

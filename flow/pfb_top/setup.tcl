@@ -29,10 +29,8 @@ set_global_routing_layer_adjustment TopMetal1 0.20
 # placement. One driven from a fenced cell joins that cell's group, and one
 # driven from an unfenced cell joins the group of its loads if they all
 # share one. Clock buffers and buffers that feed several domains keep no
-# group. Once cells are placed, every legalisation assigns the cells that
-# repair and the tree builder add (regions.tcl), by the copy that they
-# carry and not by their driver, since a repeater of a long net would
-# otherwise join the driver's section at the far end of the spine.
+# group. The fences are emptied ahead of legalisation (place.tcl), so
+# buffers added later join none.
 proc pfb_top_buffer_group {inst} {
   set input [$inst findITerm A]
   set output [$inst findITerm X]
@@ -72,12 +70,6 @@ proc pfb_top_group_buffers {} {
   set block [ord::get_db_block]
   if {[llength [$block getGroups]] == 0} {
     return
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]
-        && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
-      return
-    }
   }
   set joined 0
   set changed 1
@@ -152,9 +144,6 @@ proc pfb_top_port_buffers_home {} {
 
 pfb_top_port_buffers_home
 pfb_top_group_buffers
-
-# Domain regions held through every legalisation
-source [file join [file dirname [info script]] regions.tcl]
 
 # Legalisation after global-route repair
 # The flow legalises repair's buffers with the default reach of 100 rows,

@@ -1,10 +1,8 @@
-# Broken copies of a placed pfb_slice or pfb_top database for the floorplan
-# check's self-test. PFB_BREAK names the fault, PFB_DB the good database and
-# PFB_OUT the copy to write.
+# Broken copies of a placed pfb_slice database for the floorplan check's
+# self-test. PFB_BREAK names the fault, PFB_DB the good database and PFB_OUT
+# the copy to write.
 #
 #   macro   SRAM a turned from R90 to R0
-#   store   top: store SRAM b moved 274.56 um west, to the middle of the
-#           store section where it stood up to top TMR trial 7
 #   pin     a column a port moved to the north edge
 #   fence   a column a logic cell moved into column b
 #   chain   one scan flop taken off its chain
@@ -20,16 +18,6 @@ switch $::env(PFB_BREAK) {
       if {[[$inst getMaster] isBlock] && [string match u_domain_a/* [$inst getName]]} {
         $inst setPlacementStatus PLACED
         $inst setOrient R0
-        $inst setPlacementStatus FIRM
-      }
-    }
-  }
-  store {
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock] && [regexp {^u_domain_b[./]} [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        $inst setPlacementStatus PLACED
-        $inst setLocation [expr {$x - round(274.56 * $units)}] $y
         $inst setPlacementStatus FIRM
       }
     }

@@ -1,6 +1,6 @@
 # Write the test databases of check_tmr_regions.py: a small slice with three
-# columns and a port strip in which every cell stands where it must, and one
-# broken copy per rule.
+# columns in which every cell stands where it must, and one broken copy per
+# rule.
 #
 #   openroad -python -exit tests/cases/tmr/regions_case.py OUT_DIR
 
@@ -18,10 +18,6 @@ DBU = 1000
 COLUMNS = {"a": (10.08, 7.56, 90.24, 113.4), "b": (105.12, 7.56, 185.28, 113.4),
            "c": (200.16, 7.56, 280.32, 113.4)}
 
-# A port strip of domain b above column a, as the top gives each copy at its
-# slice pins, with a 15 um channel between them
-STRIP_B = (10.08, 128.52, 90.24, 143.64)
-
 # Nets from which a domain's voter reads another domain's copy, where that is
 # not the register output itself
 READS = {("b", "a"): "b_copy_a", ("c", "a"): "c_copy_a", ("c", "b"): "c_copy_b"}
@@ -33,10 +29,10 @@ def build():
     library = odb.read_lef(database, os.path.join(LEF_DIR, "sg13g2_stdcell.lef"))
     chip = odb.dbChip.create(database, database.getTech())
     block = odb.dbBlock.create(chip, "pfb_slice")
-    block.setDieArea(odb.Rect(0, 0, 290400, 151200))
-    for name, box in [(f"domain_{letter}", box) for letter, box in COLUMNS.items()] + [("domain_b_port", STRIP_B)]:
+    block.setDieArea(odb.Rect(0, 0, 290400, 120960))
+    for letter, box in COLUMNS.items():
         record = " ".join(str(round(value * DBU)) for value in box)
-        odb.dbStringProperty.create(block, f"pfb_fence_{name}", "{" + record + "}")
+        odb.dbStringProperty.create(block, f"pfb_fence_domain_{letter}", "{" + record + "}")
 
     nets = {}
 
@@ -101,11 +97,6 @@ def build():
     cell("sg13g2_inv_2", "rebuffer4", 155.0, 71.82, {"A": "copy_b_n", "Y": "c_copy_b"})
     cell("sg13g2_antennanp", "ANTENNA_1", 150.0, 79.38, {"A": "state_b"})
 
-    # Copy b's upset output leaves through a buffer in its strip above
-    # column a
-    port("chan_b_upset", "OUTPUT")
-    cell("sg13g2_buf_4", "strip_b", 20.16, 132.3, {"A": "state_b", "X": "chan_b_upset"})
-
     # Fill in both channels
     cell("sg13g2_fill_2", "FILLER_0_0", 92.16, 11.34, {})
     cell("sg13g2_decap_4", "FILLER_0_1", 187.2, 11.34, {})
@@ -118,8 +109,8 @@ def write(database, directory, name, expected):
         out.write(expected + "\n")
 
 
-def drop_fence(block, name):
-    odb.dbProperty.destroy(odb.dbStringProperty.find(block, f"pfb_fence_{name}"))
+def drop_fence(block, letter):
+    odb.dbProperty.destroy(odb.dbStringProperty.find(block, f"pfb_fence_domain_{letter}"))
 
 
 # Each broken case: the message that the check must give, and the change
@@ -134,13 +125,9 @@ CASES = {
                   lambda block: block.findInst("rebuffer1").findITerm("A").disconnect()),
     "unplaced": ("unparsed input1 (sg13g2_buf_4): not placed",
                  lambda block: block.findInst("input1").setPlacementStatus("NONE")),
-    "strip_channel": ("channel strip_b (sg13g2_buf_4) carries copy b and stands in channel a|b",
-                      lambda block: block.findInst("strip_b").setLocation(20160, 117180)),
-    "strip_foreign": ("region strip_b (sg13g2_buf_4) carries copy b and stands in region a",
-                      lambda block: block.findInst("strip_b").setLocation(20160, 94500)),
-    "no_column_c": ("FAIL: no fence of domain c", lambda block: drop_fence(block, "domain_c")),
+    "no_column_c": ("FAIL: no fence of domain c", lambda block: drop_fence(block, "c")),
     "no_fences": ("FAIL: the database has no domain fences",
-                  lambda block: [drop_fence(block, name) for name in ("domain_a", "domain_b", "domain_c", "domain_b_port")]),
+                  lambda block: [drop_fence(block, letter) for letter in LETTERS]),
 }
 
 

@@ -69,46 +69,17 @@ clean clone of commit 0e11041 ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
 Open items, with their best figures:
 
-* TMR region check: 132 antenna diodes of the slice and 1,448 cells at the
-  top (release run 2), on the pending list.
-* Top EM on sign-off's currents: the slices' VSS straps below the north VSS
-  taps carry 33.63 and 30.49 mA against 30 mA (release run 2). Sign-off's
-  IR solver leaves the top's straps unjoined to their south bars, which the
-  layout joins, and joins each slice at one node; with the strap pieces
-  back in its own netlist the two straps carry 11.92 and 10.44 mA
+* TMR region check: 132 antenna diodes of the slice and 1,448 cells at the top (release run 2), on the pending list.
+* Top EM on sign-off's currents: the slices' VSS straps below the north VSS taps carry 33.63 and 30.49 mA against 30 mA (release run 2). Sign-off's IR solver leaves the
+  top's straps unjoined to their south bars, which the layout joins, and
+  joins each slice at one node; with the strap pieces back in its own
+  netlist the two straps carry 11.92 and 10.44 mA
   ([runs/em-top-1.rst](runs/em-top-1.rst)). The pending row keeps its `tool:`
   reason, and our model with the slices' routed grids flattened in stands in
-  (2.05 and 1.76 mA, `make check-em-top`).
+  (`make check-em-top`).
 * The top's DRC leaves out the kit's extra rules, which pass in the slice's run.
 * Neither level carries fill or runs the kit's density rules, which a trial on
   slice-final-17 fails, so fill is left to the chip's assembly.
-
-Release 1.0 is commit 0e11041. The flow of this checkout carries the work
-since then, which is in no release yet, and `make signoff` builds it; each
-item was run as far as its record says:
-
-* Top domain floorplan: a band for each copy, a four-row strip per copy at
-  each slice port edge, wire-only crossings, SRAM `b` in the gap between
-  two crossings, and the fences held through every legalisation
-  (specification, Domain regions at the top). Global route reads +0.086
-  ns with the region check at 0 of 35,758 cells; detailed routing ends
-  with no violation, but 128 of its 263 antenna diodes stand outside their
-  copy's region, and the routed top has not been repaired or signed off
-  ([runs/top-tmr-2.rst](runs/top-tmr-2.rst)).
-* Slice: SRAM tie cells at their pins, antenna repair at global route
-  with the fences held, and a diode stage after the repair rounds. Slice
-  run 18, the first routed slice of this flow, has 33 region failures
-  before that stage against the release slice's 132; the stage clears the
-  diodes on a copy but costs 0.17 ns of setup through a diode on `clk`
-  ([runs/slice-route-18.rst](runs/slice-route-18.rst),
-  [runs/slice-antenna-4.rst](runs/slice-antenna-4.rst)).
-* Supply: 6 um slice TopMetal1 straps (45 mA) and a top grid that
-  sign-off's IR solver joins to its south bars, shown on the floorplan
-  only ([runs/top-pdn-1.rst](runs/top-pdn-1.rst)).
-* Scan ports in shift mode timed against the tester with input and output
-  delays, and hold repair per mode that keeps slow setup; on a copy of
-  top-final-27, `scan_in` hold goes from -0.123 to +0.158 ns
-  ([runs/top-hold-1.rst](runs/top-hold-1.rst)).
 
 ## Build and test
 
