@@ -320,18 +320,54 @@ pictures:
 # slice's sign-off run comes before the top's views, which read its
 # extraction of each corner, and the top's run reads the slice's. It takes
 # hours and runs outside CI. Every check runs; the target fails at the end
-# if any failed.
+# if any failed, the slice's sign-off run included.
 SIGNOFF_OWN := check-tmr-final-slice check-tmr-final-top check-domains check-utilisation \
                check-em check-trunk flat-timing netlist-sim \
                check-tmr-selftest checks-selftest netlist-selftest flat-timing-selftest \
                slice-views-selftest
 
+# Goals of each step, which signoff-selftest replaces by stubs
+SIGNOFF_SLICE_BUILD ?= slice-final $(SLICE_WORK)/signoff/final.gds
+SIGNOFF_SLICE_RUN   ?= signoff-slice
+SIGNOFF_TOP_VIEWS   ?= top-views
+SIGNOFF_TOP_BUILD   ?= top-final $(TOP_WORK)/signoff/final.gds
+SIGNOFF_TOP_RUN     ?= signoff-top handoff $(SIGNOFF_OWN)
+
 signoff:
-	$(MAKE) slice-final $(SLICE_WORK)/signoff/final.gds
-	-$(MAKE) signoff-slice
-	$(MAKE) top-views
-	$(MAKE) top-final $(TOP_WORK)/signoff/final.gds
-	$(MAKE) -k signoff-top handoff $(SIGNOFF_OWN)
+	$(MAKE) $(SIGNOFF_SLICE_BUILD)
+	@status=0; \
+	$(MAKE) $(SIGNOFF_SLICE_RUN) || { status=1; echo "signoff: the slice's sign-off failed"; }; \
+	$(MAKE) $(SIGNOFF_TOP_VIEWS) && $(MAKE) $(SIGNOFF_TOP_BUILD) || exit 1; \
+	$(MAKE) -k $(SIGNOFF_TOP_RUN) || { status=1; echo "signoff: the top's sign-off, the hand-off or an own check failed"; }; \
+	exit $$status
+
+# The target must fail when either level's sign-off fails, and still run the
+# top's steps after a failed slice run
+SIGNOFF_SELFTEST := build/signoff_selftest
+SIGNOFF_STUBS := SIGNOFF_SLICE_BUILD=signoff-stub-build SIGNOFF_TOP_VIEWS=signoff-stub-views \
+                 SIGNOFF_TOP_BUILD=signoff-stub-top
+
+.PHONY: signoff-selftest
+signoff-stub-%:
+	@echo "stub $*"
+	@case $* in *-fail) exit 1;; esac
+
+signoff-selftest:
+	@mkdir -p $(SIGNOFF_SELFTEST)
+	@$(MAKE) --no-print-directory signoff $(SIGNOFF_STUBS) SIGNOFF_SLICE_RUN=signoff-stub-slice \
+	  SIGNOFF_TOP_RUN="signoff-stub-top-run signoff-stub-own" > $(SIGNOFF_SELFTEST)/pass.log 2>&1 \
+	  || { echo "signoff-selftest: failed with every step passing"; exit 1; }
+	@if $(MAKE) --no-print-directory signoff $(SIGNOFF_STUBS) SIGNOFF_SLICE_RUN=signoff-stub-slice-fail \
+	    SIGNOFF_TOP_RUN="signoff-stub-top-run signoff-stub-own" > $(SIGNOFF_SELFTEST)/slice.log 2>&1; then \
+	  echo "signoff-selftest: passed with the slice's sign-off failed"; exit 1; fi
+	@grep -q '^stub own$$' $(SIGNOFF_SELFTEST)/slice.log \
+	  || { echo "signoff-selftest: the top's steps did not run after the slice's failure"; exit 1; }
+	@if $(MAKE) --no-print-directory signoff $(SIGNOFF_STUBS) SIGNOFF_SLICE_RUN=signoff-stub-slice \
+	    SIGNOFF_TOP_RUN="signoff-stub-top-run-fail signoff-stub-own" > $(SIGNOFF_SELFTEST)/top.log 2>&1; then \
+	  echo "signoff-selftest: passed with the top's sign-off failed"; exit 1; fi
+	@grep -q '^stub own$$' $(SIGNOFF_SELFTEST)/top.log \
+	  || { echo "signoff-selftest: the own checks did not run after the top's failure"; exit 1; }
+	@echo "signoff-selftest: pass"
 
 .PHONY: signoff-slice signoff-top
 signoff-runs: signoff-slice signoff-top
