@@ -188,11 +188,9 @@ the release.
 Output stream
 -------------
 
-The stream must accept 64 samples a frame (one in four cycles) on average.
-``out_ready`` may stay low for up to 160 cycles at any point without a
-result being lost. The specification derives 169 cycles as the longest
-loss-free stall and specifies 160. A longer stall drops results, and each
-dropped word is counted in its slice's ``DROPPED`` register.
+The ``out_ready`` patterns under which no result is lost are given in the
+garganey-pfb interface, section Output stream. Under any other pattern a
+slice's dropped words are counted in its ``DROPPED`` register.
 
 Scan
 ----
@@ -208,8 +206,8 @@ To shift, hold ``test_mode`` and ``scan_en`` high and clock ``scan_clk`` at
 up to 25 MHz. ``test_mode`` selects ``scan_clk`` as the clock of every
 register, holds both resets off and opens the AXI clock gates. The tester
 drives ``scan_in`` a quarter period after the ``scan_clk`` rising edge and
-samples ``scan_out`` a quarter period before it. A full load takes 429
-``scan_clk`` cycles. Only the shift mode is timed, so capture with
+samples ``scan_out`` a quarter period before it. A full load takes 478
+``scan_clk`` cycles, the length of the slice chains. Only the shift mode is timed, so capture with
 ``scan_en`` low is not signed off.
 
 Hand-off views

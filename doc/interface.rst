@@ -52,8 +52,10 @@ are both high. ``out_valid`` and the data come from registers, and once
 ``out_valid`` is high it stays high with the same data until the transfer.
 ``out_ready`` may change in any cycle. Samples of one feed and channel come in
 frame order. The order of different channels, and of different feeds, is free.
-The stream must take 64 samples a frame on average, and may stall for up to
-160 cycles at any point without loss.
+No result is lost while ``out_ready`` is high in at least one of every four
+consecutive cycles, or while it is high except for stalls of up to 160 cycles,
+each followed by at least 96 cycles with ``out_ready`` high. Other patterns may
+drop results, and each dropped word is counted in ``DROPPED``.
 
 Sample feeds
 ~~~~~~~~~~~~
@@ -86,7 +88,7 @@ Port                        Dir   Width  Function
 ``chan_x_chan``             out   4      channel of the head word
 ``chan_x_valid``            out   1      head word valid
 ``chan_x_ready``            in    1      the top takes the head word at this edge if valid
-``chan_x_drop``             out   1      one cycle per result word dropped at its deadline
+``chan_x_drop``             out   1      high in phase 15 for a result word dropped in phase 14
 ``chan_x_upset``            out   1      domain ``x`` had a copy out-voted two cycles earlier
 ==========================  ====  =====  ======================================================
 
@@ -103,7 +105,10 @@ Byte addresses on the AXI port. Registers are 32 bits; unlisted bits read 0
 and ignore writes. Writes honour ``WSTRB``. Counters are 16 bits, saturate at
 0xFFFF, and clear on core reset and on ``COMMAND.clear``. An event is counted
 one core cycle after the cycle in which it occurs, so a read returns the events
-up to two cycles before the register map executes it. A clear loses the events
+up to two cycles before the register map executes it. An extra sample occurs in
+the cycle that begins with the edge at which it is sampled, a missing sample in
+the cycle that begins with the edge of its slot's phase 15, and a dropped word
+in slice phase 15, the cycle after its drop. A clear loses the events
 of the cycle before its execution and counts those of its own cycle.
 
 ==========  ================  ====  ===========================================================
@@ -157,17 +162,20 @@ read of the same word                          phases 0 to 7. A broadcast read a
 AXI write against a scrub of the same word     The write is at phase 8, the scrub reads at 10 and rewrites at
                                                13 of the same slot, so no write can fall between them. The
                                                loaded value survives even if the three copies differed before.
-Plan switch against a reload                   The switch applies at the first input frame that starts after it
-                                               reaches the core; every frame uses one plan. A reload of the plan
-                                               that becomes active is the case above.
+Plan switch against a reload                   A ``CONTROL.plan`` write executed by top frame cycle 14 applies
+                                               from that frame on, and one executed later from the next frame.
+                                               Every frame uses one plan. A reload of the plan that becomes
+                                               active is the case above.
 Resync against traffic                         Applied at the next frame boundary; no result is lost or changed
                                                while the domains are in step.
 Core reset against an accepted AXI transfer    AWREADY and ARREADY fall at the first ``axi_clk`` edge after the
                                                request, four core cycles before the core logic resets. A
                                                transfer accepted before then completes once, with SLVERR if the
                                                core did not execute it. The AXI domain keeps running.
-AXI reset against an accepted AXI transfer     The transfer is abandoned; a store write the core had received
-                                               completes. Filtering continues on the active plan.
+AXI reset against an accepted AXI transfer     The response is lost. A write whose address and data the slave
+                                               received before ``axi_rst_n`` fell still takes effect, in a
+                                               register (``CONTROL``, ``COMMAND``) as in the store. Filtering
+                                               continues on the active plan.
 Core and AXI reset together                    Both domains reset; the store keeps its contents.
 ``out_ready`` stall at the readout deadline    Word ``n`` of a frame is dropped in the cycle before the next
                                                frame's branch write to it (slice slot ``n+1``, phase 14) and
@@ -182,8 +190,9 @@ After each reset
 =============  =====================================================================================
 Reset          First access
 =============  =====================================================================================
-``rst_n``      Frame cycle 0 begins 8 edges after ``rst_n`` is first sampled high; AXI READY rises
-               within 4 ``axi_clk`` edges of the core leaving reset. Output starts with frame 7.
+``rst_n``      Frame cycle 0 begins 8 edges after ``rst_n`` is first sampled high; AWREADY and
+               ARREADY rise within 4 ``axi_clk`` edges after frame cycle 0 begins. Output starts
+               with frame 7.
 ``axi_rst_n``  AWREADY, WREADY and ARREADY rise within 4 ``axi_clk`` edges after ``axi_rst_n`` is
                sampled high; ``axi_phase`` toggles from the first of them.
 =============  =====================================================================================

@@ -95,7 +95,8 @@ After core reset the top's frame cycle is 0 in the cycle that begins with the
 8th rising edge of ``clk`` after the first edge at which ``rst_n`` is sampled
 high. With that first edge called edge 0, a sample whose ``valid`` is sampled
 high at edge ``9 + 16j + i`` (``i`` from 0 to 15) belongs to slot ``j mod 16``
-of frame ``floor(j/16)``.
+of frame ``floor(j/16)``. The core leaves reset when frame cycle 0 begins, and
+samples sampled at edges 1 to 8 are ignored and not counted.
 
 Each slice counts its own frame cycle, one cycle behind the top's: the top
 drives ``coef_x_start`` high in top frame cycle 1, which is slice frame cycle
@@ -140,9 +141,9 @@ voted sum instead of adding to it.
 
 All 16 branch sums of one input frame use the same plan. The top latches the
 plan at the start of its slot 1, where branch 0 of an input frame gets its
-coefficients, and ``STATUS.active_plan`` follows in top frame cycle 16. A plan
-change requested through ``CONTROL.plan`` so takes effect at the first input
-frame that starts after the request reaches the core, within two frames of the
+coefficients, and ``STATUS.active_plan`` follows in top frame cycle 16. A
+``CONTROL.plan`` write executed by top frame cycle 14 so applies from that
+frame on, and one executed later from the next frame, within two frames of the
 write's response.
 
 FFT
@@ -245,9 +246,10 @@ issued only when the queue will have room for it. The head of the queue drives
 ``chan_x_data``, ``chan_x_chan`` (``bitrev4(n)``) and ``chan_x_valid``.
 
 The same words are rewritten by the branch writes of frame ``f+2``, word ``n``
-at phase 15 of slot ``n+1``. Word ``n`` is dropped, and counted on
-``chan_x_drop``, in the cycle before that write (phase 14) if it has not been
-read, and a read of it is never issued in that cycle or later. The two ports
+at phase 15 of slot ``n+1``. Word ``n`` is dropped in the cycle before that
+write (phase 14) if it has not been read, and a read of it is never issued in
+that cycle or later. ``chan_x_drop`` is high for the dropped word in the next
+cycle (phase 15). The two ports
 never address one word in the same cycle; only port A writes the history and
 the branch words and reads them back.
 
@@ -258,9 +260,9 @@ read is in slot 5, phase 13, of the next frame, 349 cycles after the start of
 the frame in which the results became readable. After the stall the merge needs
 up to 8 cycles to take this slice's head word, and the next readout phase comes
 at most 11 cycles later. So a stall of up to 349 - 160 - 8 - 11 - 1 = 169
-cycles is lost-free at any phase, with ``out_ready`` high afterwards. We
-specify 160 cycles. Outside stalls the stream must accept at least one sample in
-four cycles on average, 64 per frame.
+cycles is loss-free at any phase, with ``out_ready`` high afterwards. The
+``out_ready`` patterns under which no result is lost are specified in the
+garganey-pfb interface, section Output stream.
 
 Output merge
 ------------
@@ -294,7 +296,12 @@ others     none
 
 The scrubber visits one word a slot, in address order, so it sweeps the store
 every 4,096 cycles while ``CONTROL.scrub`` is set. It counts each word it
-corrects in ``SCRUB_FIXES``. No store write can fall between a scrub read and
+corrects in ``SCRUB_FIXES``. The store SRAMs have no reset, so after power-up
+their three copies differ. Until both plans are loaded, the filter runs on the
+vote of the copies, ``TOP_UPSETS`` counts the reads of words whose copies
+differ, and the scrubber's first sweep corrects each such word and counts it in
+``SCRUB_FIXES``. Load both plans and clear the counters before relying on
+them. No store write can fall between a scrub read and
 its rewrite, because AXI writes come only at phase 8, so a freshly loaded
 coefficient is never replaced by a stale vote.
 
@@ -352,6 +359,8 @@ already accepted then completes with SLVERR. A core reset alone leaves
 ``axi_clk``, ``axi_phase`` and the AXI channel state running.
 
 A reset of the AXI domain alone clears the AXI channel state and the divider.
+An accepted transfer loses its response, and what happens to its write is
+given in the garganey-pfb interface, section Where requests meet.
 The filter keeps running on the active plan, the store keeps its contents,
 and the counters and ``CONTROL`` keep their values, since they are core
 registers.
