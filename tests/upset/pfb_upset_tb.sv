@@ -945,6 +945,161 @@ module pfb_upset_tb;
     end
   endtask
 
+  // Reset synchroniser stages of the three domains, as (c, b, a)
+  function automatic logic [2:0] first_stages(input bit core);
+    if (core)
+      return {dut.u_domain_c.u_reset.u_core_sync.stage_1, dut.u_domain_b.u_reset.u_core_sync.stage_1,
+              dut.u_domain_a.u_reset.u_core_sync.stage_1};
+    return {dut.u_domain_c.u_reset.u_axi_sync.stage_1, dut.u_domain_b.u_reset.u_axi_sync.stage_1,
+            dut.u_domain_a.u_reset.u_axi_sync.stage_1};
+  endfunction
+
+  function automatic logic [2:0] second_stages(input bit core);
+    if (core)
+      return {dut.u_domain_c.u_reset.u_core_sync.q, dut.u_domain_b.u_reset.u_core_sync.q,
+              dut.u_domain_a.u_reset.u_core_sync.q};
+    return {dut.u_domain_c.u_reset.u_axi_sync.q, dut.u_domain_b.u_reset.u_axi_sync.q,
+            dut.u_domain_a.u_reset.u_axi_sync.q};
+  endfunction
+
+  `define PFB_FIRST_STAGE(domain_path) \
+    if (core) force dut.domain_path.u_reset.u_core_sync.stage_1 = split_level; \
+    else force dut.domain_path.u_reset.u_axi_sync.stage_1 = split_level;
+
+  `define PFB_RELEASE_STAGE(domain_path) \
+    begin \
+      release dut.domain_path.u_reset.u_core_sync.stage_1; \
+      release dut.domain_path.u_reset.u_axi_sync.stage_1; \
+    end
+
+  // A reset input edge that domain "leader" resolves one core edge before the
+  // other two. The input changes at a falling edge, so the others take it at
+  // the next rising edge, and the leader's first stage is forced to the new
+  // level at that falling edge, as if it had resolved it an edge earlier. The
+  // three stages are checked on both sides of the split, so a force that did
+  // not act fails the case.
+  bit split_level;
+  longint split_edge = 0;
+
+  task automatic split_reset_edge(input bit core, input int leader, input bit level);
+    string name = core ? "rst_n" : "axi_rst_n";
+    string edge_name = level ? "release" : "assertion";
+    logic [2:0] old_level = level ? 3'b000 : 3'b111;
+    logic [2:0] split = old_level ^ (3'b001 << leader);
+    logic [2:0] first;
+    logic [2:0] second;
+    bit led;
+
+    first = first_stages(core);
+    second = second_stages(core);
+    if (first !== old_level || second !== old_level)
+      fail($sformatf("%s synchroniser stages (c, b, a) %b, %b before the split edge", name, first, second));
+    split_edge = cycle + 1;
+    split_level = level;
+    if (core) rst_n = level;
+    else axi_rst_n = level;
+    case (leader)
+      0: `PFB_FIRST_STAGE(u_domain_a)
+      1: `PFB_FIRST_STAGE(u_domain_b)
+      default: `PFB_FIRST_STAGE(u_domain_c)
+    endcase
+    #1;
+    first = first_stages(core);
+    @(negedge clk);
+    case (leader)
+      0: `PFB_RELEASE_STAGE(u_domain_a)
+      1: `PFB_RELEASE_STAGE(u_domain_b)
+      default: `PFB_RELEASE_STAGE(u_domain_c)
+    endcase
+    second = second_stages(core);
+    led = first === split && second === split;
+    if (!led)
+      fail($sformatf("%s %s: first stages (c, b, a) %b before edge %0d and second stages %b after it, expected %b",
+                     name, edge_name, first, split_edge, second, split));
+    first = first_stages(core);
+    @(negedge clk);
+    second = second_stages(core);
+    if (first !== ~old_level || second !== ~old_level)
+      fail($sformatf("%s %s: stages (c, b, a) %b, %b one edge after the split, expected %b", name, edge_name,
+                     first, second, ~old_level));
+    else if (led)
+      note($sformatf("%s %s split: domain %s took it at edge %0d, the other two at edge %0d", name, edge_name,
+                     domain_name[leader], split_edge - 1, split_edge));
+  endtask
+
+  // An AXI reset leaves the counters alone, so a split edge must not count
+  task automatic test_axi_reset_split();
+    logic [31:0] upsets;
+    wait_cycles(random_range(10, 40));
+    axi_rst_n = 0;
+    wait_cycles(20);
+    split_reset_edge(0, 0, 1);
+    inject_edge = split_edge;
+    wait_cycles(30);
+    axi_read(ADDR_TOP_UPSETS, upsets);
+    if (upsets !== 0) fail($sformatf("TOP_UPSETS reads %0d after a split axi_rst_n release", upsets));
+    else note("TOP_UPSETS reads 0 after a split axi_rst_n release");
+
+    wait_cycles(random_range(10, 40));
+    split_reset_edge(0, 0, 0);
+    wait_cycles(20);
+    split_reset_edge(0, 2, 1);
+    wait_cycles(30);
+    axi_read(ADDR_TOP_UPSETS, upsets);
+    if (upsets !== 0) fail($sformatf("TOP_UPSETS reads %0d after a split axi_rst_n assertion and release", upsets));
+    else note("TOP_UPSETS reads 0 after a split axi_rst_n assertion and release");
+  endtask
+
+  // The core reset clears the counters, so the counters are only read before
+  // and after it. We still note how far TOP_UPSETS moved in between, because
+  // a count that the reset clears is not seen by the AXI reads.
+  bit core_split_watch = 0;
+  logic [31:0] core_split_base;
+  logic [31:0] core_split_peak;
+
+  always @(negedge clk)
+    if (core_split_watch && dut.u_domain_a.u_registers.counter_q[1] > core_split_peak)
+      core_split_peak = dut.u_domain_a.u_registers.counter_q[1];
+
+  task automatic test_core_reset_split();
+    int last;
+    sb_on = 0;
+    feeds_on = 0;
+    wait_cycles(300);
+    axi_read(ADDR_TOP_UPSETS, core_split_base);
+    core_split_peak = core_split_base;
+    core_split_watch = 1;
+    split_reset_edge(1, 0, 0);
+    wait_cycles(8);
+    core_split_watch = 0;
+    if (core_split_peak != core_split_base)
+      note($sformatf("TOP_UPSETS copy a went from %0d to %0d before the core reset cleared it", core_split_base,
+                     core_split_peak));
+    wait_cycles(12);
+
+    // Frame cycle 0 follows the two domains that take the release last
+    for (int feed = 0; feed < 4; feed++) begin
+      drops_seen[feed] = 0;
+      for (int i = 0; i < SLOT_RING; i++) slot_tag[feed][i] = -1;
+      for (int i = 0; i < CACHE_RING; i++) expect_tag[feed][i] = -1;
+      for (int channel = 0; channel < 16; channel++) next_frame[feed][channel] = 7;
+    end
+    received = 0;
+    split_reset_edge(1, 1, 1);
+    release_edge = split_edge;
+    note($sformatf("rst_n first sampled high at edge %0d", release_edge));
+    feeds_on = 1;
+    sb_on = 1;
+    wait_frame(9);
+    last = frame_now() + 2;
+    wait_frame(last + 4);
+    close_frames(last);
+    check_counters(0, "after the split rst_n assertion and release");
+    if (received + drops_seen[0] + drops_seen[1] + drops_seen[2] + drops_seen[3] < 64 * (last - 6))
+      fail($sformatf("only %0d samples received after the core reset", received));
+    $display("checked %0d output samples after the core reset, frames 7 to %0d", received, last);
+  endtask
+
   // Each slice votes its sample input and its SRAM reads: one domain of one
   // slice is hit in each, slice s in domain s
   task automatic test_slice_inputs(input bit history);
@@ -986,7 +1141,7 @@ module pfb_upset_tb;
       "sequencer": moved_counters[6] = 1;
       "queue_idle": moved_counters[14] = 1;
       "plan", "control", "toggle_high", "toggle_low": moved_counters[1] = 1;
-      "scan_en", "none", "store_write": moved_counters = 0;
+      "scan_en", "none", "store_write", "reset_split": moved_counters = 0;
       "store_word": moved_counters[1:0] = 2'b11;
       "top_domains": moved_counters = 18'h00446;
       "samples", "history": moved_counters = 18'h00444;
@@ -1058,6 +1213,10 @@ module pfb_upset_tb;
             wait (status_done);
             test_top_domains();
           end
+          "reset_split": begin
+            wait (status_done);
+            test_axi_reset_split();
+          end
           "samples": test_slice_inputs(0);
           "history": test_slice_inputs(1);
           "slice_resets": test_slice_resets();
@@ -1093,6 +1252,7 @@ module pfb_upset_tb;
       fail($sformatf("only %0d samples received", received));
     $display("checked %0d output samples, frames 7 to %0d", received, last);
     $display("SIGNATURE %h", signature);
+    if (inject == "reset_split") test_core_reset_split();
   endtask
 
   // Heavy backpressure for the port check, with stalls that end on the

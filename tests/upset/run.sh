@@ -66,7 +66,7 @@ case $mode in
   upset)
     build $work/obj "${UPSET_RTL:-}"
     for inject in none mac sequencer queue_head queue_idle plan control toggle_high toggle_low scan_en \
-        top_domains samples history slice_resets store_word store_write; do
+        top_domains samples history slice_resets store_word store_write reset_split; do
       run "upset_$inject" +test=upset +inject=$inject || failed=$((failed + 1))
     done
     grep -h 'corrected' $work/upset_queue_idle.log | sed 's/^/  /' || true
