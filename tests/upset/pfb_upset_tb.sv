@@ -1050,9 +1050,9 @@ module pfb_upset_tb;
     else note("TOP_UPSETS reads 0 after a split axi_rst_n assertion and release");
   endtask
 
-  // The core reset clears the counters, so the counters are only read before
-  // and after it. We still note how far TOP_UPSETS moved in between, because
-  // a count that the reset clears is not seen by the AXI reads.
+  // The core reset clears the counters, so a count between the split
+  // assertion and the reset is never seen by an AXI read. Domain a's copy of
+  // TOP_UPSETS is watched instead.
   bit core_split_watch = 0;
   logic [31:0] core_split_base;
   logic [31:0] core_split_peak;
@@ -1073,7 +1073,7 @@ module pfb_upset_tb;
     wait_cycles(8);
     core_split_watch = 0;
     if (core_split_peak != core_split_base)
-      note($sformatf("TOP_UPSETS copy a went from %0d to %0d before the core reset cleared it", core_split_base,
+      fail($sformatf("TOP_UPSETS copy a went from %0d to %0d before the core reset cleared it", core_split_base,
                      core_split_peak));
     wait_cycles(12);
 
