@@ -48,7 +48,8 @@ Every voter also compares its own domain's copy with the voted value. Each
 domain ORs these comparisons into one upset flag per cycle. A comparison of
 data that are don't-care in that cycle counts only when the data are used: a
 sample bus without its valid, the coefficient bus outside the coefficient
-window, and an SRAM capture register in a cycle that reads no capture. A slice returns its
+window, and an SRAM capture register in a cycle that reads no capture. The
+votes of the synchronised reset samples have no comparison (section Resets). A slice returns its
 three flags to the top, which counts every cycle in which any flag of that
 slice is set (register ``SLICE_UPSETS``). The top counts its own flags in
 ``TOP_UPSETS``. With no upset the counters stay at zero, which is what the
@@ -323,7 +324,7 @@ at the next ``axi_clk`` edge, four core cycles after it received the transfer
 (garganey-pfb interface, section AXI responses). The address is registered
 because the read path from the AXI slave across the spine missed setup by
 1.093 ns in run top-final-9e. The register map holds 364 voted state bits a
-domain, 288 of them in the 18 counters, and a top domain holds 659 in all.
+domain, 288 of them in the 18 counters, and a top domain holds 661 in all.
 
 Clocks
 ------
@@ -349,8 +350,12 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
-sampled by one two-stage synchroniser per domain (wrapper ``pfb_sync``) and a
-filter that changes state only when two successive synchronised samples agree.
+sampled by one two-stage synchroniser per domain (wrapper ``pfb_sync``). The
+three synchronisers may resolve an edge one cycle apart, which is normal
+operation, so each domain's filter reads the vote of the three synchronised
+samples, which no upset flag compares, and changes state only when two
+successive votes agree. The three filters then change on the same edge, and a
+split edge counts nothing in ``TOP_UPSETS``.
 
 A core reset request first takes AWREADY and ARREADY low at the next
 ``axi_clk`` edge, and the core logic enters reset four core cycles after the

@@ -11,7 +11,7 @@ package pfb_top_pkg;
   parameter int COUNTER_SLICE_FIRST = 2;
 
   // Voted register bits of each unit, one copy
-  parameter int RESET_STATE_BITS = 6;
+  parameter int RESET_STATE_BITS = 8;
   parameter int DIVIDER_STATE_BITS = 1;
   parameter int AXI_STATE_BITS = 82;
   parameter int REGISTERS_STATE_BITS = 76 + 16 * COUNTERS;

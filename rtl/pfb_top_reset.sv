@@ -1,8 +1,10 @@
 // Reset synchronisers, glitch filters and core reset delay of one top domain.
-// Each reset input is synchronised per domain and filtered so that it changes
-// state only when two successive samples agree. The core reset follows its
-// request after four cycles, so the AXI slave can close its address channels
-// first. The filter and delay registers are voted like every other register.
+// Each reset input is synchronised per domain, and the filters of all three
+// domains read the vote of the three synchronised samples, so they change
+// state on the same edge and only when two successive votes agree. The core
+// reset follows its request after four cycles, so the AXI slave can close
+// its address channels first. The filter and delay registers are voted like
+// every other register.
 module pfb_top_reset (
   input  logic clk,
   input  logic test_mode,
@@ -23,6 +25,10 @@ module pfb_top_reset (
 
   logic core_sample;
   logic axi_sample;
+  logic [1:0] samples;
+  logic [1:0] samples_voted;
+  logic core_sample_voted;
+  logic axi_sample_voted;
   logic core_sample_last;
   logic axi_sample_last;
 
@@ -50,30 +56,34 @@ module pfb_top_reset (
     .q  (axi_sample)
   );
 
-  // The second filter sample stays per domain and unvoted, like the
-  // synchroniser in front of it, because the three synchronisers may resolve
-  // one cycle apart.
-  always_ff @(posedge clk) begin
-    core_sample_last <= core_sample;
-    axi_sample_last <= axi_sample;
-  end
-
   // Voting
-  assign state = {core_request_q, core_delay_q, axi_reset_q};
+  // The synchronisers may resolve an edge one cycle apart, which is no upset,
+  // so their samples are voted without a flag. The filters then step together.
+  assign samples = {core_sample, axi_sample};
+  assign state = {samples, core_request_q, core_delay_q, axi_reset_q};
+
+  assign samples_voted = (samples & peer_1_state[7:6]) | (samples & peer_2_state[7:6])
+                       | (peer_1_state[7:6] & peer_2_state[7:6]);
+  assign {core_sample_voted, axi_sample_voted} = samples_voted;
 
   pfb_vote #(
-    .WIDTH(pfb_top_pkg::RESET_STATE_BITS)
+    .WIDTH(6)
   ) u_vote (
-    .own   (state),
-    .peer_1(peer_1_state),
-    .peer_2(peer_2_state),
+    .own   (state[5:0]),
+    .peer_1(peer_1_state[5:0]),
+    .peer_2(peer_2_state[5:0]),
     .voted ({core_request, core_delay, axi_reset_voted}),
     .upset (upset)
   );
 
   // Glitch filters
-  assign core_request_next = (core_sample == core_sample_last) ? ~core_sample : core_request;
-  assign axi_reset_filtered = (axi_sample == axi_sample_last) ? ~axi_sample : axi_reset_voted;
+  always_ff @(posedge clk) begin
+    core_sample_last <= core_sample_voted;
+    axi_sample_last <= axi_sample_voted;
+  end
+
+  assign core_request_next = (core_sample_voted == core_sample_last) ? ~core_sample_voted : core_request;
+  assign axi_reset_filtered = (axi_sample_voted == axi_sample_last) ? ~axi_sample_voted : axi_reset_voted;
 
   always_ff @(posedge clk) begin
     core_request_q <= core_request_next;
