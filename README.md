@@ -19,7 +19,9 @@ review](doc/design_review.rst), [integration notes](doc/integration.rst) and
 ## Targets
 
 Figures are from the second run of release 1.0, `make signoff` on a clean
-clone of commit 0e11041 ([runs/release-1.0.rst](runs/release-1.0.rst)).
+clone of commit 0e11041 ([runs/release-1.0.rst](runs/release-1.0.rst)). That
+layout predates the reset filter change of commit b839f5c (see Status); the
+rows marked "current RTL" are of the present RTL.
 Timing is at the slow corner in `func` mode with 5% derate and 0.2 ns setup
 uncertainty, and sign-off reads it at 1.12 times the extracted capacitance.
 
@@ -53,10 +55,20 @@ uncertainty, and sign-off reads it at 1.12 times the extracted capacitance.
 
 ## Status
 
-**Release 1.0 is signed off by the `signoff` command at both levels.** The
-block is not signed off in the specification's sense, because two of our
-own checks still fail. The release is the second run of `make signoff` on a
-clean clone of commit 0e11041 ([runs/release-1.0.rst](runs/release-1.0.rst)).
+**The present design is not signed off.** Its reset filters read the vote of
+the three domains' synchronised samples (commit b839f5c), so that a reset
+edge which the domains' synchronisers resolve one cycle apart counts no upset.
+The release 1.0 top counts such an `axi_rst_n` edge in `TOP_UPSETS` (the
+upset case `reset_split` fails on its RTL). The change alters the top's
+netlist, and the slice's RTL is unchanged. The present commit's layout is
+built by the flow of release 1.0, and its `make signoff` run is recorded in
+[runs/reset-mend.rst](runs/reset-mend.rst) as far as it has gone.
+
+**Release 1.0 is signed off by the `signoff` command at both levels**, without
+that change. The block is not signed off in the specification's sense, because
+two of our own checks still fail. The release is the second run of
+`make signoff` on a clean clone of commit 0e11041
+([runs/release-1.0.rst](runs/release-1.0.rst)).
 
 * pfb_slice: **SIGNOFF PASS**, 29 checks, every figure the first release
   run's; the slice's databases are the first run's byte for byte.
@@ -81,6 +93,13 @@ Open items, with their best figures:
 * Neither level carries fill or runs the kit's density rules, which a trial on
   slice-final-17 fails, so fill is left to the chip's assembly.
 
+Work after release 1.0 on the top's domain regions, the slice's antenna
+diodes, both supply grids and shift-mode port budgets for the scan chains
+stands at commit 8965724 with its run records (`runs/top-tmr-1.rst`,
+`top-tmr-2.rst`, `slice-route-18.rst`, `slice-antenna-1.rst` to `-4.rst`,
+`top-hold-1.rst`, `top-pdn-1.rst`). None of it is in the flow, because no
+level built with it was routed and repaired to sign-off.
+
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls after installing the
@@ -94,7 +113,7 @@ the self-tests. Any failed step fails the run.
 |---|---|
 | `make slice-place`, `slice-groute`, `slice-final` | the slice to placement, global route or GDS (stages saved under `build/`, rerun when their inputs' content changes) |
 | `make top-views`, `top-place`, `top-groute`, `top-final` | the slice's views for the top, then the top to each stage |
-| `make signoff` | both levels from their sources to GDS, `signoff run` on each, the hand-off and every own check with its self-test; it takes hours and runs outside CI |
+| `make signoff` | both levels from their sources to GDS, `signoff run` on each, the hand-off and every own check with its self-test, failing at the end if any of them failed; it takes hours and runs outside CI |
 | `make handoff` | GDS, SPEF, constraints and netlists of both levels, the slice's abstract and timing views, the IR and EM reports |
 | `make upset`, `ports`, `xstate`, `check-tmr` | upset injection, SRAM port check, four-state reset run, TMR checks |
 | `make check-em`, `check-domains`, `check-trunk`, `flat-timing` | own layout checks on the latest databases |
