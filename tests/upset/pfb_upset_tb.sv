@@ -946,20 +946,15 @@ module pfb_upset_tb;
   endtask
 
   // Reset synchroniser stages of the three domains, as (c, b, a)
-  function automatic logic [2:0] first_stages(input bit core);
-    if (core)
-      return {dut.u_domain_c.u_reset.u_core_sync.stage_1, dut.u_domain_b.u_reset.u_core_sync.stage_1,
-              dut.u_domain_a.u_reset.u_core_sync.stage_1};
-    return {dut.u_domain_c.u_reset.u_axi_sync.stage_1, dut.u_domain_b.u_reset.u_axi_sync.stage_1,
-            dut.u_domain_a.u_reset.u_axi_sync.stage_1};
-  endfunction
-
-  function automatic logic [2:0] second_stages(input bit core);
-    if (core)
-      return {dut.u_domain_c.u_reset.u_core_sync.q, dut.u_domain_b.u_reset.u_core_sync.q,
-              dut.u_domain_a.u_reset.u_core_sync.q};
-    return {dut.u_domain_c.u_reset.u_axi_sync.q, dut.u_domain_b.u_reset.u_axi_sync.q,
-            dut.u_domain_a.u_reset.u_axi_sync.q};
+  function automatic logic [2:0] sync_stages(input bit core, input bit second);
+    logic [5:0] core_stages = {dut.u_domain_c.u_reset.u_core_sync.q, dut.u_domain_b.u_reset.u_core_sync.q,
+                               dut.u_domain_a.u_reset.u_core_sync.q, dut.u_domain_c.u_reset.u_core_sync.stage_1,
+                               dut.u_domain_b.u_reset.u_core_sync.stage_1, dut.u_domain_a.u_reset.u_core_sync.stage_1};
+    logic [5:0] axi_stages = {dut.u_domain_c.u_reset.u_axi_sync.q, dut.u_domain_b.u_reset.u_axi_sync.q,
+                              dut.u_domain_a.u_reset.u_axi_sync.q, dut.u_domain_c.u_reset.u_axi_sync.stage_1,
+                              dut.u_domain_b.u_reset.u_axi_sync.stage_1, dut.u_domain_a.u_reset.u_axi_sync.stage_1};
+    logic [5:0] stages = core ? core_stages : axi_stages;
+    return second ? stages[5:3] : stages[2:0];
   endfunction
 
   `define PFB_FIRST_STAGE(domain_path) \
@@ -990,8 +985,8 @@ module pfb_upset_tb;
     logic [2:0] second;
     bit led;
 
-    first = first_stages(core);
-    second = second_stages(core);
+    first = sync_stages(core, 0);
+    second = sync_stages(core, 1);
     if (first !== old_level || second !== old_level)
       fail($sformatf("%s synchroniser stages (c, b, a) %b, %b before the split edge", name, first, second));
     split_edge = cycle + 1;
@@ -1004,21 +999,21 @@ module pfb_upset_tb;
       default: `PFB_FIRST_STAGE(u_domain_c)
     endcase
     #1;
-    first = first_stages(core);
+    first = sync_stages(core, 0);
     @(negedge clk);
     case (leader)
       0: `PFB_RELEASE_STAGE(u_domain_a)
       1: `PFB_RELEASE_STAGE(u_domain_b)
       default: `PFB_RELEASE_STAGE(u_domain_c)
     endcase
-    second = second_stages(core);
+    second = sync_stages(core, 1);
     led = first === split && second === split;
     if (!led)
       fail($sformatf("%s %s: first stages (c, b, a) %b before edge %0d and second stages %b after it, expected %b",
                      name, edge_name, first, split_edge, second, split));
-    first = first_stages(core);
+    first = sync_stages(core, 0);
     @(negedge clk);
-    second = second_stages(core);
+    second = sync_stages(core, 1);
     if (first !== ~old_level || second !== ~old_level)
       fail($sformatf("%s %s: stages (c, b, a) %b, %b one edge after the split, expected %b", name, edge_name,
                      first, second, ~old_level));
