@@ -84,11 +84,13 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/groute.
 	$(SLICE_ORFS) do-5_1_grt
 
 # Detailed route and the filler step on their own thread count, then the
-# flow's final report and the GDS
+# flow's final report and the GDS. The router's database is kept as
+# 5_2_route_dr, the target, since the repairs below write 5_2_route again and
+# would make it newer than their own marks.
 SLICE_ROUTE_CORES = $(shell sed -n 's/^export ROUTE_CORES *= *//p' $(SLICE_CONFIG))
-$(SLICE_RESULTS)/5_2_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route.sum
+$(SLICE_RESULTS)/5_2_route_dr.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route.sum
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) do-5_2_route
-	cp $@ $(SLICE_RESULTS)/5_2_route_dr.odb
+	cp $(SLICE_RESULTS)/5_2_route.odb $@
 	cp $(SLICE_WORK)/reports/ihp-sg13g2/pfb_slice/base/5_route_drc.rpt \
 	  $(SLICE_WORK)/reports/ihp-sg13g2/pfb_slice/base/5_route_dr_drc.rpt
 
@@ -98,7 +100,7 @@ $(SLICE_RESULTS)/5_2_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/rou
 # database is extracted as sign-off extracts it and any open net routed
 # again (reroute_opens.sh). The result and its extraction are kept as
 # 5_2_route_fix, the input of the repair below.
-$(SLICE_WORK)/route_fix.done: $(SLICE_RESULTS)/5_2_route.odb $(SLICE_STAMPS)/routefix.sum
+$(SLICE_WORK)/route_fix.done: $(SLICE_RESULTS)/5_2_route_dr.odb $(SLICE_STAMPS)/routefix.sum
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/pfb_slice/route_fix.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route_fix
 	flow/common/reroute_opens.sh "$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES)" $(SLICE_RESULTS) 5_2_route.odb 5_1_grt.sdc
