@@ -12,8 +12,8 @@ change alters the top's netlist, so both levels are laid out again with the
 flow of release 1.0, and the slice's RTL, constraints, flow scripts and
 settings are those of release 1.0 byte for byte.
 
-Status: OPEN. At the end of the working session the slice was built and its
-sign-off run was under way, and the top had not started. The stage
+Status: OPEN. At the end of the working session the slice was built and
+signed off, and the top was in its first stages. The stage
 databases are kept in the run's build folder, and the run goes on from
 there with ``make signoff`` of the same commit.
 
@@ -51,13 +51,20 @@ antenna ratio, and routed 13 nets again. The first repair round added or
 resized 47 cells and routed 159 nets again, +0.053 ns before routing, as
 in both release runs.
 
-The slice's sign-off run had not ended at the end of the session.
+The slice's sign-off run (``signoff run signoff/pfb_slice.toml``, 02:37 to
+03:08 UTC, DRC with the kit's extra rules 29 minutes of it) reads
+**SIGNOFF PASS**, 29 checks, with the release slice's figures: setup
++0.058 ns, hold +0.062 ns, power 65.58 mW, 51,809 synthesised cells, and
+the record check passes all 19 of its figures. The finished database
+``6_final.odb`` of the first pass and of the second are the same byte for
+byte.
 
 Top
 ---
 
-Not started: ``make top-views`` follows the slice's sign-off run, since
-the views read its extraction of each corner.
+``make top-views`` and the top's stages started at 03:08 UTC, after the
+slice's sign-off run, since the views read its extraction of each corner.
+Nothing of the top had finished at the end of the session.
 
 Not run or not checked
 ----------------------

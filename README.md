@@ -61,8 +61,10 @@ edge which the domains' synchronisers resolve one cycle apart counts no upset.
 The release 1.0 top counts such an `axi_rst_n` edge in `TOP_UPSETS` (the
 upset case `reset_split` fails on its RTL). The change alters the top's
 netlist, and the slice's RTL is unchanged. The present commit's layout is
-built by the flow of release 1.0, and its `make signoff` run is recorded in
-[runs/reset-mend.rst](runs/reset-mend.rst) as far as it has gone.
+built by the flow of release 1.0. Its `make signoff` run has signed off the
+slice (**SIGNOFF PASS**, 29 checks, the release slice's figures); the top's
+layout had only started when the run was stopped
+([runs/reset-mend.rst](runs/reset-mend.rst)).
 
 **Release 1.0 is signed off by the `signoff` command at both levels**, without
 that change. The block is not signed off in the specification's sense, because
