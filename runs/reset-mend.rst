@@ -1,5 +1,5 @@
-Reset filter change: make signoff of commit 4368a5d
-===================================================
+Reset filter change: make signoff on the release 1.0 flow
+=========================================================
 
 The reset filters of the top now read the vote of the three domains'
 synchronised samples (commit b839f5c), so a reset edge that the domains'
@@ -12,10 +12,15 @@ change alters the top's netlist, so both levels are laid out again with the
 flow of release 1.0, and the slice's RTL, constraints, flow scripts and
 settings are those of release 1.0 byte for byte.
 
-Status: OPEN. At the end of the working session the slice was built and
-signed off, and the top was in its first stages. The stage
-databases are kept in the run's build folder, and the run goes on from
-there with ``make signoff`` of the same commit.
+Status: OPEN. The slice is **SIGNOFF PASS** (29 checks, the release
+slice's figures). The top is laid out with the change and its sign-off run
+reads **SIGNOFF FAIL** on three checks: one register output over the fanout
+limit (9 against 8), one clock pin over the clock slew limit at typ
+(167.95 ps against 150 ps), and the record check, whose excepted endpoints
+moved from 1,031 to 1,034 with the change. Everything else passes, setup
++0.116 ns and hold +0.154 ns among it. The record was renewed by
+``signoff run --record`` on the same databases; the two layout misses need a
+repair of the routed top, and stand on the pending list.
 
 How it was run
 --------------
@@ -62,14 +67,93 @@ byte.
 Top
 ---
 
-``make top-views`` and the top's stages started at 03:08 UTC, after the
-slice's sign-off run, since the views read its extraction of each corner.
-Nothing of the top had finished at the end of the session.
+The first session ended in the top's first stages. The second session
+moved the clone to commit 139b6ba (the commits after 4368a5d change the
+Makefile's rule of ed03acd, the pending list, one function of the upset
+bench, the README and the run records; of these a stage reads only the
+Makefile, and a sign-off run the pending list) and started ``make signoff`` again on the same clone and build
+folder at 03:19 UTC. Before it, every slice stamp was recomputed and found
+unchanged, and ``make -n slice-final`` with the stamps held found nothing to
+do: the rule of ed03acd took the finished slice as it stood.
+
+``make signoff`` then ran, in order:
+
+* the slice's sign-off run again (03:19 to 03:53 UTC): **SIGNOFF PASS**, 29
+  checks, the same figures as the first session's run;
+* the slice's views (from that run's extraction) and the top's stages from
+  synthesis: synthesis to the clock tree 03:53 to 03:55 UTC; global route
+  and its hold stage to 04:06, setup -1.141 ns before the global-route
+  repair hook and -0.585 ns after it (release run 2: -2.111 and -0.480),
+  81 hold buffers (-0.042 to +0.050 ns at fast);
+* detailed routing, 04:06 to 05:15 UTC (1 h 09 min on 6 threads), one
+  violation left on 2 nets after its antenna rounds, which the first repair
+  round routed again;
+* repair round 1 (from -0.666 ns; 51 cells resized, 39 weak drivers
+  buffered, +0.034 ns before routing, 910 nets routed again; hold
+  -0.207 to +0.151 ns at fast), round 2 (from -0.536 ns after round 1's
+  routes; 108 cells resized, 1 cloned, +0.067 ns before routing, 953 nets
+  routed again; 6 hold buffers, 22 nets), and the last repair stage, which
+  read +0.116 ns and found nothing over a slew or capacitance limit; GDS
+  at about 07:40 UTC;
+* the top's sign-off run (07:41 to 08:01 UTC), then the hand-off and the
+  own checks (below).
+
+Sign-off of the top (``signoff run signoff/pfb_top.toml``)::
+
+    FAIL  electrical   13 of 19 items passed
+        fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_domain_b/u_coef_store/broadcast_q[10]$_SDFF_PP0_/Q 9 (at most 8)
+        (the same pin in the other five corner and mode items)
+    FAIL  clocks       17 of 19 items passed
+        fail slew/func/typ_1p20V_25C: 167.95 ps (at most 150), u_domain_a/u_merge/pointer_q[1]$_SDFF_PP0_/CLK; 1 of 2379 pins over
+        fail slew/shift/typ_1p20V_25C: (the same pin)
+    FAIL  record       19 of 20 items passed
+        fail excepted_endpoints: 1034, recorded as 1031 (within 0.02)
+    SIGNOFF FAIL pfb_top (not signed off): 27 passed; failed: clocks, electrical, record
+
+Every other check passes: setup +0.116 ns at slow in ``func`` (release:
++0.037 ns), hold +0.154 ns, power 306.90 mW, routing, antennas, DRC (main
+rules), LVS, IR, equivalence, gate-level simulation, crossings and
+mutants. 31,207 synthesised cells (release: 31,143).
+
+The two layout misses, read on the final database:
+
+* Fanout. ``coef_data_b[10]``, the output of
+  ``u_domain_b/u_coef_store/broadcast_q[10]``, has nine loads: the voter
+  gates of all three domains (four), the next scan flop, a long-wire
+  repeater and two hold buffers in front of the slice pins
+  ``coef_b_data[10]`` of ``u_slice_sw`` and ``u_slice_nw``. It has nine
+  loads in the clock tree's database too (``4_cts.odb``, the earliest one
+  read; the two slice pins in place of the hold buffers), and the repair
+  stages left it at nine; why repair_design did not split it was not
+  traced.
+* Clock slew. The flop ``u_domain_a/u_merge/pointer_q[1]`` hangs on the
+  branch net ``clknet_4_8__leaf_clock_root_a_out_regs`` of domain ``a``'s
+  register tree, beside five leaf buffers, and not on a leaf net. The
+  branch runs 550 um from its buffer at x = 1,912 um to the flop at
+  x = 2,463 um, so the flop's clock pin sees 167.95 ps at typ. The tree
+  builder left it there (the same connection stands in ``4_cts.odb``); a
+  leaf buffer, ``clkbuf_leaf_52_clock_root_a_out_regs``, stands 8 um from
+  the flop.
+
+Both are for a scripted repair of the routed top: the flop's clock pin onto
+the nearby leaf net, and a buffer in front of some of the fanout net's
+loads, each routed again and signed off. Neither was made here.
+
+Record. The change moved the top's figures: excepted endpoints 1,031 to 1,034 (the count must match),
+synthesised cells 31,143 to 31,207, timed endpoints 11,185 to 11,176, setup
++0.037 to +0.116 ns. ``signoff run signoff/pfb_top.toml --record`` on the
+same sign-off inputs (a second checkout of the same commit whose ``build``
+links to the run's build folder, ``--out`` of its own, 07:41 to 08:01 UTC,
+beside the run's own sign-off) wrote these figures into
+``runs/signoff.csv``. It read the same two failures and nothing else::
+
+    SIGNOFF FAIL pfb_top (not signed off): 27 passed; failed: clocks, electrical; not applicable: lock, frozen, rebuilt, faults, record
 
 Not run or not checked
 ----------------------
 
-* The top's layout, its sign-off, the hand-off and the own checks of the
-  recipe's last line.
-* The fixed dependency of ed03acd has been exercised on the scratch copy
-  above only; the run so far used the rules of 4368a5d.
+* The repair of the two layout misses, and a ``make signoff`` after it.
+* The fixed dependency of ed03acd was exercised on the scratch copy above
+  and on this run's second ``make signoff``, which found the slice's
+  stages up to date.
+* ``reset_split`` runs on the RTL, not on the gate-level netlist.

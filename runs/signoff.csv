@@ -21,16 +21,16 @@ pfb_top,bench_peak_end_ns,61892
 pfb_top,bench_peak_start_ns,46533
 pfb_top,bench_steady_end_ns,90802
 pfb_top,bench_steady_start_ns,48461
-pfb_top,cell_area_um2,500978
+pfb_top,cell_area_um2,502857
 pfb_top,core_area_um2,7.98583e+06
 pfb_top,die_area_um2,8.44911e+06
-pfb_top,excepted_endpoints,1031
+pfb_top,excepted_endpoints,1034
 pfb_top,exceptions,12
-pfb_top,hold_slack_ns,0.151678
+pfb_top,hold_slack_ns,0.153981
 pfb_top,max_delays_ns,41.918
 pfb_top,period_ns,7.518
-pfb_top,power_mw,307.028
-pfb_top,setup_slack_ns,0.037457
-pfb_top,synth_cells,31143
-pfb_top,timed_endpoints,11185
-pfb_top,wire_length_um,4.04409e+06
+pfb_top,power_mw,306.903
+pfb_top,setup_slack_ns,0.116085
+pfb_top,synth_cells,31207
+pfb_top,timed_endpoints,11176
+pfb_top,wire_length_um,4.04146e+06

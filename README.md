@@ -60,11 +60,23 @@ the three domains' synchronised samples (commit b839f5c), so that a reset
 edge which the domains' synchronisers resolve one cycle apart counts no upset.
 The release 1.0 top counts such an `axi_rst_n` edge in `TOP_UPSETS` (the
 upset case `reset_split` fails on its RTL). The change alters the top's
-netlist, and the slice's RTL is unchanged. The present commit's layout is
-built by the flow of release 1.0. Its `make signoff` run has signed off the
-slice (**SIGNOFF PASS**, 29 checks, the release slice's figures); the top's
-layout had only started when the run was stopped
-([runs/reset-mend.rst](runs/reset-mend.rst)).
+netlist, and the slice's RTL is unchanged. The present design is laid out by
+the flow of release 1.0, in one `make signoff` run
+([runs/reset-mend.rst](runs/reset-mend.rst), runs slice-mend-1 and
+top-mend-1):
+
+* pfb_slice: **SIGNOFF PASS**, 29 checks, the release slice's figures.
+* pfb_top: **SIGNOFF FAIL** on two layout items, both on the pending list:
+  `u_domain_b/u_coef_store/broadcast_q[10]` drives 9 loads against a
+  fanout limit of 8, and the clock pin of `u_domain_a/u_merge/pointer_q[1]`,
+  which the tree builder left on a 550 um branch net instead of a leaf net,
+  sees 167.95 ps at typ against 150 ps. Its third failure, `record`, came
+  from the change's new figures (1,034 excepted endpoints against 1,031),
+  which `signoff run --record` on the same databases has written into
+  `runs/signoff.csv`. Every other check passes: setup +0.116 ns, hold
+  +0.154 ns, DRC, LVS, routing, antennas, IR and the rest.
+* The two misses need a scripted repair of the routed top and a new
+  `make signoff`; neither is made yet.
 
 **Release 1.0 is signed off by the `signoff` command at both levels**, without
 that change. The block is not signed off in the specification's sense, because
