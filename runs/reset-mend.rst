@@ -20,7 +20,9 @@ limit (9 against 8), one clock pin over the clock slew limit at typ
 moved from 1,031 to 1,034 with the change. Everything else passes, setup
 +0.116 ns and hold +0.154 ns among it. The record was renewed by
 ``signoff run --record`` on the same databases; the two layout misses need a
-repair of the routed top, and stand on the pending list.
+repair of the routed top, and stand on the pending list. The own flat
+timing of both levels fails setup by 0.473 ns on the top's long reset net
+into ``u_slice_nw``, which the top's sign-off does not see (below).
 
 How it was run
 --------------
@@ -149,10 +151,47 @@ beside the run's own sign-off) wrote these figures into
 
     SIGNOFF FAIL pfb_top (not signed off): 27 passed; failed: clocks, electrical; not applicable: lock, frozen, rebuilt, faults, record
 
+Hand-off and own checks
+-----------------------
+
+After the top's sign-off the recipe wrote the hand-off (08:01 UTC) and ran
+the own checks with ``make -k`` (to about 08:57 UTC). The target failed at the end ("signoff: the top's
+sign-off, the hand-off or an own check failed", exit status 2 from make),
+as it must with the top's sign-off failed. Results:
+
+* Flat timing of both levels on each level's sign-off extraction
+  (``flat-timing``): **FAIL**, ``func`` setup at slow -0.473 ns, TNS
+  -12.754 ns, 69 endpoints, all from the top into ``u_slice_nw``; hold
+  +0.069 ns at fast; ``shift`` passes. The worst path starts at
+  ``u_domain_c/u_reset/core_delay_q[3]`` and crosses the top on a
+  repeater, ``wire3925`` (``buf_8``), whose net carries 1.421 pF; the
+  slice's input buffer behind that pin reads 2.773 ns at slow, and the
+  slice's reset fan-out tree follows. The top's own sign-off, which reads
+  the slice through its timing view, has +0.116 ns; why the view's arc for
+  that pin does not show the long net was not traced. Release run 2 read
+  +0.037 ns here.
+* EM (``check-em``): the slice passes all 21,943 items. The top fails 2 of
+  139,025 items on sign-off's currents, the same two slice VSS straps on
+  TopMetal1 below the north VSS taps (33.60 and 30.49 mA against 30 mA;
+  release run 2: 33.63 and 30.49), which the own model with the slices'
+  grids flattened in puts at 2.04 and 1.76 mA; the worst tap feed is
+  136.14 of 160 mA. This is the ``tool:`` row's case again, on the new top.
+* IR budget of both levels: met, VDD 0.684% and VSS 0.811% at 1 x power,
+  0.856% and 1.014% at 1.25 x power against 2%.
+* TMR: ``check_tmr`` passes on both levels' flat netlists;
+  ``check_tmr_regions`` fails as in the release (slice: 4 in a channel and
+  128 outside their region; top: 557, 898 and 17, against 556, 876 and 17
+  in release run 2).
+* Domains, utilisation (slice 55.51%), clock trunks, and the gate-level
+  netlist simulations (scan chains traced on both levels, four-state runs,
+  14 upset cases on the gate-level top) pass; the self-tests of the checks
+  print "fails as it must" for their bad inputs.
+
 Not run or not checked
 ----------------------
 
-* The repair of the two layout misses, and a ``make signoff`` after it.
+* The repair of the two layout misses and of the flat setup miss into
+  ``u_slice_nw``, and a ``make signoff`` after it.
 * The fixed dependency of ed03acd was exercised on the scratch copy above
   and on this run's second ``make signoff``, which found the slice's
   stages up to date.

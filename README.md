@@ -75,8 +75,14 @@ top-mend-1):
   which `signoff run --record` on the same databases has written into
   `runs/signoff.csv`. Every other check passes: setup +0.116 ns, hold
   +0.154 ns, DRC, LVS, routing, antennas, IR and the rest.
-* The two misses need a scripted repair of the routed top and a new
-  `make signoff`; neither is made yet.
+* Our flat timing of both levels fails setup by 0.473 ns (69 endpoints)
+  on the top's long reset net from domain `c`'s reset unit into `u_slice_nw`,
+  which the top's sign-off through the slice's view does not see; on the
+  pending list (`flat_timing`). The EM `tool:` row, tried again on this top,
+  reads the same two straps (33.60 and 30.49 mA on sign-off's currents,
+  2.04 and 1.76 mA on our flattened model).
+* These misses need a scripted repair of the routed top and a new
+  `make signoff`; none is made yet.
 
 **Release 1.0 is signed off by the `signoff` command at both levels**, without
 that change. The block is not signed off in the specification's sense, because
