@@ -238,7 +238,7 @@ endef
 $(SLICE_WORK)/signoff/final.gds: $(SLICE_RESULTS)/6_final.gds
 	$(signoff_inputs)
 
-$(TOP_WORK)/signoff/final.gds: $(TOP_RESULTS)/6_final.gds
+$(TOP_WORK)/signoff/final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/fix.done
 	$(signoff_inputs)
 
 # Hand-off

@@ -171,6 +171,19 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(SLICE_VIEWS)/pfb_slice.
 	flow/pfb_top/eco_last.sh "$(TOP_ROUTE)" $(TOP_RESULTS)
 	$(TOP_ROUTE) do-6_report do-gds
 
+# Fixes after the last repair (eco_fix.sh): register clock pins on branch
+# nets of the tree, nets over the fanout limit and slice inputs over their
+# transition, on the last repair's database. The stage has its own stamp,
+# so that a change to it does not run the repairs before it again; it
+# rewrites the filled database, the final report and the GDS.
+$(TOP_STAMPS)/fix.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/pfb_top/setup.tcl \
+                                     flow/pfb_top/eco_fix.sh flow/pfb_top/eco_fix.tcl $(ECO_COMMON) \
+                                     constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)
+$(TOP_WORK)/fix.done: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/fix.sum
+	flow/pfb_top/eco_fix.sh "$(TOP_ROUTE)" $(TOP_RESULTS)
+	$(TOP_ROUTE) do-6_report do-gds
+	touch $@
+
 # Figures and pictures of a stage
 $(TOP_WORK)/report/%/summary.txt: $(TOP_RESULTS)/%.odb flow/pfb_top/report.tcl flow/common/picture.py
 	PFB_REPORT=$(@D) PFB_STAGE=$* $(TOP_ORFS) run CORNERS=fast \
@@ -191,7 +204,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-groute: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_RESULTS)/6_final.gds
+top-final: $(TOP_WORK)/fix.done
 top-report: $(TOP_WORK)/report/3_place/summary.txt $(TOP_WORK)/report/4_cts/summary.txt \
             $(TOP_WORK)/report/5_1_grt/routes.png
 
