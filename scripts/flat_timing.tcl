@@ -634,4 +634,35 @@ foreach {check side} $checks {
   }
 }
 
+# Transition
+# The slice's timing views give their input pins no transition limit, so
+# neither the top's flow nor the top's sign-off holds the slew of a top net
+# at a slice pin, where the slice's first cell takes it (top-mend-1:
+# 3.74 ns at u_slice_nw/rst_c_n at slow, where that cell's Liberty limit
+# is 2.507 ns). Flat, every pin is held to its Liberty and SDC limits.
+set count [sta::max_slew_violation_count]
+set slack [sta::max_slew_check_slack]
+if {![string is integer -strict $count] || ![string is double -strict $slack]} {
+  fail "slew: no transition check ($count, $slack)"
+} else {
+  report_check_types -max_slew -violators -digits 3 > $out/slew_violators.txt
+  set pin ""
+  if {$count > 0} {
+    set file [open $out/slew_violators.txt r]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line - pin]} {
+        break
+      }
+    }
+    close $file
+  }
+  set verdict [expr {$count == 0 ? "PASS" : "FAIL"}]
+  lappend rows [list $mode $corner slew $verdict [format %.3f $slack] - $count \
+    [expr {$count ? "worst pin $pin" : "every pin within its transition limit"}]]
+  puts "flat_timing: slew $verdict, [format %.3f $slack] ns to the nearest limit, $count pins over their limit"
+  if {$verdict eq "FAIL"} {
+    puts "FAIL: $mode $corner slew: $count pins over their transition limit, the first $pin"
+  }
+}
+
 finish

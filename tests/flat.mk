@@ -100,7 +100,7 @@ FLAT_LOGS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT
 .PHONY: flat-timing flat-timing-selftest
 
 # Every mode and corner, then one table. A session that wrote no rows, or
-# not all three, gets a failed row of its own.
+# not all four, gets a failed row of its own.
 flat-timing: flat-inputs
 	@mkdir -p $(FLAT_OUT)
 	@rm -f $(FLAT_OUT)/summary.txt $(FLAT_OUT)/rows.txt
@@ -108,7 +108,7 @@ flat-timing: flat-inputs
 	  echo "flat timing: $(mode) $(corner)"; \
 	  $(call flat_session,$(mode),$(corner),$(FLAT_OUT)/$(mode)_$(corner)); \
 	  rows=$(FLAT_OUT)/$(mode)_$(corner)/summary.txt; \
-	  if [ "$$(cut -f3 $$rows 2>/dev/null | sort | tr '\n' ' ')" != "hold inputs setup " ]; then \
+	  if [ "$$(cut -f3 $$rows 2>/dev/null | sort | tr '\n' ' ')" != "hold inputs setup slew " ]; then \
 	    printf '$(mode)\t$(corner)\trun\tFAIL\t-\t-\t-\tno complete summary, see $(FLAT_OUT)/$(mode)_$(corner)/flat.log\n' \
 	      >> $(FLAT_OUT)/rows.txt; \
 	  fi; \
@@ -133,7 +133,8 @@ flat-timing: flat-inputs
 # must leave at least 1,000 more drivers without parasitics, and a missing
 # file or slice module, a limits line that can't be read, a sign-off run of
 # another database, or a port budget against a clock that reaches no
-# register of the top, must be named.
+# register of the top, must be named; a transition limit of 50 ps on the
+# design must put more pins over their limit than the good session has.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
 
 flat-timing-selftest: flat-inputs
@@ -146,9 +147,10 @@ flat-timing-selftest: flat-inputs
 	@sed 's/^set axi_outside \[at_mean_arrival axi_clk_a\]$$/create_clock -name axi_virtual -period 15.036\nset axi_outside [at_mean_arrival axi_virtual]/' \
 	  constraints/pfb_top_func.sdc > $(FLAT_SELFTEST)/virtual_reference.sdc
 	@grep -q 'at_mean_arrival axi_virtual' $(FLAT_SELFTEST)/virtual_reference.sdc || { echo "virtual_reference: no change"; exit 1; }
+	@{ cat constraints/pfb_top_func.sdc; echo 'set_max_transition 0.05 [current_design]'; } > $(FLAT_SELFTEST)/tight_slew.sdc
 	@mkdir -p $(FLAT_SELFTEST)/other_signoff_inputs
 	@$(call flat_same,$(FLAT_SLICE_SIGNOFF),$(TOP_RESULTS),$(FLAT_SELFTEST)/other_signoff_inputs) > /dev/null
-	@for fault in short_period clock_only_spef no_slice missing_file bad_limits other_signoff virtual_reference; do \
+	@for fault in short_period clock_only_spef no_slice missing_file bad_limits other_signoff virtual_reference tight_slew; do \
 	  case $$fault in \
 	    short_period) extra="PFB_SDC=$(FLAT_SELFTEST)/short_period.sdc" ;; \
 	    clock_only_spef) extra="PFB_SLICE_SPEF=tests/cases/flat/clock_only.spef" ;; \
@@ -159,6 +161,8 @@ flat-timing-selftest: flat-inputs
 	      expect='^FAIL: .*bad_limits.toml:6: line not read' ;; \
 	    other_signoff) extra="PFB_MISMATCH_DIR=$(FLAT_SELFTEST)/other_signoff_inputs"; \
 	      expect='^FAIL: the sign-off run in .* is not of .*$(FLAT_STAGE).odb' ;; \
+	    tight_slew) extra="PFB_SDC=$(FLAT_SELFTEST)/tight_slew.sdc"; \
+	      expect='^FAIL: func slow slew: [0-9]* pins over their transition limit' ;; \
 	    virtual_reference) extra="PFB_SDC=$(FLAT_SELFTEST)/virtual_reference.sdc"; \
 	      expect='^FAIL: the SDC stopped: .*axi_virtual is a virtual clock and reaches no register of the top' ;; \
 	  esac; \
@@ -180,6 +184,11 @@ flat-timing-selftest: flat-inputs
 	    no_slice) \
 	      grep -q '^FAIL: 4 unlinked instances' $$log && ! grep -q '^FAIL: .*unlinked' $(FLAT_SELFTEST)/good/flat.log \
 	        || { echo "$$fault: failed for another reason"; tail -3 $$log; exit 1; } ;; \
+	    tight_slew) \
+	      good=$$(sed -n 's/^flat_timing: slew .*, \([0-9]*\) pins over their limit$$/\1/p' $(FLAT_SELFTEST)/good/flat.log); \
+	      bad=$$(sed -n 's/^flat_timing: slew .*, \([0-9]*\) pins over their limit$$/\1/p' $$log); \
+	      grep -q "$$expect" $$log && awk -v good="$$good" -v bad="$$bad" 'BEGIN {exit !(good != "" && bad != "" && bad > good)}' \
+	        || { echo "$$fault: $$bad pins over their transition limit against $$good on the good input"; exit 1; } ;; \
 	    *) \
 	      grep -q "$$expect" $$log \
 	        || { echo "$$fault: failed for another reason"; tail -3 $$log; exit 1; } ;; \
