@@ -344,14 +344,18 @@ prints the pin it chose: on top-final-23 its mean was 2.807 ns at slow,
 where sign-off's was 2.803 ns. A session fails on a setup or hold slack
 below the limits' margins, on a slice copy or cell that does not link, on
 more than 10 loaded drivers without parasitics, on an SDC warning, and on
-anything it cannot read.
+anything it cannot read. Each session also holds every pin of the flat
+design to its Liberty and SDC transition limits, since the slice's views
+give their input pins none and the top's sign-off therefore checks no
+slew at a slice pin (row ``slew``).
 
 Its self-test (``make flat-timing-selftest``) runs one good session and
-seven bad inputs, each of which must fail for its own reason: a period cut
+eight bad inputs, each of which must fail for its own reason: a period cut
 to 3 ns (a WNS at least 4 ns worse), a slice SPEF of the clock net alone,
 a netlist without the slice module, a missing file, a limits line that
-cannot be read, a sign-off run of another database, and a port budget
-against a virtual clock.
+cannot be read, a sign-off run of another database, a port budget
+against a virtual clock, and a transition limit of 50 ps on the design
+(more pins over their limit than in the good session).
 
 Redundant domains after place and route
 ---------------------------------------
@@ -534,7 +538,9 @@ Make target         Stages
                     the fast corner alone
 ``top-final``       detailed route, two repair rounds on the routed top
                     (``flow/pfb_top/eco.sh``), the last repair
-                    (``flow/pfb_top/eco_last.sh``), report and GDS
+                    (``flow/pfb_top/eco_last.sh``), report and GDS, then
+                    the fix stage (``flow/pfb_top/eco_fix.sh``), report and
+                    GDS again
 ==================  ===========================================================
 
 Before routing, repair times the design on parasitics fitted to sign-off's
@@ -565,6 +571,31 @@ over their shadows. After the two rounds, ``eco_last.sh`` sizes or buffers
 the driver of every net still over a slew or capacitance limit on the
 extraction of the finished database, legalises only the changed cells and
 routes only those nets (runs/release-1.0.rst).
+
+The fix stage (``flow/pfb_top/eco_fix.sh``, with a stamp of its own) then
+reads the last repair's database and its extraction, made as sign-off
+makes it, and takes three kinds of item that the repairs leave
+(runs/reset-mend.rst):
+
+* a register clocked from a branch net of the clock tree, which the tree
+  builder can leave there, moves to the nearest leaf net of the same
+  branch with fewer than 8 loads;
+* a net with more than 8 loads, counted as sign-off counts them (antenna
+  diodes and slice pins aside), gets a ``buf_4`` in front of the loads
+  with the most setup slack, as many as leave the driver 7;
+* a slice input whose transition at the pin is over 2.0 ns at slow gets
+  ``buf_4`` repeaters at most 600 um apart on the way from its driver.
+  The slice's timing views give their input pins no transition limit,
+  and their setup and hold figures are scalars for the sharp edge of
+  the ``buf_2`` that the slice's constraints put at each input, so
+  neither the repairs nor the top's sign-off see the slew that the
+  slice's first cell takes behind the pin; that cell's Liberty limit is
+  2.507 ns at slow, and the stage keeps a fifth of it for the change
+  between its extraction and sign-off's.
+
+It legalises only the new and moved cells, routes only the changed nets,
+runs the open-net check and writes the filled database, the final report
+and the GDS again.
 
 ``make signoff`` builds the slice to GDS and runs ``signoff run`` on it,
 writes the slice views from that run's extraction, then builds the top on
