@@ -56,10 +56,14 @@ $(SLICE_VIEWS)/pfb_slice_views.sdc: constraints/pfb_slice_func.sdc
 	sed '/^set_driving_cell .*\[get_ports clk\]$$/d' $< > $@
 	@if grep -n 'set_driving_cell.*clk' $@; then echo "$@ still drives clk"; rm $@; exit 1; fi
 
+# The sign-off extractions count without their header's date, which every
+# sign-off run of the slice renews.
 $(SLICE_VIEWS)/inputs.sum: STAMP_FILES = $(SLICE_VIEW_SOURCE) $(SLICE_VIEWS)/pfb_slice_views.sdc \
-                                         flow/pfb_top/slice_views.tcl \
-                                         $(if $(SLICE_VIEW_ROUTED),$(VIEW_SPEF_slow) $(VIEW_SPEF_typ) $(VIEW_SPEF_fast))
-$(SLICE_VIEWS)/inputs.sum: STAMP_CONFIG = echo clock slew $(VIEW_CLOCK_SLEW_slow) $(VIEW_CLOCK_SLEW_typ) $(VIEW_CLOCK_SLEW_fast)
+                                         flow/pfb_top/slice_views.tcl
+$(SLICE_VIEWS)/inputs.sum: STAMP_CONFIG = echo clock slew $(VIEW_CLOCK_SLEW_slow) $(VIEW_CLOCK_SLEW_typ) $(VIEW_CLOCK_SLEW_fast); \
+  $(if $(SLICE_VIEW_ROUTED),for spef in $(VIEW_SPEF_slow) $(VIEW_SPEF_typ) $(VIEW_SPEF_fast); do \
+    test -s $$spef || { echo "no $$spef"; exit 1; }; \
+    echo "$$(grep -v '^\*DATE ' $$spef | sha256sum | cut -d' ' -f1)  $$spef"; done)
 $(SLICE_VIEWS)/inputs.sum: $(SLICE_VIEWS)/pfb_slice_views.sdc
 
 $(SLICE_VIEWS)/pfb_slice.lef $(SLICE_VIEWS)/pfb_slice_slow.lib &: $(SLICE_VIEWS)/inputs.sum
@@ -90,10 +94,12 @@ slice-views-selftest: $(SLICE_VIEWS)/pfb_slice_views.sdc
 	@echo "wide_opening: fails as it must"
 
 # The slice's GDS, for the top's stream-out and sign-off, comes only from a
-# routed slice
+# routed slice. The top's final stages take it by date, so it is copied only
+# when its content differs: a plain copy after a new stamp of the views ran
+# the top's repair rounds again on the same slice.
 $(SLICE_VIEWS)/pfb_slice.gds: $(SLICE_VIEWS)/inputs.sum
 	@test -f $(dir $(SLICE_VIEW_SOURCE))6_final.gds || { echo "no routed slice GDS beside $(SLICE_VIEW_SOURCE)"; exit 1; }
-	cp $(dir $(SLICE_VIEW_SOURCE))6_final.gds $@
+	cmp -s $(dir $(SLICE_VIEW_SOURCE))6_final.gds $@ || cp $(dir $(SLICE_VIEW_SOURCE))6_final.gds $@
 
 # Checksums of the views, and of the database they come from in
 # source.sha256. The top's synthesis stamp records the same LEF and Liberty,
