@@ -60,8 +60,8 @@ $(SLICE_VIEWS)/pfb_slice_views.sdc: constraints/pfb_slice_func.sdc
 # sign-off run of the slice renews.
 $(SLICE_VIEWS)/inputs.sum: STAMP_FILES = $(SLICE_VIEW_SOURCE) $(SLICE_VIEWS)/pfb_slice_views.sdc \
                                          flow/pfb_top/slice_views.tcl
-$(SLICE_VIEWS)/inputs.sum: STAMP_CONFIG = echo clock slew $(VIEW_CLOCK_SLEW_slow) $(VIEW_CLOCK_SLEW_typ) $(VIEW_CLOCK_SLEW_fast); \
-  $(if $(SLICE_VIEW_ROUTED),for spef in $(VIEW_SPEF_slow) $(VIEW_SPEF_typ) $(VIEW_SPEF_fast); do \
+$(SLICE_VIEWS)/inputs.sum: STAMP_CONFIG = echo clock slew $(VIEW_CLOCK_SLEW_slow) $(VIEW_CLOCK_SLEW_typ) $(VIEW_CLOCK_SLEW_fast) \
+  $(if $(SLICE_VIEW_ROUTED),; for spef in $(VIEW_SPEF_slow) $(VIEW_SPEF_typ) $(VIEW_SPEF_fast); do \
     test -s $$spef || { echo "no $$spef"; exit 1; }; \
     echo "$$(grep -v '^\*DATE ' $$spef | sha256sum | cut -d' ' -f1)  $$spef"; done)
 $(SLICE_VIEWS)/inputs.sum: $(SLICE_VIEWS)/pfb_slice_views.sdc
