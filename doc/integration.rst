@@ -295,6 +295,17 @@ cell that drives it, because without it a router above the slice takes
 every slice output for an undriven net and loads it with antenna diodes
 (up to 48 on one net in top run 18, runs/top-route-18.rst).
 
+The timing views give the slice's input pins no transition limit, and
+each input's setup and hold figures are scalars for the sharp edge of the
+``sg13g2_buf_2`` that the slice's constraints put at every input. A top
+that reads the views must therefore hold the transition at each slice pin
+itself: behind the pin the slice's first cell allows 2.507 ns at slow
+(Liberty), and a slower edge makes that cell slower than the view says.
+The top's flow holds every slice input to 2.0 ns at slow on its own
+extraction (the fix stage, Checks, section Flow), and flat timing holds
+every pin of both levels to its Liberty limit. The release 1.0 top was
+laid out and checked before either; its slice pins were not measured.
+
 The netlists are written from the final databases with the antenna diodes
 in, so that they match the SPEF. Sign-off checked the flow's own netlists,
 not these copies.

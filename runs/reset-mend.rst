@@ -13,16 +13,18 @@ flow of release 1.0, and the slice's RTL, constraints, flow scripts and
 settings are those of release 1.0 byte for byte.
 
 Status: OPEN. The slice is **SIGNOFF PASS** (29 checks, the release
-slice's figures). The top is laid out with the change and its sign-off run
-reads **SIGNOFF FAIL** on three checks: one register output over the fanout
-limit (9 against 8), one clock pin over the clock slew limit at typ
-(167.95 ps against 150 ps), and the record check, whose excepted endpoints
-moved from 1,031 to 1,034 with the change. Everything else passes, setup
-+0.116 ns and hold +0.154 ns among it. The record was renewed by
-``signoff run --record`` on the same databases; the two layout misses need a
-repair of the routed top, and stand on the pending list. The own flat
-timing of both levels fails setup by 0.473 ns on the top's long reset net
-into ``u_slice_nw``, which the top's sign-off does not see (below).
+slice's figures). The top of the first ``make signoff`` (top-mend-1) read
+**SIGNOFF FAIL** on one register output over the fanout limit (9 against
+8), one clock pin over the clock slew limit at typ (167.95 ps against
+150 ps) and the record check (excepted endpoints 1,031 to 1,034, renewed by
+``signoff run --record``); the own flat timing failed setup by 0.473 ns on
+a slice input whose transition the slice's views do not limit. A fix stage
+after the last repair now takes the two layout misses and the flat one
+(section Fix stage and make
+signoff again); its database is **SIGNOFF PASS** at the top (30 checks,
+setup +0.135 ns, hold +0.153 ns) in a sign-off run of its own, and flat
+timing passes on it. A ``make signoff`` with the stage in has not yet run
+to its end.
 
 How it was run
 --------------
@@ -187,11 +189,133 @@ as it must with the top's sign-off failed. Results:
   14 upset cases on the gate-level top) pass; the self-tests of the checks
   print "fails as it must" for their bad inputs.
 
+Fix stage and make signoff again
+--------------------------------
+
+The next session added a stage after the last repair (commit eeab8ae,
+``flow/pfb_top/eco_fix.sh`` and ``eco_fix.tcl``, with a stamp of its own so
+that the repair rounds before it stand) for the three misses above, and a
+``slew`` row to flat timing (commit 1938c7f).
+
+Cause of the flat miss. Each slice input's setup and hold figures in the
+timing views are scalars, written for the sharp edge of the ``buf_2`` that
+the slice's constraints put at each input, and the views give the input
+pins no transition limit. Neither the top's repairs nor its sign-off
+therefore see the transition of a top net at a slice pin, which the
+slice's first cell then takes. On top-mend-1 at slow (sign-off's
+extraction) 496 of the 564 slice input pins saw over 0.3 ns and 13 over
+2.0 ns; ``u_slice_nw/rst_c_n`` saw 3.745 ns, since the router had taken
+its net from ``wire3925`` (x 806 um, y 1,287 um) west to the die's edge,
+north over the whole slice and back along its south edge to the pin at
+x 1,018 um, a 615 um Manhattan distance (1.403 pF on the stage's own
+extraction). The slice's input buffer ``input3654`` read 2.773 ns there in
+flat timing. The new ``slew`` row, run on top-mend-1's inputs in ``func``
+at slow, fails 11 slice input cells over their Liberty limit of 2.507 ns
+(the worst ``u_slice_nw/input3654/A`` at 3.746 ns), the check's failure on
+a bad input.
+
+The stage, tried first on a scratch session of the last repair's
+database, then run by ``make top-final`` on the run's clone (15:06 to
+15:28 UTC, 22 minutes, 6 threads):
+
+* ``u_domain_a/u_merge/pointer_q[1]``: clock pin from the branch net
+  ``clknet_4_8__leaf_clock_root_a_out_regs`` to the leaf net
+  ``clknet_leaf_69_clock_root_a_out_regs`` (its buffer 192.9 um away;
+  the nearer leaf buffers of that branch drive 8 loads already). It was
+  the only register on a branch net.
+* ``coef_data_b[10]`` (the output of ``broadcast_q[10]`` of domain
+  ``b``): 9 loads as sign-off counts them; the two hold delay cells and
+  the repeater toward the slices, whose least setup slack was 4.044 ns,
+  go behind one ``buf_4``. No other net had more than 8.
+* 13 slice inputs from 2.035 to 3.745 ns at the pin: 20 ``buf_4``
+  repeaters, one on each of the six in ``u_slice_nw`` and two on each of
+  the seven others, legalised within 15 um of their places.
+* 16 routed nets changed; the detailed router ended with 0 violations
+  after one antenna round; the open-net check found the two clock trunk
+  nets of the top open once and routed them again, then 0 of 36,777 nets
+  open.
+
+.. image:: ../doc/images/pfb_top_fix_1.png
+   :width: 420
+   :alt: pfb_top after the fix stage, GDS of run top-fix-1
+
+The picture is the stage's GDS (``make pictures``' script on it); the
+fix's 21 cells are too small to show at this scale.
+
+On that database, before the make signoff below:
+
+* ``signoff run signoff/pfb_top.toml --only timing`` (own ``--out``):
+  every timing check passes, setup +0.135 ns, hold +0.153 ns, clock slew at
+  typ 65.1 ps (at most 150), fanout at most 8.
+* flat timing in ``func`` (the stage's netlist with the trial's top
+  extraction and the slice's sign-off extraction): setup +0.058 ns at slow
+  (a path inside ``u_slice_ne``, the slice's own figure), hold +0.069 ns at
+  fast, and no pin over its transition limit at either corner (0.151 ns to
+  the nearest limit at slow).
+
+Sign-off of the fix stage's database (run top-fix-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole ``signoff run signoff/pfb_top.toml`` with an ``--out`` of its own,
+on the sign-off inputs that the stage's database gave (18:04 to 18:27 UTC,
+beside the make signoff below), with the slice views of slice-mend-1::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       19 of 19 items passed
+    PASS  lvs          11 of 11 items passed, 736 s
+    PASS  drc          3 of 3 items passed, 985 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pfb_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Setup +0.135 ns at slow in ``func`` (top-mend-1: +0.116), hold +0.153 ns
+at fast (+0.154), clock slew at typ 65.1 ps, the worst fanout 8 of 8,
+power 306.54 mW, cell area 503,180 um2, 31,207 synthesised cells, excepted
+endpoints 1,034 as recorded. Its top extraction is that of the timing-only
+run above, byte for byte but for the header's date.
+
+Own checks on the same database, run by hand with the project's scripts
+(not by ``make signoff``):
+
+* flat timing, all four sessions, with the slice's sign-off extraction of
+  slice-mend-1: pass; ``func`` setup +0.058 ns at slow, hold +0.069 ns at
+  fast, ``shift`` setup +1.741 ns and hold +0.069 ns, no pin over its
+  transition limit (0.151 ns to the nearest at slow, 0.027 ns at fast);
+* EM with the slices' grids flattened in (``check_em.py`` as the hand-off
+  runs it): the same two slice VSS straps as before fail on sign-off's
+  currents, 33.53 and 30.49 mA against 30 mA, 2.04 and 1.76 mA on the own
+  model; the ``tool:`` row's case, tried again;
+* IR budget of both levels: met, VDD 0.838% and VSS 1.175% at 1.25 x
+  power against 2%;
+* ``check_tmr_regions`` on the top: FAIL, 559 cells in a channel, 913
+  outside their own region and 17 outside the region they serve
+  (top-mend-1: 557, 898, 17); the stage's repeaters cross the domain bands
+  as the repair's repeaters do.
+
+Second make signoff
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` of commit 1938c7f started on the run's clone at 15:29 UTC.
+The slice's sign-off run read **SIGNOFF PASS** again (29 checks, 15:29 to
+16:04 UTC). The views' stamp then changed, since it held the checksums of
+the slice's sign-off extractions, whose header carries the date of each
+run; the view step wrote the same views byte for byte, but the copy of the
+slice's GDS beside them was new, and the top's final stages, which take it
+by date, ran the finish and both repair rounds again from the routed
+database (from 16:05 UTC; round 1 read -0.666 ns and round 2 -0.536 ns,
+as in top-mend-1). Commits ef0975b and f2a3ba9 stamp the extractions
+without their date and copy the GDS only when its content differs. The
+run had not reached the fix stage when this record was written, and stops
+with the session: no ``make signoff`` has yet run to its end with the fix
+stage in.
+
 Not run or not checked
 ----------------------
 
-* The repair of the two layout misses and of the flat setup miss into
-  ``u_slice_nw``, and a ``make signoff`` after it.
+* A ``make signoff`` run to its end with the fix stage in: the top's
+  sign-off and the own checks of the fix stage's database ran on their
+  own, beside the run above, not as its steps.
+* The slice pins of the release 1.0 top were not measured.
 * The fixed dependency of ed03acd was exercised on the scratch copy above
   and on this run's second ``make signoff``, which found the slice's
   stages up to date.

@@ -140,3 +140,4 @@ top-tmr-14,pfb_top,74bd8b3,route,-0.296,-0.541,-0.061,,0,36020,,,"detailed route
 top-tmr-15,pfb_top,3ec149a,groute,0.086,0,0.057,0,,,,,"the hold stages judged per load (commit 3ec149a) on a copy of the global route before its hold stages, made again from top-tmr-13's tree database (route guide byte for byte); func hold at fast +0.057 ns where commit 74bd8b3 on the same copy reads -0.048 ns as top-tmr-13 (a dlygate4sd3_1 before u_domain_a/u_reset/core_delay_q[0], 5.241 ns of setup left there at slow); shift +0.059 ns; setup +0.086 ns, TNS 0 as before; 50 of 6,199 nets kept; TMR region check 0 failures of 35,758 cells; 1 thread; see top-tmr-2.rst"
 slice-mend-1,pfb_slice,4368a5d,final,0.058,0,0.062,,0,51809,,,"make signoff of 4368a5d (reset filter change, release 1.0 flow): slice built by make slice-final of a173fec (same slice inputs), then its stages from the route fix run again by make signoff (dependency bug, fixed in ed03acd), 6_final.odb byte for byte the first pass's; detailed route 2 h 51 min on 8 threads; signoff run: SIGNOFF PASS, 29 checks, record 19 of 19; setup +0.058 / hold +0.062 ns, power 65.58 mW; see reset-mend.rst"
 top-mend-1,pfb_top,139b6ba,final,0.116,0,0.154,0,0,31207,502857,,"make signoff of 139b6ba on the clone of slice-mend-1 (reset filter change, release 1.0 flow): global route -0.585 ns after its repair hook, overflow 0; detailed route 1 h 09 min on 6 threads; repair rounds from -0.666 and -0.536 ns (910 and 953 nets routed again); last repair stage +0.116 ns, nothing to change; signoff run: SIGNOFF FAIL on electrical (broadcast_q[10] of domain b drives 9 loads, limit 8), clocks (pointer_q[1] of domain a on a 550 um branch net, 167.95 ps at typ, limit 150) and record (excepted endpoints 1034 against 1031); --record on the same databases wrote the figures and failed only the two layout checks; setup +0.116 / hold +0.154 ns, power 306.90 mW; see reset-mend.rst"
+top-fix-1,pfb_top,1938c7f,final,0.135,0,0.153,,0,31207,503180,,"fix stage (eco_fix.sh of eeab8ae) on the last repair database of top-mend-1, by make top-final on the same clone: 1 register clock pin from a branch net to a leaf net, 1 net of 9 loads split, 20 buf_4 repeaters on 13 slice inputs of 2.04 to 3.75 ns at the pin; 16 nets routed again, 0 router violations, 0 open nets; signoff run on its own (not by make signoff): SIGNOFF PASS, 30 checks, clock slew 65.1 ps at typ, fanout at most 8, power 306.54 mW; flat timing of all four sessions passes (func +0.058 / +0.069 ns, no pin over its transition limit); EM tool: row the same two straps (33.53 and 30.49 mA); check_tmr_regions 559/913/17; see reset-mend.rst"

@@ -61,28 +61,27 @@ edge which the domains' synchronisers resolve one cycle apart counts no upset.
 The release 1.0 top counts such an `axi_rst_n` edge in `TOP_UPSETS` (the
 upset case `reset_split` fails on its RTL). The change alters the top's
 netlist, and the slice's RTL is unchanged. The present design is laid out by
-the flow of release 1.0, in one `make signoff` run
-([runs/reset-mend.rst](runs/reset-mend.rst), runs slice-mend-1 and
-top-mend-1):
+the flow of release 1.0 with one stage added after the top's last repair
+([runs/reset-mend.rst](runs/reset-mend.rst)):
 
-* pfb_slice: **SIGNOFF PASS**, 29 checks, the release slice's figures.
-* pfb_top: **SIGNOFF FAIL** on two layout items, both on the pending list:
-  `u_domain_b/u_coef_store/broadcast_q[10]` drives 9 loads against a
-  fanout limit of 8, and the clock pin of `u_domain_a/u_merge/pointer_q[1]`,
-  which the tree builder left on a 550 um branch net instead of a leaf net,
-  sees 167.95 ps at typ against 150 ps. Its third failure, `record`, came
-  from the change's new figures (1,034 excepted endpoints against 1,031),
-  which `signoff run --record` on the same databases has written into
-  `runs/signoff.csv`. Every other check passes: setup +0.116 ns, hold
-  +0.154 ns, DRC, LVS, routing, antennas, IR and the rest.
-* Our flat timing of both levels fails setup by 0.473 ns (69 endpoints)
-  on the top's long reset net from domain `c`'s reset unit into `u_slice_nw`,
-  which the top's sign-off through the slice's view does not see; on the
-  pending list (`flat_timing`). The EM `tool:` row, tried again on this top,
-  reads the same two straps (33.60 and 30.49 mA on sign-off's currents,
-  2.04 and 1.76 mA on our flattened model).
-* These misses need a scripted repair of the routed top and a new
-  `make signoff`; none is made yet.
+* pfb_slice: **SIGNOFF PASS**, 29 checks, the release slice's figures, in
+  both `make signoff` runs of the present RTL (slice-mend-1).
+* pfb_top: the first `make signoff` read **SIGNOFF FAIL** (top-mend-1) on
+  one register output with 9 loads against a fanout limit of 8, one clock
+  pin left by the tree builder on a branch net (167.95 ps at typ against
+  150 ps) and the record check, and our flat timing failed setup by
+  0.473 ns on a top net into `u_slice_nw` whose transition at the slice pin
+  was 3.75 ns. The slice's timing views give their input pins no
+  transition limit, so neither the top's repairs nor its sign-off saw it.
+* The top's fix stage (`flow/pfb_top/eco_fix.sh`) now moves such clock
+  pins to a leaf net, splits nets over the fanout limit, and puts repeaters
+  on every slice input over 2.0 ns at slow; flat timing now holds every pin
+  of both levels to its Liberty transition limit. On the stage's database
+  (top-fix-1) a sign-off run of its own reads **SIGNOFF PASS**, 30 checks
+  (setup +0.135 ns, hold +0.153 ns, clock slew 65.1 ps at typ), and flat
+  timing passes in both modes at both corners. That result comes from runs
+  made beside `make signoff`, not from it: no `make signoff` with the stage
+  in has yet run to its end (pending row `make_signoff`).
 
 **Release 1.0 is signed off by the `signoff` command at both levels**, without
 that change. The block is not signed off in the specification's sense, because
@@ -101,7 +100,7 @@ two of our own checks still fail. The release is the second run of
 
 Open items, with their best figures:
 
-* TMR region check: 132 antenna diodes of the slice and 1,448 cells at the top (release run 2), on the pending list.
+* TMR region check: 132 antenna diodes of the slice and 1,448 cells at the top (release run 2; 1,489 on top-fix-1), on the pending list.
 * Top EM on sign-off's currents: the slices' VSS straps below the north VSS taps carry 33.63 and 30.49 mA against 30 mA (release run 2). Sign-off's IR solver leaves the
   top's straps unjoined to their south bars, which the layout joins, and
   joins each slice at one node; with the strap pieces back in its own
@@ -109,6 +108,8 @@ Open items, with their best figures:
   ([runs/em-top-1.rst](runs/em-top-1.rst)). The pending row keeps its `tool:`
   reason, and our model with the slices' routed grids flattened in stands in
   (`make check-em-top`).
+* The release 1.0 top was laid out and checked before the fix stage and the
+  flat transition row; the transitions at its slice pins were not measured.
 * The top's DRC leaves out the kit's extra rules, which pass in the slice's run.
 * Neither level carries fill or runs the kit's density rules, which a trial on
   slice-final-17 fails, so fill is left to the chip's assembly.
