@@ -281,6 +281,10 @@ Own checks on the same database, run by hand with the project's scripts
   slice-mend-1: pass; ``func`` setup +0.058 ns at slow, hold +0.069 ns at
   fast, ``shift`` setup +1.741 ns and hold +0.069 ns, no pin over its
   transition limit (0.151 ns to the nearest at slow, 0.027 ns at fast);
+* flat timing's self-test (``make flat-timing-selftest`` on the same
+  databases and extractions): every one of the eight bad inputs fails as it
+  must, the new one (a design transition limit of 50 ps) with 731,049 pins
+  over their limit against none in the good session;
 * EM with the slices' grids flattened in (``check_em.py`` as the hand-off
   runs it): the same two slice VSS straps as before fail on sign-off's
   currents, 33.53 and 30.49 mA against 30 mA, 2.04 and 1.76 mA on the own
