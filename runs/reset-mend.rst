@@ -12,19 +12,19 @@ change alters the top's netlist, so both levels are laid out again with the
 flow of release 1.0, and the slice's RTL, constraints, flow scripts and
 settings are those of release 1.0 byte for byte.
 
-Status: OPEN. The slice is **SIGNOFF PASS** (29 checks, the release
-slice's figures). The top of the first ``make signoff`` (top-mend-1) read
-**SIGNOFF FAIL** on one register output over the fanout limit (9 against
-8), one clock pin over the clock slew limit at typ (167.95 ps against
-150 ps) and the record check (excepted endpoints 1,031 to 1,034, renewed by
-``signoff run --record``); the own flat timing failed setup by 0.473 ns on
-a slice input whose transition the slice's views do not limit. A fix stage
-after the last repair now takes the two layout misses and the flat one
-(section Fix stage and make
-signoff again); its database is **SIGNOFF PASS** at the top (30 checks,
-setup +0.135 ns, hold +0.153 ns) in a sign-off run of its own, and flat
-timing passes on it. A ``make signoff`` with the stage in has not yet run
-to its end.
+Status: signed off by the ``signoff`` command at both levels in one
+``make signoff`` run (slice-mend-2 and top-mend-2, commit 1938c7f): the
+slice is **SIGNOFF PASS** (29 checks, the release slice's figures) and the
+top **SIGNOFF PASS** (30 checks, setup +0.135 ns, hold +0.153 ns). The
+top of the first ``make signoff`` (top-mend-1) had read SIGNOFF FAIL on one
+register output over the fanout limit, one clock pin over the clock slew
+limit at typ and the record check, and the own flat timing had failed setup
+by 0.473 ns on a slice input whose transition the slice's views do not
+limit; a fix stage after the last repair takes the two layout misses and
+the flat one (section Fix stage and make signoff again). As in release
+1.0, the target fails at the end on two own checks that stand on the
+pending list: the EM of two slice straps on sign-off's currents (its
+``tool:`` row) and the TMR region check.
 
 How it was run
 --------------
@@ -299,26 +299,65 @@ Own checks on the same database, run by hand with the project's scripts
 Second make signoff
 ~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` of commit 1938c7f started on the run's clone at 15:29 UTC.
-The slice's sign-off run read **SIGNOFF PASS** again (29 checks, 15:29 to
-16:04 UTC). The views' stamp then changed, since it held the checksums of
-the slice's sign-off extractions, whose header carries the date of each
-run; the view step wrote the same views byte for byte, but the copy of the
-slice's GDS beside them was new, and the top's final stages, which take it
-by date, ran the finish and both repair rounds again from the routed
-database (from 16:05 UTC; round 1 read -0.666 ns and round 2 -0.536 ns,
-as in top-mend-1). Commits ef0975b and f2a3ba9 stamp the extractions
-without their date and copy the GDS only when its content differs. The
-run had not reached the fix stage when this record was written, and stops
-with the session: no ``make signoff`` has yet run to its end with the fix
-stage in.
+``make signoff`` of commit 1938c7f started on the run's clone at 15:29 UTC
+and ran to its end at 19:58 UTC (runs slice-mend-2 and top-mend-2):
+
+* the slice's sign-off run (15:29 to 16:04 UTC): **SIGNOFF PASS**, 29
+  checks, the same figures;
+* the views' stamp then changed, since it held the checksums of the
+  slice's sign-off extractions, whose header carries the date of each
+  run. The view step wrote the same views byte for byte, but the copy of
+  the slice's GDS beside them was new, and the top's final stages, which
+  take it by date, ran the finish, both repair rounds and the last repair
+  again from the routed database (16:05 to 18:33 UTC; round 1 from
+  -0.666 ns, round 2 from -0.536 ns, the last repair at +0.116 ns, as in
+  top-mend-1). The last repair's database came out byte for byte that of
+  top-mend-1. Commits ef0975b and f2a3ba9 stamp the extractions without
+  their date and copy the GDS only when its content differs;
+* the fix stage (18:33 to about 18:52 UTC) printed the lines of the trial
+  above; its final database is top-fix-1's byte for byte, and its GDS
+  differs only in the header's date;
+* the top's sign-off run (to 19:07 UTC)::
+
+    PASS  electrical   19 of 19 items passed, 64 s
+    PASS  slack        30 of 30 items passed, 82 s
+    PASS  clocks       19 of 19 items passed, 123 s
+    PASS  lvs          11 of 11 items passed, 625 s
+    PASS  drc          3 of 3 items passed, 855 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pfb_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+  with top-fix-1's figures (setup +0.135 ns, hold +0.153 ns, 306.54 mW);
+* the hand-off (19:11 UTC) and the own checks with ``make -k``, to 19:58
+  UTC:
+
+  - EM: the slice passes all 21,943 items; the top fails 2 of 139,025 on
+    sign-off's currents, the slice VSS straps below the north VSS taps at
+    33.53 and 30.49 mA against 30 mA (own model 2.04 and 1.76 mA), worst
+    tap 135.84 of 160 mA; the hand-off was written and failed on this, as
+    did ``check-em-top`` (row ``check_em_top``, ``tool:``);
+  - IR budget: met, VDD 0.838% and VSS 1.175% at 1.25 x power against 2%;
+  - TMR: ``check_tmr`` passes on both levels' flat netlists;
+    ``check_tmr_regions`` fails, slice 4 in a channel and 128 outside their
+    region, top 559, 913 and 17 (row ``check_tmr_regions``);
+  - flat timing passes in both modes at both corners (``func`` setup
+    +0.058 ns at slow, hold +0.069 ns at fast, no pin over its transition
+    limit); domains, utilisation, the trunk rule (8 trunk nets), the scan
+    chains of both levels (6 and 30 chains), the four-state runs and the 14
+    gate-level upset cases pass;
+  - every self-test printed "fails as it must" for each bad input (38
+    lines), the new transition case of flat timing among them.
+
+  The target exited with status 2 ("signoff: the top's sign-off, the
+  hand-off or an own check failed"), on exactly the hand-off's EM report,
+  ``check-em-top`` and the two TMR region checks.
 
 Not run or not checked
 ----------------------
 
-* A ``make signoff`` run to its end with the fix stage in: the top's
-  sign-off and the own checks of the fix stage's database ran on their
-  own, beside the run above, not as its steps.
+* The runs of section Sign-off of the fix stage's database ran by hand,
+  beside ``make signoff``; the same checks then ran as its steps on the
+  same database.
 * The slice pins of the release 1.0 top were not measured.
 * The fixed dependency of ed03acd was exercised on the scratch copy above
   and on this run's second ``make signoff``, which found the slice's

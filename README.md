@@ -55,33 +55,37 @@ uncertainty, and sign-off reads it at 1.12 times the extracted capacitance.
 
 ## Status
 
-**The present design is not signed off.** Its reset filters read the vote of
-the three domains' synchronised samples (commit b839f5c), so that a reset
-edge which the domains' synchronisers resolve one cycle apart counts no upset.
-The release 1.0 top counts such an `axi_rst_n` edge in `TOP_UPSETS` (the
-upset case `reset_split` fails on its RTL). The change alters the top's
-netlist, and the slice's RTL is unchanged. The present design is laid out by
-the flow of release 1.0 with one stage added after the top's last repair
-([runs/reset-mend.rst](runs/reset-mend.rst)):
+**The present design is signed off by the `signoff` command at both levels**
+in one `make signoff` run of commit 1938c7f
+([runs/reset-mend.rst](runs/reset-mend.rst), runs slice-mend-2 and
+top-mend-2). The block is not signed off in the specification's sense,
+because two of our own checks still fail (below), as in release 1.0. Its reset
+filters read the vote of the three domains' synchronised samples (commit
+b839f5c), so that a reset edge which the domains' synchronisers resolve one
+cycle apart counts no upset; the release 1.0 top counts such an
+`axi_rst_n` edge in `TOP_UPSETS` (the upset case `reset_split` fails on its
+RTL). The slice's RTL is unchanged.
 
-* pfb_slice: **SIGNOFF PASS**, 29 checks, the release slice's figures, in
-  both `make signoff` runs of the present RTL (slice-mend-1).
-* pfb_top: the first `make signoff` read **SIGNOFF FAIL** (top-mend-1) on
-  one register output with 9 loads against a fanout limit of 8, one clock
-  pin left by the tree builder on a branch net (167.95 ps at typ against
-  150 ps) and the record check, and our flat timing failed setup by
-  0.473 ns on a top net into `u_slice_nw` whose transition at the slice pin
-  was 3.75 ns. The slice's timing views give their input pins no
-  transition limit, so neither the top's repairs nor its sign-off saw it.
-* The top's fix stage (`flow/pfb_top/eco_fix.sh`) now moves such clock
-  pins to a leaf net, splits nets over the fanout limit, and puts repeaters
-  on every slice input over 2.0 ns at slow; flat timing now holds every pin
-  of both levels to its Liberty transition limit. On the stage's database
-  (top-fix-1) a sign-off run of its own reads **SIGNOFF PASS**, 30 checks
-  (setup +0.135 ns, hold +0.153 ns, clock slew 65.1 ps at typ), and flat
-  timing passes in both modes at both corners. That result comes from runs
-  made beside `make signoff`, not from it: no `make signoff` with the stage
-  in has yet run to its end (pending row `make_signoff`).
+* pfb_slice: **SIGNOFF PASS**, 29 checks, the release slice's figures.
+* pfb_top: **SIGNOFF PASS**, 30 checks: setup +0.135 ns, hold +0.153 ns,
+  clock slew 65.1 ps at typ, DRC (main rules), LVS, routing, antennas, IR,
+  equivalence, gate-level simulation, crossings, mutants and record.
+* The top is laid out by the flow of release 1.0 with one stage added
+  after its last repair (`flow/pfb_top/eco_fix.sh`): it moves a register
+  that the tree builder left on a branch net to a leaf net, splits nets
+  over the fanout limit, and puts repeaters on every slice input over
+  2.0 ns of transition at slow. The slice's timing views give their input
+  pins no transition limit, so neither the top's repairs nor its sign-off
+  see that slew; the first layout of this RTL (top-mend-1) had 3.75 ns at a
+  reset pin of `u_slice_nw`, and our flat timing missed setup there by
+  0.473 ns. Flat timing now also holds every pin of both levels to its
+  Liberty transition limit.
+* Our own checks in the same run: flat timing of both levels in both modes
+  at both corners, the IR budget (1.175% at 1.25 x power against 2%),
+  domains, utilisation, the trunk rule, the netlist simulations and every
+  self-test pass. The top's EM on sign-off's currents (its `tool:` row) and
+  the TMR region check fail, as in release 1.0, and stand on the pending
+  list below; so the target fails at the end, as it must.
 
 **Release 1.0 is signed off by the `signoff` command at both levels**, without
 that change. The block is not signed off in the specification's sense, because
