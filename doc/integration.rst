@@ -19,6 +19,16 @@ second repair round routed again. The release top's ``check_em`` gives the
 same strap and tap currents to the last digit and its IR drop is 0.635%
 (VDD) and 0.634% (VSS); the clock latencies were not measured on it.
 
+The present RTL (the reset filter change) has its own hand-off, written by
+the same steps in the ``make signoff`` run of commit 1938c7f (slice-mend-2,
+SIGNOFF PASS; top-mend-2, SIGNOFF PASS; runs/reset-mend.rst). Its slice
+is the release slice; its top differs by the change and by the fix stage.
+Of the figures below only these were read on it: the top's two failing
+slice straps at 33.53 and 30.49 mA on sign-off's currents (2.04 and
+1.76 mA on our model), the worst tap at 135.84 of 160 mA, and the IR
+budget at 0.838% (VDD) and 1.175% (VSS) at 1.25 times the power
+(306.54 mW). The rest were not measured again.
+
 Outline and pins
 ----------------
 
