@@ -49,7 +49,7 @@ $(SLICE_STAMPS)/clock.sum: STAMP_FILES = $(SLICE_COMMON) flow/pfb_slice/tree.tcl
                                          flow/pfb_slice/clock.tcl flow/pfb_slice/regions.tcl flow/common/regions.tcl
 $(SLICE_STAMPS)/clock.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Clock tree)
 $(SLICE_STAMPS)/groute.sum: STAMP_FILES = $(SLICE_COMMON) flow/common/fastroute.tcl flow/pfb_slice/groute.tcl flow/pfb_slice/regions.tcl \
-                                          flow/pfb_slice/size.tcl \
+                                          flow/pfb_slice/size.tcl flow/common/diodes.tcl \
                                           flow/common/congestion_policy.tcl \
                                           flow/common/regions.tcl
 $(SLICE_STAMPS)/groute.sum: STAMP_CONFIG = $(call config_section,$(SLICE_CONFIG),Global route)
@@ -324,7 +324,7 @@ pictures:
 # hours and runs outside CI. Every check runs; the target fails at the end
 # if any failed, the slice's sign-off run included.
 SIGNOFF_OWN := check-tmr-final-slice check-tmr-final-top check-domains check-utilisation \
-               check-em check-trunk flat-timing netlist-sim \
+               check-em check-trunk check-antenna-gds flat-timing netlist-sim \
                check-tmr-selftest checks-selftest netlist-selftest flat-timing-selftest \
                slice-views-selftest
 

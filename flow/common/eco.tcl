@@ -77,17 +77,36 @@ proc pfb::legalise_changed {block masters} {
 # the worst at 18 with its diodes, buffered them with buf_1 cells that the
 # legaliser took up to 1.9 mm away, and sign-off then read -1.17 ns where
 # the routed top had read -0.69. The diodes leave their nets for the design
-# repair and go back to the same nets after it; a repair that moved their
-# gates behind a buffer leaves them on the driver's side, which the antenna
-# round after routing judges again.
+# repair and go back after it. Each goes back to the net of the gate or
+# block pin nearest to it on its old net, so that a diode stays with the
+# gate it protects when repair puts a buffer between that gate and its
+# driver; a diode whose net has no such pin goes back to the net of its old
+# name.
 proc pfb::detach_diodes {block} {
   set detached {}
   foreach inst [$block getInsts] {
     if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      lappend detached [list $iterm [$net getName]]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set nearest ""
+      set best ""
+      foreach other [$net getITerms] {
+        if {![$other isInputSignal] || [string match sg13g2_antenna* [[[$other getInst] getMaster] getName]]} continue
+        set pin [$other getBBox]
+        set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $other
+        }
+      }
+      if {$nearest ne ""} {
+        set nearest [list [[$nearest getInst] getName] [[$nearest getMTerm] getName]]
+      }
+      lappend detached [list $iterm [$net getName] $nearest]
       $iterm disconnect
     }
   }
@@ -95,9 +114,21 @@ proc pfb::detach_diodes {block} {
 }
 
 proc pfb::attach_diodes {block detached} {
-  foreach pair $detached {
-    lassign $pair iterm name
-    set net [$block findNet $name]
+  foreach entry $detached {
+    lassign $entry iterm name nearest
+    set net NULL
+    if {$nearest ne ""} {
+      set gate [$block findInst [lindex $nearest 0]]
+      if {$gate ne "NULL"} {
+        set pin [$gate findITerm [lindex $nearest 1]]
+        if {$pin ne "NULL"} {
+          set net [$pin getNet]
+        }
+      }
+    }
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
     if {$net eq "NULL"} {
       utl::error FLW 127 "net $name of a detached antenna diode is gone"
     }

@@ -121,7 +121,7 @@ $(TOP_STAMPS)/place.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/scan.tcl flow/
 $(TOP_STAMPS)/clock.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/clock.tcl flow/pfb_top/trunk.tcl \
                                        flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/util.tcl flow/common/parasitics.tcl
 $(TOP_STAMPS)/groute.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/setup.tcl flow/common/congestion_policy.tcl flow/common/parasitics.tcl \
-                                        flow/pfb_top/groute.tcl flow/common/util.tcl
+                                        flow/pfb_top/groute.tcl flow/common/util.tcl flow/common/diodes.tcl
 $(TOP_STAMPS)/route.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/route.mk flow/common/parasitics.tcl
 $(TOP_STAMPS)/hold.sum: STAMP_FILES = $(TOP_CONFIG) flow/pfb_top/hold.tcl \
                                       flow/pfb_top/setup.tcl constraints/pfb_top_func.sdc $(TOP_SLICE_VIEWS)

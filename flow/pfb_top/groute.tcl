@@ -1,6 +1,7 @@
 # pfb_top global route: repair again after the last legalisation
 
 source [file join [file dirname [info script]] .. common util.tcl]
+source [file join [file dirname [info script]] .. common diodes.tcl]
 
 # Repeaters far off their nets
 # Repair puts repeaters of the long spine nets along their global routes,
@@ -87,6 +88,9 @@ report_worst_slack -max -digits 3
 repair_design_helper
 global_route -start_incremental
 detailed_placement
+# Diodes at the slices' and the store SRAMs' pins (diodes.tcl), joined by
+# the incremental route
+pfb::add_block_pin_diodes pin_diode
 global_route -end_incremental
 
 estimate_parasitics -global_routing
