@@ -37,7 +37,7 @@ flow_lane() {
   step domains_slice make --no-print-directory check-domains-slice \
     CHECK_SLICE_DB=build/pfb_slice/results/ihp-sg13g2/pfb_slice/base/3_3_place_gp.odb
   step checks_selftest make --no-print-directory check-domains-selftest check-utilisation-selftest spef-opens-selftest \
-    check-em-hand signoff-selftest
+    check-em-hand check-antenna-gds-selftest signoff-selftest
   step check_tmr_slice make --no-print-directory check-tmr-slice
   step check_tmr_top make --no-print-directory check-tmr-top
   step early_top make --no-print-directory early-top

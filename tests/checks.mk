@@ -24,6 +24,7 @@ EM_ESTIMATE    ?= --estimate
 EM_SLICE_ARGS = --lef $(CHECKS_TECH_LEF) --power-mw $(SLICE_POWER_MW) $(EM_ESTIMATE)
 EM_TOP_ARGS   = --lef $(CHECKS_TECH_LEF) --power-mw $(TOP_POWER_MW) --macro-mw pfb_slice=$(SLICE_POWER_MW) $(EM_ESTIMATE)
 
+.PHONY: check-antenna-gds check-antenna-gds-slice check-antenna-gds-top check-antenna-gds-selftest
 .PHONY: check-domains check-domains-slice check-domains-top check-domains-selftest \
         check-utilisation check-utilisation-selftest \
         check-em check-em-slice check-em-top check-em-ir check-em-estimate check-em-selftest check-em-hand em-probe checks-selftest \
@@ -88,7 +89,7 @@ define check_must_fail
 endef
 
 checks-selftest: check-domains-selftest check-utilisation-selftest check-em-selftest check-trunk-selftest \
-                 spef-opens-selftest
+                 spef-opens-selftest check-antenna-gds-selftest
 
 check-domains-selftest: $(SLICE_RESULTS)/2_floorplan.odb
 	@mkdir -p $(CHECKS_SELFTEST)
@@ -254,3 +255,32 @@ spef-opens-selftest:
 	sed '/^\*I \*[45]:[XB] /d' tests/cases/checks/spef_closed.spef > $(CHECKS_SELFTEST)/spef_unordered.spef
 	$(call check_must_fail,spef_unordered,open: branch. its wires start from no pin,python3 flow/common/spef_opens.py $(CHECKS_SELFTEST)/spef_unordered.spef)
 	$(call check_must_fail,spef_missing,No such file,python3 flow/common/spef_opens.py $(CHECKS_SELFTEST)/missing.spef)
+
+# Antenna ratios on the GDS that sign-off reads, with the metal and gates
+# inside the SRAMs and slices (scripts/check_antenna_gds.py); the deck takes
+# about half an hour at the top
+ANTENNA_THREADS ?= 4
+ANTENNA_CHECK    = python3 scripts/check_antenna_gds.py --threads $(ANTENNA_THREADS)
+
+check-antenna-gds: check-antenna-gds-slice check-antenna-gds-top
+
+check-antenna-gds-slice:
+	$(ANTENNA_CHECK) --gds $(SLICE_WORK)/signoff/final.gds --top pfb_slice --out $(CHECKS_WORK)/antenna/pfb_slice
+
+check-antenna-gds-top:
+	$(ANTENNA_CHECK) --gds $(TOP_WORK)/signoff/final.gds --top pfb_top --out $(CHECKS_WORK)/antenna/pfb_top
+
+# Small layouts (tests/cases/antenna/make_case.py): a net at 210 stands and
+# one with a diode on Metal1 passes; a net at 300 with no diode fails, and so
+# does one whose diode only Metal3 joins; a missing GDS fails.
+check-antenna-gds-selftest:
+	@mkdir -p $(CHECKS_SELFTEST)/antenna
+	@for kind in good over high_diode; do \
+	  python3 tests/cases/antenna/make_case.py $$kind $(CHECKS_SELFTEST)/antenna/$$kind.gds || exit 1; \
+	done
+	$(call check_must_pass,antenna_good,$(ANTENNA_CHECK) --gds $(CHECKS_SELFTEST)/antenna/good.gds --top antenna_case --out $(CHECKS_SELFTEST)/antenna/good)
+	@grep -q 'stands Ant.b_Metal2: 210 against 200' $(CHECKS_SELFTEST)/antenna_good.log \
+	  || { echo "antenna_good: the net at 210 is not listed as standing"; exit 1; }
+	$(call check_must_fail,antenna_over,FAIL Ant.b_Metal2: 300 against 200,$(ANTENNA_CHECK) --gds $(CHECKS_SELFTEST)/antenna/over.gds --top antenna_case --out $(CHECKS_SELFTEST)/antenna/over)
+	$(call check_must_fail,antenna_high_diode,FAIL Ant.b_Metal2: 300 against 200,$(ANTENNA_CHECK) --gds $(CHECKS_SELFTEST)/antenna/high_diode.gds --top antenna_case --out $(CHECKS_SELFTEST)/antenna/high_diode)
+	$(call check_must_fail,antenna_missing,FAIL: no GDS,$(ANTENNA_CHECK) --gds $(CHECKS_SELFTEST)/antenna/missing.gds --top antenna_case --out $(CHECKS_SELFTEST)/antenna/missing)
