@@ -22,6 +22,7 @@ Target                  Script                                             Level
 ``check-em``            ``scripts/check_em.py``                            slice, top and IR budget
 ``check-trunk``         ``scripts/check_trunk.tcl``                        routed slice and top
 ``flat-timing``         ``scripts/flat_timing.tcl`` (``tests/flat.mk``)    both levels, routed
+``check-antenna-gds``   ``scripts/check_antenna_gds.py``                   slice and top GDS
 ``checks-selftest``     the three self-tests below                         slice and top floorplans
 ======================  =================================================  ==========================
 
@@ -357,6 +358,38 @@ cannot be read, a sign-off run of another database, a port budget
 against a virtual clock, and a transition limit of 50 ps on the design
 (more pins over their limit than in the good session).
 
+Antennas on the GDS
+-------------------
+
+OpenROAD's ``check_antennas`` and sign-off's antenna check read each block
+through its abstract: an SRAM's LEF in the slice, the slice's own abstract
+at the top. Neither holds the block's gates or its inner wire, so a net
+across a block's edge is judged on the outside wire alone. The kit's
+KLayout antenna deck reads the GDS with everything inside, but counts a
+diode, or a driver's diffusion, on every layer as soon as any metal joins
+it, also where only a metal above the layer being judged joins it.
+
+``make check-antenna-gds`` (``scripts/check_antenna_gds.py``) runs a
+stricter copy of the kit's deck on the GDS that sign-off reads at each
+level (``build/pfb_slice/signoff/final.gds``, ``build/pfb_top/signoff/final.gds``).
+The copy is made at run time from the kit's file: on each metal and via
+layer a diode or driver counts only where the metal up to that layer
+joins it to the gate, and no net counts as protected as a whole. Every
+gate over a ratio limit is listed with its cumulative ratio and place.
+The metal ratio (rule Ant.b, 200) may stand up to 220; any other item,
+and any item over that, fails. The check also fails when the kit's deck
+no longer has the lines that the copy changes, when KLayout fails, runs
+over its time-out or writes no report, and on a report line that it
+cannot read. The deck takes about half an hour at the top.
+
+Its self-test (``make check-antenna-gds-selftest``, in CI) writes three
+small layouts (``tests/cases/antenna/make_case.py``), each with gates of
+0.065 um2 under a Metal2 plate: a net at a ratio of 210 must be listed as
+standing and one at 300 with a diode joined on Metal1 must pass; a net at
+300 with no diode must fail, and so must a net at 300 whose diode only
+Metal3 joins, which the kit's deck as shipped passes; a missing GDS must
+fail.
+
 Redundant domains after place and route
 ---------------------------------------
 
@@ -542,6 +575,21 @@ Make target         Stages
                     the fix stage (``flow/pfb_top/eco_fix.sh``), report and
                     GDS again
 ==================  ===========================================================
+
+Each level's global-route stage puts an antenna diode (``sg13g2_antennanp``)
+beside every input pin of each hardened block, signal or clock, and beside
+every standard-cell input that a block's output drives
+(``flow/common/diodes.tcl``): the SRAMs in the slice, the slices and the
+store SRAMs at the top. The blocks' abstracts hold none of their gates or
+inner wire, so neither the router's antenna repair nor sign-off sees those
+nets' ratios (section Antennas on the GDS). A diode counts only from the
+metal that joins it, so each stands at its pin, where a short wire joins
+it. In the slice each joins the region of the cell it protects, or of the
+net's driver. The stage legalises them and routes their nets in its last
+incremental route. The repairs on the routed top take every diode off its
+net while they repair slew and capacitance and put it back on the net of
+the gate or block pin that stood nearest to it, so a diode stays with its
+pin when a buffer goes in front of that pin.
 
 Before routing, repair times the design on parasitics fitted to sign-off's
 extraction. On a routed database it reads an extraction made as sign-off
