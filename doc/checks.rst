@@ -682,6 +682,7 @@ em                     slice ``3_place``, 35 mW estimate           pass, least m
 em                     top ``3_place``, 152 mW estimate            pass, least margin 57.5% (VDD tap at x     13 s
                                                                    916 um and its strap, 34.0 mA of 80 mA)
 checks-selftest        slice and top ``2_floorplan``               every case as listed above                 37 s
+antenna-gds selftest   the three layouts of ``make_case.py``       every case as listed (commit 31f1415)      13 s
 =====================  ==========================================  =========================================  ======
 
 The hand-built tree is not the project's clock tree, which did not exist yet.

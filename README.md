@@ -37,6 +37,7 @@ uncertainty, and sign-off reads it at 1.12 times the extracted capacitance.
 | Top slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 | top-final-release-1.0b |
 | Top routing and antennas, sign-off | none | pass, pass | top-final-release-1.0b |
 | Top DRC (main rules; density not checked), LVS | none | pass, pass | top-final-release-1.0b |
+| Antenna ratio on the GDS with the blocks' insides (stricter copy of the kit's deck), slice / top | none over 200 (up to 220 may stand) | 4 / 89 nets over, worst 269 on Metal4 / 2,148 on Metal5 | layout of 3ec82ea, measured outside this project's checks; not run on the present flow |
 | Flat setup / hold across both levels (own script, each level's sign-off extraction) | 0 | setup +0.037 ns at slow (the top's register map), hold +0.069 ns at fast, both modes | release run 2 |
 | Clock trunk at double width and spacing (own script) | every trunk net | all 8 at the top, the branches into the slices included; the slice's 1 | release run 2 |
 | Global route overflow, slice / top | none | 0 / 0 | release run 2 |
@@ -54,6 +55,21 @@ uncertainty, and sign-off reads it at 1.12 times the extracted capacitance.
 | Sign-off verdict | SIGNOFF PASS | slice PASS (29 checks); top PASS (30 checks) on the record run, after the run's own FAIL on `record` alone | slice-release-1.0b, top-final-release-1.0b |
 
 ## Status
+
+**Antenna ratios on the GDS fail at both levels on the signed-off layout.**
+The SRAMs' LEFs and the slice's abstract hold none of the blocks' gates or
+inner wire, so neither OpenROAD's antenna check nor sign-off's sees a net
+that crosses a block's edge whole. Measured with a stricter copy of the
+kit's antenna deck on the GDS of `make signoff` of commit 3ec82ea (the flow
+and inputs of the runs below), the slice has 4 nets over the limit of 200
+at SRAM inputs (worst 269 on Metal4) and the top 89 at slice inputs (worst
+2,148 on Metal5). The flow now puts an antenna diode beside every block
+input and every cell that a block drives before routing, at both levels,
+and `make check-antenna-gds` runs that deck on each level's GDS; no level
+with the diodes is routed yet, so neither figure is measured on the present
+flow ([runs/pin-diodes.rst](runs/pin-diodes.rst); pending row
+`check_antenna_gds`). The sign-off verdicts below are of the layout without
+those diodes.
 
 **The present design is signed off by the `signoff` command at both levels**
 in one `make signoff` run of commit 1938c7f
@@ -89,7 +105,9 @@ RTL). The slice's RTL is unchanged.
 
 **Release 1.0 is signed off by the `signoff` command at both levels**, without
 that change. The block is not signed off in the specification's sense, because
-two of our own checks still fail. The release is the second run of
+two of our own checks still fail. Its layout has no diodes at the block
+pins either, and its GDS was not measured for antenna ratios with the
+blocks' insides. The release is the second run of
 `make signoff` on a clean clone of commit 0e11041
 ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
@@ -104,6 +122,7 @@ two of our own checks still fail. The release is the second run of
 
 Open items, with their best figures:
 
+* Antenna ratios on the GDS with the blocks' insides: slice 4 nets (269 on Metal4), top 89 nets (2,148 on Metal5) on the layout of 3ec82ea; the present flow's diodes not yet routed (runs/pin-diodes.rst).
 * TMR region check: 132 antenna diodes of the slice and 1,448 cells at the top (release run 2; 1,489 on top-fix-1), on the pending list.
 * Top EM on sign-off's currents: the slices' VSS straps below the north VSS taps carry 33.63 and 30.49 mA against 30 mA (release run 2). Sign-off's IR solver leaves the
   top's straps unjoined to their south bars, which the layout joins, and
@@ -142,6 +161,7 @@ the self-tests. Any failed step fails the run.
 | `make handoff` | GDS, SPEF, constraints and netlists of both levels, the slice's abstract and timing views, the IR and EM reports |
 | `make upset`, `ports`, `xstate`, `check-tmr` | upset injection, SRAM port check, four-state reset run, TMR checks |
 | `make check-em`, `check-domains`, `check-trunk`, `flat-timing` | own layout checks on the latest databases |
+| `make check-antenna-gds` | antenna ratios on each level's GDS with the SRAMs' and slices' insides (about half an hour at the top) |
 
 `scripts/` holds the own checks, `signoff/` the sign-off configurations and
 the locked limits, and `runs/` the run table and a record of each run.
