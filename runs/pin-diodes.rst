@@ -66,8 +66,20 @@ Detailed route (8 threads, from 15:30): 36,954 violations after the first
 pass, 1,421 after the fourth, 100 after the twelfth (17:19). From the
 thirteenth pass the router switched to guide-tile passes, which ran on one
 thread at about 35 minutes each: 85 violations after the thirteenth. The
-release slice's detailed route took 2 h 15 min in all. Where the
-violations lie was not read: the router writes its report at the end.
+release slice's detailed route took 2 h 15 min in all. The router's
+reports after the fifth and tenth passes place the violations: after the
+fifth, 248 of 392 lie in column ``b``'s corner by the port edge (x 600 to
+900 um, y below 200 um) and 92 above y 359 um, where the SRAMs and their
+diodes stand; after the tenth, 115 of 117 lie in that corner (57 shorts
+and 60 Metal spacing, on Metal2 and Metal4, between the queue's voter and
+clock-gate nets and port nets such as ``chan_b_data[24]``), none on a
+diode's net and none near an SRAM. It is the corner where run 13's router
+left its last two violations, beside the root nets of the queue's clock
+gates (runs/slice-route-13.rst), which the route-fix stage after the router
+routes again. In the twelfth pass the router's threads finished all but
+one tile within two minutes, and that tile took 32 minutes on one thread.
+The release run's router reports were not kept, so how long it spent there
+is not known.
 
 Top trial top-diode-trial-1
 ---------------------------
