@@ -24,10 +24,11 @@ not kept.
 
 Status: **open**. The flow of commit 0d55247 on puts the diodes in at both
 levels before routing (Checks document, section Flow). The slice was
-global-routed with them and is in detailed route at the time of writing;
-the top was global-routed with them on a placed slice's views, as a trial.
-No level with the diodes has been routed to GDS, so the GDS check and
-sign-off have not run on one.
+global-routed with them and its detailed route held 76 violations after
+15 passes when the session ended; the top was routed with them on a
+placed slice's views, as a trial, to 0 violations before its antenna
+round. No level with the diodes has been routed to GDS, so the GDS check
+and sign-off have not run on one.
 
 Diodes before routing
 ---------------------
@@ -65,7 +66,10 @@ nearest edge of their own domain's region, 100 to 248 um off.
 Detailed route (8 threads, from 15:30): 36,954 violations after the first
 pass, 1,421 after the fourth, 100 after the twelfth (17:19). From the
 thirteenth pass the router switched to guide-tile passes, which ran on one
-thread at about 35 minutes each: 85 violations after the thirteenth. The
+thread at about 35 minutes each: 85 violations after the thirteenth, 80
+after the fourteenth and 76 after the fifteenth (19:10). The run stops
+with the session in the sixteenth; at this pace the router's cap of 30
+passes would take about 8 more hours. The
 release slice's detailed route took 2 h 15 min in all. The router's
 reports after the fifth and tenth passes place the violations: after the
 fifth, 248 of 392 lie in column ``b``'s corner by the port edge (x 600 to
@@ -73,7 +77,7 @@ fifth, 248 of 392 lie in column ``b``'s corner by the port edge (x 600 to
 diodes stand; after the tenth, 115 of 117 lie in that corner (57 shorts
 and 60 Metal spacing, on Metal2 and Metal4, between the queue's voter and
 clock-gate nets and port nets such as ``chan_b_data[24]``), none on a
-diode's net and none near an SRAM. It is the corner where run 13's router
+diode's net and none near an SRAM; after the fifteenth, all 76 lie there. It is the corner where run 13's router
 left its last two violations, beside the root nets of the queue's clock
 gates (runs/slice-route-13.rst), which the route-fix stage after the router
 routes again. In the twelfth pass the router's threads finished all but
@@ -108,12 +112,29 @@ route did between runs before (runs/release-1.0.rst); the diodes cost no
 measurable slack there. Both runs end the hook's incremental route with
 the router's congestion warning (GRT-0115), as the flow allows.
 
+The same clone then ran the global-route stage again with the diode call
+back in (the figures above, to the last digit) and ``make top-route``
+(6 threads, from 18:38 UTC): 18,862 violations after the first pass, 135
+after the fourth, 6 after the fifth, 5 after two guide-tile passes and 0
+after the first stubborn-tile pass (35 minutes), about 70 minutes in all.
+The router's antenna round then found 106 nets over the ratio on the
+abstracts and inserted 149 diodes, and its route after them read 654
+violations after its first pass and 12 after its third (19:40); the run
+stops with the session there, before the repair rounds, so the trial
+has no GDS. The top therefore routes with the block-pin diodes in about
+the time of release 1.0's top (1 h 09 min on 6 threads, runs/reset-mend.rst).
+
 Not done
 --------
 
-* The slice's detailed route, repairs, GDS, sign-off and GDS antenna check
-  with the diodes; then the top's layout on that slice's views, its
-  sign-off and GDS antenna check.
+* The slice's detailed route to its end, repairs, GDS, sign-off and GDS
+  antenna check with the diodes; then the top's layout on that slice's
+  views, its sign-off and GDS antenna check, and the EM ``tool:`` row
+  tried again on that top.
+* A cap on the slice router's passes: the route-fix stage after the
+  router routes the clock-gate roots of that corner again, but how long
+  the release run's router spent there is not known, so the cap was not
+  changed.
 * The region check on the diodes: those of SRAM pins over another column
   stand in their own domain's region, so they are far from their pin, and
   whether their joining wire is low enough to protect the gate is what the

@@ -66,7 +66,7 @@ at SRAM inputs (worst 269 on Metal4) and the top 89 at slice inputs (worst
 2,148 on Metal5). The flow now puts an antenna diode beside every block
 input and every cell that a block drives before routing, at both levels,
 and `make check-antenna-gds` runs that deck on each level's GDS; no level
-with the diodes is routed yet, so neither figure is measured on the present
+with the diodes has reached GDS yet, so neither figure is measured on the present
 flow ([runs/pin-diodes.rst](runs/pin-diodes.rst); pending row
 `check_antenna_gds`). The sign-off verdicts below are of the layout without
 those diodes.
@@ -122,7 +122,7 @@ blocks' insides. The release is the second run of
 
 Open items, with their best figures:
 
-* Antenna ratios on the GDS with the blocks' insides: slice 4 nets (269 on Metal4), top 89 nets (2,148 on Metal5) on the layout of 3ec82ea; the present flow's diodes not yet routed (runs/pin-diodes.rst).
+* Antenna ratios on the GDS with the blocks' insides: slice 4 nets (269 on Metal4), top 89 nets (2,148 on Metal5) on the layout of 3ec82ea; the present flow's diodes not yet on a GDS (runs/pin-diodes.rst).
 * TMR region check: 132 antenna diodes of the slice and 1,448 cells at the top (release run 2; 1,489 on top-fix-1), on the pending list.
 * Top EM on sign-off's currents: the slices' VSS straps below the north VSS taps carry 33.63 and 30.49 mA against 30 mA (release run 2). Sign-off's IR solver leaves the
   top's straps unjoined to their south bars, which the layout joins, and
