@@ -558,7 +558,9 @@ Make target         Stages
                     stitched by placement, a clock tree with one root per
                     domain below ``clk`` (design review R7), and global route
                     with a sizing round after its last legalisation
-``slice-final``     detailed route, the router's last violations routed again
+``slice-final``     detailed route with the clock gate roots on the default
+                    rule (``flow/pfb_slice/route.tcl``), the router's last
+                    violations routed again
                     (``flow/pfb_slice/route_fix.tcl``), the open-net check, two
                     rounds of repair on the routed slice
                     (``flow/pfb_slice/eco.tcl``), fill, report and GDS

@@ -14,23 +14,24 @@ set_propagated_clock [all_clocks]
 lassign [pfb::router_report_nets $::env(REPORTS_DIR)/5_route_dr_drc.rpt] violations names
 utl::info FLW 111 "$violations violations in the router's report, on [llength $names] nets"
 
-# Rules of the clock gates' root nets
-# The tree builder routes the root net of each clock gate's tree at double
-# spacing. The gates of the queue in column b stand by the port edge, where
-# the queue's pins crowd Metal2, and the router's last violations of run 13
-# lay between such nets and queue nets. Every gate root takes the default
-# rule and is routed again; the trunk keeps its own rule. In a trial with
-# the default rule from the start, the router had fewer violations at each
-# of its first seven passes (179 against 333 at the sixth).
+# Clock gates' root nets
+# The detailed route's setup (route.tcl) gives every clock gate root the
+# default rule. In run 13, where they kept the tree builder's double
+# spacing, this stage's first form routed again only the two nets of the
+# router's report, and the router moved the conflict to the next gate root.
+# Every gate root is routed again here with the nets of the report, and any
+# root still on a rule takes the default one.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
-  if {[string match clknet_0_clock_gate_* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
+  if {[string match clknet_0_clock_gate_* [$net getName]]} {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
     lappend names [$net getName]
   }
 }
 set names [lsort -unique $names]
-utl::info FLW 114 "default rule on the clock gate roots, [llength $names] nets to route again"
+utl::info FLW 114 "[llength $names] nets to route again, the clock gate roots among them"
 
 # Routing, then one more antenna round for what the router's round left
 set antennas [check_antennas]
