@@ -380,7 +380,8 @@ The metal ratio (rule Ant.b, 200) may stand up to 220; any other item,
 and any item over that, fails. The check also fails when the kit's deck
 no longer has the lines that the copy changes, when KLayout fails, runs
 over its time-out or writes no report, and on a report line that it
-cannot read. The deck takes about half an hour at the top.
+cannot read. The deck took 26 minutes on 4 threads on the slice
+(slice-diode-2) and takes about half an hour at the top.
 
 Its self-test (``make check-antenna-gds-selftest``, in CI) writes three
 small layouts (``tests/cases/antenna/make_case.py``), each with gates of
@@ -685,6 +686,8 @@ em                     top ``3_place``, 152 mW estimate            pass, least m
                                                                    916 um and its strap, 34.0 mA of 80 mA)
 checks-selftest        slice and top ``2_floorplan``               every case as listed above                 37 s
 antenna-gds selftest   the three layouts of ``make_case.py``       every case as listed (commit 31f1415)      13 s
+antenna-gds            slice ``final.gds`` of slice-diode-2        fail, 2 gates at 256 on Metal3 inside      26 min
+                                                                   SRAM c; 4 standing at 200 to 202
 =====================  ==========================================  =========================================  ======
 
 The hand-built tree is not the project's clock tree, which did not exist yet.

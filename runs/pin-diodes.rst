@@ -23,12 +23,15 @@ check (``make check-antenna-gds``, written since); that layout's GDS was
 not kept.
 
 Status: **open**. The flow of commit 0d55247 on puts the diodes in at both
-levels before routing (Checks document, section Flow). The slice was
-global-routed with them and its detailed route held 76 violations after
-15 passes when the session ended; the top was routed with them on a
-placed slice's views, as a trial, to 0 violations before its antenna
-round. No level with the diodes has been routed to GDS, so the GDS check
-and sign-off have not run on one.
+levels before routing (Checks document, section Flow). Run slice-diode-2
+(commit 51a23c5) routed, repaired and wrote the slice's GDS with them; its
+GDS check fails on 2 gates inside SRAM ``c`` at 256 on Metal3 (the
+layout of 3ec82ea: 4 nets, worst 269), and its sign-off fails electrical
+on transitions at two of SRAM ``c``'s inputs at the typical and fast
+corners. The top has been routed with
+them only as a trial on a placed slice's views; the top's layout on
+slice-diode-2's views has not been made, so neither the top's GDS check
+nor its sign-off has run with the diodes.
 
 Diodes before routing
 ---------------------
@@ -85,6 +88,70 @@ one tile within two minutes, and that tile took 32 minutes on one thread.
 The release run's router reports were not kept, so how long it spent there
 is not known.
 
+Slice run slice-diode-2
+-----------------------
+
+``make signoff`` of commit 51a23c5 on slice-diode-1's clone and build
+folder (from 21:10 UTC on 2026-12-29). Commit 51a23c5 gives the clock gate
+roots the default rule at the start of the detailed route
+(``flow/pfb_slice/route.tcl``): 48 of the 76 violations that slice-diode-1's
+router held after its fifteenth pass named a gate root, 32 of them
+``clknet_0_clock_gate_b_5``, and the route-fix stage after the router had
+already put those nets on the default rule. Only the detailed route and
+what follows ran again; synthesis to global route are slice-diode-1's
+(stamps unchanged).
+
+* Detailed route (8 threads, 21:10 to 23:06): 36,067 violations after the
+  first pass, 1,284 after the fourth, 64 after the eighth, 20 after the
+  twelfth and 0 after the seventeenth, 1 h 16 min. The router's antenna
+  round found 110 nets over the ratio and inserted 143 diodes; the route
+  after them reached 0 violations after 7 passes (34 min).
+* Route fix: no violation in the router's report, 2 nets over the antenna
+  ratio; the 12 gate roots routed again, 0 violations after 7 passes; one
+  antenna round (3 nets, 11 diodes), 0 violations after 6 passes, no net
+  over the ratio. The open-net check routed one net again.
+* Repair round 1: from -0.385 ns (TNS -2.733 ns, 7 capacitance pins over)
+  to +0.057 ns before routing, 51 cells added or resized, 187 routed nets
+  changed; routed to 0 violations, one more diode. The release slice's
+  round went from -0.452 ns to +0.053 ns (runs/release-1.0.rst).
+* Repair round 2: from +0.046 ns (one capacitance pin over) to +0.060 ns
+  before routing, 3 cells, 11 routed nets changed.
+* Fill and GDS at 01:37 UTC.
+
+GDS antenna check (``make check-antenna-gds-slice``, 4 threads, 01:38 to
+02:04 UTC): **fail**. 26 report items, 6 gates over a limit: 2 fail, 4
+stand (a metal ratio up to 220)::
+
+    FAIL Ant.b_Metal3: 256 against 200, gate at (1362.62, 746.08)
+    FAIL Ant.b_Metal3: 256 against 200, gate at (1360.81, 746.08)
+    stands Ant.b_Metal4: 202 against 200, gate at (140.15, 1055.64)
+    stands Ant.b_Metal4: 202 against 200, gate at (138.34, 1055.64)
+    stands Ant.b_Metal4: 200 against 200, gate at (525.07, 902.41)
+    stands Ant.b_Metal4: 200 against 200, gate at (525.07, 900.78)
+
+Both failing gates lie inside SRAM ``c`` (``u_domain_c/u_sram/u_macro``),
+and the two at 202 inside SRAM ``a``; which of the SRAM's pins they hang
+on was not traced. The two at 200 are the inputs of the buffer
+``u_domain_b/u_sram/wire15718``. The layout of 3ec82ea had 4 nets over,
+the worst at 269 on Metal4.
+
+Sign-off (``signoff run signoff/pfb_slice.toml`` from ``make signoff``,
+from 01:37 UTC): **electrical fails**, on transitions at two inputs of
+SRAM ``c``, in both modes::
+
+    fail slew/func/typ_1p20V_25C: 1 pins over; worst u_domain_c/u_sram/u_macro/B_BIST_DIN[7] 0.5169 ns (at most 0.476)
+    fail slew/func/fast_1p32V_m40C: 2 pins over; worst u_domain_c/u_sram/u_macro/B_BIST_DIN[7] 0.4569 ns (at most 0.38), u_domain_c/u_sram/u_macro/B_BM[3] 0.4062 ns (at most 0.38)
+
+The SRAM's transition limit is lower at the typical and fast corners than
+at slow, and the repair rounds read the slow corner only (``CORNERS=slow``),
+so they do not see these pins; the diodes' capacitance and their joining
+wire (a diode up to 248 um off) add to those nets' load. The release slice
+passed this item. Every other check that had reported when the session's
+work was landed passes: design, size, structure, placement, bench,
+crossings, antenna, grid, equiv, coverage, parasitics, macros, slack,
+corners, mutants, exceptions, clocks, constrained, sdc, rtl, gatesim,
+routing, power, ir and lvs.
+
 Top trial top-diode-trial-1
 ---------------------------
 
@@ -127,15 +194,10 @@ the time of release 1.0's top (1 h 09 min on 6 threads, runs/reset-mend.rst).
 Not done
 --------
 
-* The slice's detailed route to its end, repairs, GDS, sign-off and GDS
-  antenna check with the diodes; then the top's layout on that slice's
-  views, its sign-off and GDS antenna check, and the EM ``tool:`` row
-  tried again on that top.
-* A cap on the slice router's passes: the route-fix stage after the
-  router routes the clock-gate roots of that corner again, but how long
-  the release run's router spent there is not known, so the cap was not
-  changed.
-* The region check on the diodes: those of SRAM pins over another column
-  stand in their own domain's region, so they are far from their pin, and
-  whether their joining wire is low enough to protect the gate is what the
-  GDS check will show.
+* The slice: a repair of the transitions at SRAM ``c``'s two inputs on the
+  typical and fast corners, and of the two gates inside SRAM ``c`` at 256
+  on Metal3 (which pins they hang on is to be traced first); then its
+  sign-off and GDS check again.
+* The top's layout on slice-diode-2's views (``make signoff`` goes on to
+  it after the slice's sign-off), its sign-off and GDS antenna check, and
+  the EM ``tool:`` row tried again on that top.

@@ -37,7 +37,7 @@ uncertainty, and sign-off reads it at 1.12 times the extracted capacitance.
 | Top slew / capacitance pins over the limits (slow, sign-off) | none | 0 / 0 | top-final-release-1.0b |
 | Top routing and antennas, sign-off | none | pass, pass | top-final-release-1.0b |
 | Top DRC (main rules; density not checked), LVS | none | pass, pass | top-final-release-1.0b |
-| Antenna ratio on the GDS with the blocks' insides (stricter copy of the kit's deck), slice / top | none over 200 (up to 220 may stand) | 4 / 89 nets over, worst 269 on Metal4 / 2,148 on Metal5 | layout of 3ec82ea, measured outside this project's checks; not run on the present flow |
+| Antenna ratio on the GDS with the blocks' insides (stricter copy of the kit's deck), slice / top | none over 200 (up to 220 may stand) | slice: 2 gates over, 256 on Metal3 inside SRAM c / top: not run with the diodes (89 nets over, worst 2,148 on Metal5, on the layout of 3ec82ea without them) | slice-diode-2 (commit 51a23c5); top: layout of 3ec82ea, measured outside this project's checks |
 | Flat setup / hold across both levels (own script, each level's sign-off extraction) | 0 | setup +0.037 ns at slow (the top's register map), hold +0.069 ns at fast, both modes | release run 2 |
 | Clock trunk at double width and spacing (own script) | every trunk net | all 8 at the top, the branches into the slices included; the slice's 1 | release run 2 |
 | Global route overflow, slice / top | none | 0 / 0 | release run 2 |
@@ -56,20 +56,25 @@ uncertainty, and sign-off reads it at 1.12 times the extracted capacitance.
 
 ## Status
 
-**Antenna ratios on the GDS fail at both levels on the signed-off layout.**
-The SRAMs' LEFs and the slice's abstract hold none of the blocks' gates or
-inner wire, so neither OpenROAD's antenna check nor sign-off's sees a net
-that crosses a block's edge whole. Measured with a stricter copy of the
-kit's antenna deck on the GDS of `make signoff` of commit 3ec82ea (the flow
-and inputs of the runs below), the slice has 4 nets over the limit of 200
-at SRAM inputs (worst 269 on Metal4) and the top 89 at slice inputs (worst
-2,148 on Metal5). The flow now puts an antenna diode beside every block
-input and every cell that a block drives before routing, at both levels,
-and `make check-antenna-gds` runs that deck on each level's GDS; no level
-with the diodes has reached GDS yet, so neither figure is measured on the present
-flow ([runs/pin-diodes.rst](runs/pin-diodes.rst); pending row
-`check_antenna_gds`). The sign-off verdicts below are of the layout without
-those diodes.
+**Antenna ratios on the GDS fail at both levels, and the present flow's
+slice fails sign-off.** The SRAMs' LEFs and the slice's abstract hold none
+of the blocks' gates or inner wire, so neither OpenROAD's antenna check nor
+sign-off's sees a net that crosses a block's edge whole. Measured with a
+stricter copy of the kit's antenna deck on the GDS of `make signoff` of
+commit 3ec82ea, the slice had 4 nets over the limit of 200 at SRAM inputs
+(worst 269 on Metal4) and the top 89 at slice inputs (worst 2,148 on
+Metal5). The flow now puts an antenna diode beside every block input and
+every cell that a block drives before routing, at both levels, and `make
+check-antenna-gds` runs that deck on each level's GDS. The slice with the
+diodes (run slice-diode-2, commit 51a23c5) has 2 gates over, at 256 on
+Metal3 inside SRAM c, and its sign-off fails electrical: transitions at two
+of SRAM c's inputs over the SRAM's limit at the typical and fast corners
+(`B_BIST_DIN[7]` 0.517 ns against 0.476 at typ), which the slow-corner
+repair rounds do not see. The top has not been laid out on that slice, so
+its figure is still the one without diodes
+([runs/pin-diodes.rst](runs/pin-diodes.rst); pending row
+`check_antenna_gds`). The sign-off verdicts below are of the layout of
+commit 1938c7f, without those diodes.
 
 **The present design is signed off by the `signoff` command at both levels**
 in one `make signoff` run of commit 1938c7f
@@ -122,7 +127,7 @@ blocks' insides. The release is the second run of
 
 Open items, with their best figures:
 
-* Antenna ratios on the GDS with the blocks' insides: slice 4 nets (269 on Metal4), top 89 nets (2,148 on Metal5) on the layout of 3ec82ea; the present flow's diodes not yet on a GDS (runs/pin-diodes.rst).
+* Antenna ratios on the GDS with the blocks' insides: slice 2 gates at 256 on Metal3 inside SRAM c with the diodes (slice-diode-2), and that slice's sign-off fails electrical on two SRAM c inputs at typ and fast; top 89 nets (2,148 on Metal5) on the layout of 3ec82ea, not yet laid out with the diodes (runs/pin-diodes.rst).
 * TMR region check: 132 antenna diodes of the slice and 1,448 cells at the top (release run 2; 1,489 on top-fix-1), on the pending list.
 * Top EM on sign-off's currents: the slices' VSS straps below the north VSS taps carry 33.63 and 30.49 mA against 30 mA (release run 2). Sign-off's IR solver leaves the
   top's straps unjoined to their south bars, which the layout joins, and
