@@ -129,9 +129,11 @@ stand (a metal ratio up to 220)::
     stands Ant.b_Metal4: 200 against 200, gate at (525.07, 902.41)
     stands Ant.b_Metal4: 200 against 200, gate at (525.07, 900.78)
 
-Both failing gates lie inside SRAM ``c`` (``u_domain_c/u_sram/u_macro``),
-and the two at 202 inside SRAM ``a``; which of the SRAM's pins they hang
-on was not traced. The two at 200 are the inputs of the buffer
+Both failing gates lie inside SRAM ``c`` (``u_domain_c/u_sram/u_macro``,
+placed R270), 53 um in from its pin edge at x 1,308.9 um, level with the
+pins ``B_ADDR[3]`` (y 746.485 um) and ``B_BIST_ADDR[3]`` (746.995 um); the
+two at 202 lie inside SRAM ``a``. Which pin's net each gate hangs on was
+not traced through the SRAM's layout. The two at 200 are the inputs of the buffer
 ``u_domain_b/u_sram/wire15718``. The layout of 3ec82ea had 4 nets over,
 the worst at 269 on Metal4.
 
