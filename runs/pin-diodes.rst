@@ -152,7 +152,9 @@ passed this item. Every other check that had reported when the session's
 work was landed passes: design, size, structure, placement, bench,
 crossings, antenna, grid, equiv, coverage, parasitics, macros, slack,
 corners, mutants, exceptions, clocks, constrained, sdc, rtl, gatesim,
-routing, power, ir and lvs.
+routing, power, ir and lvs. DRC with the kit's extra rules was still
+running at 02:33 UTC (50 minutes in; 29 minutes in the release run) and
+had not reported when the work was landed, so the run has no verdict.
 
 Top trial top-diode-trial-1
 ---------------------------
